@@ -1,0 +1,380 @@
+Meadowlark-SYNC interface
+=========================
+
+This page gives what is seen at the ports and registers of the block, fully
+enough to verify it. Sizes, algorithms and formats of the inner data are in the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_smp``
+     - in
+     - 1
+     - 
+     - north
+     - Sample clock, 880 MHz
+   * - ``smp_rst_n``
+     - in
+     - 1
+     - ``clk_smp``
+     - north
+     - Sample-domain reset, active low
+   * - ``smp_tvalid``
+     - in
+     - 1
+     - ``clk_smp``
+     - north
+     - Sample beat valid (AXI4-Stream without TREADY)
+   * - ``smp_tdata``
+     - in
+     - 128
+     - ``clk_smp``
+     - north
+     - Two samples of each lane, lane ``c`` in bits ``32c+31:32c``
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - south
+     - Core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - Core-domain reset, active low
+   * - ``res_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - Result beat valid
+   * - ``res_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - Result beat accepted
+   * - ``res_tdata``
+     - out
+     - 64
+     - ``clk_core``
+     - south
+     - Result beat
+   * - ``res_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - Last beat of a packet
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - south
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - ``pclk``
+     - south
+     - APB reset, active low
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - south
+     - Byte address; bits 1:0 are ignored
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - south
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - south
+     - Write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - south
+     - Read data
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - Transfer done
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - Transfer refused
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - west
+     - Tester clock, 100 MHz, used in shift only
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - west
+     - Test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - Shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - west
+     - Scan chain outputs, low until the chains are stitched
+
+Sample input
+------------
+
+A beat is taken on every ``clk_smp`` edge with ``smp_tvalid`` high. There is no
+back-pressure. Lane ``c`` holds two samples in bits ``32c+31:32c``, the earlier
+one in the low half. Each sample is signed 8-bit I in its low byte and signed
+8-bit Q in its high byte. A cycle with ``smp_tvalid`` low is a gap, which
+restarts the search in every lane. Beats are ignored while the sample domain is
+in reset.
+
+Result stream
+-------------
+
+Each result is one packet of two 64-bit beats. ``res_tvalid`` stays high and
+the beat stays unchanged until ``res_tready`` is seen high. ``res_tlast`` is high
+on the second beat.
+
+.. list-table:: Beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``OFFSET``
+     - Carrier offset in units of 2^-10 ppm, signed; 0 when not valid
+   * - 24
+     - ``OFFSET_VALID``
+     - At least one channel gave an angle
+   * - 26:25
+     - ``CHANNEL_VALID``
+     - Channel 0 (bit 25) and channel 1 (bit 26) took part in the fit
+   * - 30:27
+     - ``LANES_USED``
+     - Lanes whose sums were used, lane 0 in bit 27
+   * - 31
+     - 
+     - 0
+   * - 33:32
+     - ``MARKER_LANE``
+     - Lane that set the end marker
+   * - 34
+     - ``MARKER_STREAM``
+     - Stream that set the end marker
+   * - 39:35
+     - 
+     - 0
+   * - 55:40
+     - ``MARKER_TIME``
+     - Lane time (samples since the restart, modulo 2^16) of the marker sample
+   * - 63:56
+     - ``SEQUENCE``
+     - Packet count since the core-domain reset, modulo 256
+
+.. list-table:: Beat 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``16c+8s+6 : 16c+8s``
+     - ``TIMING``
+     - Timing lag of stream ``s`` in lane ``c``
+   * - ``16c+8s+7``
+     - ``TIMING_VALID``
+     - The lane was armed and stream ``s`` is enabled
+
+The timing lag is the lag of the stream's window maximum in the last segment
+before the marker. The demodulator finds the start of the CEF from
+``MARKER_TIME``: the marker sample ends the first Gb128 block of the marking
+stream.
+
+Registers
+---------
+
+APB3 with 32-bit data and no wait states: ``pready`` is high in the access phase
+of every transfer once ``presetn`` is released, and low while it is asserted.
+Bits not listed read as 0. A read or write of an address not listed, or a write
+to a read-only register, completes with ``pslverr`` high and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:0 0x4D4C5359
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0 ``ENABLE`` (0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0 ``RUNNING``, 3:2 ``PHASE``, 7:4 ``ARMED``, 11:8 ``OVERFLOW``,
+       23:16 ``RESULTS``, 31:24 ``DROPPED``
+   * - 0x00C
+     - ``LEAK``
+     - RW, configuration
+     - 3:0 ``SHIFT`` (4)
+   * - 0x010
+     - ``ARM``
+     - RW, configuration
+     - 3:0 ``SEGMENTS`` (4), 15:8 ``RATIO`` (32)
+   * - 0x014
+     - ``MARKER``
+     - RW, configuration
+     - 7:0 ``OWN`` (128), 15:8 ``COARSE`` (77)
+   * - 0x018
+     - ``STREAMS``
+     - RW, configuration
+     - 6:0 ``SHIFT0`` (0), 14:8 ``SHIFT1`` (64), 16 ``TWO`` (1)
+   * - 0x01C
+     - ``HOLDOFF``
+     - RW, configuration
+     - 15:0 core cycles (4096)
+   * - 0x020
+     - ``WEIGHT_BOTH``
+     - RW, configuration
+     - 15:0 ``W0`` (8023), 31:16 ``W1`` (8309)
+   * - 0x024
+     - ``WEIGHT_ONE``
+     - RW, configuration
+     - 15:0 ``W0`` (16629), 31:16 ``W1`` (16055)
+   * - 0x028
+     - ``LAST_OFFSET``
+     - RO
+     - 23:0 ``OFFSET`` of the last packet, 24 ``OFFSET_VALID``
+
+``STATUS.RUNNING`` is ``CTRL.ENABLE`` as the core domain has taken it.
+``PHASE`` is 0 stopped, 1 search, 2 report and 3 hold-off. ``ARMED`` shows the
+lanes that are armed. ``OVERFLOW`` shows lanes whose FIFO dropped a word since
+``ENABLE`` last rose. ``RESULTS`` counts packets handed to the result stream and
+``DROPPED`` counts results lost because the result stream was still busy, both
+modulo 256 since the core-domain reset.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers are used by the core domain directly, so they may
+change only while it is stopped. A write to a configuration register while
+``CTRL.ENABLE`` or ``STATUS.RUNNING`` is 1 completes with ``pslverr`` high and
+changes nothing. To change the configuration, software writes ``ENABLE`` to 0,
+waits until ``RUNNING`` reads 0, writes the registers and sets ``ENABLE`` again.
+A write to ``CTRL`` is always taken.
+
+Status reads
+~~~~~~~~~~~~
+
+``STATUS`` (except ``RUNNING``) and ``LAST_OFFSET`` are snapshots of core-domain
+state that cross into ``pclk`` as one word behind a synchronized handshake. A read
+returns either the snapshot before an update or the one after it, never a mix of
+the two. A snapshot is at most about 10 ``pclk`` cycles old.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Configuration write while running
+     - Refused with ``pslverr``, nothing changes
+   * - ``ENABLE`` cleared during Report
+     - The lanes stop at once; a packet already handed over is still sent
+   * - Marker while a packet waits on ``res_tready`` low
+     - The new result is dropped and ``DROPPED`` counts it; the waiting packet is
+       sent unchanged
+   * - Gap or sample-domain reset while a packet is being sent
+     - The packet is finished; the search restarts
+   * - Status read during a snapshot update
+     - Old or new snapshot, whole
+   * - Markers of several lanes in one cycle
+     - The lowest lane wins, then stream 0
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronized inside the block. Every
+reset must be held low for at least 8 cycles of its own clock while that clock
+runs. No port accepts a transfer while the logic behind it is in reset, and the
+first cycle after a reset ends is a normal cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``smp_rst_n``
+     - Correlators and the write sides of the FIFOs are cleared, and the core
+       domain flushes the read sides. Sample beats are ignored until the reset
+       ends. The lanes restart and the sequencer returns to Search; a packet
+       already started on the result stream is finished. The first beat after
+       the reset is taken as lag pair 0.
+   * - ``core_rst_n``
+     - All core-domain state is cleared and the sample domain flushes the FIFOs'
+       write sides. ``res_tvalid`` is low and any packet is abandoned. Lanes
+       restart from the FIFO's next word, with every lag sum written fresh on its
+       first visit. ``STATUS`` snapshots return to zero.
+   * - ``presetn``
+     - Registers return to their reset values, so ``ENABLE`` is 0 and the core
+       domain stops. ``pready`` is low during the reset. A packet already handed
+       to the result stream is finished.
+
+Test modes
+----------
+
+``scan_mode`` and ``scan_en`` are static in functional use (both 0). In shift
+mode (both 1) every register is clocked by ``scan_clk``. In capture mode
+(``scan_mode`` 1, ``scan_en`` 0) each fast clock gives exactly two pulses at its
+functional rate after every fall of ``scan_en``. The tester must keep
+``scan_clk`` low around every change of ``scan_mode`` and ``scan_en``, change
+``scan_en`` only while ``scan_mode`` is 1, wait at least 16 cycles of each fast
+clock after any change of ``scan_mode`` before changing ``scan_en``, and keep
+``pclk`` low around every change of ``scan_mode`` and ``scan_en``, giving it a
+fixed number of pulses in capture. Resets are taken straight from the ports
+while ``scan_mode`` is 1.

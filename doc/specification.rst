@@ -1,0 +1,638 @@
+Meadowlark-SYNC specification
+==============================
+
+Meadowlark-SYNC is the preamble synchronizer of the 802.11ay channel-aggregation
+modem. It takes the samples of two aggregated 2.16 GHz channels with two receive
+chains each, finds the symbol timing of up to two spatial streams in every
+chain-channel, and estimates one carrier-frequency offset for both channels. The
+block is hardened flat in ASAP7 with 16 two-clock register-file macros and runs
+at 1.0 GHz in its core domain.
+
+A chain-channel is called a lane. Lane ``c`` is chain ``c % 2`` of channel
+``c / 2``, so lanes 0 and 1 belong to channel 0 and lanes 2 and 3 to channel 1.
+Each lane delivers two samples per ``clk_smp`` cycle (1.76 GS/s), so the block
+takes 7.04 GS/s without a stall.
+
+Conventions
+-----------
+
+* A segment is 128 samples, the length of one Ga128 sequence. It lasts 64
+  ``clk_smp`` cycles (72.7 ns).
+* A lag is a sample position modulo 128. Lag 0 is the first sample after a
+  restart, so lags have an arbitrary origin and a stream's correlation peak sits
+  at the same lag in every segment.
+* A lag pair ``m`` holds lags ``2m`` (even) and ``2m+1`` (odd). One sample beat
+  of a lane is one lag pair.
+* Lane time is a 16-bit sample count that restarts at 0 with the lag count and
+  wraps. The even sample of lag pair ``m`` in segment ``n`` has lane time
+  ``128n + 2m``. Every lane restarts together, because ``smp_tvalid`` and
+  ``smp_rst_n`` are common to all lanes, so lane times agree between lanes.
+* Numbers are two's complement unless they are called unsigned. ``>>>`` is an
+  arithmetic shift right, which truncates toward minus infinity.
+* ``W`` is the window per stream in lags, a parameter of the RTL (``WINDOW``).
+  It is a multiple of 4 from 8 to 24. Each estimator lane has ``W / 4`` complex
+  multipliers. The value used is given in the section on size.
+
+The preamble
+------------
+
+The single-carrier preamble of the standard is used. Ga128 and Gb128 come from
+the recursion
+
+.. code-block:: text
+
+   A0(n) = B0(n) = delta(n)
+   Ak(n) = Wk * A(k-1)(n) + B(k-1)(n - Dk)
+   Bk(n) = Wk * A(k-1)(n) - B(k-1)(n - Dk)
+   D = (1, 8, 2, 4, 16, 32, 64),   W = (-1, -1, -1, -1, +1, -1, -1)
+
+with Ga128 = A7 and Gb128 = B7. The short training field (STF) is a run of
++Ga128 segments that ends with one -Ga128. The channel-estimation field (CEF)
+follows and starts with -Gb128, -Ga128, +Gb128, -Ga128. Samples are pi/2-BPSK,
+so sample ``n`` of the field is the sequence value times ``j^n``.
+
+Each stream sends the same fields, with every 128-sample block rotated by the
+stream's cyclic shift ``cs`` (lags, 0 to 127). Stream 0 normally has a shift of
+0. With a rotation of ``cs``, a stream's correlation peaks ``cs`` lags after the
+block boundary. At the end of the STF, the correlation of a stream whose shift
+is not 0 straddles +Ga128 and -Ga128, because its rotated -Ga128 block starts at
+the same boundary as every other stream's block.
+
+Reference model
+---------------
+
+``model/sync_model.py`` (Python with NumPy) is bit-accurate to this
+specification. It builds the preamble cases, with per-stream cyclic shifts,
+multipath channels, noise and carrier offset, runs the fixed-point algorithm
+below, and writes the sample files and expected results under ``tests/cases/``.
+It also reports the loss of the rounding in the delay macro and of the 10-bit
+multiplier operands against a floating-point version, and sweeps the cyclic
+shift.
+
+Data flow
+---------
+
+Sample input
+~~~~~~~~~~~~
+
+``smp_tdata`` is registered at the north edge with ``smp_tvalid``. Lane ``c``
+takes bits ``32c+31:32c``. The low 16 bits hold the earlier sample and the high
+16 bits the later one. In each sample the low byte is I and the high byte is Q,
+both signed 8-bit.
+
+A cycle with ``smp_tvalid`` low is a gap. A gap restarts the search: the lag
+count restarts at 0 with the next valid beat, and the correlator holds its
+outputs invalid for the first 64 valid beats after the restart, so that no
+word written before the gap is used.
+
+Golay correlator (sample domain, one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator removes the pi/2 rotation by multiplying sample ``n`` by
+``(-j)^n``, where ``n`` counts from the restart. The result has 9-bit I and Q,
+because -128 turns into +128. Any start phase of the rotation only turns every
+correlation by the same multiple of 90 degrees, which the magnitudes and the
+conjugate products ignore.
+
+An efficient Golay correlator then gives the Ga128 and Gb128 correlations of both
+samples of the beat. Its seven stages use the delays and weights of the
+recursion in the same order. With ``a0 = b0 = x`` (the derotated sample),
+
+.. code-block:: text
+
+   ak(n) = a(k-1)(n - Dk) + Wk * b(k-1)(n)
+   bk(n) = a(k-1)(n - Dk) - Wk * b(k-1)(n)
+
+and ``a7`` and ``b7`` equal the direct correlations
+``sum over k of x(n - 127 + k) * Ga128(k)`` and the same with Gb128. Each stage
+adds one bit, so ``a6`` and ``b6`` have 15-bit I and Q and the outputs 16-bit.
+The delay of one sample crosses between the two samples of a beat, and the other
+delays are ``D / 2`` beats of flip-flops, except the last.
+
+The last stage delays ``a6`` by 64 samples in the lane's 32x46 register file. It
+is written in every valid beat and read 31 words behind the write, and the
+registered read gives the 32nd beat, so read and write addresses never meet.
+Each 46-bit word holds the two samples of the delayed branch, the earlier one in
+bits 22:0. A sample is rounded to 23 bits as 12-bit I (bits 11:0) and 11-bit Q
+(bits 22:12). I is rounded by ``(v + 4) >>> 3`` and Q by ``(v + 8) >>> 4``, and
+both always fit, since ``|a6|`` is at most 8192. After the read, I is shifted
+left by 3 and Q by 4 before the last stage adds it. The model gives the loss of
+this rounding.
+
+The outputs are the complex Ga128 correlation of each sample (16-bit I and Q),
+and the magnitude of its Gb128 correlation.
+
+The magnitude of a complex value with 16-bit parts is, with ``a = |I|`` and
+``b = |Q|`` as 16-bit unsigned values,
+
+.. code-block:: text
+
+   mag(I, Q) = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)
+
+which is an unsigned 16-bit value (at most 45056). The same function is used
+for Ga and Gb.
+
+The correlator output word of a beat carries the lag pair ``m`` of the beat
+(counted in the sample domain), a restart flag on the first word after a
+restart, the two Ga values and the two Gb magnitudes. From the input pins to the
+correlator output takes 7 ``clk_smp`` cycles.
+
+Dual-clock FIFO (one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each correlator word (104 bits, see the word format below) crosses into
+``clk_core`` through an 8-word FIFO of flip-flops with Gray-coded pointers and
+two-flop synchronizers. The read side pops a word in every cycle in which the
+FIFO is not empty. Writes come at most at 880 MHz and reads at 1.0 GHz, so the
+FIFO never fills in operation. If it is full a word is dropped, and the write
+side sets the restart and overflow flags of the next word it writes. The core
+domain then sets the lane's ``OVERFLOW`` flag in ``STATUS``, and the lane restarts
+at that word.
+
+.. list-table:: FIFO word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0, 31:16
+     - Ga I and Q of the even sample
+   * - 47:32, 63:48
+     - Ga I and Q of the odd sample
+   * - 79:64
+     - Gb magnitude of the even sample
+   * - 95:80
+     - Gb magnitude of the odd sample
+   * - 101:96
+     - lag pair ``m``
+   * - 102
+     - restart
+   * - 103
+     - overflow (a word was dropped before this one)
+
+Segment accumulator (core domain, one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator takes the magnitude of each Ga value and adds it into the
+lane's leaky lag sum, which forgets old segments without a restart:
+
+.. code-block:: text
+
+   sum' = sum - (sum >> k) + mag(Ga)        (32-bit unsigned)
+
+``k`` is ``LEAK.SHIFT`` (1 to 15). For a steady input the sum settles at
+``mag * 2^k``, which stays below 2^31, so the sum never overflows. The first
+visit of a lag after a restart writes ``sum' = mag(Ga)``, so stale sums are
+never used. The sums sit in the lane's 64x64 register file, one word per lag pair
+with the even lag's sum in bits 31:0. The read, the update and the write of a
+word take three cycles, and the same word comes back only 64 beats later.
+
+The accumulator counts segments from the restart. A segment ends with lag pair
+63. The history of the lane becomes full when four whole segments have been
+written since the restart. No marker is accepted and no estimator pass starts
+before that.
+
+The history keeps the complex Ga correlations of the last four segments at all
+128 lags in two 128x64 register files per lane. The even file holds even lags
+and the odd file odd lags. Segment ``n`` goes to slot ``s = n mod 4``. The
+address is ``{s[1], m}`` and the word holds slot ``2 * s[1]`` in bits 31:0 and
+slot ``2 * s[1] + 1`` in bits 63:32, each as I in the low and Q in the high 16
+bits. Every beat writes one half-word in each file, selected by the write mask.
+
+Stream timing (core domain, one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stream timing works on the new lag sums as they are written.
+
+*Coarse timing.* A one-cycle running maximum over the 128 lags of each segment
+gives the coarse peak (its sum) and its lag. The two lags of a beat are compared
+one stage earlier, so that only one compare and select remains in the loop. On
+equal sums the lower lag wins. The total of the 128 sums of the segment is kept
+as well (39-bit).
+
+*Arming.* A lane arms at the end of a segment when all of these hold:
+
+* the history is full,
+* the coarse lag has stayed within one lag (modulo 128) of the previous
+  segment's coarse lag for ``ARM.SEGMENTS`` segments in a row,
+* ``coarse_peak * 1024 >= ARM.RATIO * total``, so the peak stands at least
+  ``ARM.RATIO / 8`` times above the mean of the 128 sums. ``ARM.RATIO`` is an
+  8-bit value in eighths.
+
+Arming is the block's packet detection. Idle noise gives a peak of about 1.1
+times the mean, so it never arms with the reset ratio of 4.
+
+*Stream positions.* A coarse peak belongs to the stronger stream, which can be
+either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128).
+During every segment the lane captures the sums at lags ``P - d`` and ``P + d``,
+where ``P`` is the previous segment's coarse lag. When it arms with coarse lag
+``P``, stream 0 is placed at ``P`` and stream 1 at ``P + d`` if the sum at
+``P + d`` is at least the one at ``P - d``. Otherwise stream 1 is placed at ``P``
+and stream 0 at ``P - d``. With one stream, stream 0 is placed at ``P``. The rule
+holds whichever stream is the stronger, because the weaker stream's peak stands
+above the sidelobes at the other position.
+
+*Windows.* Stream ``s`` searches the window of ``W`` lags starting at
+``w_s = pos_s - W / 4``, so a quarter of the window lies before the main path and
+the rest covers the delay spread. Windows are fixed when the lane arms and stay
+until the search restarts.
+
+*Fine timing.* In every segment a second running maximum over each window gives
+the stream's timing (lag) and its window peak (sum). It is valid from the end
+of the first window after arming.
+
+*End marker.* While armed with valid fine timing, the Gb magnitude of each
+enabled stream is tested at the stream's own timing lag. Stream ``s`` passes
+when both hold:
+
+.. code-block:: text
+
+   (gb << k) * 256 >= MARKER.OWN    * window_peak_s
+   (gb << k) * 256 >= MARKER.COARSE * coarse_peak
+
+The first condition lets a weak stream mark the end on its own Gb. The second
+keeps noise in an empty window, and the Ga-to-Gb cross-correlation of a strong
+stream, from reaching the marker. The Gb response of the STF of a strong stream
+reaches up to 0.23 of its peak, and noise in an empty window stands about 1.2
+times the window's mean, while a stream 10 dB below the strong one still
+reaches 0.31. The first stream of any lane to pass sets the marker. Its lane
+time ``t_m`` is the lane time of the sample that passed.
+
+*Passes.* When the history write of the last lag of window ``s`` is done, the
+lane starts an estimator pass for stream ``s``. The pass is tagged with the
+lane time of that last lag.
+
+Estimator lane (core domain, one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass reads the four stored segments of every lag of the window, from oldest
+``y0`` to newest ``y3``, and adds the six conjugate products
+
+.. code-block:: text
+
+   P1 += y1 * conj(y0) + y2 * conj(y1) + y3 * conj(y2)
+   P2 += y2 * conj(y0) + y3 * conj(y1)
+   P3 += y3 * conj(y0)
+
+over the window. ``a * conj(b)`` is ``(ar*br + ai*bi) + j(ai*br - ar*bi)``.
+For a window that runs past lag 127, the lags before the wrap were written one
+segment earlier than those after it, and their newest slot is one less.
+
+Operands are rounded to 10-bit I and Q first. At arming, the lane takes
+``e = coarse_peak >> k``, an estimate of the peak Ga magnitude, and sets
+``shift = max(0, msb(e) - 8)``, where ``msb`` is the index of the leading one
+(0 for zero). An operand is then ``sat10((x + round) >>> shift)`` with
+``round = 2^(shift-1)`` for a shift above 0, and ``sat10`` saturates to -511 to
++511. Products are exact. The pass sums ``P1``, ``P2`` and ``P3`` are 28-bit
+complex values, which cannot overflow at ``W = 24``.
+
+A pass of one stream takes 24 cycles at any ``W``, since each of the ``W / 4``
+multipliers forms 24 products. The two streams' passes run one after the other,
+so both are done within 48 cycles and some pipeline cycles of the later window's
+last lag. The history write of the next segment reaches a window's first lag
+about 73 cycles after the previous one, so every read of a pass comes before the
+word is overwritten. An assertion checks that no history read and write of one
+pass meet on a word.
+
+Each lane keeps the last four completed passes of each stream with their tags.
+A pass still running when the marker arrives is dropped, because its tag is
+always too late.
+
+*Pass selection.* The last STF segment is -Ga128, and the correlation window of
+a shifted stream straddles it, so no pass that contains it is used. On the
+marker the sequencer computes the estimated start of the -Ga128 block
+
+.. code-block:: text
+
+   T = t_m - 256 - cs_m          (16-bit, modulo 2^16)
+
+where ``cs_m`` is the cyclic shift of the stream that set the marker. For every
+lane and stream, the newest kept pass whose tag is at most ``T`` (that is,
+``(T - tag) mod 2^16 < 2^15``) is taken. A stream whose Gb peak shows one segment
+early (a shift above 64) gives an earlier ``T``, so an older clean pass is taken,
+which costs nothing. A lane's sums ``L1``, ``L2``, ``L3`` are the sums of the
+taken passes of its streams (32-bit complex), and the lane counts as used when at
+least one pass was taken.
+
+Offset estimator (core domain, one)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane sums travel to the centre through one register per lane column. Lanes
+0 and 1 are added for channel 0 and lanes 2 and 3 for channel 1 (34-bit
+complex), because the channels sit on different carriers and turn by different
+angles for the same offset in ppm. A channel is valid when one of its lanes was
+used.
+
+*Normalization.* For each channel sum ``(x, y)``, let ``p`` be the leading-one
+index of ``max(|x|, |y|)``. The pair is shifted so that this bit lands on bit 18:
+right by ``p - 18`` (arithmetic) or left by ``18 - p``.
+
+*CORDIC.* One pipelined CORDIC of 14 stages takes the six angles in turn. If
+``x < 0``, the vector is negated and the angle starts at -32768 (pi), else at 0.
+Stage ``i`` (0 to 13) then does
+
+.. code-block:: text
+
+   if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+   else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   A[i] = round(atan(2^-i) * 32768 / pi)
+
+with ``z`` a 16-bit angle that wraps, in units of pi/32768.
+
+*Unwrapping and fit.* Per channel, with angles ``t1``, ``t2``, ``t3`` at one, two
+and three segments:
+
+.. code-block:: text
+
+   t2u = t2 + 65536 * ((2*t1 - t2 + 32768) >>> 16)
+   t3u = t3 + 65536 * ((3*t1 - t3 + 32768) >>> 16)
+   U   = t1 + 2*t2u + 3*t3u                          (21-bit)
+
+``U / 14`` is the channel's least-squares turn per segment. With both channels
+valid the offset is ``(WEIGHT_BOTH.W0 * U0 + WEIGHT_BOTH.W1 * U1) >>> 16``, and
+with one valid channel ``c`` it is ``(WEIGHT_ONE.Wc * Uc) >>> 16``. The offset is
+a 24-bit value in units of 2^-10 ppm, saturated, and positive when the received
+carrier lies above the local one. The weights are
+``Wc = round(2^26 * k_c * u / (14 * (k_0^2 + k_1^2)))`` for two channels and
+``round(2^26 * u / (14 * k_c))`` for one, with ``k_c = 2 pi f_c T_seg 10^-6`` in
+radians per ppm, ``T_seg = 72.727 ns`` and ``u = pi / 32768``. For channels at
+60.48 and 62.64 GHz (the reset values) they are 8023 and 8309 for two channels
+and 16629 and 16055 for one. The fit turns at most 180 degrees a segment, so
+offsets up to about 110 ppm are unambiguous.
+
+Sequencer and result
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer has four phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+   * - Stopped
+     - ``CTRL.ENABLE`` is low. Lanes are held in restart and configuration may
+       change.
+   * - Search
+     - Lanes accumulate, arm and run passes. The first marker of any lane moves
+       to Report. On the same cycle the lowest lane, then stream 0, wins.
+   * - Report
+     - Lanes stop their passes and select, the offset is computed, and the
+       packet is handed to the result stream. Then Hold-off.
+   * - Hold-off
+     - ``HOLDOFF`` core cycles pass, so the rest of the packet cannot be taken
+       for a preamble. Then every lane disarms and Search starts again.
+
+A restart of the lanes (a gap, a sample-domain reset, or ``ENABLE`` rising)
+returns the sequencer to Search from any phase. A result not yet handed to the
+result stream is then lost, but a packet already started is always finished.
+
+The result stream holds its own copy of a packet and sends it as two beats. Only
+a core-domain reset abandons a packet. A result that is ready while the previous
+packet is still waiting for ``res_tready`` is dropped and counted in
+``STATUS``. The packet format is in the interface description.
+
+Latency
+-------
+
+Latency is counted in ``clk_core`` cycles from the last STF sample at the input
+pins to the second result beat, with ``res_tready`` high. The plan's budget sets
+the marker at stream 0's Gb peak. A stream whose Gb peak comes later sets the
+marker up to 64 samples (37 cycles) later, so the budget is taken from that
+case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - First Gb128 of the CEF ends (128 samples)
+     - 73
+   * - Marker from a stream shifted by up to 64 samples
+     - 37
+   * - Input register, correlator, Gb magnitude (7 ``clk_smp`` cycles)
+     - 8
+   * - FIFO crossing
+     - 4
+   * - Accumulator pipeline and marker test
+     - 4
+   * - Pass selection and lane sums to the centre
+     - 3
+   * - Channel sums and normalization
+     - 2
+   * - CORDIC, 14 stages, six angles in turn
+     - 19
+   * - Unwrapping and fit
+     - 3
+   * - Two result beats
+     - 2
+   * - Total
+     - 155
+
+The limit is 160 cycles, so 5 cycles remain, and no pipeline stage can be added
+on this path without taking it from another.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Registers
+   * - ``clk_smp``
+     - 1136.4 ps (880 MHz)
+     - north, middle
+     - input registers, correlators, FIFO write sides, 32x46 files
+   * - ``clk_core``
+     - 1000 ps
+     - south, middle
+     - FIFO read sides, accumulators, timing, estimator, sequencer, result
+   * - ``pclk``
+     - 10 ns
+     - south, middle
+     - APB registers and status copies
+   * - ``scan_clk``
+     - 10 ns
+     - west
+     - every register, in shift only
+
+The four clocks are asynchronous to each other. Each fast clock passes a clock
+controller at its root (``u_smp_clock``, ``u_core_clock``), which contains an
+integrated clock gate and a clock multiplexer to ``scan_clk``. The gate's enable
+is always a register of the controller:
+
+* In functional mode it is ``scan_mode`` inverted after a two-flop synchronizer,
+  so entering or leaving test mode closes or opens the gate on a whole cycle.
+* In capture mode a fall of ``scan_en``, after a two-flop synchronizer, opens the
+  gate for exactly two cycles, which gives two pulses at the functional rate.
+* The multiplexer selects ``scan_clk`` when ``scan_mode`` and ``scan_en`` are both
+  1. By the tester rules in the interface description it changes only while the
+  gate is closed and ``scan_clk`` is low, so no short pulse is formed.
+
+The controller's own registers have no reset. Its synchronizers settle within
+two cycles of the running clock, and its pulse counter is cleared while
+``scan_mode`` is low. ``pclk`` has only a clock multiplexer (``u_pclk_mux``) with
+the same select.
+
+Every other register has a synchronous reset from its domain's reset
+synchronizer, because ASAP7's scan flop has no asynchronous reset. A reset
+synchronizer is a two-flop synchronizer of the reset pin. While ``scan_mode`` is 1
+it is bypassed, so the tester drives the resets. Each fast domain also
+synchronizes the other fast domain's reset, and a FIFO side is cleared while
+either reset is active.
+
+Crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``clk_smp``
+     - ``clk_core``
+     - FIFO write pointer (Gray), FIFO words
+     - two-flop synchronizer, words qualified by the pointer
+   * - ``clk_core``
+     - ``clk_smp``
+     - FIFO read pointer (Gray)
+     - two-flop synchronizer
+   * - ``clk_smp``, ``clk_core``
+     - the other
+     - reset
+     - reset synchronizer
+   * - ``pclk``
+     - ``clk_core``
+     - ``ENABLE``; configuration registers
+     - two-flop synchronizer; configuration copies that load only while the
+       synchronized ``ENABLE`` is 0
+   * - ``clk_core``
+     - ``pclk``
+     - running flag; status snapshot with request toggle
+     - two-flop synchronizer; snapshot qualified by the synchronized request
+   * - ``pclk``
+     - ``clk_core``
+     - snapshot acknowledge toggle
+     - two-flop synchronizer
+   * - ports
+     - each domain
+     - ``scan_mode``, ``scan_en`` into the controllers, resets
+     - two-flop synchronizer
+
+In capture mode the two fast clocks pulse at unrelated phases, so no crossing
+between them is captured. Every register that a path from the other fast clock
+reaches is masked by the test program. The list is taken from the crossing
+check and kept in the integration notes, together with the registers that those
+registers feed on the second pulse.
+
+Units
+-----
+
+The RTL is in ``rtl/``, one module per file. Instance names are fixed, because
+the floorplan and the constraints find objects by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Domain
+     - Contents
+   * - ``u_lane0`` .. ``u_lane3``
+     - ``chain_lane``
+     - both
+     - input register, ``u_corr``, ``u_fifo``, ``u_accum``, ``u_timing``,
+       ``u_estim``
+   * - ``u_laneN/u_corr``
+     - ``golay_correlator``
+     - ``clk_smp``
+     - delay file ``u_delay`` (``regfile_32x46``)
+   * - ``u_laneN/u_fifo``
+     - ``cdc_fifo``
+     - both
+     - 8 words of 104 bits
+   * - ``u_laneN/u_accum``
+     - ``segment_accumulator``
+     - ``clk_core``
+     - sum file ``u_sums`` (``regfile_64x64``), history files
+       ``u_history_even`` and ``u_history_odd`` (``regfile_128x64``)
+   * - ``u_laneN/u_timing``
+     - ``stream_timing``
+     - ``clk_core``
+     - coarse and fine maxima, arming, marker, pass starts
+   * - ``u_laneN/u_estim``
+     - ``estimator_lane``
+     - ``clk_core``
+     - ``W / 4`` complex multipliers, pass sums, pass selection
+   * - ``u_offset``
+     - ``offset_estimator``
+     - ``clk_core``
+     - channel sums, CORDIC, unwrapping, fit
+   * - ``u_seq``
+     - ``sequencer``
+     - ``clk_core``
+     - phases, configuration copies, status snapshot
+   * - ``u_result``
+     - ``result_stream``
+     - ``clk_core``
+     - packet copy and AXI4-Stream output
+   * - ``u_regs``
+     - ``apb_regs``
+     - ``pclk``
+     - registers and status copy
+   * - ``u_smp_clock``, ``u_core_clock``
+     - ``clock_controller``
+     - root
+     - ``clock_gate``, ``clock_mux``, synchronizers
+   * - ``u_pclk_mux``
+     - ``clock_mux``
+     - root
+     - 
+   * - ``u_smp_reset``, ``u_core_reset``, ``u_apb_reset``, ``u_smp_reset_core``, ``u_core_reset_smp``
+     - ``reset_sync``
+     - each
+     - 
+
+The register files are reached only through the wrappers ``regfile_32x46``,
+``regfile_64x64`` and ``regfile_128x64``, each of which holds one kit macro named
+``u_macro``. Synchronizers are ``sync_2ff`` and clock gates ``clock_gate``.
+
+Register-file behaviour
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The files have separate read and write ports with their own clock pins, and
+both pins of a file take the same root clock. A write stores ``wdata`` into the
+bits of word ``waddr`` whose ``wmask`` bit is 1 at the rising ``wclk`` edge when
+``wen`` is 1. A read loads word ``raddr`` into the output register at the rising
+``rclk`` edge when ``ren`` is 1, and the output holds when ``ren`` is 0. A read of
+a word being written in the same cycle is never made. The kit's own simulation
+models do not behave this way and are not used. The project's models are in
+``models/``.
+
+Inner interfaces
+~~~~~~~~~~~~~~~~
+
+Within a lane, the units meet at these points:
+
+* The correlator output and the FIFO word share the format of the FIFO word
+  table. ``u_fifo`` presents a word for one cycle with its valid flag, and
+  ``u_accum`` always takes it.
+* A lane starts after every restart event (a restart word, a flush by either
+  domain's reset, a FIFO overflow, or the sequencer stopping it) at the next word
+  with lag pair 0, and discards the words before it. Every lane sees lag pair 0
+  in the same sample beat, so lane times agree.
+* ``u_accum`` gives, for each beat, the two new sums, the two Gb magnitudes, the
+  lag pair, the history slot and the lane time of the even sample. The history
+  write of a beat has been made by the clock edge that ends the cycle in which
+  its sums are given, so a read in the following cycle sees it.
+* ``u_timing`` starts a pass with the stream, its tag, its window start and the
+  slot of the segment that holds its last lag. It gives the operand shift from
+  arming on.
+* ``u_estim`` drives the read ports of both history files. The read data is
+  taken in the cycle after the address.
+* The sequencer raises ``freeze`` on the marker and gives ``T`` with a one-cycle
+  select pulse. Every lane then gives its three sums and its used flag exactly
+  two cycles after the select pulse.
