@@ -205,7 +205,7 @@ on the second beat.
      - 0
    * - 55:40
      - ``MARKER_TIME``
-     - Lane time (samples since the restart, modulo 2^16) of the marker sample
+     - Lane time of the marker sample (see below)
    * - 63:56
      - ``SEQUENCE``
      - Packet count since the core-domain reset, modulo 256
@@ -223,10 +223,18 @@ on the second beat.
      - ``TIMING_VALID``
      - The lane was armed and stream ``s`` is enabled
 
-The timing lag is the lag of the stream's window maximum in the last segment
-before the marker. The demodulator finds the start of the CEF from
-``MARKER_TIME``: the marker sample ends the first Gb128 block of the marking
-stream.
+The timing lag is the lag of the stream's window maximum latched before the
+marker beat, and it is 0 when not valid. Lane time counts samples modulo 2^16
+from the first sample that the lanes took after the last restart, which is the
+129th sample after a gap or a sample-domain reset. ``MARKER_TIME`` is the lane
+time of the Gb sample that passed the marker test. Its place relative to the
+CEF depends on the marking stream's cyclic shift, as the specification's
+section on the end marker shows, so the demodulator takes the CEF start from the
+marker only together with the marking stream's shift. ``SEQUENCE`` is 0 for the
+first packet after a core-domain reset.
+
+A preamble that is cut by a gap or a reset gives no packet when no lane has a
+usable pass.
 
 Registers
 ---------
@@ -259,7 +267,7 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x00C
      - ``LEAK``
      - RW, configuration
-     - 3:0 ``SHIFT`` (4)
+     - 3:0 ``SHIFT`` (2)
    * - 0x010
      - ``ARM``
      - RW, configuration
@@ -267,11 +275,11 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x014
      - ``MARKER``
      - RW, configuration
-     - 7:0 ``OWN`` (128), 15:8 ``COARSE`` (77)
+     - 7:0 ``OWN`` (165), 15:8 ``COARSE`` (128)
    * - 0x018
      - ``STREAMS``
      - RW, configuration
-     - 6:0 ``SHIFT0`` (0), 14:8 ``SHIFT1`` (64), 16 ``TWO`` (1)
+     - 6:0 ``SHIFT0`` (0), 14:8 ``SHIFT1`` (96), 16 ``TWO`` (1)
    * - 0x01C
      - ``HOLDOFF``
      - RW, configuration
@@ -333,8 +341,8 @@ Requests that meet
      - The packet is finished; the search restarts
    * - Status read during a snapshot update
      - Old or new snapshot, whole
-   * - Markers of several lanes in one cycle
-     - The lowest lane wins, then stream 0
+   * - Markers of several lanes within three cycles
+     - The earliest by lane time wins, then the lowest lane, then stream 0
 
 Resets
 ------

@@ -23,9 +23,11 @@ Conventions
   at the same lag in every segment.
 * A lag pair ``m`` holds lags ``2m`` (even) and ``2m+1`` (odd). One sample beat
   of a lane is one lag pair.
-* Lane time is a 16-bit sample count that restarts at 0 with the lag count and
-  wraps. The even sample of lag pair ``m`` in segment ``n`` has lane time
-  ``128n + 2m``. Every lane restarts together, because ``smp_tvalid`` and
+* Lane time is a 16-bit sample count that wraps. Lane time 0 is the even sample
+  of the first word that a lane takes after it starts, which always has lag pair
+  0, so the even sample of lag pair ``m`` in segment ``n`` has lane time
+  ``128n + 2m``. After a gap or a sample-domain reset that word is the 65th valid
+  beat. Every lane starts on the same beat, because ``smp_tvalid`` and
   ``smp_rst_n`` are common to all lanes, so lane times agree between lanes.
 * Numbers are two's complement unless they are called unsigned. ``>>>`` is an
   arithmetic shift right, which truncates toward minus infinity.
@@ -186,9 +188,9 @@ never used. The sums sit in the lane's 64x64 register file, one word per lag pai
 with the even lag's sum in bits 31:0. The read, the update and the write of a
 word take three cycles, and the same word comes back only 64 beats later.
 
-The accumulator counts segments from the restart. A segment ends with lag pair
-63. The history of the lane becomes full when four whole segments have been
-written since the restart. No marker is accepted and no estimator pass starts
+The accumulator counts segments from lane time 0. A segment ends with lag pair
+63. The history of the lane becomes full at the end of segment 3, when four
+whole segments have been written. No marker is accepted and no estimator pass starts
 before that.
 
 The history keeps the complex Ga correlations of the last four segments at all
@@ -211,37 +213,52 @@ as well (39-bit).
 
 *Arming.* A lane arms at the end of a segment when all of these hold:
 
-* the history is full,
+* the sequencer is in Search and the history is full,
+* the coarse peak is not 0,
 * the coarse lag has stayed within one lag (modulo 128) of the previous
-  segment's coarse lag for ``ARM.SEGMENTS`` segments in a row,
+  segment's coarse lag for ``ARM.SEGMENTS`` segments in a row (the count
+  starts after segment 0 and stops at 15),
 * ``coarse_peak * 1024 >= ARM.RATIO * total``, so the peak stands at least
   ``ARM.RATIO / 8`` times above the mean of the 128 sums. ``ARM.RATIO`` is an
   8-bit value in eighths.
 
-Arming is the block's packet detection. Idle noise gives a peak of about 1.1
-times the mean, so it never arms with the reset ratio of 4.
+Arming is the block's packet detection. Idle noise gives a peak of at most
+about 2.1 times the mean, so it never arms with the reset ratio of 4.
+
+*Disarming.* An armed lane whose arming test fails in ``ARM.SEGMENTS`` segments
+in a row disarms, and its windows, fine timing and kept passes are cleared. A
+lane that armed on a preamble whose CEF never gave a marker therefore returns to
+the search instead of waiting on a stale lag.
 
 *Stream positions.* A coarse peak belongs to the stronger stream, which can be
-either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128).
+either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128),
+which must not be 0 or 64, because then ``P + d`` and ``P - d`` are one lag.
 During every segment the lane captures the sums at lags ``P - d`` and ``P + d``,
-where ``P`` is the previous segment's coarse lag. When it arms with coarse lag
-``P``, stream 0 is placed at ``P`` and stream 1 at ``P + d`` if the sum at
-``P + d`` is at least the one at ``P - d``. Otherwise stream 1 is placed at ``P``
+where ``P`` is the previous segment's coarse lag. When it arms, stream 0 is
+placed at ``P`` and stream 1 at ``P + d`` if the sum at ``P + d`` is at least the
+one at ``P - d``. Otherwise stream 1 is placed at ``P``
 and stream 0 at ``P - d``. With one stream, stream 0 is placed at ``P``. The rule
 holds whichever stream is the stronger, because the weaker stream's peak stands
-above the sidelobes at the other position.
+above the sidelobes at the other position. With ``TWO`` set and one stream
+absent, the rule compares two noise sums and may give the present stream the
+other stream's label. Timing and offset are still right, but ``TWO`` should be
+cleared when one stream is sent.
 
 *Windows.* Stream ``s`` searches the window of ``W`` lags starting at
 ``w_s = pos_s - W / 4``, so a quarter of the window lies before the main path and
 the rest covers the delay spread. Windows are fixed when the lane arms and stay
-until the search restarts.
+until it disarms or the search restarts. Only a window whose first lag comes
+after arming is used.
 
 *Fine timing.* In every segment a second running maximum over each window gives
-the stream's timing (lag) and its window peak (sum). It is valid from the end
-of the first window after arming.
+the stream's timing (lag) and its window peak (sum). On equal sums the earlier
+lag in window order wins. Timing is valid from the end of the first window after
+arming.
 
 *End marker.* While armed with valid fine timing, the Gb magnitude of each
-enabled stream is tested at the stream's own timing lag. Stream ``s`` passes
+enabled stream is tested at the sample whose lag is the stream's timing, using
+the timing and window peak latched at the end of its last whole window and the
+coarse peak of the last whole segment. Stream ``s`` passes
 when both hold:
 
 .. code-block:: text
@@ -252,14 +269,45 @@ when both hold:
 The first condition lets a weak stream mark the end on its own Gb. The second
 keeps noise in an empty window, and the Ga-to-Gb cross-correlation of a strong
 stream, from reaching the marker. The Gb response of the STF of a strong stream
-reaches up to 0.23 of its peak, and noise in an empty window stands about 1.2
-times the window's mean, while a stream 10 dB below the strong one still
-reaches 0.31. The first stream of any lane to pass sets the marker. Its lane
-time ``t_m`` is the lane time of the sample that passed.
+reaches up to 0.27 of its peak, and noise in an empty window stands about 1.2
+times the window's mean, so ``MARKER.COARSE`` is 0.5 at reset. A stream more than
+6 dB below the strongest then never sets the marker itself, and the strong
+stream sets it.
+
+The lag sums are not settled within a 16-segment STF. With ``LEAK.SHIFT`` 2 they
+reach about 95% of ``mag * 2^k`` after ten segments, while with 4 they reach only
+27 to 66%, which lowers both thresholds until the STF's own Gb response passes
+them. ``LEAK.SHIFT`` is therefore 2 at reset.
+
+Ga128 and Gb128 share their first 64 chips and are negated over the last 64, so
+a stream with shift ``cs`` shows Gb responses at its own lag at three places
+around the CEF start ``C``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane time
+     - Height
+   * - ``C - 129 + cs``, end of the -Ga128 block
+     - ``2 min(cs, 128 - cs) / 128``
+   * - ``C - 1 + cs``
+     - 1 for ``cs`` of 64 or more
+   * - ``C + 127 + cs``, end of the first -Gb128 block
+     - ``(128 - 2 cs) / 128`` for ``cs`` up to 64
+
+With ``MARKER.OWN`` at 165 (0.64) a lone stream marks between ``C - 97`` and
+``C + 159`` for any shift. A lower fraction lets the STF's own response through
+at large offsets, and a higher one leaves lone streams with shifts near 32 to
+wait for the third Gb128 block, which breaks the latency limit.
+
+The first marker by lane time sets the end marker, and on equal lane times the
+lowest lane, then stream 0, wins. Its lane time ``t_m`` is that of the sample
+that passed.
 
 *Passes.* When the history write of the last lag of window ``s`` is done, the
 lane starts an estimator pass for stream ``s``. The pass is tagged with the
-lane time of that last lag.
+lane time of that last lag. Kept passes are cleared when the lane disarms or
+restarts, so a pass of an earlier packet is never taken.
 
 Estimator lane (core domain, one per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,8 +327,9 @@ segment earlier than those after it, and their newest slot is one less.
 
 Operands are rounded to 10-bit I and Q first. At arming, the lane takes
 ``e = coarse_peak >> k``, an estimate of the peak Ga magnitude, and sets
-``shift = max(0, msb(e) - 8)``, where ``msb`` is the index of the leading one
-(0 for zero). An operand is then ``sat10((x + round) >>> shift)`` with
+``shift = max(0, msb(e) - 7)``, where ``msb`` is the index of the leading one
+(0 for zero). Because the sums are not settled, ``e`` lies below the true peak,
+and a shift of ``msb(e) - 8`` saturated operands of clean packets. An operand is then ``sat10((x + round) >>> shift)`` with
 ``round = 2^(shift-1)`` for a shift above 0, and ``sat10`` saturates to -511 to
 +511. Products are exact. The pass sums ``P1``, ``P2`` and ``P3`` are 28-bit
 complex values, which cannot overflow at ``W = 24``.
@@ -309,8 +358,11 @@ where ``cs_m`` is the cyclic shift of the stream that set the marker. For every
 lane and stream, the newest kept pass whose tag is at most ``T`` (that is,
 ``(T - tag) mod 2^16 < 2^15``) is taken. A stream whose Gb peak shows one segment
 early (a shift above 64) gives an earlier ``T``, so an older clean pass is taken,
-which costs nothing. A lane's sums ``L1``, ``L2``, ``L3`` are the sums of the
-taken passes of its streams (32-bit complex), and the lane counts as used when at
+which costs nothing. The taken pass is always among the four kept: its tag is at
+most ``T``, which is at most ``t_m - 129``, and tags of one stream lie 128 apart,
+so at most three completed passes lie between it and the marker.
+
+A lane's sums ``L1``, ``L2``, ``L3`` are the sums of the taken passes of its streams (32-bit complex), and the lane counts as used when at
 least one pass was taken.
 
 Offset estimator (core domain, one)
@@ -326,17 +378,20 @@ used.
 index of ``max(|x|, |y|)``. The pair is shifted so that this bit lands on bit 18:
 right by ``p - 18`` (arithmetic) or left by ``18 - p``.
 
-*CORDIC.* One pipelined CORDIC of 14 stages takes the six angles in turn. If
-``x < 0``, the vector is negated and the angle starts at -32768 (pi), else at 0.
-Stage ``i`` (0 to 13) then does
+*CORDIC.* One pipelined CORDIC of 14 stages takes the six angles in turn. Its
+angle ``z`` carries two guard bits: it is an 18-bit value that wraps, in units of
+pi/131072. If ``x < 0``, the vector is negated and ``z`` starts at -131072 (pi),
+else at 0. Stage ``i`` (0 to 13) then does
 
 .. code-block:: text
 
    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
-   A[i] = round(atan(2^-i) * 32768 / pi)
+   A[i] = round(atan(2^-i) * 131072 / pi)
 
-with ``z`` a 16-bit angle that wraps, in units of pi/32768.
+and the angle is ``(z + 2) >>> 2``, a 16-bit value that wraps, in units of
+pi/32768. Without the guard bits the worst error was 0.021 degrees, and with
+them it is 0.013 degrees.
 
 *Unwrapping and fit.* Per channel, with angles ``t1``, ``t2``, ``t3`` at one, two
 and three segments:
@@ -356,8 +411,10 @@ carrier lies above the local one. The weights are
 ``round(2^26 * u / (14 * k_c))`` for one, with ``k_c = 2 pi f_c T_seg 10^-6`` in
 radians per ppm, ``T_seg = 72.727 ns`` and ``u = pi / 32768``. For channels at
 60.48 and 62.64 GHz (the reset values) they are 8023 and 8309 for two channels
-and 16629 and 16055 for one. The fit turns at most 180 degrees a segment, so
-offsets up to about 110 ppm are unambiguous.
+and 16629 and 16055 for one. The unwrapping holds up to about 110 ppm, but the
+marker test lets the STF's own Gb response through above about 60 ppm, so the
+block is specified for offsets up to 60 ppm, above the 40 ppm that two 20 ppm
+oscillators can give.
 
 Sequencer and result
 ~~~~~~~~~~~~~~~~~~~~
@@ -374,13 +431,21 @@ The sequencer has four phases:
        change.
    * - Search
      - Lanes accumulate, arm and run passes. The first marker of any lane moves
-       to Report. On the same cycle the lowest lane, then stream 0, wins.
+       to Report.
    * - Report
      - Lanes stop their passes and select, the offset is computed, and the
-       packet is handed to the result stream. Then Hold-off.
+       packet is handed to the result stream. Then Hold-off. If no lane had a
+       pass to take, no packet is made, every lane disarms and Search starts
+       again at once.
    * - Hold-off
      - ``HOLDOFF`` core cycles pass, so the rest of the packet cannot be taken
        for a preamble. Then every lane disarms and Search starts again.
+
+The FIFOs of the four lanes can deliver one beat in different core cycles, one
+cycle apart. The sequencer therefore takes markers for three cycles after the
+first one and keeps the earliest by lane time, with the lowest lane, then stream
+0, on equal lane times. ``freeze`` rises with the first marker, so no pass starts
+in those cycles.
 
 A restart of the lanes (a gap, a sample-domain reset, or ``ENABLE`` rising)
 returns the sequencer to Search from any phase. A result not yet handed to the
@@ -415,6 +480,8 @@ case.
      - 4
    * - Accumulator pipeline and marker test
      - 4
+   * - Marker arbitration
+     - 3
    * - Pass selection and lane sums to the centre
      - 3
    * - Channel sums and normalization
@@ -426,10 +493,12 @@ case.
    * - Two result beats
      - 2
    * - Total
-     - 155
+     - 158
 
-The limit is 160 cycles, so 5 cycles remain, and no pipeline stage can be added
-on this path without taking it from another.
+The limit is 160 cycles, so 2 cycles remain, and no pipeline stage can be added
+on this path without taking it from another. The model puts the latest marker of
+a lone stream at ``C + 159`` samples, 91 cycles after the last STF sample rather
+than the 110 of the table, so the measured latency has about 20 cycles in hand.
 
 Clocks, resets and modes
 ------------------------

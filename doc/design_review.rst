@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two documents.
+Each finding below was shown with a concrete failing case. The fix is in the
+specification, and the last column names the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Shifts 0 and 96, W = 16: stream 1's last pass was cut off by the freeze,
+       and the older pass, negated as if its newest segment were -Ga128,
+       cancelled stream 0's three-segment sum.
+     - serious
+     - Passes carry the lane time of their last lag, four are kept per stream,
+       and the newest pass that ends before the estimated -Ga128 boundary is
+       taken, with no negation.
+     - Bench case ``two_streams_0_96``: two equal streams at shifts 0 and 96,
+       offset within the model's tolerance.
+   * - R2
+     - Stream 0 10 dB below stream 1: a coarse-peak threshold high enough to
+       reject the strong stream's Ga-to-Gb response never passed stream 0's Gb,
+       and the result came at 168 cycles.
+     - serious
+     - Each stream's Gb is tested at its own timing lag against its own window
+       peak, and the first stream to pass sets the marker.
+     - Bench case ``weak_stream0``, which prints its latency figure.
+   * - R3
+     - Summing all four lanes mixed two carriers: 64.4 degrees read for 63.3 and
+       65.6, about 44 kHz off with equal power and 79 kHz with one channel
+       10 dB weaker.
+     - serious
+     - Lanes are summed per channel, the CORDIC takes six angles and the fit
+       weighs each channel by its carrier.
+     - Model study and bench case ``channels_unequal`` (58.32 and 64.80 GHz,
+       channel 1 10 dB weaker).
+   * - R4
+     - One read port per history file cannot deliver four segments of a lag in
+       one cycle.
+     - minor
+     - Each lag pair is read as segments 0 and 1, then 2 and 3, and the pass
+       schedule is counted from it.
+     - Pass schedule in the specification; the bench's check that no history
+       read and write of a pass meet on a word.
+   * - R5
+     - With no packet, the largest of 128 noise sums crossed a usable marker
+       fraction about eight times a segment.
+     - serious
+     - A lane arms only after a stable coarse peak that stands ``ARM.RATIO / 8``
+       above the mean of the sums.
+     - Bench cases ``noise_only`` (no result) and ``noise_then_preamble``.
+   * - R6
+     - One idle beat in segment 15 shifted every lag, and a 20-cycle sample
+       reset left a stale peak 44 samples off.
+     - serious
+     - FIFO words carry their lag, a gap or either fast reset restarts the
+       search, and no marker is taken before four whole segments are stored
+       again.
+     - Bench cases ``gap_mid_preamble``, ``reset_smp_mid`` and
+       ``reset_core_mid``, each with an APB access and a sample beat in the first
+       cycle after the event.
+   * - R7
+     - With a shift of 32 the last STF segment reads +0.5 at stream 1's lag, not
+       -1, so negating it turned the three-segment sum by 180 degrees (24 ppm).
+     - serious
+     - No pass that contains the last STF segment is used.
+     - Model sweep of the shift, bench case ``shifts_sweep`` (0, 32, 64, 96).
+   * - R8
+     - Switching from the bypass to the gated clock 180 ps into a high phase
+       gave a 180 ps pulse at about half of all phases.
+     - serious
+     - The functional clock always passes the clock gate, whose enable is a
+       register, and the multiplexer switches only while both inputs are low.
+     - Four-state pulse test of each controller over 1,000 trigger phases.
+   * - R9
+     - Masking only synchronizer outputs in capture left the FIFO read registers
+       unmasked, so good parts failed at some trigger phases.
+     - serious
+     - Every register reached from the other fast clock is masked, and the list
+       is taken from the crossing check.
+     - Mask list in the integration notes and a capture simulation with the
+       triggers at different phases.
+   * - R10
+     - Complex multipliers on 16-bit operands cost 2,000 instances each, so the
+       design came to at least 62,000.
+     - serious
+     - Operands are rounded to 10 bits and W is set after the first synthesis.
+     - Cell count of the first synthesis in the run table, and the model's
+       offset error with and without the rounding.
+   * - R11
+     - A 40 ps macro clock lead at SS fell to 22 ps at FF and missed the macros'
+       50 ps hold by 2 ps on up to 2,100 pins.
+     - serious
+     - The lead is sized at FF (at least 35 ps there), the skew report shows it,
+       and remaining hold cells are in the size budget.
+     - Hold at FF in every mode in the sign-off run, and the clock report.
+   * - R12
+     - Four 75 um lane columns left 3 um for the centre logic.
+     - minor
+     - Lane columns of about 70 um and a centre of about 22 um, recomputed from
+       the first synthesis.
+     - Floorplan script and the placed utilization per column in the run
+       record.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With one stream present, stream 1's window holds noise whose peak is
+       about 1.2 times its mean, so its Gb test against its own peak passed in
+       about 70% of segments and set a false marker mid-STF.
+     - serious
+     - The Gb magnitude must also reach ``MARKER.COARSE`` of the lane's coarse
+       peak.
+     - Bench case ``single_stream``.
+   * - S2
+     - Shift 16 with the marker at stream 0's Gb: both of the two kept passes
+       contained -Ga128, and the clean one was gone.
+     - serious
+     - Four passes are kept per stream, since up to three completed passes can
+       lie between the boundary and the marker.
+     - Bench cases ``shifts_sweep`` and ``late_marker``.
+   * - S3
+     - In capture, registers fed by a crossing register on the second pulse
+       capture an unknown value but were not masked.
+     - serious
+     - The mask list also holds every register fed by a masked register on the
+       second pulse.
+     - Mask list in the integration notes.
+   * - S4
+     - ``pclk`` has no gate, so a mode change during its high phase cut a pulse,
+       and its number of captures depended on its phase.
+     - serious
+     - The tester keeps ``pclk`` low around every change of ``scan_mode`` and
+       ``scan_en`` and gives it a fixed number of pulses in capture.
+     - Tester rules in the interface description.
+   * - S5
+     - A sample reset or a gap during the report phase dropped ``res_tvalid``
+       mid-packet without ``res_tlast``.
+     - serious
+     - The result stream holds its own copy of a started packet and finishes it.
+       Only a core reset abandons it.
+     - Bench run with a sample reset while a packet waits on ``res_tready``.
+   * - S6
+     - The budget offered 43 spare cycles, but a marker from a stream shifted by
+       64 leaves 6.
+     - serious
+     - The latency budget is taken from the late-marker case (155 of 160).
+     - Bench case ``late_marker``, which prints its latency figure.
