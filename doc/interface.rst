@@ -164,7 +164,8 @@ back-pressure. Lane ``c`` holds two samples in bits ``32c+31:32c``, the earlier
 one in the low half. Each sample is signed 8-bit I in its low byte and signed
 8-bit Q in its high byte. A cycle with ``smp_tvalid`` low is a gap, which
 restarts the search in every lane. Beats are ignored while the sample domain is
-in reset.
+in reset, which lasts until the second ``clk_smp`` edge that sees ``smp_rst_n``
+high. The first beat taken after that counts as the first beat after a gap.
 
 Result stream
 -------------
@@ -240,7 +241,9 @@ Registers
 ---------
 
 APB3 with 32-bit data and no wait states: ``pready`` is high in the access phase
-of every transfer once ``presetn`` is released, and low while it is asserted.
+of every transfer once the register domain is out of reset. ``pready`` is low
+while ``presetn`` is low and until the second ``pclk`` edge that sees it high, so
+a transfer in those cycles waits.
 Bits not listed read as 0. A read or write of an address not listed, or a write
 to a read-only register, completes with ``pslverr`` high and changes nothing.
 
@@ -275,7 +278,7 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x014
      - ``MARKER``
      - RW, configuration
-     - 7:0 ``OWN`` (165), 15:8 ``COARSE`` (128)
+     - 7:0 ``OWN`` (150), 15:8 ``COARSE`` (128)
    * - 0x018
      - ``STREAMS``
      - RW, configuration
@@ -347,10 +350,12 @@ Requests that meet
 Resets
 ------
 
-Each domain has its own active-low reset, synchronized inside the block. Every
-reset must be held low for at least 8 cycles of its own clock while that clock
-runs. No port accepts a transfer while the logic behind it is in reset, and the
-first cycle after a reset ends is a normal cycle.
+Each domain has its own active-low reset, synchronized inside the block by two
+flip-flops. Every reset must be held low for at least 8 cycles of its own clock
+while that clock runs. A domain leaves reset at the second edge of its clock
+that sees its reset pin high. No port accepts a transfer while the logic behind
+it is in reset, and the first cycle after a domain leaves reset is a normal
+cycle.
 
 .. list-table::
    :header-rows: 1

@@ -217,7 +217,12 @@ as well (39-bit).
 * the coarse peak is not 0,
 * the coarse lag has stayed within one lag (modulo 128) of the previous
   segment's coarse lag for ``ARM.SEGMENTS`` segments in a row (the count
-  starts after segment 0 and stops at 15),
+  starts after segment 0, stops at 15 and is cleared whenever the lane
+  disarms). With ``TWO`` set, a coarse lag within one lag of the previous
+  one plus or minus ``d`` (see the stream positions) also counts, because
+  the peak can move between two streams of nearly equal power. A segment
+  adds to the count only when it also meets the ratio test below, and a
+  segment that fails the ratio test clears the count,
 * ``coarse_peak * 1024 >= ARM.RATIO * total``, so the peak stands at least
   ``ARM.RATIO / 8`` times above the mean of the 128 sums. ``ARM.RATIO`` is an
   8-bit value in eighths.
@@ -225,10 +230,20 @@ as well (39-bit).
 Arming is the block's packet detection. Idle noise gives a peak of at most
 about 2.1 times the mean, so it never arms with the reset ratio of 4.
 
-*Disarming.* An armed lane whose arming test fails in ``ARM.SEGMENTS`` segments
-in a row disarms, and its windows, fine timing and kept passes are cleared. A
+*Disarming.* An armed lane disarms at the end of a segment when its arming test
+has failed in ``ARM.SEGMENTS`` segments in a row, or when its coarse peak has
+fallen below half of the highest coarse peak since it armed
+(``2 * coarse_peak < highest``). Its windows, fine timing, kept passes and
+stability count are then cleared, as at the end of hold-off and on a restart. A
 lane that armed on a preamble whose CEF never gave a marker therefore returns to
 the search instead of waiting on a stale lag.
+
+The sums of the lost preamble decay for several segments after this rule
+disarms a lane, and they can still pass the arming test. Such a lane therefore
+arms again only at the end of a segment whose coarse peak is at least the
+previous segment's coarse peak, because the sums of a new preamble grow. The
+condition is dropped when the lane arms, at the end of hold-off and on a
+restart.
 
 *Stream positions.* A coarse peak belongs to the stronger stream, which can be
 either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128),
@@ -295,10 +310,13 @@ around the CEF start ``C``:
    * - ``C + 127 + cs``, end of the first -Gb128 block
      - ``(128 - 2 cs) / 128`` for ``cs`` up to 64
 
-With ``MARKER.OWN`` at 165 (0.64) a lone stream marks between ``C - 97`` and
-``C + 159`` for any shift. A lower fraction lets the STF's own response through
-at large offsets, and a higher one leaves lone streams with shifts near 32 to
-wait for the third Gb128 block, which breaks the latency limit.
+With ``MARKER.OWN`` at 150 (0.59), a lone stream marked between ``C - 97`` and
+``C + 161`` at every shift in the model's runs. The latency limit allows up to
+``C + 195``, because the steps of the latency table after the marker take 48
+cycles. At 165, a lone stream with a shift of 32 to 35 sometimes passes none of the three
+responses and marks at the end of the +Gb128 block near ``C + 415``, which breaks
+the latency limit. A lower fraction lets the STF's own response through more
+often at large offsets.
 
 The first marker by lane time sets the end marker, and on equal lane times the
 lowest lane, then stream 0, wins. Its lane time ``t_m`` is that of the sample
@@ -411,10 +429,32 @@ carrier lies above the local one. The weights are
 ``round(2^26 * u / (14 * k_c))`` for one, with ``k_c = 2 pi f_c T_seg 10^-6`` in
 radians per ppm, ``T_seg = 72.727 ns`` and ``u = pi / 32768``. For channels at
 60.48 and 62.64 GHz (the reset values) they are 8023 and 8309 for two channels
-and 16629 and 16055 for one. The unwrapping holds up to about 110 ppm, but the
-marker test lets the STF's own Gb response through above about 60 ppm, so the
-block is specified for offsets up to 60 ppm, above the 40 ppm that two 20 ppm
-oscillators can give.
+and 16629 and 16055 for one. The unwrapping holds up to about 110 ppm, but at
+large offsets the marker test lets the STF's own Gb response through before the
+CEF, which gives no packet or a wrong marker time. The model gave these early
+markers in 192 packets at 10 dB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - 30 ppm
+     - 40 ppm
+     - 50 ppm
+     - 60 ppm
+   * - One stream
+     - 0
+     - 0
+     - 1
+     - 87
+   * - Two streams of equal power, shifts 0 and 96
+     - 0
+     - 21
+     - 122
+     - 191
+
+The block is specified for offsets up to 40 ppm, which two 20 ppm oscillators
+can give.
 
 Sequencer and result
 ~~~~~~~~~~~~~~~~~~~~
@@ -435,8 +475,7 @@ The sequencer has four phases:
    * - Report
      - Lanes stop their passes and select, the offset is computed, and the
        packet is handed to the result stream. Then Hold-off. If no lane had a
-       pass to take, no packet is made, every lane disarms and Search starts
-       again at once.
+       pass to take, no packet is made, but Hold-off follows all the same.
    * - Hold-off
      - ``HOLDOFF`` core cycles pass, so the rest of the packet cannot be taken
        for a preamble. Then every lane disarms and Search starts again.
@@ -497,7 +536,7 @@ case.
 
 The limit is 160 cycles, so 2 cycles remain, and no pipeline stage can be added
 on this path without taking it from another. The model puts the latest marker of
-a lone stream at ``C + 159`` samples, 91 cycles after the last STF sample rather
+a lone stream at ``C + 160`` samples, 92 cycles after the last STF sample rather
 than the 110 of the table, so the measured latency has about 20 cycles in hand.
 
 Clocks, resets and modes

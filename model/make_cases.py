@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+"""Writes the top-level test cases into tests/cases/ from the model."""
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from preamble import (CEF_START, DEFAULT_CARRIERS_GHZ, PREAMBLE_SAMPLES, SEGMENT,  # noqa: E402
+                      STF_SEGMENTS, Scene, offset_weights, pack_beats)
+from sync_model import Config, Model  # noqa: E402
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+CASE_CONFIG = Config()
+
+
+@dataclass
+class Packet:
+    line: int
+    streams: list
+    data_lines: int = 300
+    channel_gain_db: tuple = (0.0, 0.0)
+
+
+@dataclass
+class Case:
+    name: str
+    lines: int
+    packets: list
+    config: Config = field(default_factory=lambda: CASE_CONFIG)
+    offset_ppm: float = 20.0
+    snr_db: float = 5.0
+    carriers_ghz: tuple = DEFAULT_CARRIERS_GHZ
+    disturbances: list = field(default_factory=list)
+    ready_low: tuple = None
+    seed: int = 1
+
+
+def build(case):
+    rng = np.random.default_rng(case.seed)
+    scene = Scene(2 * case.lines, rng, carriers_ghz=case.carriers_ghz)
+    for packet in case.packets:
+        data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
+        scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db)
+    i, q = scene.finish(case.offset_ppm, case.snr_db)
+    return scene, i, q
+
+
+def run_model(case, i, q, slips=None, moved=None, trace=False):
+    """Packets of a case. moved is (index, beat change, length change) of one disturbance."""
+    slips = slips or {}
+    model = Model(replace(case.config, **slips), trace=trace)
+    model.carriers_ghz = case.carriers_ghz
+    model.ready_low = case.ready_low
+    disturbances = []
+    for index, disturbance in enumerate(case.disturbances):
+        config = disturbance.get("config")
+        if config is not None:
+            config = replace(config, **slips)
+        beat = disturbance["beat"]
+        length = disturbance["length"]
+        if moved is not None and moved[0] == index:
+            beat += moved[1]
+            length += moved[2]
+        disturbances.append((disturbance["kind"], beat, length, config))
+    return model.run(i, q, disturbances)
+
+
+def outcome(packets):
+    return [(p["beat0"], p["beat1"], p["dropped"]) for p in packets]
+
+
+def placed(packets):
+    """The packets with lane times and timing lags taken back to the sample count of the case.
+
+    Moving a restart moves lane time 0, so this is what must not change when a
+    disturbance moves.
+    """
+    found = []
+    for p in packets:
+        origin = 2 * p["origin_line"]
+        timing = tuple(sorted((key, (lag + origin) % SEGMENT if valid else None)
+                              for key, (lag, valid) in p["timing"].items()))
+        found.append((p["marker_sample"], p["offset"], p["offset_valid"], p["channel_valid"],
+                      p["lanes_used"], p["marker_lane"], p["marker_stream"], p["sequence"],
+                      p["dropped"], timing))
+    return found
+
+
+def moves(disturbance):
+    """Changes of beat and length that the RTL's synchronizers and flushes may make."""
+    found = [(-4, 0), (4, 0)]
+    if disturbance["kind"] in ("smp_reset", "core_reset"):
+        found += [(0, -4), (0, 4)]
+    return found
+
+
+def true_values(case, scene, packet_index, origin_line):
+    """Latency reference and true timings of one packet, in the lane time of origin_line."""
+    record = scene.packets[packet_index]
+    cef = record["start"] + CEF_START
+    values = {
+        "stf_last_beat": (cef - 1) // 2,
+        "cef_start_lane_time": (cef - 2 * origin_line) & 0xFFFF,
+    }
+    for lane in range(4):
+        for stream, spec in enumerate(record["streams"]):
+            if spec is None:
+                continue
+            values["true_timing_lane%d_stream%d" % (lane, stream)] = \
+                (cef - 1 + spec[0] - 2 * origin_line) % SEGMENT
+    return values
+
+
+def nearest_packet(scene, marker_line):
+    best = 0
+    for index, record in enumerate(scene.packets):
+        if record["start"] // 2 <= marker_line + 200:
+            best = index
+    return best
+
+
+def write_case(case, directory, check_slip=True):
+    """Write NAME.smp and NAME.exp.
+
+    NAME.smp has one line per sample beat, the 32 hex digits of smp_tdata with
+    lane 3 first. NAME.exp has one "key = value" line per field: the registers,
+    the disturbances, the expected packets in order and the true values behind
+    them. Line 0 is lag pair 0, so smp_tvalid is low before it, and the
+    registers are written and ENABLE is set before it. A packet's lane time 0 is
+    the even sample of its lane_time_origin_line. A gap is one idle cycle before
+    line beat. An smp_reset holds smp_rst_n low while lines beat to beat +
+    length - 1 are presented, and they are lost, together with the beats
+    before it that are still in flight. A core_reset holds core_rst_n
+    low for length core cycles from the cycle in which line beat is presented.
+    A configure holds smp_tvalid low before line beat while ENABLE is cleared,
+    the listed registers are written and ENABLE is set again. Every register
+    field is listed, and registers_changed names those that differ from their
+    reset values.
+
+    With ready_low_line and ready_high_line, res_tready is held low from the
+    cycle in which the first of these lines is presented to the cycle in which
+    the second one is, and high otherwise. A packet with dropped = 1 is a
+    result that the block drops. The SEQUENCE of beat0 numbers every result
+    since the core reset, dropped ones too, and the port_sequence of a packet
+    that is sent is the value that the port shows.
+
+    The hold-off end is moved by 128 samples either way, and the case is
+    refused if any packet changes, so that the result does not rest on the
+    model's estimate of the report time. Each disturbance is moved by 4 beats
+    either way, and each reset is made 4 beats or cycles longer and shorter,
+    and the case is refused if any packet changes other than by the move of
+    lane time 0, so that the result does not rest on the beats that the RTL's
+    synchronizers and flushes lose.
+    """
+    scene, i, q = build(case)
+    packets = run_model(case, i, q)
+    if check_slip:
+        for slips in ({"holdoff_slip": -128}, {"holdoff_slip": 128}):
+            if outcome(run_model(case, i, q, slips)) != outcome(packets):
+                raise SystemExit("%s: result depends on %s" % (case.name, slips))
+        for index, disturbance in enumerate(case.disturbances):
+            for beat, length in moves(disturbance):
+                if placed(run_model(case, i, q, moved=(index, beat, length))) != placed(packets):
+                    raise SystemExit("%s: result depends on moving %s by %+d beats, length %+d"
+                                     % (case.name, disturbance["kind"], beat, length))
+
+    lines = pack_beats(i, q)
+    with open(os.path.join(directory, case.name + ".smp"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    out = ["case = %s" % case.name, "lines = %d" % case.lines, "seed = %d" % case.seed,
+           "window = %d" % case.config.window]
+    for key, value in case.config.registers().items():
+        out.append("%s = %d" % (key, value))
+    out.append("registers_changed = %s" % (",".join(case.config.changed_registers()) or "none"))
+    out += ["carrier0_ghz = %.2f" % case.carriers_ghz[0],
+            "carrier1_ghz = %.2f" % case.carriers_ghz[1],
+            "true_offset_ppm = %.3f" % case.offset_ppm,
+            "snr_db = %.1f" % case.snr_db,
+            "preambles = %d" % len(case.packets)]
+    for index, packet in enumerate(case.packets):
+        prefix = "preamble%d." % index
+        out.append(prefix + "start_line = %d" % (scene.packets[index]["start"] // 2))
+        for stream, spec in enumerate(packet.streams):
+            if spec is not None:
+                out.append(prefix + "stream%d_shift = %d" % (stream, spec[0]))
+                out.append(prefix + "stream%d_power_db = %.1f" % (stream, spec[1]))
+        out.append(prefix + "channel1_gain_db = %.1f" % packet.channel_gain_db[1])
+    out.append("disturbances = %d" % len(case.disturbances))
+    for index, disturbance in enumerate(case.disturbances):
+        prefix = "disturbance%d." % index
+        for key in ("kind", "beat", "length"):
+            out.append(prefix + "%s = %s" % (key, disturbance[key]))
+        restarts = [p["origin_line"] for p in packets if p["origin_line"] > disturbance["beat"]]
+        if restarts:
+            out.append(prefix + "restart_line = %d" % min(restarts))
+        if "config" in disturbance:
+            for key, value in disturbance["config"].registers().items():
+                out.append(prefix + "%s = %d" % (key, value))
+            out.append(prefix + "registers_changed = %s"
+                       % (",".join(disturbance["config"].changed_registers()) or "none"))
+    if case.ready_low:
+        out += ["ready_low_line = %d" % case.ready_low[0],
+                "ready_high_line = %d" % case.ready_low[1],
+                "dropped = %d" % sum(p["dropped"] for p in packets),
+                "results = %d" % sum(not p["dropped"] for p in packets)]
+    out.append("packets = %d" % len(packets))
+    summary = []
+    for index, packet in enumerate(packets):
+        prefix = "packet%d." % index
+        origin = packet["origin_line"]
+        source = nearest_packet(scene, packet["marker_line"])
+        out += [prefix + "beat0 = %016x" % packet["beat0"],
+                prefix + "beat1 = %016x" % packet["beat1"],
+                prefix + "offset = %d" % packet["offset"],
+                prefix + "offset_valid = %d" % packet["offset_valid"],
+                prefix + "channel_valid = %d" % packet["channel_valid"],
+                prefix + "lanes_used = %d" % packet["lanes_used"],
+                prefix + "marker_lane = %d" % packet["marker_lane"],
+                prefix + "marker_stream = %d" % packet["marker_stream"],
+                prefix + "marker_time = %d" % packet["marker_time"],
+                prefix + "sequence = %d" % packet["sequence"]]
+        if case.ready_low:
+            out.append(prefix + "dropped = %d" % packet["dropped"])
+            if not packet["dropped"]:
+                out.append(prefix + "port_sequence = %d" % packet["port_sequence"])
+        for (lane, stream), (lag, valid) in sorted(packet["timing"].items()):
+            out.append(prefix + "timing_lane%d_stream%d = %d" % (lane, stream, lag))
+            out.append(prefix + "timing_valid_lane%d_stream%d = %d" % (lane, stream, int(valid)))
+        out += [prefix + "offset_ppm = %.4f" % packet["offset_ppm"],
+                prefix + "lane_time_origin_line = %d" % origin,
+                prefix + "marker_line = %d" % packet["marker_line"],
+                prefix + "preamble = %d" % source]
+        truth = true_values(case, scene, source, origin)
+        for key, value in truth.items():
+            out.append(prefix + "%s = %d" % (key, value))
+        error = packet["offset_ppm"] - case.offset_ppm if packet["offset_valid"] else float("nan")
+        if packet["offset_valid"]:
+            out.append(prefix + "offset_error_ppm = %.4f" % error)
+        summary.append((index, packet["offset_ppm"], error,
+                        (packet["marker_time"] - truth["cef_start_lane_time"] + 0x8000) % 0x10000 - 0x8000,
+                        packet["marker_stream"], packet["lanes_used"], packet["dropped"]))
+    with open(os.path.join(directory, case.name + ".exp"), "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    return summary
+
+
+def mid_segment_line(start, lag_pair):
+    """First line at or after start whose lag pair (counted from line 0) is lag_pair."""
+    return start + (lag_pair - start) % 64
+
+
+def cases():
+    both, one = offset_weights((58.32, 64.80))
+    unequal = replace(CASE_CONFIG, weight_both=tuple(both), weight_one=tuple(one))
+    stf_line = STF_SEGMENTS * SEGMENT // 2
+    found = [
+        Case("two_streams_0_96", 2600, [Packet(300, [(0, 0.0), (96, 0.0)], 500)], seed=11),
+        Case("weak_stream0", 2600, [Packet(300, [(0, -10.0), (96, 0.0)], 500)], seed=12),
+        # A lone stream at shift 33 marks at C - 96, C + 32 or C + 160, and this
+        # seed gives C + 160, about the latest marker of a lone stream at any shift.
+        Case("late_marker", 2600, [Packet(300, [None, (33, 0.0)], 500)],
+             config=replace(CASE_CONFIG, shift1=33), seed=3),
+        Case("channels_unequal", 2600,
+             [Packet(300, [(0, 0.0), (96, 0.0)], 500, channel_gain_db=(0.0, -10.0))],
+             config=unequal, offset_ppm=30.0, snr_db=10.0, carriers_ghz=(58.32, 64.80), seed=14),
+        Case("noise_only", 5800, [], seed=15),
+        Case("noise_then_preamble", 4400, [Packet(2300, [(0, 0.0), (96, -3.0)], 300)], seed=16),
+        Case("single_stream", 2600, [Packet(300, [(0, 0.0), None], 500)], seed=21),
+    ]
+
+    # A preamble cut in the middle of its STF, then a whole one. After a gap or
+    # a sample-domain reset the cut preamble still gets a packet. After a
+    # core-domain reset its marker finds no pass and gives no packet, but
+    # hold-off runs all the same. The shorter hold-off lets the second
+    # preamble through in every case.
+    disturbed = {"gap_mid_preamble": ("gap", 1), "reset_smp_mid": ("smp_reset", 20),
+                 "reset_core_mid": ("core_reset", 20)}
+    for offset, (name, (kind, length)) in enumerate(disturbed.items()):
+        first = 200
+        cut = mid_segment_line(first + stf_line // 2, 20)
+        second = first + PREAMBLE_SAMPLES // 2 + 900
+        disturbance = {"kind": kind, "beat": cut, "length": length}
+        found.append(Case(name, second + PREAMBLE_SAMPLES // 2 + 400,
+                          [Packet(first, [(0, 0.0), (96, -3.0)], 900),
+                           Packet(second, [(0, 0.0), (96, -3.0)], 400)],
+                          config=replace(CASE_CONFIG, holdoff=1536),
+                          disturbances=[disturbance], seed=17 + offset))
+
+    # A shift of 64 between two streams puts P + d and P - d on one lag, so the
+    # 64 of the sweep is a lone stream 0 with that shift.
+    sweep = []
+    changes = []
+    line = 100
+    for shift in (0, 32, 64, 96):
+        if shift in (0, 64):
+            streams = [(shift, 0.0), None]
+            config = replace(CASE_CONFIG, two=0, shift0=shift)
+        else:
+            streams = [(0, 0.0), (shift, 0.0)]
+            config = replace(CASE_CONFIG, shift1=shift)
+        if shift == 0:
+            first_config = config
+        else:
+            changes.append({"kind": "configure", "beat": line - 96, "length": 0, "config": config})
+        sweep.append(Packet(line, streams, 150))
+        line += PREAMBLE_SAMPLES // 2 + 150 + 160
+    found.append(Case("shifts_sweep", line, sweep, config=first_config, disturbances=changes, seed=22))
+
+    workload = []
+    line = 150
+    for index in range(3):
+        workload.append(Packet(line, [(0, 0.0), (96, -3.0)], 900))
+        line += PREAMBLE_SAMPLES // 2 + 900
+    found.append(Case("workload", line + 100, workload,
+                      config=replace(CASE_CONFIG, holdoff=1536), seed=23))
+
+    # The first packet waits on res_tready low while the second preamble's
+    # result comes and is dropped. The third follows once the first is sent.
+    spacing = PREAMBLE_SAMPLES // 2 + 3500
+    starts = [200 + index * spacing for index in range(3)]
+    found.append(Case("drop_rule", starts[-1] + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(start, [(0, 0.0), (96, -3.0)], 3500) for start in starts],
+                      ready_low=(starts[0], starts[1] + spacing // 2), seed=24))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--directory", default=CASE_DIR)
+    parser.add_argument("--window", type=int, default=CASE_CONFIG.window,
+                        help="WINDOW of the RTL, lags per stream")
+    args = parser.parse_args()
+    os.makedirs(args.directory, exist_ok=True)
+    for case in cases():
+        if args.names and case.name not in args.names:
+            continue
+        case.config = replace(case.config, window=args.window)
+        for disturbance in case.disturbances:
+            if "config" in disturbance:
+                disturbance["config"] = replace(disturbance["config"], window=args.window)
+        for packet, offset, error, marker, stream, used, dropped in write_case(case, args.directory):
+            print("%-20s packet %d: offset %9.4f ppm, error %8.4f ppm, marker at C%+5d, stream %d, "
+                  "lanes used %x%s" % (case.name, packet, offset, error, marker, stream, used,
+                                       ", dropped" if dropped else ""))
+        if not args.names or case.name in args.names:
+            print("%-20s written" % case.name)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,356 @@
+"""Loss studies of the synchronizer model, run by sync_model.py --study."""
+
+import math
+import time
+from dataclasses import replace
+
+import numpy as np
+
+from preamble import CEF_START, PREAMBLE_SAMPLES, SEGMENT, STF_SEGMENTS, Scene
+from sync_model import LATEST_MARKER, Config, Model
+
+RESET = Config()
+
+
+def simulate(config, streams, offset_ppm, snr_db, seed, lines=2400, start_line=300,
+             data_lines=None, model_hook=None):
+    """One packet in noise. Returns the packets and the lane time of the CEF start."""
+    rng = np.random.default_rng(seed)
+    scene = Scene(2 * lines, rng)
+    start = 2 * start_line + 1 + int(rng.integers(0, 64))
+    data = 2 * lines - start - PREAMBLE_SAMPLES if data_lines is None else 2 * data_lines
+    scene.add_packet(start, streams, data)
+    i, q = scene.finish(offset_ppm, snr_db)
+    model = Model(config)
+    if model_hook:
+        model_hook(model)
+    packets = model.run(i, q)
+    return packets, start + CEF_START - 128
+
+
+def timing_errors(packet, streams, cef):
+    errors = []
+    for lane in range(4):
+        for stream, spec in enumerate(streams):
+            if spec is None:
+                continue
+            lag, valid = packet["timing"][(lane, stream)]
+            if valid:
+                errors.append((lag - (cef - 1 + spec[0]) + 64) % SEGMENT - 64)
+    return errors
+
+
+def rms(values):
+    return math.sqrt(sum(v * v for v in values) / len(values)) if values else float("nan")
+
+
+def loss_study(trials):
+    print("Offset and timing loss, streams at shifts 0 and 96 of equal power, 20 ppm,")
+    print("%d packets per SNR, reset registers" % trials)
+    variants = [
+        ("floating point", dict(delay_rounding=False, operand_rounding=False, fixed_angles=False)),
+        ("23-bit delay", dict(delay_rounding=True, operand_rounding=False, fixed_angles=False)),
+        ("10-bit operands", dict(delay_rounding=True, operand_rounding=True, fixed_angles=False)),
+        ("bit-accurate", dict()),
+        ("bit-accurate, msb(e) - 8", dict(operand_margin=-1)),
+    ]
+    streams = [(0, 0.0), (96, 0.0)]
+    snrs = (0.0, 5.0, 10.0, 20.0, 30.0)
+    print("%-26s" % "variant" + "".join("%8s" % ("%d dB" % s) for s in snrs) + "   rms offset error, ppm")
+    timing = {}
+    missing = {}
+    for name, switches in variants:
+        config = replace(RESET, **switches)
+        row = []
+        for snr in snrs:
+            errors = []
+            lags = []
+            missing[(name, snr)] = []
+            for seed in range(trials):
+                packets, cef = simulate(config, streams, 20.0, snr, 1000 + seed)
+                if packets and packets[0]["offset_valid"]:
+                    errors.append(packets[0]["offset_ppm"] - 20.0)
+                    lags += timing_errors(packets[0], streams, cef)
+                else:
+                    missing[(name, snr)].append(1000 + seed)
+            row.append(rms(errors))
+            timing[(name, snr)] = lags
+        print("%-26s" % name + "".join("%8.3f" % value for value in row))
+    print("packets missing or without a valid offset, left out above (seeds):")
+    for name, _ in variants:
+        print("%-26s %s" % (name, "  ".join("%d dB: %s" % (snr, missing[(name, snr)] or "none")
+                                             for snr in snrs)))
+    print("timing error, rms in lags (fraction exact):")
+    for name in ("floating point", "23-bit delay"):
+        cells = []
+        for snr in snrs:
+            lags = timing[(name, snr)]
+            exact = sum(1 for v in lags if v == 0) / max(len(lags), 1)
+            cells.append("%5.2f (%4.2f)" % (rms(lags), exact))
+        print("%-26s %s" % (name, "  ".join(cells)))
+    print()
+
+
+def sweep_config(shift):
+    """Registers and streams for a stream 1 shift of the sweep.
+
+    A difference of 64 between the two shifts is not allowed, so 0 and 64 are
+    a lone stream 0 with that shift.
+    """
+    if shift in (0, SEGMENT // 2):
+        return replace(RESET, two=0, shift0=shift), [(shift, 0.0), None]
+    return replace(RESET, shift1=shift), [(0, 0.0), (shift, 0.0)]
+
+
+def shift_sweep(trials):
+    print("Stream 1 shift sweep, equal power, 10 dB, 30 ppm, %d packets each" % trials)
+    print("%5s %6s %6s %9s %9s %12s %10s %9s" % ("shift", "marker", "stream", "clean", "timing",
+                                                "marker range", "lanes used", "error"))
+    for shift in range(0, 128, 16):
+        config, streams = sweep_config(shift)
+        markers = []
+        sources = []
+        clean = 0
+        total = 0
+        timing_ok = 0
+        timings = 0
+        used = []
+        errors = []
+        for seed in range(trials):
+            packets, cef = simulate(config, streams, 30.0, 10.0, 2000 + 37 * shift + seed)
+            if not packets:
+                errors.append(float("nan"))
+                continue
+            packet = packets[0]
+            markers.append(packet["marker_time"] - cef)
+            sources.append(packet["marker_stream"])
+            for tag in packet["taken"].values():
+                total += 1
+                clean += tag <= cef - SEGMENT - 1
+            lags = timing_errors(packet, streams, cef)
+            timings += len(lags)
+            timing_ok += sum(1 for v in lags if v == 0)
+            used.append(bin(packet["lanes_used"]).count("1"))
+            errors.append(packet["offset_ppm"] - 30.0 if packet["offset_valid"] else float("nan"))
+        marker = "%+d" % int(np.median(markers)) if markers else "none"
+        spread = "%d..%d" % (min(markers), max(markers)) if markers else ""
+        print("%5d %6s %6s %5d/%-3d %5d/%-3d %12s %10.1f %9.3f"
+              % (shift, marker, "s%d" % int(np.median(sources)) if sources else "",
+                 clean, total, timing_ok, timings, spread, np.mean(used) if used else 0.0, rms(errors)))
+    print("shift: 0 and 64 are a lone stream 0; marker: median lane time of the marker minus the")
+    print("CEF start, and its range; clean: taken passes that end before the last STF segment;")
+    print("timing: exact timings out of the expected ones; lanes used: mean of 4; error: rms")
+    print("offset error in ppm, nan when a packet had no valid offset")
+    print()
+
+
+def early_markers(trials):
+    print("Markers before the CEF, one stream at 10 dB with multipath, %d packets" % trials)
+    for label, config in (("reset", replace(RESET, two=0)),
+                          ("LEAK.SHIFT 3", replace(RESET, two=0, leak_shift=3)),
+                          ("LEAK.SHIFT 4", replace(RESET, two=0, leak_shift=4))):
+        early = 0
+        found = 0
+        for seed in range(trials):
+            packets, cef = simulate(config, [(0, 0.0), None], 20.0, 10.0, 3000 + seed)
+            if packets:
+                found += 1
+                early += packets[0]["marker_time"] < cef
+        print("  %-14s %d of %d packets marked before the CEF" % (label, early, found))
+    print()
+
+
+def idle_noise(segments):
+    print("Idle noise over %d segments, reset registers: arming events and the largest coarse" % segments)
+    print("peak over the mean of the 128 sums, from segment 3 on (when arming can start) and")
+    print("once settled")
+    config = RESET
+    for snr in (-10.0, 0.0, 10.0, 20.0):
+        rng = np.random.default_rng(4000 + int(snr))
+        scene = Scene(128 * (segments + 5), rng)
+        i, q = scene.finish(0.0, snr)
+        model = Model(config)
+        armed = []
+        model.on_arm = armed.append
+        ratios = []
+
+        def record(text, ratios=ratios):
+            if text.startswith("segment") and "coarse lag" in text:
+                parts = text.split()
+                peak = int(parts[parts.index("peak") + 1])
+                total = int(parts[parts.index("total") + 1])
+                ratios.append((int(parts[1]), peak * 128 / max(total, 1)))
+
+        model.trace = record
+        packets = model.run(i, q)
+        eligible = max(r for n, r in ratios if n >= 3)
+        settled = max(r for n, r in ratios if n >= 8 << config.leak_shift)
+        print("  noise %5.1f LSB rms: %d arms, %d packets, peak/mean %.2f, settled %.2f "
+              "(arming needs %.2f)" % (scene.level / 10 ** (snr / 20), len(armed),
+                                       len(packets), eligible, settled, config.arm_ratio / 8))
+    print()
+
+
+def holdoff_study(trials):
+    print("Hold-off: packets per preamble followed by 3000 beats of data, 5 dB, %d runs" % trials)
+    for holdoff in (256, 512, 1024, 1536, 4096):
+        config = replace(RESET, holdoff=holdoff)
+        counts = []
+        for seed in range(trials):
+            packets, _ = simulate(config, [(0, 0.0), (96, -3.0)], 20.0, 5.0, 5000 + seed,
+                                  lines=5000, start_line=200)
+            counts.append(len(packets))
+        print("  HOLDOFF %5d: packets per preamble %s" % (holdoff, sorted(set(counts))))
+    print()
+
+
+def stream_cases(trials):
+    print("Stream cases at 5 dB, 20 ppm, %d packets each, reset registers: marker stream and" % trials)
+    print("lane time after the CEF start, timings swapped between the streams, lanes used,")
+    print("rms offset error")
+    cases = (
+        ("shifts 0 and 96", [(0, 0.0), (96, 0.0)], 96, 1),
+        ("shifts 0 and 32", [(0, 0.0), (32, 0.0)], 32, 1),
+        ("stream 1 3 dB weaker, 96", [(0, 0.0), (96, -3.0)], 96, 1),
+        ("weak stream 0, 96", [(0, -10.0), (96, 0.0)], 96, 1),
+        ("weak stream 0, 32", [(0, -10.0), (32, 0.0)], 32, 1),
+        ("stream 1 absent, 96", [(0, 0.0), None], 96, 1),
+        ("lone stream 1, 96", [None, (96, 0.0)], 96, 1),
+        ("one stream, TWO 0", [(0, 0.0), None], 96, 0),
+    )
+    for name, streams, shift, two in cases:
+        run_config = replace(RESET, shift1=shift, two=two)
+        markers = []
+        swapped = 0
+        used = []
+        errors = []
+        for seed in range(trials):
+            packets, cef = simulate(run_config, streams, 20.0, 5.0, 6000 + seed)
+            if not packets:
+                continue
+            packet = packets[0]
+            markers.append("s%d%+d" % (packet["marker_stream"], packet["marker_time"] - cef))
+            for lane in range(4):
+                lags = [packet["timing"][(lane, s)][0] for s in (0, 1)]
+                present = [s for s in (0, 1) if streams[s] is not None]
+                truth = {s: (cef - 1 + streams[s][0]) % SEGMENT for s in present}
+                if all(lags[1 - s] == truth[s] and lags[s] != truth[s] for s in present):
+                    swapped += 1
+            used.append(bin(packet["lanes_used"]).count("1"))
+            errors.append(packet["offset_ppm"] - 20.0 if packet["offset_valid"] else float("nan"))
+        common = max(sorted(set(markers)), key=markers.count) if markers else "none"
+        print("  %-25s marker %-8s (%d of %d) swapped lanes %2d of %2d, lanes used %.1f, "
+              "error %.3f" % (name, common, markers.count(common), len(markers), swapped,
+                              4 * trials, np.mean(used) if used else 0, rms(errors)))
+    print()
+
+
+def lone_stream_markers(trials):
+    print("Marker of one stream alone, 10 dB, 20 ppm, %d packets per shift: the stream is" % trials)
+    print("stream 1 with its shift in STREAMS.SHIFT1 (stream 0 at 64 for 64), and each entry")
+    print("gives the marker lane times minus the CEF start")
+    rows = []
+    latest = []
+    for shift in range(128):
+        config, streams = sweep_config(shift)
+        if shift not in (0, SEGMENT // 2):
+            streams = [None, (shift, 0.0)]
+        times = []
+        for seed in range(trials):
+            packets, cef = simulate(config, streams, 20.0, 10.0, 7000 + 11 * shift + seed)
+            if packets:
+                times.append(packets[0]["marker_time"] - cef)
+        rows.append("%3d:%s" % (shift, "/".join("%+d" % t for t in sorted(set(times))) or "none"))
+        latest += [(t, shift) for t in times]
+    for start in range(0, len(rows), 6):
+        print("  " + "  ".join("%-18s" % row for row in rows[start:start + 6]))
+    late = [(t, shift) for t, shift in latest if t > LATEST_MARKER]
+    print("  latest marker C%+d at shift %d; %d of %d markers after C + %d: %s"
+          % (max(latest)[0], max(latest)[1], len(late), len(latest), LATEST_MARKER,
+             ", ".join("C%+d at %d" % item for item in sorted(set(late)))))
+    print("  (the last STF sample is at C - 1, and a later marker breaks the latency limit)")
+    print()
+
+
+def offset_range(trials):
+    print("Offset range: one stream at 10 dB, %d packets per offset; packets within 1 ppm" % trials)
+    print("of the offset, other packets, markers without a pass, and the rms offset error in ppm")
+    print("of the packets within 1 ppm")
+    for label, config in (("reset", replace(RESET, two=0)),
+                          ("MARKER.OWN 165", replace(RESET, two=0, marker_own=165))):
+        cells = []
+        for ppm in (20, 40, 50, 60, 70, 80, 90, 100, 110):
+            good = []
+            other = 0
+            empty = 0
+            for seed in range(trials):
+                lines = []
+
+                def record(model, lines=lines):
+                    model.trace = lines.append
+
+                packets, _ = simulate(config, [(0, 0.0), None], float(ppm), 10.0, 8000 + seed,
+                                      model_hook=record)
+                empty += sum(1 for text in lines if text.endswith("no packet"))
+                for packet in packets:
+                    error = packet["offset_ppm"] - ppm
+                    if packet["offset_valid"] and abs(error) < 1.0:
+                        good.append(error)
+                    else:
+                        other += 1
+            cells.append("%3d: %d/%d/%-2d %5.2f" % (ppm, len(good), other, empty, rms(good)))
+        print("  %-15s %s" % (label, "   ".join(cells[:5])))
+        print("  %-15s %s" % ("", "   ".join(cells[5:])))
+    print()
+
+
+def cut_preambles(step):
+    print("A preamble cut by a restart at a line of its STF, then a whole preamble 1800 lines")
+    print("later, 5 dB, 20 ppm, streams at 0 and 96 (3 dB weaker), HOLDOFF 1536. Packets of")
+    print("the cut (c) and the whole (w) preamble within 1 ppm, other packets (x), and the")
+    print("number of markers without a pass")
+    restarts = (("gap", 1), ("smp_reset", 20), ("core_reset", 20))
+    first = 200
+    second = first + PREAMBLE_SAMPLES // 2 + 900
+    lines = second + PREAMBLE_SAMPLES // 2 + 400
+    rows = {kind: [] for kind, _ in restarts}
+    cuts = range(first + 2 * SEGMENT // 2, first + (STF_SEGMENTS + 1) * SEGMENT // 2, step)
+    for index, cut in enumerate(cuts):
+        rng = np.random.default_rng(9000 + index)
+        scene = Scene(2 * lines, rng)
+        scene.add_packet(2 * first + 1, [(0, 0.0), (96, -3.0)], 2 * (second - first) - PREAMBLE_SAMPLES)
+        scene.add_packet(2 * second + 1, [(0, 0.0), (96, -3.0)], 2 * (lines - second) - PREAMBLE_SAMPLES)
+        i, q = scene.finish(20.0, 5.0)
+        for kind, length in restarts:
+            traced = []
+            model = Model(replace(RESET, holdoff=1536))
+            model.trace = traced.append
+            packets = model.run(i, q, [(kind, cut, length)])
+            labels = []
+            for packet in packets:
+                whole = packet["marker_line"] > second
+                good = packet["offset_valid"] and abs(packet["offset_ppm"] - 20.0) < 1.0
+                labels.append(("w" if whole else "c") if good else "x%+.0f" % packet["offset_ppm"])
+            empty = sum(1 for text in traced if text.endswith("no packet"))
+            rows[kind].append("%4d:%-8s" % (cut - first, ",".join(labels) + "/%d" % empty))
+    for kind, _ in restarts:
+        print("  %s" % kind)
+        for start in range(0, len(rows[kind]), 6):
+            print("    " + " ".join(rows[kind][start:start + 6]))
+    print("  (the cut line counts from the preamble start; the STF ends at line %d)"
+          % (STF_SEGMENTS * SEGMENT // 2 + SEGMENT // 2))
+    print()
+
+
+def main():
+    started = time.time()
+    loss_study(40)
+    shift_sweep(6)
+    stream_cases(8)
+    lone_stream_markers(4)
+    offset_range(6)
+    early_markers(12)
+    idle_noise(200)
+    holdoff_study(6)
+    cut_preambles(32)
+    print("study time %.0f s" % (time.time() - started))
