@@ -1,0 +1,249 @@
+// Ga128 and Gb128 correlator of one lane, two samples a clock.
+// Each sample is derotated by (-j)^n and passes the seven stages of the efficient
+// Golay correlator, two stages a cycle, as four real paths (even I, even Q, odd I, odd Q).
+// The 64-sample delay of the last stage is the 32x46 register file, which holds a6
+// rounded to 23 bits a sample, and the last stage adds straight after its read register.
+// A gap or a reset restarts the lag count, and the words stay invalid for 64 valid beats.
+module golay_correlator (
+    input          clk,
+    input          rst_n,
+    input          in_valid,
+    input  [31:0]  in_data,
+    output         out_valid,
+    output [103:0] out_word
+);
+
+    // lag pair count and restart
+    reg  [5:0] lag_pair;
+    reg        warm;
+    reg        fresh;
+
+    always @(posedge clk) begin
+        if (!rst_n || !in_valid) begin
+            lag_pair <= 6'd0;
+            warm <= 1'b0;
+            fresh <= 1'b1;
+        end else begin
+            lag_pair <= lag_pair + 6'd1;
+            if (lag_pair == 6'd63)
+                warm <= 1'b1;
+            if (warm)
+                fresh <= 1'b0;
+        end
+    end
+
+    wire word_valid = in_valid && warm;
+    wire word_restart = in_valid && warm && fresh;
+
+    // tags along the pipeline
+    reg  [2:0] beat_valid_stage;
+    reg  [5:0] valid_stage;
+    reg  [5:0] restart_stage;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid_stage <= 3'b000;
+            valid_stage <= 6'd0;
+            restart_stage <= 6'd0;
+        end else begin
+            beat_valid_stage <= {beat_valid_stage[1:0], in_valid};
+            valid_stage <= {valid_stage[4:0], word_valid};
+            restart_stage <= {restart_stage[4:0], word_restart};
+        end
+    end
+
+    // derotation by (-j)^n
+    reg  [15:0] previous_odd;
+
+    always @(posedge clk) begin
+        previous_odd <= in_data[31:16];
+    end
+
+    wire       negate = lag_pair[0];
+    wire [9:0] even_i = {{2{in_data[7]}}, in_data[7:0]};
+    wire [9:0] even_q = {{2{in_data[15]}}, in_data[15:8]};
+    wire [9:0] odd_i = {{2{in_data[23]}}, in_data[23:16]};
+    wire [9:0] odd_q = {{2{in_data[31]}}, in_data[31:24]};
+    wire [9:0] previous_i = {{2{previous_odd[7]}}, previous_odd[7:0]};
+    wire [9:0] previous_q = {{2{previous_odd[15]}}, previous_odd[15:8]};
+
+    wire [9:0] even_real = negate ? -even_i : even_i;
+    wire [9:0] even_imag = negate ? -even_q : even_q;
+    wire [9:0] odd_real = negate ? -odd_q : odd_q;
+    wire [9:0] odd_imag = negate ? odd_i : -odd_i;
+    wire [9:0] previous_real = negate ? previous_q : -previous_q;
+    wire [9:0] previous_imag = negate ? -previous_i : previous_i;
+
+    // x(n - 1) and x(n) of the paths even I, even Q, odd I and odd Q
+    wire [39:0] earlier_x = {even_imag, even_real, previous_imag, previous_real};
+    wire [39:0] current_x = {odd_imag, odd_real, even_imag, even_real};
+
+    // delay file of a6, read 31 words behind the write
+    reg  [4:0]  write_address;
+    wire [4:0]  read_address = write_address + 5'd1;
+    wire [45:0] delay_wdata;
+    wire [45:0] delay_rdata;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            write_address <= 5'd0;
+        else if (beat_valid_stage[2])
+            write_address <= write_address + 5'd1;
+    end
+
+    regfile_32x46 u_delay (
+        .clk   (clk),
+        .wen   (beat_valid_stage[2]),
+        .waddr (write_address),
+        .wdata (delay_wdata),
+        .wmask ({46{1'b1}}),
+        .ren   (beat_valid_stage[2]),
+        .raddr (read_address),
+        .rdata (delay_rdata)
+    );
+
+    wire [63:0] ga_word;
+    wire [63:0] gb_abs;
+
+    // The delay lines invert at every stage, because the kit's flip-flops have
+    // only an inverted output, and so need no inverter between two flip-flops.
+    // Each line ends on the true value. The registers that drive the file, pass
+    // Ga along or drive the outputs hold their values inverted for the same reason.
+
+    genvar path;
+    generate
+        for (path = 0; path < 4; path = path + 1) begin : stage_path
+            localparam SHIFT = (path % 2 == 0) ? 3 : 4;
+            localparam ROUNDED = 15 - SHIFT;
+            localparam OFFSET = (path / 2) * 23 + (path % 2) * 12;
+
+            // stages 1 and 2
+            wire [9:0]  earlier = earlier_x[10 * path + 9:10 * path];
+            wire [9:0]  current = current_x[10 * path + 9:10 * path];
+            wire [9:0]  a1 = earlier - current;
+            wire [9:0]  b1 = earlier + current;
+            reg  [39:0] a1_line;
+            wire [9:0]  a1_delayed = a1_line[39:30];
+            wire [10:0] a1_wide = {a1_delayed[9], a1_delayed};
+            wire [10:0] b1_wide = {b1[9], b1};
+            wire [10:0] a2 = a1_wide - b1_wide;
+            reg  [10:0] b2;
+
+            always @(posedge clk) begin
+                a1_line <= {~a1_line[29:0], ~a1};
+                b2 <= a1_wide + b1_wide;
+            end
+
+            // stages 3 and 4
+            reg  [21:0] a2_line;
+            wire [10:0] a2_delayed = a2_line[21:11];
+            wire [11:0] a2_wide = {a2_delayed[10], a2_delayed};
+            wire [11:0] b2_wide = {b2[10], b2};
+            wire [11:0] a3 = a2_wide - b2_wide;
+            wire [11:0] b3 = a2_wide + b2_wide;
+            reg  [23:0] a3_line;
+            wire [11:0] a3_delayed = a3_line[23:12];
+            wire [12:0] a3_wide = {a3_delayed[11], a3_delayed};
+            wire [12:0] b3_wide = {b3[11], b3};
+            wire [12:0] a4 = a3_wide - b3_wide;
+            reg  [12:0] b4;
+
+            always @(posedge clk) begin
+                a2_line <= {~a2_line[10:0], ~a2};
+                a3_line <= {~a3_line[11:0], ~a3};
+                b4 <= a3_wide + b3_wide;
+            end
+
+            // stages 5 and 6
+            reg  [116:0] a4_line;
+            wire [12:0]  a4_delayed = a4_line[116:104];
+            wire [13:0]  a4_wide = {a4_delayed[12], a4_delayed};
+            wire [13:0]  b4_wide = {b4[12], b4};
+            wire [13:0]  a5 = a4_wide + b4_wide;
+            wire [13:0]  b5 = a4_wide - b4_wide;
+            reg  [223:0] a5_line;
+            wire [13:0]  a5_delayed = a5_line[223:210];
+            wire [14:0]  a5_wide = {a5_delayed[13], a5_delayed};
+            wire [14:0]  b5_wide = {b5[13], b5};
+            wire [14:0]  round_bias = 15'd1 << (SHIFT - 1);
+            wire [ROUNDED - 1:0] a6_round;
+            wire [SHIFT - 1:0]   fraction_unused;
+            reg  [ROUNDED - 1:0] a6_inverted;
+            reg  [14:0]  b6;
+
+            assign {a6_round, fraction_unused} = a5_wide - b5_wide + round_bias;
+
+            always @(posedge clk) begin
+                a4_line <= {~a4_line[103:0], a4};
+                a5_line <= {~a5_line[209:0], ~a5};
+                a6_inverted <= ~a6_round;
+                b6 <= a5_wide + b5_wide;
+            end
+
+            // the file gives a6 of 32 beats before in the cycle that writes this beat's a6
+            assign delay_wdata[OFFSET + ROUNDED - 1:OFFSET] = ~a6_inverted;
+
+            wire [ROUNDED - 1:0] a6_stored = delay_rdata[OFFSET + ROUNDED - 1:OFFSET];
+            wire [15:0] a6_delayed = {a6_stored[ROUNDED - 1], a6_stored, {SHIFT{1'b0}}};
+            wire [15:0] b6_wide = {b6[14], b6};
+
+            // stage 7
+            reg  [15:0] a7_inverted;
+            reg  [15:0] b7;
+
+            always @(posedge clk) begin
+                a7_inverted <= ~(a6_delayed - b6_wide);
+                b7 <= a6_delayed + b6_wide;
+            end
+
+            // Ga held beside the magnitude
+            reg  [15:0] a7_held;
+            reg  [15:0] a7_out_inverted;
+
+            always @(posedge clk) begin
+                a7_held <= ~a7_inverted;
+                a7_out_inverted <= ~a7_held;
+            end
+
+            assign gb_abs[16 * path + 15:16 * path] = b7[15] ? -b7 : b7;
+            assign ga_word[16 * path + 15:16 * path] = ~a7_out_inverted;
+        end
+    endgenerate
+
+    // Gb magnitudes of the even and odd sample, ordered a cycle ahead of the sum
+    wire [31:0] gb_magnitude;
+
+    generate
+        for (path = 0; path < 2; path = path + 1) begin : magnitude
+            wire [15:0] real_abs = gb_abs[32 * path + 15:32 * path];
+            wire [15:0] imag_abs = gb_abs[32 * path + 31:32 * path + 16];
+            wire        real_larger = real_abs >= imag_abs;
+            reg  [15:0] larger;
+            reg  [15:0] smaller;
+            reg  [15:0] value_inverted;
+
+            always @(posedge clk) begin
+                larger <= real_larger ? real_abs : imag_abs;
+                smaller <= real_larger ? imag_abs : real_abs;
+                value_inverted <= ~(larger + (smaller >> 2) + (smaller >> 3));
+            end
+
+            assign gb_magnitude[16 * path + 15:16 * path] = ~value_inverted;
+        end
+    endgenerate
+
+    // Valid words run without a break from their restart word, so the lag pair
+    // of the output word is counted from it.
+    reg [5:0] word_lag_pair;
+
+    always @(posedge clk) begin
+        if (restart_stage[4])
+            word_lag_pair <= 6'd0;
+        else if (valid_stage[4])
+            word_lag_pair <= word_lag_pair + 6'd1;
+    end
+
+    assign out_valid = valid_stage[5];
+    assign out_word = {1'b0, restart_stage[5], word_lag_pair, gb_magnitude, ga_word};
+
+endmodule
