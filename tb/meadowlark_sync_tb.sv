@@ -1,0 +1,1156 @@
+// Self-checking top-level testbench of meadowlark_sync, one run per +test=NAME
+`timescale 1ns/1fs
+module meadowlark_sync_tb;
+
+  localparam real CORE_PERIOD = 1.0;
+  localparam real APB_PERIOD = 10.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int MAX_LINES = 1 << 14;
+  localparam int MAX_PACKETS = 16;
+  localparam int RESET_CYCLES = 16;
+
+  // A reset pin reaches the registers through a two-flop synchronizer and then
+  // the registers' own synchronous reset, so outputs are judged from the third
+  // edge of a reset on.
+  localparam int RESET_LATENCY = 3;
+
+  // Register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_LEAK = 12'h00C;
+  localparam logic [11:0] ADDRESS_LAST_OFFSET = 12'h028;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C_5359;
+
+  localparam int REGISTERS = 11;
+  localparam logic [11:0] REGISTER_ADDRESS [REGISTERS] = '{
+    12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028};
+  localparam logic [31:0] REGISTER_RESET [REGISTERS] = '{
+    32'h4D4C_5359, 32'h0000_0000, 32'h0000_0000, 32'h0000_0002, 32'h0000_2004, 32'h0000_80A5,
+    32'h0001_6000, 32'h0000_1000, 32'h2075_1F57, 32'h3EB7_40F5, 32'h0000_0000};
+  localparam logic [31:0] REGISTER_WRITABLE [REGISTERS] = '{
+    32'h0000_0000, 32'h0000_0001, 32'h0000_0000, 32'h0000_000F, 32'h0000_FF0F, 32'h0000_FFFF,
+    32'h0001_7F7F, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0000};
+  localparam int FIRST_CONFIGURATION = 3;
+  localparam int LAST_CONFIGURATION = 9;
+
+  // Ports
+  logic clk_smp = 1'b0;
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic smp_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic smp_tvalid = 1'b0;
+  logic [127:0] smp_tdata = '0;
+  logic res_tready = 1'b0;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+
+  wire res_tvalid;
+  wire [63:0] res_tdata;
+  wire res_tlast;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire [7:0] scan_out;
+
+  meadowlark_sync dut (
+    .clk_smp(clk_smp),
+    .smp_rst_n(smp_rst_n),
+    .smp_tvalid(smp_tvalid),
+    .smp_tdata(smp_tdata),
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .res_tdata(res_tdata),
+    .res_tlast(res_tlast),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks, with start phases chosen so that no two rising edges ever coincide
+  real smp_period = 1.1364;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", smp_period));
+    fork
+      begin
+        #0.3;
+        forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+      end
+      begin
+        #0.2503;
+        forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+      end
+      begin
+        #1.7;
+        forever #(APB_PERIOD / 2.0) pclk = ~pclk;
+      end
+      begin
+        #3.1;
+        forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+      end
+    join_none
+  end
+
+  // Error log
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // Watchdog
+  real deadline = 200000.0;
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > deadline) begin
+        $display("ERROR at %0.3f ns: watchdog, the run is hung", $realtime);
+        $display("BENCH FAIL");
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // Case files
+  string case_name = "";
+  string fields [string];
+  logic [127:0] lines [MAX_LINES];
+  int line_count = 0;
+
+  task automatic load_case(string name);
+    int handle;
+    string text;
+    string key;
+    string value;
+    string path;
+
+    case_name = name;
+    fields.delete();
+    path = {"tests/cases/", name, ".exp"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      line_count = 0;
+      return;
+    end
+    while ($fgets(text, handle) > 0)
+      if ($sscanf(text, "%s = %s", key, value) == 2)
+        fields[key] = value;
+    $fclose(handle);
+
+    path = {"tests/cases/", name, ".smp"};
+    handle = $fopen(path, "r");
+    line_count = 0;
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    while ($fgets(text, handle) > 0)
+      if (text.len() >= 32)
+        line_count++;
+    $fclose(handle);
+    if (line_count > MAX_LINES) begin
+      fail($sformatf("%s has %0d lines, more than the bench holds", path, line_count));
+      line_count = MAX_LINES;
+    end
+    if (line_count > 0)
+      $readmemh(path, lines, 0, line_count - 1);
+    if (has_field("lines") && field_number("lines") != line_count)
+      fail($sformatf("%s: %0d sample lines where the expected file gives %0d", name, line_count,
+                     field_number("lines")));
+  endtask
+
+  function automatic bit has_field(string key);
+    return fields.exists(key);
+  endfunction
+
+  function automatic longint field_number(string key);
+    longint number;
+    if (!fields.exists(key)) begin
+      fail({case_name, ": no field ", key});
+      return 0;
+    end
+    if ($sscanf(fields[key], "%d", number) != 1)
+      fail({case_name, ": field ", key, " is not a number"});
+    return number;
+  endfunction
+
+  function automatic logic [63:0] field_hex(string key);
+    logic [63:0] number;
+    if (!fields.exists(key)) begin
+      fail({case_name, ": no field ", key});
+      return '0;
+    end
+    if ($sscanf(fields[key], "%h", number) != 1)
+      fail({case_name, ": field ", key, " is not hexadecimal"});
+    return number;
+  endfunction
+
+  function automatic longint field_or(string key, longint otherwise);
+    return fields.exists(key) ? field_number(key) : otherwise;
+  endfunction
+
+  // Registers of a case, from its own keys under the given prefix
+  logic [31:0] configuration [REGISTERS];
+
+  function automatic void case_configuration(string prefix);
+    for (int r = 0; r < REGISTERS; r++)
+      configuration[r] = REGISTER_RESET[r];
+    configuration[3] = 32'(field_or({prefix, "leak_shift"}, REGISTER_RESET[3][3:0]));
+    configuration[4] = 32'(field_or({prefix, "arm_segments"}, REGISTER_RESET[4][3:0]))
+                     | 32'(field_or({prefix, "arm_ratio"}, REGISTER_RESET[4][15:8])) << 8;
+    configuration[5] = 32'(field_or({prefix, "marker_own"}, REGISTER_RESET[5][7:0]))
+                     | 32'(field_or({prefix, "marker_coarse"}, REGISTER_RESET[5][15:8])) << 8;
+    configuration[6] = 32'(field_or({prefix, "streams_shift0"}, REGISTER_RESET[6][6:0]))
+                     | 32'(field_or({prefix, "streams_shift1"}, REGISTER_RESET[6][14:8])) << 8
+                     | 32'(field_or({prefix, "streams_two"}, REGISTER_RESET[6][16])) << 16;
+    configuration[7] = 32'(field_or({prefix, "holdoff"}, REGISTER_RESET[7][15:0]));
+    configuration[8] = 32'(field_or({prefix, "weight_both_w0"}, REGISTER_RESET[8][15:0]))
+                     | 32'(field_or({prefix, "weight_both_w1"}, REGISTER_RESET[8][31:16])) << 16;
+    configuration[9] = 32'(field_or({prefix, "weight_one_w0"}, REGISTER_RESET[9][15:0]))
+                     | 32'(field_or({prefix, "weight_one_w1"}, REGISTER_RESET[9][31:16])) << 16;
+  endfunction
+
+  // APB3 master. Signals change at the falling edge of pclk, and the response is
+  // judged in the second half of the access phase.
+  bit apb_busy = 1'b0;
+  bit apb_open = 1'b0;
+  int apb_reset_edges = 0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error,
+                              input bit keep_open = 1'b0, input bit release_reset = 1'b0);
+    int waits;
+
+    if (!apb_open) begin
+      while (apb_busy)
+        @(negedge pclk);
+      apb_busy = 1'b1;
+      @(negedge pclk);
+    end
+    if (release_reset)
+      presetn = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? write_data : 32'hA5C3_5A3C;
+
+    @(negedge pclk);
+    penable = 1'b1;
+    #(APB_PERIOD / 4.0);
+    waits = 0;
+    while (pready !== 1'b1 && waits < 16) begin
+      @(negedge pclk);
+      #(APB_PERIOD / 4.0);
+      waits++;
+    end
+    if (waits != 0)
+      fail($sformatf("APB access to %03h: pready low for %0d cycles of the access phase", address, waits));
+    read_data = prdata;
+    error = pslverr;
+    if (pslverr !== 1'b0 && pslverr !== 1'b1)
+      fail($sformatf("APB access to %03h: pslverr unknown", address));
+    if (!write && pslverr === 1'b0 && $isunknown(prdata))
+      fail($sformatf("APB read of %03h: prdata unknown", address));
+
+    @(negedge pclk);
+    if (keep_open) begin
+      apb_open = 1'b1;
+    end else begin
+      psel = 1'b0;
+      penable = 1'b0;
+      apb_open = 1'b0;
+      apb_busy = 1'b0;
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input bit expect_error = 1'b0, input bit keep_open = 1'b0);
+    logic [31:0] unused;
+    logic error;
+    apb_transfer(1'b1, address, data, unused, error, keep_open);
+    if (error !== expect_error)
+      fail($sformatf("write of %08h to %03h: pslverr %b, expected %b", data, address, error, expect_error));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               input bit expect_error = 1'b0);
+    logic error;
+    apb_transfer(1'b0, address, '0, data, error);
+    if (error !== expect_error)
+      fail($sformatf("read of %03h: pslverr %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data, expected));
+  endtask
+
+  function automatic logic [31:0] status_field(logic [31:0] status, int high, int low);
+    return (status >> low) & ((32'd1 << (high - low + 1)) - 1);
+  endfunction
+
+  task automatic wait_running(input bit running);
+    logic [31:0] status;
+    int reads = 0;
+    do begin
+      read_register(ADDRESS_STATUS, status);
+      reads++;
+    end while (status[0] !== running && reads < 40);
+    if (status[0] !== running)
+      fail($sformatf("STATUS.RUNNING stays %b after %0d reads", status[0], reads));
+  endtask
+
+  task automatic program_configuration();
+    for (int r = FIRST_CONFIGURATION; r <= LAST_CONFIGURATION; r++) begin
+      write_register(REGISTER_ADDRESS[r], configuration[r]);
+      check_register(REGISTER_ADDRESS[r], configuration[r] & REGISTER_WRITABLE[r]);
+    end
+  endtask
+
+  // An ID read whose setup phase lies in the first pclk cycle after the given time
+  task automatic read_id_after(input realtime moment);
+    logic [31:0] data;
+    while (apb_busy)
+      @(negedge pclk);
+    if ($realtime > moment + APB_PERIOD)
+      fail("the bus was busy in the first cycle after a reset");
+    read_register(ADDRESS_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %08h in the first access after a reset", data));
+  endtask
+
+  always @(posedge pclk)
+    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+
+  always @(negedge pclk)
+    if (presetn === 1'b0 && apb_reset_edges >= RESET_LATENCY && pready !== 1'b0)
+      fail($sformatf("pready %b during presetn", pready));
+
+  // APB3: every transfer completes without wait states
+  assert property (@(posedge pclk) disable iff (presetn !== 1'b1) psel && penable |-> pready === 1'b1)
+    else fail("pready low in an access phase");
+
+  // Sample stream
+  int driven_line = -1;
+  bit smp_release_pending = 1'b0;
+  logic [31:0] filler_state = 32'h1234_5678;
+
+  function automatic logic [127:0] filler();
+    logic [127:0] value;
+    for (int word = 0; word < 4; word++) begin
+      filler_state ^= filler_state << 13;
+      filler_state ^= filler_state >> 17;
+      filler_state ^= filler_state << 5;
+      value[32 * word +: 32] = filler_state;
+    end
+    return value;
+  endfunction
+
+  // Beats at the ports and the edges that take the last STF samples
+  int core_edges = 0;
+  bit measuring = 1'b0;
+  longint measured_cycles = 0;
+  longint measured_beats = 0;
+  int stf_packet [int];
+  int stf_edge [MAX_PACKETS];
+
+  always @(posedge clk_core)
+    core_edges++;
+
+  always @(posedge clk_smp) begin
+    if (measuring) begin
+      measured_cycles++;
+      if (smp_tvalid === 1'b1)
+        measured_beats++;
+    end
+    if (smp_tvalid === 1'b1 && smp_rst_n === 1'b1 && stf_packet.exists(driven_line))
+      stf_edge[stf_packet[driven_line]] = core_edges;
+  end
+
+  task automatic drive_line(int line);
+    @(negedge clk_smp);
+    if (smp_release_pending) begin
+      smp_rst_n = 1'b1;
+      smp_release_pending = 1'b0;
+      fork
+        read_id_after($realtime);
+      join_none
+    end
+    smp_tvalid = 1'b1;
+    smp_tdata = lines[line];
+    driven_line = line;
+    measuring = 1'b1;
+  endtask
+
+  task automatic drive_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge clk_smp);
+      smp_tvalid = 1'b0;
+      smp_tdata = filler();
+      driven_line = -1;
+    end
+  endtask
+
+  // Expected packets. The model is bit-accurate, so a packet must match it
+  // exactly. A case may allow OFFSET a tolerance in its own units with
+  // packetN.offset_tolerance.
+  int expected_count = 0;
+  logic [63:0] expected_beat0 [MAX_PACKETS];
+  logic [63:0] expected_beat1 [MAX_PACKETS];
+  bit expected_dropped [MAX_PACKETS];
+  int offset_tolerance [MAX_PACKETS];
+  int next_expected = 0;
+  int received_count = 0;
+  int handed_since_core_reset = 0;
+  bit two_streams = 1'b1;
+  logic [63:0] last_beat0 = '0;
+  int latency_worst = -1;
+  int latency_measured = 0;
+
+  task automatic load_expected();
+    string prefix;
+    expected_count = int'(field_number("packets"));
+    if (expected_count > MAX_PACKETS) begin
+      fail($sformatf("%s expects %0d packets, more than the bench holds", case_name, expected_count));
+      expected_count = MAX_PACKETS;
+    end
+    stf_packet.delete();
+    for (int p = 0; p < expected_count; p++) begin
+      prefix = $sformatf("packet%0d.", p);
+      expected_beat0[p] = field_hex({prefix, "beat0"});
+      expected_beat1[p] = field_hex({prefix, "beat1"});
+      expected_dropped[p] = 1'b0;
+      offset_tolerance[p] = int'(field_or({prefix, "offset_tolerance"}, 0));
+      stf_edge[p] = -1;
+      if (has_field({prefix, "stf_last_beat"}))
+        stf_packet[int'(field_number({prefix, "stf_last_beat"}))] = p;
+    end
+    next_expected = 0;
+    received_count = 0;
+  endtask
+
+  function automatic void check_packet_fields(logic [63:0] beat0, logic [63:0] beat1);
+    logic [3:0] lanes_used;
+    logic [1:0] channel_valid;
+    logic [1:0] marker_lane;
+    logic marker_stream;
+
+    lanes_used = beat0[30:27];
+    channel_valid = beat0[26:25];
+    marker_lane = beat0[33:32];
+    marker_stream = beat0[34];
+    if (beat0[31] !== 1'b0 || beat0[39:35] !== 5'd0)
+      fail($sformatf("reserved bits of beat 0 set: %016h", beat0));
+    if (!beat0[24] && beat0[23:0] !== 24'd0)
+      fail($sformatf("OFFSET %06h without OFFSET_VALID", beat0[23:0]));
+    if (beat0[24] !== (|channel_valid))
+      fail($sformatf("OFFSET_VALID %b with CHANNEL_VALID %b", beat0[24], channel_valid));
+    if (channel_valid !== {|lanes_used[3:2], |lanes_used[1:0]})
+      fail($sformatf("CHANNEL_VALID %b with LANES_USED %b", channel_valid, lanes_used));
+    if (!beat1[16 * marker_lane + 8 * marker_stream + 7])
+      fail($sformatf("the marking lane %0d stream %0d has no valid timing", marker_lane, marker_stream));
+    else if (beat1[16 * marker_lane + 8 * marker_stream +: 7] !== beat0[46:40])
+      fail($sformatf("MARKER_TIME %0d does not lie on the marking stream's timing lag %0d", beat0[55:40],
+                     beat1[16 * marker_lane + 8 * marker_stream +: 7]));
+    if (!two_streams)
+      for (int lane = 0; lane < 4; lane++)
+        if (beat1[16 * lane + 15])
+          fail($sformatf("lane %0d reports a timing for stream 1, which is not enabled", lane));
+  endfunction
+
+  // The case files also give the true timing of every stream that was sent and
+  // the lane time C of the CEF start. A stream with shift cs shows Gb responses at
+  // its own lag only at C - 129 + cs, C - 1 + cs and C + 127 + cs, so the marker
+  // must lie on one of them for a stream that is present. With one stream sent
+  // and TWO set, the specification allows that stream to carry either label.
+  function automatic void check_against_truth(int p, logic [63:0] beat0, logic [63:0] beat1);
+    string prefix;
+    int source;
+    bit present [2];
+    int shift [2];
+    int truth [2];
+    bit found;
+    logic [15:0] distance;
+    logic [6:0] lag [2];
+    bit valid [2];
+
+    prefix = $sformatf("packet%0d.", p);
+    source = int'(field_number({prefix, "preamble"}));
+    for (int s = 0; s < 2; s++) begin
+      present[s] = has_field($sformatf("preamble%0d.stream%0d_shift", source, s));
+      shift[s] = present[s] ? int'(field_number($sformatf("preamble%0d.stream%0d_shift", source, s))) : 0;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int s = 0; s < 2; s++) begin
+        lag[s] = beat1[16 * lane + 8 * s +: 7];
+        valid[s] = beat1[16 * lane + 8 * s + 7];
+        truth[s] = present[s] ? int'(field_number($sformatf("%strue_timing_lane%0d_stream%0d", prefix, lane, s))) : -1;
+      end
+      if (!valid[0] && !valid[1])
+        continue;
+      for (int s = 0; s < 2; s++) begin
+        if (!present[s])
+          continue;
+        if (present[0] && present[1])
+          found = valid[s] && lag[s] == truth[s];
+        else
+          found = (valid[0] && lag[0] == truth[s]) || (valid[1] && lag[1] == truth[s]);
+        if (!found)
+          fail($sformatf("%s packet %0d: lane %0d reports timings %0d and %0d, stream %0d was sent at lag %0d",
+                         case_name, p, lane, lag[0], lag[1], s, truth[s]));
+      end
+    end
+
+    found = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      distance = beat0[55:40] - 16'(field_number({prefix, "cef_start_lane_time"})) - 16'(shift[s]);
+      if (present[s] && ($signed(distance) == -129 || $signed(distance) == -1 || $signed(distance) == 127))
+        found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("%s packet %0d: MARKER_TIME %0d is on no Gb response of a stream sent with the CEF at %0d",
+                     case_name, p, beat0[55:40], field_number({prefix, "cef_start_lane_time"})));
+  endfunction
+
+  task automatic take_packet(logic [63:0] beat0, logic [63:0] beat1, int edge_count);
+    int p;
+    logic [63:0] expected0;
+    int offset_error;
+
+    received_count++;
+    check_packet_fields(beat0, beat1);
+    if (beat0[63:56] !== 8'(handed_since_core_reset))
+      fail($sformatf("SEQUENCE %0d where %0d packets were sent since the core reset",
+                     beat0[63:56], handed_since_core_reset));
+    handed_since_core_reset++;
+    last_beat0 = beat0;
+
+    while (next_expected < expected_count && expected_dropped[next_expected])
+      next_expected++;
+    if (next_expected >= expected_count) begin
+      fail($sformatf("%s: unexpected packet %016h %016h", case_name, beat0, beat1));
+      return;
+    end
+    p = next_expected;
+    next_expected++;
+
+    // The model numbers every result, and the packets that the bench made the
+    // block drop are missing from the count at the port
+    expected0 = expected_beat0[p];
+    for (int q = 0; q < p; q++)
+      expected0[63:56] -= 8'(expected_dropped[q]);
+    offset_error = int'($signed(beat0[23:0])) - int'($signed(expected0[23:0]));
+    if (beat0[63:24] !== expected0[63:24] || beat1 !== expected_beat1[p]
+        || offset_error > offset_tolerance[p] || offset_error < -offset_tolerance[p])
+      fail($sformatf("%s packet %0d: %016h %016h, expected %016h %016h", case_name, p, beat0, beat1,
+                     expected0, expected_beat1[p]));
+    else
+      $display("%s packet %0d: %016h %016h as expected", case_name, p, beat0, beat1);
+    check_against_truth(p, beat0, beat1);
+
+    if (stf_edge[p] >= 0) begin
+      latency_measured++;
+      $display("%s packet %0d: %0d clk_core cycles from the last STF sample", case_name, p,
+               edge_count - stf_edge[p]);
+      if (edge_count - stf_edge[p] > latency_worst)
+        latency_worst = edge_count - stf_edge[p];
+    end
+  endtask
+
+  // Result stream. Outputs are judged at the falling edge of clk_core, where the
+  // beat of the last rising edge stands, and res_tready is set there for the
+  // next rising edge.
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  bit ready_pattern = 1'b0;
+  bit hold_ready_low = 1'b0;
+  bit hold_second_beat = 1'b0;
+  logic [15:0] ready_state = 16'hACE1;
+  bit second_beat = 1'b0;
+  logic [63:0] first_beat = '0;
+  bit waiting = 1'b0;
+  logic [63:0] waiting_data = '0;
+  logic waiting_last = 1'b0;
+  longint waiting_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (core_rst_n) begin
+      core_reset_edges = 0;
+      core_release_edges++;
+    end else begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end
+  end
+
+  function automatic bit next_ready();
+    if (hold_ready_low)
+      return 1'b0;
+    if (hold_second_beat && second_beat)
+      return 1'b0;
+    if (!ready_pattern)
+      return 1'b1;
+    ready_state = {ready_state[14:0], ready_state[15] ^ ready_state[13] ^ ready_state[12] ^ ready_state[10]};
+    return ready_state[1:0] != 2'b00;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (core_reset_edges >= RESET_LATENCY && res_tvalid !== 1'b0)
+      fail("res_tvalid not low during core_rst_n");
+    if (core_rst_n && core_release_edges <= 8 && res_tvalid !== 1'b0)
+      fail("res_tvalid high right after core_rst_n");
+
+    if (core_reset_edges != 0) begin
+      second_beat = 1'b0;
+      waiting = 1'b0;
+      handed_since_core_reset = 0;
+    end else if (waiting && (res_tvalid !== 1'b1 || res_tdata !== waiting_data || res_tlast !== waiting_last)) begin
+      fail($sformatf("result beat %016h changed to %016h (valid %b) before res_tready", waiting_data, res_tdata,
+                     res_tvalid));
+      waiting = 1'b0;
+    end
+
+    res_tready = next_ready();
+
+    if (core_reset_edges == 0 && res_tvalid !== 1'b0) begin
+      if (res_tvalid !== 1'b1)
+        fail("res_tvalid unknown");
+      else if ($isunknown(res_tdata) || $isunknown(res_tlast))
+        fail("result beat unknown while res_tvalid is high");
+      else begin
+        if (res_tlast !== second_beat)
+          fail($sformatf("res_tlast %b on beat %0d of a packet", res_tlast, second_beat));
+        if (res_tready) begin
+          waiting = 1'b0;
+          if (!second_beat) begin
+            first_beat = res_tdata;
+            second_beat = 1'b1;
+          end else begin
+            second_beat = 1'b0;
+            take_packet(first_beat, res_tdata, core_edges + 1);
+          end
+        end else begin
+          if (!waiting)
+            waiting_cycles = 0;
+          waiting = 1'b1;
+          waiting_data = res_tdata;
+          waiting_last = res_tlast;
+          waiting_cycles++;
+        end
+      end
+    end else begin
+      waiting = 1'b0;
+    end
+  end
+
+  // AXI4-Stream: a beat stays until it is taken
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+                   res_tvalid && !res_tready |=> res_tvalid && $stable(res_tdata) && $stable(res_tlast))
+    else fail("result beat not held while res_tready was low");
+
+  // Resets of the case's disturbances
+  task automatic core_reset_pulse(int cycles);
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge clk_core);
+    core_rst_n = 1'b1;
+    fork
+      read_id_after($realtime);
+    join_none
+  endtask
+
+  task automatic reset_all();
+    smp_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    smp_tvalid = 1'b0;
+    driven_line = -1;
+    psel = 1'b0;
+    penable = 1'b0;
+    repeat (RESET_CYCLES)
+      @(negedge pclk);
+
+    // A write while presetn is low must leave no trace
+    psel = 1'b1;
+    pwrite = 1'b1;
+    paddr = ADDRESS_LEAK;
+    pwdata = 32'h0000_000B;
+    @(negedge pclk);
+    penable = 1'b1;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    repeat (RESET_LATENCY)
+      @(negedge pclk);
+
+    @(negedge clk_smp);
+    smp_rst_n = 1'b1;
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    apb_reset_release();
+  endtask
+
+  // presetn rises in the setup phase of an ID read
+  task automatic apb_reset_release();
+    logic [31:0] data;
+    logic error;
+    while (apb_busy)
+      @(negedge pclk);
+    apb_transfer(1'b0, ADDRESS_ID, '0, data, error, 1'b0, 1'b1);
+    if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("first access after presetn: ID %08h, pslverr %b", data, error));
+  endtask
+
+  task automatic apply_configuration(string prefix);
+    case_configuration(prefix);
+    two_streams = configuration[6][16];
+    program_configuration();
+    write_register(ADDRESS_CTRL, 32'd1);
+    wait_running(1'b1);
+  endtask
+
+  // A configuration change is a gap in the stream, during which the block is
+  // stopped, programmed and started again.
+  task automatic reconfigure(string prefix);
+    drive_idle(1);
+    write_register(ADDRESS_CTRL, 32'd0);
+    wait_running(1'b0);
+    apply_configuration(prefix);
+  endtask
+
+  task automatic stream_case();
+    int line;
+    int d;
+    int disturbances;
+    string prefix;
+    string kind;
+    int length;
+
+    disturbances = int'(field_or("disturbances", 0));
+    line = 0;
+    while (line < line_count) begin
+      for (d = 0; d < disturbances; d++) begin
+        prefix = $sformatf("disturbance%0d.", d);
+        if (field_number({prefix, "beat"}) != line)
+          continue;
+        kind = fields[{prefix, "kind"}];
+        length = int'(field_number({prefix, "length"}));
+        if (kind == "gap") begin
+          drive_idle(length);
+        end else if (kind == "configure") begin
+          reconfigure(prefix);
+        end else if (kind == "smp_reset") begin
+          repeat (length) begin
+            @(negedge clk_smp);
+            smp_rst_n = 1'b0;
+            smp_tvalid = 1'b1;
+            smp_tdata = lines[line];
+            driven_line = -1;
+            line++;
+          end
+          smp_release_pending = 1'b1;
+        end else if (kind == "core_reset") begin
+          fork
+            core_reset_pulse(length);
+          join_none
+        end else begin
+          fail({case_name, ": unknown disturbance ", kind});
+        end
+      end
+      if (line < line_count) begin
+        drive_line(line);
+        line++;
+      end
+    end
+    @(negedge clk_smp);
+    measuring = 1'b0;
+    smp_tvalid = 1'b0;
+    driven_line = -1;
+  endtask
+
+  // Waits for the outstanding packets, then checks counts and status
+  task automatic finish_case(input int expected_drops = 0);
+    int expected_received;
+    logic [31:0] status;
+
+    expected_received = 0;
+    for (int p = 0; p < expected_count; p++)
+      expected_received += expected_dropped[p] ? 0 : 1;
+    for (int cycle = 0; cycle < 4000 && received_count < expected_received; cycle++)
+      @(negedge clk_core);
+    repeat (400)
+      @(negedge clk_core);
+    if (received_count != expected_received)
+      fail($sformatf("%s: %0d packets received, %0d expected", case_name, received_count, expected_received));
+
+    read_register(ADDRESS_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h, not running at the end", case_name, status));
+    if (status_field(status, 11, 8) !== 0)
+      fail($sformatf("%s: STATUS %08h shows a FIFO overflow", case_name, status));
+    if (status_field(status, 23, 16) !== 32'(handed_since_core_reset & 255))
+      fail($sformatf("%s: STATUS.RESULTS %0d, %0d packets sent", case_name, status_field(status, 23, 16),
+                     handed_since_core_reset));
+    if (status_field(status, 31, 24) !== 32'(expected_drops & 255))
+      fail($sformatf("%s: STATUS.DROPPED %0d, %0d expected", case_name, status_field(status, 31, 24),
+                     expected_drops));
+    if (handed_since_core_reset != 0)
+      check_register(ADDRESS_LAST_OFFSET, {7'd0, last_beat0[24:0]});
+  endtask
+
+  task automatic start_case(string name);
+    load_case(name);
+    if (line_count == 0)
+      return;
+    deadline = $realtime + 3.0 * line_count * smp_period + 40000.0;
+    reset_all();
+    apply_configuration("");
+    load_expected();
+  endtask
+
+  task automatic run_case(string name);
+    start_case(name);
+    if (line_count == 0)
+      return;
+    stream_case();
+    finish_case();
+  endtask
+
+  task automatic report_latency();
+    if (latency_measured == 0)
+      fail("no latency was measured");
+    else
+      $display("FIGURE latency_cycles %0d", latency_worst);
+  endtask
+
+  // Register tests
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+
+    deadline = $realtime + 100000.0;
+    reset_all();
+
+    // reset values, and the write made during presetn left no trace
+    for (int r = 0; r < REGISTERS; r++)
+      check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
+
+    // unlisted addresses and read-only registers
+    read_register(12'h02C, data, 1'b1);
+    read_register(12'h100, data, 1'b1);
+    read_register(12'hFFC, data, 1'b1);
+    write_register(12'h02C, 32'hFFFF_FFFF, 1'b1);
+    write_register(12'h800, 32'hFFFF_FFFF, 1'b1);
+    write_register(ADDRESS_ID, 32'h0000_0000, 1'b1);
+    write_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 1'b1);
+    write_register(ADDRESS_LAST_OFFSET, 32'h00FF_FFFF, 1'b1);
+    for (int r = 0; r < REGISTERS; r++)
+      check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
+
+    // bits not listed read as 0
+    for (int r = FIRST_CONFIGURATION; r <= LAST_CONFIGURATION; r++) begin
+      write_register(REGISTER_ADDRESS[r], 32'hFFFF_FFFF);
+      check_register(REGISTER_ADDRESS[r], REGISTER_WRITABLE[r]);
+      write_register(REGISTER_ADDRESS[r], 32'h0000_0000);
+      check_register(REGISTER_ADDRESS[r], 32'h0000_0000);
+    end
+    write_register(ADDRESS_CTRL, 32'hFFFF_FFFE);
+    check_register(ADDRESS_CTRL, 32'h0000_0000);
+
+    // address bits 1:0 are ignored
+    write_register(ADDRESS_LEAK | 12'h003, 32'h0000_0009);
+    check_register(ADDRESS_LEAK | 12'h002, 32'h0000_0009);
+    check_register(ADDRESS_LEAK, 32'h0000_0009);
+
+    // configuration is refused while running
+    for (int r = FIRST_CONFIGURATION; r <= LAST_CONFIGURATION; r++)
+      write_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
+    write_register(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    check_register(ADDRESS_CTRL, 32'h0000_0001);
+    write_register(ADDRESS_LEAK, 32'h0000_0007, 1'b1);
+    wait_running(1'b1);
+    repeat (20)
+      @(negedge pclk);
+    read_register(ADDRESS_STATUS, status);
+    if (status_field(status, 3, 2) !== 32'd1)
+      fail($sformatf("STATUS %08h: PHASE is not Search after ENABLE", status));
+    for (int r = FIRST_CONFIGURATION; r <= LAST_CONFIGURATION; r++) begin
+      write_register(REGISTER_ADDRESS[r], ~REGISTER_RESET[r], 1'b1);
+      check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
+    end
+    write_register(ADDRESS_CTRL, 32'h0000_0001);
+
+    // RUNNING crosses back through a two-flop synchronizer, so it still reads 1
+    // in the transfer right after ENABLE is cleared
+    write_register(ADDRESS_CTRL, 32'h0000_0000, 1'b0, 1'b1);
+    write_register(ADDRESS_LEAK, 32'h0000_0006, 1'b1);
+    check_register(ADDRESS_LEAK, REGISTER_RESET[3]);
+    wait_running(1'b0);
+    repeat (20)
+      @(negedge pclk);
+    read_register(ADDRESS_STATUS, status);
+    if (status !== 32'd0)
+      fail($sformatf("STATUS %08h once stopped, with no packet since the reset", status));
+    write_register(ADDRESS_LEAK, 32'h0000_0006);
+    check_register(ADDRESS_LEAK, 32'h0000_0006);
+
+    // presetn returns every register to its reset value
+    write_register(ADDRESS_CTRL, 32'h0000_0001);
+    wait_running(1'b1);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (RESET_CYCLES)
+      @(negedge pclk);
+    apb_reset_release();
+    for (int r = 0; r < REGISTERS; r++)
+      if (r != 2)
+        check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
+    wait_running(1'b0);
+  endtask
+
+  // presetn while a handed packet waits on res_tready, with traffic running
+  task automatic test_apb_reset(string name);
+
+    start_case(name);
+    if (line_count == 0)
+      return;
+    hold_ready_low = 1'b1;
+    fork
+      stream_case();
+      begin
+        wait (res_tvalid === 1'b1 && waiting_cycles > 20);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (RESET_CYCLES)
+          @(negedge pclk);
+        apb_reset_release();
+        for (int r = 0; r < REGISTERS; r++)
+          if (r != 2 && r != 10)
+            check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
+        wait_running(1'b0);
+        hold_ready_low = 1'b0;
+        apply_configuration("");
+      end
+    join
+    finish_case();
+  endtask
+
+  // ENABLE cleared while a handed packet waits on res_tready
+  task automatic test_enable_clear(string name);
+    logic [31:0] status;
+
+    start_case(name);
+    if (line_count == 0)
+      return;
+    hold_ready_low = 1'b1;
+    fork
+      stream_case();
+      begin
+        wait (res_tvalid === 1'b1 && waiting_cycles > 20);
+        write_register(ADDRESS_CTRL, 32'd0);
+        wait_running(1'b0);
+        repeat (20)
+          @(negedge pclk);
+        read_register(ADDRESS_STATUS, status);
+        if (status_field(status, 3, 2) !== 0)
+          fail($sformatf("STATUS %08h: PHASE is not Stopped after ENABLE was cleared", status));
+        hold_ready_low = 1'b0;
+        wait (received_count == 1);
+        write_register(ADDRESS_CTRL, 32'd1);
+        wait_running(1'b1);
+      end
+    join
+    finish_case();
+  endtask
+
+  // A marker while a packet waits, then a sample-domain reset and a gap while a
+  // packet is being sent. The reset comes in the last 300 lines, because a
+  // restart allows no marker for 320 lines, so the model's packets stand unchanged.
+  task automatic test_backpressure(string name);
+    int released_line;
+    int reset_line;
+
+    start_case(name);
+    if (line_count == 0)
+      return;
+    if (expected_count < 3) begin
+      fail({name, " has too few packets for the back-pressure run"});
+      return;
+    end
+    expected_dropped[1] = 1'b1;
+    released_line = int'(field_number("packet1.marker_line")) + 300;
+    reset_line = line_count - 300;
+    hold_ready_low = 1'b1;
+    fork
+      stream_case();
+      begin
+        wait (driven_line >= released_line);
+        if (waiting_cycles < 1000)
+          fail("packet 0 was not kept waiting across the next marker");
+        hold_ready_low = 1'b0;
+        wait (received_count == 1);
+        hold_ready_low = 1'b1;
+
+        wait (driven_line >= reset_line);
+        if (!waiting)
+          fail("packet 2 was not waiting before the sample-domain reset");
+        hold_ready_low = 1'b0;
+        hold_second_beat = 1'b1;
+        wait (second_beat);
+        repeat (20)
+          @(negedge clk_core);
+        @(negedge clk_smp);
+        $display("sample-domain reset of %0d cycles from line %0d, with packet 2 half sent", RESET_CYCLES,
+                 driven_line);
+        smp_rst_n = 1'b0;
+        repeat (RESET_CYCLES)
+          @(negedge clk_smp);
+        smp_rst_n = 1'b1;
+
+        // the end of the stream is a gap
+        wait (driven_line == -1);
+        repeat (20)
+          @(negedge clk_core);
+        if (!(second_beat && waiting))
+          fail("packet 2 was not being sent across the sample-domain reset and the gap");
+        hold_second_beat = 1'b0;
+      end
+    join
+    finish_case(1);
+  endtask
+
+  // Noise alone never arms a lane and gives no result
+  task automatic test_noise_only(string name);
+    logic [31:0] status;
+    bit streaming;
+
+    start_case(name);
+    if (line_count == 0)
+      return;
+    streaming = 1'b1;
+    fork
+      begin
+        stream_case();
+        streaming = 1'b0;
+      end
+      while (streaming) begin
+        read_register(ADDRESS_STATUS, status);
+        if (status_field(status, 7, 4) !== 0 || status_field(status, 23, 16) !== 0)
+          fail($sformatf("%s: STATUS %08h during noise", name, status));
+        repeat (20)
+          @(negedge pclk);
+      end
+    join
+    finish_case();
+  endtask
+
+  // Runs
+  string test = "";
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "";
+    $display("run test=%s, clk_smp period %0.4f ns", test, smp_period);
+
+    case (test)
+      "workload": begin
+        ready_pattern = 1'b1;
+        run_case("workload");
+        if (measured_cycles > 0)
+          $display("FIGURE samples_per_cycle %0.3f", 8.0 * measured_beats / measured_cycles);
+      end
+      "backpressure": begin
+        test_backpressure("workload");
+      end
+      "registers": begin
+        test_registers();
+        test_apb_reset("single_stream");
+        test_enable_clear("two_streams_0_96");
+      end
+      "two_streams": begin
+        run_case("two_streams_0_96");
+        report_latency();
+      end
+      "latency": begin
+        run_case("weak_stream0");
+        run_case("late_marker");
+        report_latency();
+      end
+      "channels": begin
+        ready_pattern = 1'b1;
+        run_case("channels_unequal");
+      end
+      "noise": begin
+        test_noise_only("noise_only");
+        ready_pattern = 1'b1;
+        run_case("noise_then_preamble");
+      end
+      "gap": begin
+        ready_pattern = 1'b1;
+        run_case("gap_mid_preamble");
+      end
+      "smp_reset": begin
+        ready_pattern = 1'b1;
+        run_case("reset_smp_mid");
+      end
+      "core_reset": begin
+        ready_pattern = 1'b1;
+        run_case("reset_core_mid");
+      end
+      "shifts": begin
+        ready_pattern = 1'b1;
+        run_case("shifts_sweep");
+      end
+      "single_stream": begin
+        run_case("single_stream");
+        report_latency();
+      end
+      default:
+        fail({"unknown run test=", test});
+    endcase
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $error("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
