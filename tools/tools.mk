@@ -1,0 +1,21 @@
+# Tools of each step: gatesyn synthesizes, laypnr runs the placement flow,
+# OpenROAD draws the pictures and checks the floorplan.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+# Synthesis: file list and output folder follow the script
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# The placement flow, from the synthesized netlist. Make is told the copied
+# netlist and SDC are up to date, so that the flow synthesizes nothing.
+ORFS_WORK = build/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/meadowlark_sync/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+    OPENROAD_EXE=$(LAYPNR) \
+    -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
+
+# Pictures and checks read DEF in OpenROAD
+OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
