@@ -1,0 +1,66 @@
+# Flow settings for meadowlark_sync, by stage
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = meadowlark_sync
+export PLATFORM = asap7
+
+# Netlist and constraints
+# The netlist comes from the project's own synthesis step, and the flow
+# places and times the functional mode.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/meadowlark_sync.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Libraries
+# LVT comes first, so taps, ties, fill and hold buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+REGISTER_FILES = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# DFFHQx4 has no scan twin, and SLVT stays off flops, latches, clock gates
+# and clock inverters. The platform sets this list after this file, so it is
+# overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* \
+    DFF*_SL DHL*_SL DLL*_SL CKINVDC*_SL
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 2
+
+# Pins are placed with the outline. Given as the footprint script, they also
+# keep the flow's own pin placer and its first global placement out.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros and taps
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+
+# Runs
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 1

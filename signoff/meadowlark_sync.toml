@@ -1,0 +1,76 @@
+# Meadowlark-SYNC, flat block
+include = "signoff/meadowlark_sync.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/meadowlark_sync.v"
+def = "build/final/meadowlark_sync.def"
+gds = "build/final/meadowlark_sync.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Register files, with the project's own models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Boundary
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["res_tready"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in", "smp_tvalid", "smp_tdata", "res_tready", "paddr", "psel", "penable", "pwrite", "pwdata"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out", "res_tvalid", "res_tdata", "res_tlast", "prdata", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# The clock controllers' own registers stay on the functional clocks in shift mode.
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_smp"
+modes = ["shift"]
+period_ns = 1.1364
+uncertainty_ns = [0.008, 0.034]
+
+# Scan ports stand in the RTL and are wired by the chain stitching.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
