@@ -69,7 +69,8 @@ multipath channels, noise and carrier offset, runs the fixed-point algorithm
 below, and writes the sample files and expected results under ``tests/cases/``.
 It also reports the loss of the rounding in the delay macro and of the 10-bit
 multiplier operands against a floating-point version, and sweeps the cyclic
-shift.
+shift. Every figure that this specification takes from the model was found at
+``W = 8``.
 
 Data flow
 ---------
@@ -211,9 +212,10 @@ one stage earlier, so that only one compare and select remains in the loop. On
 equal sums the lower lag wins. The total of the 128 sums of the segment is kept
 as well (39-bit).
 
-*Arming.* A lane arms at the end of a segment when all of these hold:
+*Arming.* The arming test of a segment passes when all of these hold:
 
-* the sequencer is in Search and the history is full,
+* the sequencer is in Search at the end of the segment, and the history is
+  full,
 * the coarse peak is not 0,
 * the coarse lag has stayed within one lag (modulo 128) of the previous
   segment's coarse lag for ``ARM.SEGMENTS`` segments in a row (the count
@@ -221,20 +223,50 @@ as well (39-bit).
   disarms). With ``TWO`` set, a coarse lag within one lag of the previous
   one plus or minus ``d`` (see the stream positions) also counts, because
   the peak can move between two streams of nearly equal power. A segment
-  adds to the count only when it also meets the ratio test below, and a
-  segment that fails the ratio test clears the count,
+  adds to the count only when it also meets the ratio and magnitude tests
+  below, and a segment that fails either of them clears the count,
 * ``coarse_peak * 1024 >= ARM.RATIO * total``, so the peak stands at least
   ``ARM.RATIO / 8`` times above the mean of the 128 sums. ``ARM.RATIO`` is an
-  8-bit value in eighths.
+  8-bit value in eighths,
+* ``2 * mag >= mag_previous``, where ``mag`` is the Ga magnitude of the
+  segment's own sample at its coarse lag, not its sum, and ``mag_previous`` is
+  the same magnitude of the previous segment at that segment's coarse lag. The
+  coarse running maximum carries this magnitude along with its sum. The first
+  segment after a start has no previous segment and fails the test.
+
+The magnitude test keeps a lane that restarts inside a CEF from arming on the
+CEF's Ga128 blocks and then taking a data sample for the marker. The STF
+repeats Ga128 in every segment, so the magnitude at the coarse lag stays about
+the same from one segment to the next. The CEF alternates Gb128 and Ga128, and a
+Gb128 segment gives only the Ga-to-Gb cross-correlation at the coarse lag, which
+lies well below half of the Ga128 magnitude of the segment before. Such a
+segment fails and clears the stability count, so the lane never collects enough
+stable segments inside the CEF. In the model, a sample-domain reset at 49 points
+across the CEF, with four noise seeds, gave no packet after the reset in any of
+the 196 runs at 20 ppm or the 196 runs at -40 ppm. A threshold of
+``coarse_peak >> k`` in place of the previous segment's magnitude gave 3 and 12
+such packets, because a Gb128 segment passes it while the sums still grow.
+
+The ratio product is formed over several cycles of the next segment, so every
+decision takes effect one segment late. When the test of segment ``n`` passes in
+a lane that is not armed, the lane arms at the end of segment ``n + 1``. Its
+stream positions, windows and operand shift are those of segment ``n`` (``P`` is
+the coarse lag of segment ``n - 1``, and the captures are made during segment
+``n``), and its highest coarse peak starts at the coarse peak of segment ``n``.
+The test of segment ``n + 1`` is then made for an armed lane.
 
 Arming is the block's packet detection. Idle noise gives a peak of at most
 about 2.1 times the mean, so it never arms with the reset ratio of 4.
 
-*Disarming.* An armed lane disarms at the end of a segment when its arming test
-has failed in ``ARM.SEGMENTS`` segments in a row, or when its coarse peak has
-fallen below half of the highest coarse peak since it armed
-(``2 * coarse_peak < highest``). Its windows, fine timing, kept passes and
-stability count are then cleared, as at the end of hold-off and on a restart. A
+*Disarming.* An armed lane decides to disarm at the end of segment ``n`` when
+its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, or
+when the coarse peak of segment ``n`` has fallen below half of the highest coarse
+peak since it armed (``2 * coarse_peak < highest``). It stays armed through
+segment ``n + 1``, with its windows, passes and marker tests, and disarms at the
+end of that segment. Its windows, fine timing, kept passes and stability count
+are then cleared, as at the end of hold-off and on a restart, and the test of
+segment ``n + 1`` is made for a lane that is not armed, so that it can arm again
+at the end of segment ``n + 2``. A
 lane that armed on a preamble whose CEF never gave a marker therefore returns to
 the search instead of waiting on a stale lag.
 
@@ -310,9 +342,9 @@ around the CEF start ``C``:
    * - ``C + 127 + cs``, end of the first -Gb128 block
      - ``(128 - 2 cs) / 128`` for ``cs`` up to 64
 
-With ``MARKER.OWN`` at 150 (0.59), a lone stream marked between ``C - 97`` and
-``C + 161`` at every shift in the model's runs. The latency limit allows up to
-``C + 195``, because the steps of the latency table after the marker take 48
+With ``MARKER.OWN`` at 150 (0.59), a lone stream marked between ``C - 98`` and
+``C + 160`` at every shift in the model's runs. The latency limit allows up to
+``C + 167``, because the steps of the latency table after the marker take 64
 cycles. At 165, a lone stream with a shift of 32 to 35 sometimes passes none of the three
 responses and marks at the end of the +Gb128 block near ``C + 415``, which breaks
 the latency limit. A lower fraction lets the STF's own response through more
@@ -445,13 +477,17 @@ markers in 192 packets at 10 dB:
    * - One stream
      - 0
      - 0
-     - 1
-     - 87
-   * - Two streams of equal power, shifts 0 and 96
      - 0
      - 21
-     - 122
-     - 191
+   * - Two streams of equal power, shifts 0 and 96
+     - 0
+     - 6
+     - 85
+     - 183
+
+Most of these markers came in the middle of the STF, before any pass was
+complete, so they gave no packet. The few others gave a packet with an early
+marker time and an offset within 1 ppm.
 
 The block is specified for offsets up to 40 ppm, which two 20 ppm oscillators
 can give.
@@ -467,11 +503,13 @@ The sequencer has four phases:
    * - Phase
      - Work
    * - Stopped
-     - ``CTRL.ENABLE`` is low. Lanes are held in restart and configuration may
-       change.
+     - ``CTRL.ENABLE`` is low, or the core domain has just left reset. Lanes are
+       held in restart and configuration may change. With the synchronized
+       ``ENABLE`` high, the sequencer raises ``run`` in a cycle in which lane 0
+       presents lag pair 32 and moves to Search.
    * - Search
-     - Lanes accumulate, arm and run passes. The first marker of any lane moves
-       to Report.
+     - Lanes start at the next lag pair 0, then accumulate, arm and run passes.
+       The first marker of any lane moves to Report.
    * - Report
      - Lanes stop their passes and select, the offset is computed, and the
        packet is handed to the result stream. Then Hold-off. If no lane had a
@@ -480,11 +518,14 @@ The sequencer has four phases:
      - ``HOLDOFF`` core cycles pass, so the rest of the packet cannot be taken
        for a preamble. Then every lane disarms and Search starts again.
 
-The FIFOs of the four lanes can deliver one beat in different core cycles, one
-cycle apart. The sequencer therefore takes markers for three cycles after the
-first one and keeps the earliest by lane time, with the lowest lane, then stream
-0, on equal lane times. ``freeze`` rises with the first marker, so no pass starts
-in those cycles.
+A marker test at a lag in the first beats of a segment waits for that segment's
+coarse threshold, which is formed from the coarse peak of the segment just
+ended. Such a marker can reach the sequencer up to 9 cycles after its beat, and
+the FIFOs of the four lanes can deliver one beat one cycle apart. The sequencer
+therefore takes markers for 10 cycles after the first one and keeps the earliest
+by lane time, with the lowest lane, then stream 0, on equal lane times.
+``freeze`` rises with the first marker and stays high through Report and
+Hold-off, so no pass starts in those cycles.
 
 A restart of the lanes (a gap, a sample-domain reset, or ``ENABLE`` rising)
 returns the sequencer to Search from any phase. A result not yet handed to the
@@ -499,28 +540,29 @@ Latency
 -------
 
 Latency is counted in ``clk_core`` cycles from the last STF sample at the input
-pins to the second result beat, with ``res_tready`` high. The plan's budget sets
-the marker at stream 0's Gb peak. A stream whose Gb peak comes later sets the
-marker up to 64 samples (37 cycles) later, so the budget is taken from that
-case.
+pins to the second result beat, with ``res_tready`` high. The chain starts at
+the latest marker sample that the model gave for a lone stream at any shift,
+``C + 160``. With ``C`` even, that sample arrives 81 beats after the beat of the
+last STF sample, which is 92.05 ns or 93 cycles. Every later step is taken at
+its worst.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - First Gb128 of the CEF ends (128 samples)
-     - 73
-   * - Marker from a stream shifted by up to 64 samples
-     - 37
+   * - Marker sample at ``C + 160`` reaches the pins
+     - 93
    * - Input register, correlator, Gb magnitude (7 ``clk_smp`` cycles)
      - 8
    * - FIFO crossing
      - 4
    * - Accumulator pipeline and marker test
      - 4
+   * - Wait for the coarse threshold of a new segment
+     - 9
    * - Marker arbitration
-     - 3
+     - 10
    * - Pass selection and lane sums to the centre
      - 3
    * - Channel sums and normalization
@@ -532,12 +574,45 @@ case.
    * - Two result beats
      - 2
    * - Total
-     - 158
+     - 157
 
-The limit is 160 cycles, so 2 cycles remain, and no pipeline stage can be added
-on this path without taking it from another. The model puts the latest marker of
-a lone stream at ``C + 160`` samples, 92 cycles after the last STF sample rather
-than the 110 of the table, so the measured latency has about 20 cycles in hand.
+The total is 3 cycles within the limit of 160 cycles. The steps behind the
+marker take 64 cycles, so a marker later than ``C + 167`` would break the
+limit, and no pipeline stage can be added on this path.
+
+Size
+----
+
+The block is built with ``W = 8`` (``WINDOW`` at the top), the value nearest
+the estimate of 50,000 instances. The window sets the number of complex
+multipliers in each estimator lane, and with it the lane's size. A quick
+synthesis of one estimator lane gave these cell counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``W``
+     - 8
+     - 12
+     - 16
+     - 20
+     - 24
+   * - Cells of one estimator lane
+     - 9,550
+     - 11,323
+     - 12,848
+     - 14,896
+     - 16,113
+
+A step of 4 in ``W`` thus costs about 1,600 cells per lane, or about 6,600 for
+the four lanes. The first synthesis of the whole block gave about 116,000
+instances at ``W = 16``. The block stays well above 50,000 instances at any
+``W``, because the correlators' delay lines, the FIFOs and the kept passes need
+about 32,000 flip-flops, where the estimate allowed 14,500.
+
+Against ``W = 16``, the model's rms offset error with two streams of equal power
+at 20 ppm rose from 0.236 to 0.251 ppm at 5 dB and from 0.124 to 0.129 ppm at
+10 dB. The timing and the marker times of the shift sweep did not change.
 
 Clocks, resets and modes
 ------------------------
@@ -730,12 +805,19 @@ Within a lane, the units meet at these points:
   ``u_accum`` always takes it.
 * A lane starts after every restart event (a restart word, a flush by either
   domain's reset, a FIFO overflow, or the sequencer stopping it) at the next word
-  with lag pair 0, and discards the words before it. Every lane sees lag pair 0
-  in the same sample beat, so lane times agree.
-* ``u_accum`` gives, for each beat, the two new sums, the two Gb magnitudes, the
-  lag pair, the history slot and the lane time of the even sample. The history
-  write of a beat has been made by the clock edge that ends the cycle in which
-  its sums are given, so a read in the following cycle sees it.
+  with lag pair 0 while ``run`` is high, and discards the words before it.
+  After a core-domain reset, or when the synchronized ``ENABLE`` rises, the
+  sequencer raises ``run`` only in a cycle in which lane 0 presents lag pair 32
+  (``lane0_valid`` and ``lane0_pair`` from the accumulator input of
+  ``u_lane0``). The lanes then start at the first lag pair 0 after that cycle.
+  The FIFOs deliver one beat at most one cycle apart, so every lane starts on
+  the same sample beat and lane times agree.
+* ``u_accum`` gives, for each beat, the two new sums, the two Ga magnitudes
+  (``out_mag_even`` and ``out_mag_odd``) from which they were formed, the two Gb
+  magnitudes, the lag pair, the history slot and the lane time of the even
+  sample. The history write of a beat has been made by the clock edge that
+  ends the cycle in which its sums are given, so a read in the following cycle
+  sees it.
 * ``u_timing`` starts a pass with the stream, its tag, its window start and the
   slot of the segment that holds its last lag. It gives the operand shift from
   arming on.

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from preamble import (CEF_START, DEFAULT_CARRIERS_GHZ, PREAMBLE_SAMPLES, SEGMENT,  # noqa: E402
                       STF_SEGMENTS, Scene, offset_weights, pack_beats)
-from sync_model import Config, Model  # noqa: E402
+from sync_model import ARBITRATION_CYCLES, Config, Model  # noqa: E402
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -51,8 +51,12 @@ def build(case):
     return scene, i, q
 
 
-def run_model(case, i, q, slips=None, moved=None, trace=False):
-    """Packets of a case. moved is (index, beat change, length change) of one disturbance."""
+def run_model(case, i, q, slips=None, moved=None, trace=False, spreads=None):
+    """Packets of a case. moved is (index, beat change, length change) of one disturbance.
+
+    The cycles between the first marker and the winner at the sequencer are
+    added to spreads.
+    """
     slips = slips or {}
     model = Model(replace(case.config, **slips), trace=trace)
     model.carriers_ghz = case.carriers_ghz
@@ -68,7 +72,10 @@ def run_model(case, i, q, slips=None, moved=None, trace=False):
             beat += moved[1]
             length += moved[2]
         disturbances.append((disturbance["kind"], beat, length, config))
-    return model.run(i, q, disturbances)
+    packets = model.run(i, q, disturbances)
+    if spreads is not None:
+        spreads += model.spreads
+    return packets
 
 
 def outcome(packets):
@@ -136,7 +143,8 @@ def write_case(case, directory, check_slip=True):
     the even sample of its lane_time_origin_line. A gap is one idle cycle before
     line beat. An smp_reset holds smp_rst_n low while lines beat to beat +
     length - 1 are presented, and they are lost, together with the beats
-    before it that are still in flight. A core_reset holds core_rst_n
+    before it that are still in flight and the two lines presented after it
+    rises. A core_reset holds core_rst_n
     low for length core cycles from the cycle in which line beat is presented.
     A configure holds smp_tvalid low before line beat while ENABLE is cleared,
     the listed registers are written and ENABLE is set again. Every register
@@ -159,7 +167,10 @@ def write_case(case, directory, check_slip=True):
     synchronizers and flushes lose.
     """
     scene, i, q = build(case)
-    packets = run_model(case, i, q)
+    model_spreads = []
+    packets = run_model(case, i, q, spreads=model_spreads)
+    if max(model_spreads, default=0) > ARBITRATION_CYCLES:
+        raise SystemExit("%s: markers %.1f cycles apart" % (case.name, max(model_spreads)))
     if check_slip:
         for slips in ({"holdoff_slip": -128}, {"holdoff_slip": 128}):
             if outcome(run_model(case, i, q, slips)) != outcome(packets):
@@ -243,7 +254,7 @@ def write_case(case, directory, check_slip=True):
         error = packet["offset_ppm"] - case.offset_ppm if packet["offset_valid"] else float("nan")
         if packet["offset_valid"]:
             out.append(prefix + "offset_error_ppm = %.4f" % error)
-        summary.append((index, packet["offset_ppm"], error,
+        summary.append((index, max(model_spreads), packet["offset_ppm"], error,
                         (packet["marker_time"] - truth["cef_start_lane_time"] + 0x8000) % 0x10000 - 0x8000,
                         packet["marker_stream"], packet["lanes_used"], packet["dropped"]))
     with open(os.path.join(directory, case.name + ".exp"), "w") as handle:
@@ -275,16 +286,18 @@ def cases():
         Case("single_stream", 2600, [Packet(300, [(0, 0.0), None], 500)], seed=21),
     ]
 
-    # A preamble cut in the middle of its STF, then a whole one. After a gap or
-    # a sample-domain reset the cut preamble still gets a packet. After a
+    # A preamble cut before the middle of its STF, then a whole one. After a gap
+    # or a sample-domain reset the cut preamble still gets a packet. After a
     # core-domain reset its marker finds no pass and gives no packet, but
     # hold-off runs all the same. The shorter hold-off lets the second
     # preamble through in every case.
-    disturbed = {"gap_mid_preamble": ("gap", 1), "reset_smp_mid": ("smp_reset", 20),
-                 "reset_core_mid": ("core_reset", 20)}
-    for offset, (name, (kind, length)) in enumerate(disturbed.items()):
+    # The core-domain reset falls at lag pair 52, so the first word after it
+    # comes half a segment away from the lag pair at which run rises.
+    disturbed = {"gap_mid_preamble": ("gap", 1, 20), "reset_smp_mid": ("smp_reset", 20, 20),
+                 "reset_core_mid": ("core_reset", 20, 52)}
+    for offset, (name, (kind, length, pair)) in enumerate(disturbed.items()):
         first = 200
-        cut = mid_segment_line(first + stf_line // 2, 20)
+        cut = mid_segment_line(first + stf_line // 2 - 64, pair)
         second = first + PREAMBLE_SAMPLES // 2 + 900
         disturbance = {"kind": kind, "beat": cut, "length": length}
         found.append(Case(name, second + PREAMBLE_SAMPLES // 2 + 400,
@@ -308,7 +321,7 @@ def cases():
         if shift == 0:
             first_config = config
         else:
-            changes.append({"kind": "configure", "beat": line - 96, "length": 0, "config": config})
+            changes.append({"kind": "configure", "beat": line - 160, "length": 0, "config": config})
         sweep.append(Packet(line, streams, 150))
         line += PREAMBLE_SAMPLES // 2 + 150 + 160
     found.append(Case("shifts_sweep", line, sweep, config=first_config, disturbances=changes, seed=22))
@@ -346,10 +359,11 @@ def main():
         for disturbance in case.disturbances:
             if "config" in disturbance:
                 disturbance["config"] = replace(disturbance["config"], window=args.window)
-        for packet, offset, error, marker, stream, used, dropped in write_case(case, args.directory):
+        for packet, spread, offset, error, marker, stream, used, dropped in write_case(case, args.directory):
             print("%-20s packet %d: offset %9.4f ppm, error %8.4f ppm, marker at C%+5d, stream %d, "
-                  "lanes used %x%s" % (case.name, packet, offset, error, marker, stream, used,
-                                       ", dropped" if dropped else ""))
+                  "lanes used %x, markers within %.1f cycles%s"
+                  % (case.name, packet, offset, error, marker, stream, used, spread,
+                     ", dropped" if dropped else ""))
         if not args.names or case.name in args.names:
             print("%-20s written" % case.name)
     return 0

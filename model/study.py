@@ -25,7 +25,8 @@ def simulate(config, streams, offset_ppm, snr_db, seed, lines=2400, start_line=3
     if model_hook:
         model_hook(model)
     packets = model.run(i, q)
-    return packets, start + CEF_START - 128
+    origin = packets[0]["origin_line"] if packets else 0
+    return packets, start + CEF_START - 2 * origin
 
 
 def timing_errors(packet, streams, cef):

@@ -28,23 +28,38 @@ TIME_MASK = 0xFFFF
 PASS_DONE = 100
 REPORT_CYCLES = 40
 SELECT_CYCLES = 8
-# A core-domain reset releases the lanes at the first lag pair 0 at least this
-# many beats after the reset ends.
-CORE_RESTART_BEATS = 8
+# Each domain leaves reset at the second edge of its clock that sees its reset
+# pin high, so the sample domain loses the beats at those two edges.
+SMP_RELEASE_BEATS = 2
+# The correlator runs on through a core-domain reset while the FIFO write side
+# is held by the synchronized reset. The first word that lane 0 presents after
+# the reset is therefore that of the line presented about this many beats
+# before core_rst_n rises.
+CORE_FIRST_WORD_BEATS = 5
+# The sequencer raises run when lane 0 presents this lag pair, and the lanes
+# start at the next lag pair 0.
+RUN_PAIR = 32
+# Core cycles from the stage-1 cycle of the beat that last changed a segment's
+# running maximum until its coarse marker threshold is ready, and the least
+# number of cycles from the last beat of the segment.
+THRESHOLD_CYCLES = 10
+THRESHOLD_CLOSE_CYCLES = 3
+# The sequencer takes markers for this many cycles after the first.
+ARBITRATION_CYCLES = 10
 # Beats before the fall of smp_rst_n that are still in the correlator or the
 # FIFO, and are lost with it. The RTL's figure depends on its synchronizers, so
 # the cases are checked with this point moved by a few beats either way.
 SMP_RESET_LOST_BEATS = 8
-# The marker sample must reach the pins within 112 core cycles of the last STF
-# sample, which is 160 less the 48 of the specification's latency table behind
-# the marker. That is 98 beats, so lane time C + 195 at most for either parity
+# The marker sample must reach the pins within 96 core cycles of the last STF
+# sample, which is 160 less the 64 of the specification's latency table behind
+# the marker. That is 84 beats, so lane time C + 167 at most for either parity
 # of the CEF start C.
-LATEST_MARKER = 195
+LATEST_MARKER = 167
 
 
 @dataclass
 class Config:
-    window: int = 16
+    window: int = 8
     leak_shift: int = 2
     arm_segments: int = 4
     arm_ratio: int = 32
@@ -173,12 +188,14 @@ class LaneRun:
             raise AssertionError("lag sum overflow")
         self.coarse_lag = np.argmax(self.sums, axis=1)
         self.coarse_peak = self.sums[np.arange(segments), self.coarse_lag]
+        self.peak_mag = mags[np.arange(segments), self.coarse_lag]
         self.total = self.sums.sum(axis=1)
         self.stable = 0
         self.failures = 0
         self.highest = 0
         self.armed = False
         self.lost_preamble = False
+        self.pending = None
         self.shift = 0
         self.streams = {}
 
@@ -198,6 +215,7 @@ class Model:
         self.dump_lane = None
         self.ready_low = None
         self.busy_until = None
+        self.spreads = []
 
     def trace(self, text):
         if self.tracing:
@@ -209,13 +227,16 @@ class Model:
         """Sample runs and the lane runs inside them, as lists of line ranges."""
         sample_runs = []
         start = 0
+        enabled = {0}
         for kind, beat, length, _ in sorted(disturbances, key=lambda d: d[1]):
             if kind in ("gap", "configure"):
                 sample_runs.append((start, beat))
                 start = beat
+                if kind == "configure":
+                    enabled.add(beat)
             elif kind == "smp_reset":
                 sample_runs.append((start, max(start, beat - SMP_RESET_LOST_BEATS)))
-                start = beat + length
+                start = beat + length + SMP_RELEASE_BEATS
         sample_runs.append((start, lines))
         lane_runs = []
         for run_start, run_end in sample_runs:
@@ -223,10 +244,9 @@ class Model:
             cuts = []
             for kind, beat, length, _ in disturbances:
                 if kind == "core_reset" and run_start <= beat < run_end:
-                    release = beat + math.ceil(length * BEATS_PER_CORE_CYCLE) + CORE_RESTART_BEATS
-                    restart = run_start + 64 * math.ceil((release - run_start) / 64)
-                    cuts.append((beat, max(restart, first)))
-            begin = first
+                    rise = beat + math.ceil(length * BEATS_PER_CORE_CYCLE)
+                    cuts.append((beat, self.run_start(run_start, rise - CORE_FIRST_WORD_BEATS)))
+            begin = self.run_start(run_start, first) if run_start in enabled else first
             for beat, restart in sorted(cuts):
                 if begin < beat:
                     lane_runs.append((run_start, begin, beat, False))
@@ -235,13 +255,21 @@ class Model:
                 lane_runs.append((run_start, begin, run_end, bool(cuts)))
         return sample_runs, lane_runs
 
+    @staticmethod
+    def run_start(run_start, line):
+        """Lane time 0 when run rises with the first lag pair RUN_PAIR of lane 0 from line on."""
+        first = max(line, run_start + 64)
+        pair_line = first + (RUN_PAIR - (first - run_start)) % 64
+        return pair_line + 64 - RUN_PAIR
+
     def run(self, i, q, disturbances=()):
         """Run the block over sample arrays (4, 2 * lines) with the given disturbances.
 
         A disturbance is (kind, line, length, config): "gap" is an idle cycle
         before the line, "configure" is a gap during which the registers are
-        written with config, "smp_reset" drops length lines from the line on
-        and the SMP_RESET_LOST_BEATS lines in flight before it, and
+        written with config, "smp_reset" drops length lines from the line on,
+        the SMP_RESET_LOST_BEATS lines in flight before it and the
+        SMP_RELEASE_BEATS lines after it, and
         "core_reset" holds the core domain in reset for length core cycles from
         the line on.
         """
@@ -308,8 +336,13 @@ class Model:
                     self.disarm(lane)
                 searching = True
             if searching:
-                marker = self.marker_tests(lanes, n, m)
-                if marker is not None:
+                passed = self.marker_tests(lanes, n, m)
+                if passed:
+                    t, index, stream = passed[0]
+                    marker = (index, stream, t)
+                    spread = self.arbitration_spread(lanes, index, t)
+                    self.spreads.append(spread)
+                    self.trace("t=%d markers reach the sequencer within %.1f cycles" % (t, spread))
                     sent = self.report(lanes, marker, origin)
                     report_cycles = REPORT_CYCLES if sent else SELECT_CYCLES
                     holdoff_end = marker[2] + math.ceil(
@@ -325,19 +358,15 @@ class Model:
 
     def disarm(self, lane):
         lane.armed = False
+        lane.pending = None
         lane.failures = 0
         lane.stable = 0
         lane.highest = 0
         lane.lost_preamble = False
         lane.streams = {}
 
-    def marker_tests(self, lanes, n, m):
-        """The winning marker of this beat as (lane, stream, lane time), or None.
-
-        Every lane sees a beat at the same lane time, and markers of later beats
-        reach the sequencer at most one cycle early, so the earliest beat with a
-        marker holds the winner of the three cycles of arbitration.
-        """
+    def marker_tests(self, lanes, n, m, tracing=True):
+        """Marker tests of one beat that pass, as (lane time, lane, stream) in order."""
         config = self.config
         k = config.leak_shift
         passed = []
@@ -353,15 +382,47 @@ class Model:
                 gb = int(lane.gb_mag[t])
                 own = (gb << k) * 256 >= config.marker_own * state.peak
                 cross = (gb << k) * 256 >= config.marker_coarse * coarse
-                if own or cross:
+                if tracing and (own or cross):
                     self.trace("t=%d lane %d stream %d Gb test: gb %d window peak %d coarse %d own %d coarse %d"
                                % (t, index, stream, gb, state.peak, coarse, own, cross))
                 if own and cross:
                     passed.append((t, index, stream))
-        if not passed:
-            return None
-        t, index, stream = min(passed)
-        return (index, stream, t)
+        return sorted(passed)
+
+    @staticmethod
+    def arrival(lane, beat):
+        """Core cycle in which a marker of this beat reaches the sequencer.
+
+        A test waits for the coarse threshold of the segment just ended, which
+        is ready THRESHOLD_CYCLES after the stage-1 cycle of the beat of that
+        segment's coarse lag, and never before THRESHOLD_CLOSE_CYCLES after
+        its last beat.
+        """
+        n = beat // (SEGMENT // 2)
+        last_beat = SEGMENT // 2 * n - 1
+        peak_beat = SEGMENT // 2 * (n - 1) + int(lane.coarse_lag[n - 1]) // 2
+        ready = max(last_beat / BEATS_PER_CORE_CYCLE + THRESHOLD_CLOSE_CYCLES,
+                    peak_beat / BEATS_PER_CORE_CYCLE + 1 + THRESHOLD_CYCLES)
+        return max(beat / BEATS_PER_CORE_CYCLE, ready) + 1
+
+    def arbitration_spread(self, lanes, winner_lane, t_m):
+        """Cycles from the first marker to reach the sequencer to the winner, FIFO skew included.
+
+        Later beats are tested with the lanes' state at the winner's beat,
+        because a pending test holds back the windows that end behind it.
+        """
+        winner_beat = t_m // 2
+        latest = self.arrival(lanes[winner_lane], winner_beat)
+        first = latest
+        beat = winner_beat
+        while beat / BEATS_PER_CORE_CYCLE < latest:
+            n, m = divmod(beat, SEGMENT // 2)
+            if 2 * beat + 1 >= len(lanes[0].gb_mag):
+                break
+            for _, index, _ in self.marker_tests(lanes, n, m, tracing=False):
+                first = min(first, self.arrival(lanes[index], beat))
+            beat += 1
+        return latest - first + 1
 
     def windows(self, index, lane, n, m):
         config = self.config
@@ -418,7 +479,10 @@ class Model:
                       sums[0], sums[1], sums[2]))
 
     def segment_end(self, index, lane, n, searching):
+        """Applies the decision of segment n - 1, then makes that of segment n."""
         config = self.config
+        if lane.pending is not None:
+            self.apply(index, lane, n)
         lag = int(lane.coarse_lag[n])
         peak = int(lane.coarse_peak[n])
         total = int(lane.total[n])
@@ -426,6 +490,12 @@ class Model:
         if config.two and d in (0, SEGMENT // 2):
             raise AssertionError("STREAMS.SHIFT1 - STREAMS.SHIFT0 is %d" % d)
         ratio_met = peak * 1024 >= config.arm_ratio * total
+        # After a restart inside the CEF the sums come from its Ga128 blocks
+        # alone, and a Gb128 segment shows only the Ga-to-Gb cross-correlation
+        # at the coarse lag, well below the Ga128 magnitude of the segment
+        # before. The first segment has nothing to compare with and fails.
+        magnitude_met = n > 0 and 2 * int(lane.peak_mag[n]) >= int(lane.peak_mag[n - 1])
+        segment_met = ratio_met and magnitude_met
         if n == 0:
             lane.stable = 0
         else:
@@ -433,22 +503,23 @@ class Model:
             # the peak may move between the two streams' lags
             targets = (previous, previous + d, previous - d) if config.two else (previous,)
             near = any((lag - target) % SEGMENT in (0, 1, SEGMENT - 1) for target in targets)
-            lane.stable = min(lane.stable + 1, 15) if near and ratio_met else 0
-        ratio_ok = peak > 0 and ratio_met
-        arming_ok = searching and n >= 3 and lane.stable >= config.arm_segments and ratio_ok
+            lane.stable = min(lane.stable + 1, 15) if near and segment_met else 0
+        segment_ok = peak > 0 and segment_met
+        arming_ok = searching and n >= 3 and lane.stable >= config.arm_segments and segment_ok
         # After the disarm rule the lost preamble's sums still stand above the
         # noise while they decay, so the lane rearms only on a growing peak.
         if lane.lost_preamble and not lane.armed:
             arming_ok = arming_ok and peak >= int(lane.coarse_peak[n - 1])
-        self.trace("segment %d lane %d: coarse lag %d peak %d total %d stable %d ratio %s"
-                   % (n, index, lag, peak, total, lane.stable, "met" if ratio_ok else "not met"))
+        self.trace("segment %d lane %d: coarse lag %d peak %d magnitude %d total %d stable %d ratio %s "
+                   "magnitude %s" % (n, index, lag, peak, int(lane.peak_mag[n]), total, lane.stable,
+                                     "met" if ratio_met else "not met",
+                                     "met" if magnitude_met else "not met"))
 
         if lane.armed:
             lane.highest = max(lane.highest, peak)
             lane.failures = 0 if arming_ok else lane.failures + 1
-            if lane.failures >= config.arm_segments or 2 * peak < lane.highest:
-                self.disarm(lane)
-                lane.lost_preamble = True
+            if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest:
+                lane.pending = ("disarm",)
                 self.trace("segment %d lane %d disarms" % (n, index))
             return
         if not arming_ok:
@@ -465,21 +536,34 @@ class Model:
                 positions = {0: (previous - d) % SEGMENT, 1: previous}
             self.trace("segment %d lane %d: sums at P+d %d, at P-d %d" % (n, index, later, earlier))
         estimate = peak >> config.leak_shift
-        lane.shift = max(0, leading_one(estimate) - 7 + config.operand_margin)
-        lane.armed = True
-        lane.lost_preamble = False
-        lane.failures = 0
-        lane.highest = peak
-        lane.streams = {}
+        shift = max(0, leading_one(estimate) - 7 + config.operand_margin)
+        windows = {}
         for stream, position in positions.items():
             start = (position - config.window // 4) % SEGMENT
-            end = (start + config.window - 1) % SEGMENT
-            lane.streams[stream] = StreamState(start=start, end=end)
+            windows[stream] = (start, (start + config.window - 1) % SEGMENT)
+        lane.pending = ("arm", windows, shift, peak)
+        lane.lost_preamble = False
         if self.on_arm is not None:
             self.on_arm((index, n))
         self.trace("segment %d lane %d arms: P %d positions %s windows %s operand shift %d"
-                   % (n, index, previous, positions,
-                      {s: (st.start, st.end) for s, st in lane.streams.items()}, lane.shift))
+                   % (n, index, previous, positions, windows, shift))
+
+    def apply(self, index, lane, n):
+        """The decision of the segment before n takes effect at the end of segment n."""
+        if lane.pending[0] == "disarm":
+            self.disarm(lane)
+            lane.lost_preamble = True
+            self.trace("segment %d lane %d disarmed" % (n, index))
+            return
+        _, windows, shift, peak = lane.pending
+        lane.pending = None
+        lane.armed = True
+        lane.failures = 0
+        lane.highest = peak
+        lane.shift = shift
+        lane.streams = {stream: StreamState(start=start, end=end)
+                        for stream, (start, end) in windows.items()}
+        self.trace("segment %d lane %d armed" % (n, index))
 
     # report
 
@@ -683,7 +767,7 @@ def disturbances_from_expected(values):
         if values[prefix + "kind"] == "configure":
             registers = {key[len(prefix):]: value for key, value in values.items()
                          if key.startswith(prefix)}
-            config = config_from_expected(registers, int(values.get("window", 16)))
+            config = config_from_expected(registers, int(values.get("window", Config.window)))
         found.append((values[prefix + "kind"], int(values[prefix + "beat"]),
                       int(values[prefix + "length"]), config))
     return found
@@ -693,7 +777,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("samples", nargs="?", help="case sample file (.smp)")
     parser.add_argument("--expected", help="case result file (.exp) for registers and disturbances")
-    parser.add_argument("--window", type=int, default=16)
+    parser.add_argument("--window", type=int, default=Config.window)
     parser.add_argument("--trace", action="store_true", help="print intermediate values")
     parser.add_argument("--dump-lane", type=int, help="print every sample of one lane's correlator")
     parser.add_argument("--study", action="store_true", help="run the loss studies")

@@ -14,7 +14,8 @@ from fixed import (CORDIC_ANGLES, CORDIC_GUARD_BITS, cordic_angle, golay_pair,  
                    leading_one, normalize)
 from preamble import (CEF_START, PREAMBLE_SAMPLES, SEGMENT, STF_BLOCKS, Scene,  # noqa: E402
                       offset_weights, pack_beats, unpack_beats)
-from sync_model import LATEST_MARKER, Config, LaneRun, Model, StreamState, correlate  # noqa: E402
+from sync_model import (ARBITRATION_CYCLES, LATEST_MARKER, Config, LaneRun, Model,  # noqa: E402
+                        StreamState, correlate)
 
 CHECKS = []
 CASE_CONFIG = Config()
@@ -269,8 +270,27 @@ def marker_arbitration_takes_the_earliest_lane_time(timings=((11, None), (11, 10
             if timing is not None:
                 lane.gb_mag[SEGMENT * n + timing] = 1
         lanes.append(lane)
-    winner = Model(CASE_CONFIG).marker_tests(lanes, n, m)
-    assert winner == (1, 1, SEGMENT * n + 10), "winner %s" % (winner,)
+    winner = Model(CASE_CONFIG).marker_tests(lanes, n, m)[0]
+    assert winner == (SEGMENT * n + 10, 1, 1), "winner %s" % (winner,)
+
+
+@check
+def markers_reach_the_sequencer_within_the_window(window=ARBITRATION_CYCLES, n=5):
+    """The winner waits for a threshold behind a coarse peak on lag 127, a later marker does not."""
+    lanes = []
+    for lane_index, (coarse_lag, timing) in enumerate(((127, 0), (0, 2), (0, 3), (0, 40))):
+        zeros = np.zeros(SEGMENT * (n + 1), dtype=np.int64)
+        lane = LaneRun(zeros, zeros, zeros.copy(), CASE_CONFIG)
+        lane.coarse_lag[n - 1] = coarse_lag
+        lane.armed = True
+        lane.streams = {0: StreamState(valid=True, timing=timing, peak=1),
+                        1: StreamState(valid=False)}
+        lane.gb_mag[SEGMENT * n + timing] = 1
+        lanes.append(lane)
+    model = Model(CASE_CONFIG)
+    spread = model.arbitration_spread(lanes, 0, SEGMENT * n)
+    assert model.marker_tests(lanes, n, 0)[0] == (SEGMENT * n, 0, 0), "lane 0 does not win"
+    assert spread <= window, "markers %.1f cycles apart, window %d" % (spread, window)
 
 
 def synthetic_lane(peaks, config, floor=10):
@@ -298,23 +318,27 @@ def stability_follows_a_peak_between_streams(two=1):
     lane = synthetic_lane([(20 + 96 * (n % 2), 2000) for n in range(8)], config)
     assert list(lane.coarse_lag[:4]) == [20, 116, 20, 116], "coarse lags %s" % list(lane.coarse_lag)
     states = segment_states(lane, config)
-    assert states[4] == (True, 4), "states %s" % states
+    assert states[4] == (False, 4) and states[5] == (True, 5), "states %s" % states
+
+
+def fading_peaks(rate=0.85, segments=14):
+    """Seven segments of a steady peak, then a peak that fades slowly enough to pass every segment test."""
+    return [(30, 2000)] * 7 + [(30, int(2000 * rate ** j)) for j in range(1, segments + 1)]
 
 
 @check
-def lane_disarms_below_half_its_highest_peak(expected=(9, 0)):
+def lane_disarms_below_half_its_highest_peak(expected=(16, 1)):
     config = replace(CASE_CONFIG, two=0)
-    peaks = [(30, 2000)] * 7 + [(30, 10)] * 5
-    states = segment_states(synthetic_lane(peaks, config), config)
-    assert states[4] == (True, 4), "states %s" % states
-    first = next((n for n, (armed, _) in enumerate(states) if n > 4 and not armed), None)
+    states = segment_states(synthetic_lane(fading_peaks(), config), config)
+    assert states[5] == (True, 5), "states %s" % states
+    first = next((n for n, (armed, _) in enumerate(states) if n > 5 and not armed), None)
     assert first is not None, "still armed after segment %d" % (len(states) - 1)
     assert (first, states[first][1]) == expected, \
         "disarmed after segment %d with stability count %d" % (first, states[first][1])
 
 
 @check
-def stability_counts_only_segments_that_meet_the_ratio(expected=9):
+def stability_counts_only_segments_that_meet_the_ratio(expected=10):
     config = replace(CASE_CONFIG, two=0)
     peaks = [(30, 30)] * 6 + [(30, 2000)] * 6
     states = segment_states(synthetic_lane(peaks, config), config)
@@ -323,20 +347,94 @@ def stability_counts_only_segments_that_meet_the_ratio(expected=9):
 
 
 @check
-def lane_rearms_only_on_a_growing_peak(expected=15):
+def lane_rearms_only_on_a_growing_peak(expected=22):
     config = replace(CASE_CONFIG, two=0)
-    peaks = [(30, 2000)] * 7 + [(30, 10)] * 8 + [(30, 2000)] * 3
+    peaks = fading_peaks() + [(30, 2000)] * 6
     states = segment_states(synthetic_lane(peaks, config), config)
-    assert not states[9][0], "states %s" % states
-    first = next((n for n in range(10, len(states)) if states[n][0]), None)
+    assert not states[16][0], "states %s" % states
+    first = next((n for n in range(17, len(states)) if states[n][0]), None)
     assert first == expected, "armed again after segment %s, states %s" % (first, states)
 
 
 @check
-def sample_reset_loses_the_beats_in_flight(lost=8):
+def alternating_ga_and_gb_blocks_never_arm(gb_share=0.1):
+    """A lane that starts inside a CEF sees Ga128 only in every other segment."""
+    config = replace(CASE_CONFIG, two=0)
+    peaks = [(30, 2000), (30, int(2000 * gb_share))] * 8
+    states = segment_states(synthetic_lane(peaks, config), config)
+    assert not any(armed for armed, _ in states), "states %s" % states
+
+
+@check
+def magnitude_test_compares_with_the_previous_segment(drop=900):
+    """A raw magnitude below half of the previous segment's clears the count, the first segment fails."""
+    config = replace(CASE_CONFIG, two=0)
+    peaks = [(30, 2000)] * 7 + [(30, drop)] + [(30, 2000)] * 2
+    lane = synthetic_lane(peaks, config)
+    model = Model(config)
+    texts = []
+    model.trace = texts.append
+    stable = []
+    for n in range(len(peaks)):
+        model.segment_end(0, lane, n, True)
+        stable.append(lane.stable)
+    first = next(text for text in texts if text.startswith("segment 0 lane 0: coarse lag"))
+    assert first.endswith("magnitude not met"), first
+    assert stable[6:] == [6, 0, 1, 2], "stability counts %s" % stable
+
+
+@check
+def sample_reset_loses_the_beats_in_flight(lost=8, released=2):
     sample_runs, lane_runs = Model(CASE_CONFIG).restarts(2000, [("smp_reset", 500, 20, None)])
-    assert sample_runs == [(0, 500 - lost), (520, 2000)], "sample runs %s" % sample_runs
-    assert lane_runs == [(0, 64, 500 - lost, False), (520, 584, 2000, False)], "lane runs %s" % lane_runs
+    restart = 520 + released
+    assert sample_runs == [(0, 500 - lost), (restart, 2000)], "sample runs %s" % sample_runs
+    assert lane_runs == [(0, 128, 500 - lost, False), (restart, restart + 64, 2000, False)], \
+        "lane runs %s" % lane_runs
+
+
+@check
+def lanes_start_at_lag_pair_0_after_run_rises(expected=(128, 1128, 1088)):
+    model = Model(CASE_CONFIG)
+    starts = []
+    for disturbance in (None, ("configure", 1000, 0, CASE_CONFIG), ("core_reset", 1000, 20, None)):
+        _, lane_runs = model.restarts(3000, [disturbance] if disturbance else [])
+        starts.append(lane_runs[-1][1])
+    assert tuple(starts) == expected, "lane time 0 at lines %s" % (starts,)
+
+
+@check
+def decisions_take_effect_one_segment_late(delay=1):
+    config = replace(CASE_CONFIG, two=0)
+    peaks = [(30, 2000)] * 7 + [(30, 10)] * 5
+    lane = synthetic_lane(peaks, config)
+    model = Model(config)
+    decided = []
+    model.on_arm = decided.append
+    texts = []
+    model.trace = texts.append
+    armed = []
+    for n in range(len(peaks)):
+        model.segment_end(0, lane, n, True)
+        armed.append(lane.armed)
+    disarm = next(int(text.split()[1]) for text in texts if text.endswith("disarms"))
+    arm = decided[0][1]
+    assert armed.index(True) == arm + delay, "arms at %d, decided at %d" % (armed.index(True), arm)
+    assert armed.index(False, arm + delay) == disarm + delay, \
+        "disarms at %d, decided at %d" % (armed.index(False, arm + delay), disarm)
+
+
+@check
+def arm_segments_0_disarms_after_one_failing_segment(segments=0):
+    config = replace(CASE_CONFIG, two=0, arm_segments=segments)
+    # a flat segment fails the ratio test
+    magnitudes = np.full(SEGMENT * 11, 10, dtype=np.int64)
+    magnitudes[30::SEGMENT] = 2000
+    magnitudes[SEGMENT * 8:SEGMENT * 9] = 30000
+    zeros = np.zeros_like(magnitudes)
+    lane = LaneRun(magnitudes, zeros, zeros.copy(), config)
+    states = segment_states(lane, config)
+    assert all(armed for armed, _ in states[4:9]), "states %s" % states
+    assert not states[9][0], "states %s" % states
 
 
 def stf_then_preamble(cut_cef, seed=31, snr_db=10.0, offset_ppm=20.0):
@@ -397,6 +495,25 @@ def marker_without_a_pass_still_holds_off(holdoffs=((1536, 1), (4096, 0)), cut_l
             cef = second + CEF_START - 2 * packet["origin_line"]
             assert 0 < packet["marker_time"] - cef < 256, \
                 "marker %d, second CEF at %d" % (packet["marker_time"], cef)
+
+
+@check
+def no_packet_from_data_after_a_sample_reset_in_the_cef(resets=range(1090, 1670, 24), offsets=(20.0, -40.0)):
+    """A sample-domain reset at lines from the start of the preamble, most of them in its CEF."""
+    found = []
+    for ppm in offsets:
+        rng = np.random.default_rng(23)
+        lines = 2800
+        scene = Scene(2 * lines, rng)
+        start = 2 * 150 + 1
+        scene.add_packet(start, [(0, 0.0), (96, -3.0)], 2 * lines - start - PREAMBLE_SAMPLES)
+        i, q = scene.finish(ppm, 5.0)
+        for reset_after in resets:
+            reset = 150 + reset_after
+            packets = Model(replace(CASE_CONFIG, holdoff=1536)).run(i, q, [("smp_reset", reset, 20)])
+            found += ["reset at %+d, %.0f ppm" % (reset_after, ppm)
+                      for p in packets if p["origin_line"] > reset]
+    assert not found, "packets from the data after the reset: %s" % ", ".join(found)
 
 
 @check
