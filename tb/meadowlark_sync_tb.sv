@@ -14,6 +14,9 @@ module meadowlark_sync_tb;
   // edge of a reset on.
   localparam int RESET_LATENCY = 3;
 
+  // A domain leaves reset at the second edge of its clock that sees its pin high
+  localparam int RELEASE_EDGES = 2;
+
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -26,7 +29,7 @@ module meadowlark_sync_tb;
   localparam logic [11:0] REGISTER_ADDRESS [REGISTERS] = '{
     12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028};
   localparam logic [31:0] REGISTER_RESET [REGISTERS] = '{
-    32'h4D4C_5359, 32'h0000_0000, 32'h0000_0000, 32'h0000_0002, 32'h0000_2004, 32'h0000_80A5,
+    32'h4D4C_5359, 32'h0000_0000, 32'h0000_0000, 32'h0000_0002, 32'h0000_2004, 32'h0000_8096,
     32'h0001_6000, 32'h0000_1000, 32'h2075_1F57, 32'h3EB7_40F5, 32'h0000_0000};
   localparam logic [31:0] REGISTER_WRITABLE [REGISTERS] = '{
     32'h0000_0000, 32'h0000_0001, 32'h0000_0000, 32'h0000_000F, 32'h0000_FF0F, 32'h0000_FFFF,
@@ -239,14 +242,17 @@ module meadowlark_sync_tb;
   endfunction
 
   // APB3 master. Signals change at the falling edge of pclk, and the response is
-  // judged in the second half of the access phase.
+  // judged in the second half of the access phase. A transfer can also release
+  // presetn a given number of cycles before its setup phase.
   bit apb_busy = 1'b0;
   bit apb_open = 1'b0;
   int apb_reset_edges = 0;
+  int apb_release_edges = 0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output logic error,
-                              input bit keep_open = 1'b0, input bit release_reset = 1'b0);
+                              input bit keep_open = 1'b0, input int release_cycles = -1,
+                              input int expected_waits = 0);
     int waits;
 
     if (!apb_open) begin
@@ -255,8 +261,11 @@ module meadowlark_sync_tb;
       apb_busy = 1'b1;
       @(negedge pclk);
     end
-    if (release_reset)
+    if (release_cycles >= 0) begin
       presetn = 1'b1;
+      repeat (release_cycles)
+        @(negedge pclk);
+    end
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -272,8 +281,8 @@ module meadowlark_sync_tb;
       #(APB_PERIOD / 4.0);
       waits++;
     end
-    if (waits != 0)
-      fail($sformatf("APB access to %03h: pready low for %0d cycles of the access phase", address, waits));
+    if (waits != expected_waits)
+      fail($sformatf("APB access to %03h: %0d wait states, expected %0d", address, waits, expected_waits));
     read_data = prdata;
     error = pslverr;
     if (pslverr !== 1'b0 && pslverr !== 1'b1)
@@ -350,16 +359,18 @@ module meadowlark_sync_tb;
       fail($sformatf("ID reads %08h in the first access after a reset", data));
   endtask
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
     apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    apb_release_edges = presetn ? apb_release_edges + 1 : 0;
+  end
 
-  always @(negedge pclk)
+  // pready low in reset and up to the release edge
+  always @(negedge pclk) begin
     if (presetn === 1'b0 && apb_reset_edges >= RESET_LATENCY && pready !== 1'b0)
       fail($sformatf("pready %b during presetn", pready));
-
-  // APB3: every transfer completes without wait states
-  assert property (@(posedge pclk) disable iff (presetn !== 1'b1) psel && penable |-> pready === 1'b1)
-    else fail("pready low in an access phase");
+    if (presetn === 1'b1 && apb_release_edges < RELEASE_EDGES && pready !== 1'b0)
+      fail($sformatf("pready %b at release edge %0d of presetn", pready, apb_release_edges + 1));
+  end
 
   // Sample stream
   int driven_line = -1;
@@ -404,7 +415,11 @@ module meadowlark_sync_tb;
       smp_rst_n = 1'b1;
       smp_release_pending = 1'b0;
       fork
-        read_id_after($realtime);
+        begin
+          repeat (RELEASE_EDGES)
+            @(posedge clk_smp);
+          read_id_after($realtime);
+        end
       join_none
     end
     smp_tvalid = 1'b1;
@@ -420,6 +435,17 @@ module meadowlark_sync_tb;
       smp_tdata = filler();
       driven_line = -1;
     end
+  endtask
+
+  // valid beats of filler, then a gap
+  task automatic drive_noise(int beats);
+    repeat (beats) begin
+      @(negedge clk_smp);
+      smp_tvalid = 1'b1;
+      smp_tdata = filler();
+      driven_line = -1;
+    end
+    drive_idle(1);
   endtask
 
   // Expected packets. The model is bit-accurate, so a packet must match it
@@ -450,7 +476,7 @@ module meadowlark_sync_tb;
       prefix = $sformatf("packet%0d.", p);
       expected_beat0[p] = field_hex({prefix, "beat0"});
       expected_beat1[p] = field_hex({prefix, "beat1"});
-      expected_dropped[p] = 1'b0;
+      expected_dropped[p] = field_or({prefix, "dropped"}, 0) != 0;
       offset_tolerance[p] = int'(field_or({prefix, "offset_tolerance"}, 0));
       stf_edge[p] = -1;
       if (has_field({prefix, "stf_last_beat"}))
@@ -566,11 +592,11 @@ module meadowlark_sync_tb;
     p = next_expected;
     next_expected++;
 
-    // The model numbers every result, and the packets that the bench made the
-    // block drop are missing from the count at the port
+    // The model numbers dropped results too, so a case that drops one gives the
+    // SEQUENCE of the port separately
     expected0 = expected_beat0[p];
-    for (int q = 0; q < p; q++)
-      expected0[63:56] -= 8'(expected_dropped[q]);
+    if (has_field($sformatf("packet%0d.port_sequence", p)))
+      expected0[63:56] = 8'(field_number($sformatf("packet%0d.port_sequence", p)));
     offset_error = int'($signed(beat0[23:0])) - int'($signed(expected0[23:0]));
     if (beat0[63:24] !== expected0[63:24] || beat1 !== expected_beat1[p]
         || offset_error > offset_tolerance[p] || offset_error < -offset_tolerance[p])
@@ -687,9 +713,9 @@ module meadowlark_sync_tb;
     repeat (cycles)
       @(negedge clk_core);
     core_rst_n = 1'b1;
-    fork
-      read_id_after($realtime);
-    join_none
+    repeat (RELEASE_EDGES)
+      @(posedge clk_core);
+    read_id_after($realtime);
   endtask
 
   task automatic reset_all();
@@ -720,16 +746,18 @@ module meadowlark_sync_tb;
     smp_rst_n = 1'b1;
     @(negedge clk_core);
     core_rst_n = 1'b1;
-    apb_reset_release();
+    apb_reset_release(0);
   endtask
 
-  // presetn rises in the setup phase of an ID read
-  task automatic apb_reset_release();
+  // presetn rises setup_cycles cycles before the setup phase of an ID read. With
+  // 0 the read waits until the register domain leaves reset. With 1 its access
+  // phase, and with 2 its setup phase, is the first cycle after that.
+  task automatic apb_reset_release(int setup_cycles);
     logic [31:0] data;
     logic error;
     while (apb_busy)
       @(negedge pclk);
-    apb_transfer(1'b0, ADDRESS_ID, '0, data, error, 1'b0, 1'b1);
+    apb_transfer(1'b0, ADDRESS_ID, '0, data, error, 1'b0, setup_cycles, setup_cycles == 0 ? 1 : 0);
     if (error !== 1'b0 || data !== ID_VALUE)
       fail($sformatf("first access after presetn: ID %08h, pslverr %b", data, error));
   endtask
@@ -802,10 +830,12 @@ module meadowlark_sync_tb;
   endtask
 
   // Waits for the outstanding packets, then checks counts and status
-  task automatic finish_case(input int expected_drops = 0);
+  task automatic finish_case();
     int expected_received;
+    int expected_drops;
     logic [31:0] status;
 
+    expected_drops = int'(field_or("dropped", 0));
     expected_received = 0;
     for (int p = 0; p < expected_count; p++)
       expected_received += expected_dropped[p] ? 0 : 1;
@@ -824,6 +854,9 @@ module meadowlark_sync_tb;
     if (status_field(status, 23, 16) !== 32'(handed_since_core_reset & 255))
       fail($sformatf("%s: STATUS.RESULTS %0d, %0d packets sent", case_name, status_field(status, 23, 16),
                      handed_since_core_reset));
+    if (has_field("results") && status_field(status, 23, 16) !== 32'(field_number("results") & 255))
+      fail($sformatf("%s: STATUS.RESULTS %0d, %0d expected", case_name, status_field(status, 23, 16),
+                     field_number("results")));
     if (status_field(status, 31, 24) !== 32'(expected_drops & 255))
       fail($sformatf("%s: STATUS.DROPPED %0d, %0d expected", case_name, status_field(status, 31, 24),
                      expected_drops));
@@ -905,8 +938,16 @@ module meadowlark_sync_tb;
     repeat (20)
       @(negedge pclk);
     read_register(ADDRESS_STATUS, status);
+    if (status_field(status, 3, 2) !== 32'd0)
+      fail($sformatf("STATUS %08h: PHASE is not Stopped after ENABLE with no samples", status));
+
+    // Search starts once lane 0 presents lag pair 32, the 97th beat after a gap
+    drive_noise(160);
+    repeat (20)
+      @(negedge pclk);
+    read_register(ADDRESS_STATUS, status);
     if (status_field(status, 3, 2) !== 32'd1)
-      fail($sformatf("STATUS %08h: PHASE is not Search after ENABLE", status));
+      fail($sformatf("STATUS %08h: PHASE is not Search after 160 sample beats", status));
     for (int r = FIRST_CONFIGURATION; r <= LAST_CONFIGURATION; r++) begin
       write_register(REGISTER_ADDRESS[r], ~REGISTER_RESET[r], 1'b1);
       check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
@@ -934,7 +975,7 @@ module meadowlark_sync_tb;
     presetn = 1'b0;
     repeat (RESET_CYCLES)
       @(negedge pclk);
-    apb_reset_release();
+    apb_reset_release(1);
     for (int r = 0; r < REGISTERS; r++)
       if (r != 2)
         check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
@@ -956,7 +997,7 @@ module meadowlark_sync_tb;
         presetn = 1'b0;
         repeat (RESET_CYCLES)
           @(negedge pclk);
-        apb_reset_release();
+        apb_reset_release(2);
         for (int r = 0; r < REGISTERS; r++)
           if (r != 2 && r != 10)
             check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
@@ -996,45 +1037,62 @@ module meadowlark_sync_tb;
     finish_case();
   endtask
 
-  // A marker while a packet waits, then a sample-domain reset and a gap while a
-  // packet is being sent. The reset comes in the last 300 lines, because a
-  // restart allows no marker for 320 lines, so the model's packets stand unchanged.
+  // The case holds res_tready low across the marker of a result that the block
+  // drops. The bench then holds the second beat of the last packet across a
+  // sample-domain reset and the gap at the end of the stream. The reset comes in
+  // the last 300 lines, and a restart allows no marker for more than 320 lines,
+  // so the case's packets stand unchanged.
   task automatic test_backpressure(string name);
-    int released_line;
+    int dropped;
+    int last;
+    int sent_before_last;
+    int ready_low_line;
+    int ready_high_line;
+    int dropped_marker_line;
     int reset_line;
 
     start_case(name);
     if (line_count == 0)
       return;
-    if (expected_count < 3) begin
-      fail({name, " has too few packets for the back-pressure run"});
+    dropped = -1;
+    for (int p = expected_count - 1; p > 0; p--)
+      if (expected_dropped[p])
+        dropped = p;
+    last = expected_count - 1;
+    sent_before_last = 0;
+    for (int p = 0; p < last; p++)
+      sent_before_last += expected_dropped[p] ? 0 : 1;
+    reset_line = line_count - 300;
+    if (dropped < 0 || expected_dropped[last]
+        || field_number($sformatf("packet%0d.marker_line", last)) > reset_line - 200) begin
+      fail({name, " has no dropped result followed by a packet early enough for the reset"});
       return;
     end
-    expected_dropped[1] = 1'b1;
-    released_line = int'(field_number("packet1.marker_line")) + 300;
-    reset_line = line_count - 300;
-    hold_ready_low = 1'b1;
+    ready_low_line = int'(field_number("ready_low_line"));
+    ready_high_line = int'(field_number("ready_high_line"));
+    dropped_marker_line = int'(field_number($sformatf("packet%0d.marker_line", dropped)));
+
     fork
       stream_case();
       begin
-        wait (driven_line >= released_line);
-        if (waiting_cycles < 1000)
-          fail("packet 0 was not kept waiting across the next marker");
-        hold_ready_low = 1'b0;
-        wait (received_count == 1);
+        wait (driven_line >= ready_low_line);
         hold_ready_low = 1'b1;
-
-        wait (driven_line >= reset_line);
+        wait (driven_line >= dropped_marker_line);
         if (!waiting)
-          fail("packet 2 was not waiting before the sample-domain reset");
+          fail($sformatf("no packet was waiting at the marker of result %0d", dropped));
+        wait (driven_line >= ready_high_line);
+        if (!waiting)
+          fail("no packet was waiting when res_tready rose");
         hold_ready_low = 1'b0;
+
+        wait (received_count >= sent_before_last);
         hold_second_beat = 1'b1;
-        wait (second_beat);
-        repeat (20)
-          @(negedge clk_core);
+        wait (driven_line >= reset_line);
+        if (!(second_beat && waiting))
+          fail($sformatf("packet %0d was not half sent before the sample-domain reset", last));
         @(negedge clk_smp);
-        $display("sample-domain reset of %0d cycles from line %0d, with packet 2 half sent", RESET_CYCLES,
-                 driven_line);
+        $display("sample-domain reset of %0d cycles from line %0d, with packet %0d half sent", RESET_CYCLES,
+                 driven_line, last);
         smp_rst_n = 1'b0;
         repeat (RESET_CYCLES)
           @(negedge clk_smp);
@@ -1045,11 +1103,11 @@ module meadowlark_sync_tb;
         repeat (20)
           @(negedge clk_core);
         if (!(second_beat && waiting))
-          fail("packet 2 was not being sent across the sample-domain reset and the gap");
+          fail($sformatf("packet %0d was not being sent across the sample-domain reset and the gap", last));
         hold_second_beat = 1'b0;
       end
     join
-    finish_case(1);
+    finish_case();
   endtask
 
   // Noise alone never arms a lane and gives no result
@@ -1093,7 +1151,7 @@ module meadowlark_sync_tb;
           $display("FIGURE samples_per_cycle %0.3f", 8.0 * measured_beats / measured_cycles);
       end
       "backpressure": begin
-        test_backpressure("workload");
+        test_backpressure("drop_rule");
       end
       "registers": begin
         test_registers();

@@ -121,6 +121,11 @@ module xcheck_tb;
     pwdata = data;
     @(negedge pclk);
     penable = 1'b1;
+    #(APB_PERIOD / 4.0);
+    for (int waits = 0; pready !== 1'b1 && waits < 16; waits++) begin
+      @(negedge pclk);
+      #(APB_PERIOD / 4.0);
+    end
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
@@ -208,11 +213,14 @@ module xcheck_tb;
       @(negedge clk_core);
 
     $display("%0d lines, %0d result packets, %0d unknown control outputs", line_count, packets, unknowns);
-    if (unknowns == 0) begin
-      $display("XCHECK PASS");
-    end else begin
+    if (unknowns != 0) begin
       $display("XCHECK FAIL");
       $error("unknown control outputs");
+    end else if (packets == 0) begin
+      $display("XCHECK FAIL");
+      $error("no result packet left the block");
+    end else begin
+      $display("XCHECK PASS");
     end
     $finish;
   end
