@@ -190,7 +190,7 @@ module apb_regs (
 
     always @(posedge pclk) begin
         if (!rst_n) begin
-            cfg_marker_own <= 8'd165;
+            cfg_marker_own <= 8'd150;
             cfg_marker_coarse <= 8'd128;
         end else if (write_taken && paddr == ADDRESS_MARKER) begin
             cfg_marker_own <= pwdata[7:0];

@@ -1,7 +1,8 @@
 // Vectoring CORDIC of 14 stages that gives the angle of one normalized vector per cycle.
 // Stage 0 also does the quadrant start, and stages 12 and 13 share the last cycle, so the angle
-// comes out 13 cycles after the vector. Each y register is only as wide as the bound of its stage
-// (|y| < x / 2^(i-1) + i), and x never goes negative, so x is kept unsigned.
+// comes out 13 cycles after the vector. The angle runs with two guard bits (units of pi/131072)
+// and is rounded to units of pi/32768 at the end. Each y register is only as wide as the bound of
+// its stage (|y| < x / 2^(i-1) + i), and x never goes negative, so x is kept unsigned.
 module cordic_vectoring (
     input                clk,
     input  signed [19:0] in_x,
@@ -9,10 +10,10 @@ module cordic_vectoring (
     output        [15:0] angle
 );
 
-    // round(atan(2^-i) * 32768 / pi), stage 0 in the low bits
-    localparam [223:0] ANGLES = {
-        16'd1,    16'd3,    16'd5,    16'd10,   16'd20,   16'd41,   16'd81,
-        16'd163,  16'd326,  16'd651,  16'd1297, 16'd2555, 16'd4836, 16'd8192
+    // round(atan(2^-i) * 131072 / pi), stage 0 in the low bits
+    localparam [251:0] ANGLES = {
+        18'd5,    18'd10,   18'd20,    18'd41,    18'd81,    18'd163,   18'd326,
+        18'd652,  18'd1303, 18'd2604,  18'd5188,  18'd10221, 18'd19344, 18'd32768
     };
 
     genvar i;
@@ -27,11 +28,11 @@ module cordic_vectoring (
     wire [20:0] sum_both = x_start + y_start + {19'd0, negative, 1'b0};
     wire [20:0] x_minus_y = x_start + ~y_start + 21'd1;
     wire [20:0] y_minus_x = y_start + ~x_start + 21'd1;
-    wire [15:0] first_z_next = {negative, 15'd0} + (first_up ? ANGLES[15:0] : -ANGLES[15:0]);
+    wire [17:0] first_z_next = {negative, 17'd0} + (first_up ? ANGLES[17:0] : -ANGLES[17:0]);
 
     reg [20:0] first_x;
     reg [20:0] first_y;
-    reg [15:0] first_z;
+    reg [17:0] first_z;
 
     always @(posedge clk) begin
         first_x <= first_up ? sum_both : x_minus_y;
@@ -47,7 +48,7 @@ module cordic_vectoring (
 
             wire [20:0]         x_in;
             wire [IN_WIDTH-1:0] y_in;
-            wire [15:0]         z_in;
+            wire [17:0]         z_in;
 
             if (i == 1) begin : from_first
                 assign x_in = first_x;
@@ -63,11 +64,11 @@ module cordic_vectoring (
             wire [IN_WIDTH-1:0]  y_shifted = $signed(y_in) >>> i;
             wire [20:0]          y_term = {{(22 - IN_WIDTH){y_shifted[IN_WIDTH-1]}}, y_shifted[IN_WIDTH-2:0]};
             wire [OUT_WIDTH-1:0] x_shifted = {1'b0, x_in[20:i]};
-            wire [15:0]          angle_step = ANGLES[16*i +: 16];
+            wire [17:0]          angle_step = ANGLES[18*i +: 18];
 
             reg [20:0]          x;
             reg [OUT_WIDTH-1:0] y;
-            reg [15:0]          z;
+            reg [17:0]          z;
 
             always @(posedge clk) begin
                 x <= up ? x_in + y_term : x_in - y_term;
@@ -86,29 +87,37 @@ module cordic_vectoring (
 
     reg [8:0]  twelfth_x;
     reg [10:0] twelfth_y;
-    reg [15:0] twelfth_z;
+    reg [17:0] twelfth_z;
 
     always @(posedge clk) begin
         twelfth_x <= stage[10].x[20:12] + {8'd0, eleventh_carry};
         twelfth_y <= eleventh_up ? stage[10].y[10:0] - eleventh_x_shifted : stage[10].y[10:0] + eleventh_x_shifted;
-        twelfth_z <= eleventh_up ? stage[10].z + ANGLES[191:176] : stage[10].z - ANGLES[191:176];
+        twelfth_z <= eleventh_up ? stage[10].z + ANGLES[215:198] : stage[10].z - ANGLES[215:198];
     end
 
     // stages 12 and 13
-    // Stage 13 needs only the sign of y and adds 1 or -1, so both of its results are formed
-    // beside stage 12 and the sign selects one.
+    // Stage 13 needs only the sign of y and adds A[13] or -A[13], so both of its results are
+    // formed beside stage 12, with the rounding of the guard bits, and the sign selects one.
     wire              twelfth_up = $signed(twelfth_y) >= 0;
     wire [9:0]        twelfth_x_shifted = {1'b0, twelfth_x};
     wire signed [9:0] last_y = twelfth_up ? twelfth_y[9:0] - twelfth_x_shifted : twelfth_y[9:0] + twelfth_x_shifted;
-    wire [15:0]       up_steps = twelfth_up ? ANGLES[207:192] + ANGLES[223:208] : ANGLES[223:208] - ANGLES[207:192];
-    wire [15:0]       down_steps = twelfth_up ? ANGLES[207:192] - ANGLES[223:208] : 16'd0 - ANGLES[207:192] - ANGLES[223:208];
-    wire [15:0]       last_z_up = twelfth_z + up_steps;
-    wire [15:0]       last_z_down = twelfth_z + down_steps;
+    wire [17:0]       angle_twelve = ANGLES[233:216];
+    wire [17:0]       angle_thirteen = ANGLES[251:234];
+    wire [17:0]       rounding = 18'd2;
+    wire [17:0]       up_steps = twelfth_up ? angle_twelve + angle_thirteen + rounding : angle_thirteen - angle_twelve + rounding;
+    wire [17:0]       down_steps = twelfth_up ? angle_twelve - angle_thirteen + rounding : rounding - angle_twelve - angle_thirteen;
+    wire [15:0]       angle_up;
+    wire [15:0]       angle_down;
+    wire [1:0]        guard_up_unused;
+    wire [1:0]        guard_down_unused;
+
+    assign {angle_up, guard_up_unused} = twelfth_z + up_steps;
+    assign {angle_down, guard_down_unused} = twelfth_z + down_steps;
 
     reg [15:0] result;
 
     always @(posedge clk) begin
-        result <= (last_y >= 0) ? last_z_up : last_z_down;
+        result <= (last_y >= 0) ? angle_up : angle_down;
     end
 
     assign angle = result;

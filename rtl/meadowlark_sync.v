@@ -3,7 +3,7 @@
 // stream's timing and the end marker and keep their conjugate-product sums. On the marker the centre
 // gathers the lane sums into one carrier offset and sends the result packet, under the APB registers.
 module meadowlark_sync #(
-    parameter WINDOW = 16
+    parameter WINDOW = 8
 ) (
     input          clk_smp,
     input          smp_rst_n,
@@ -175,6 +175,9 @@ module meadowlark_sync #(
         .rst_out_n (core_reset_smp_n)
     );
 
+    wire       lane0_valid;
+    wire [5:0] lane0_pair;
+
     // lanes
     chain_lane #(.WINDOW(WINDOW)) u_lane0 (
         .clk_smp          (smp_clock),
@@ -198,6 +201,8 @@ module meadowlark_sync #(
         .rearm            (rearm),
         .select           (select),
         .select_time      (select_time),
+        .beat_valid       (lane0_valid),
+        .beat_pair        (lane0_pair),
         .restart          (lane_restart[0]),
         .overflow         (lane_overflow[0]),
         .armed            (lane_armed[0]),
@@ -232,6 +237,8 @@ module meadowlark_sync #(
         .rearm            (rearm),
         .select           (select),
         .select_time      (select_time),
+        .beat_valid       (),
+        .beat_pair        (),
         .restart          (lane_restart[1]),
         .overflow         (lane_overflow[1]),
         .armed            (lane_armed[1]),
@@ -266,6 +273,8 @@ module meadowlark_sync #(
         .rearm            (rearm),
         .select           (select),
         .select_time      (select_time),
+        .beat_valid       (),
+        .beat_pair        (),
         .restart          (lane_restart[2]),
         .overflow         (lane_overflow[2]),
         .armed            (lane_armed[2]),
@@ -300,6 +309,8 @@ module meadowlark_sync #(
         .rearm            (rearm),
         .select           (select),
         .select_time      (select_time),
+        .beat_valid       (),
+        .beat_pair        (),
         .restart          (lane_restart[3]),
         .overflow         (lane_overflow[3]),
         .armed            (lane_armed[3]),
@@ -369,6 +380,8 @@ module meadowlark_sync #(
         .weight_both1             (weight_both1),
         .weight_one0              (weight_one0),
         .weight_one1              (weight_one1),
+        .lane0_valid              (lane0_valid),
+        .lane0_pair               (lane0_pair),
         .lane_restart             (lane_restart),
         .lane_overflow            (lane_overflow),
         .lane_armed               (lane_armed),

@@ -1,8 +1,9 @@
 // Sequencer of the core domain: Stopped, Search, Report and Hold-off, the result packet, and the
-// configuration and status crossings. The first marker freezes the lanes and, once no earlier
-// selection is still in the estimator, sends the select pulse with the estimated start of the
-// -Ga128 block. The offset estimator's done then hands the packet to the result stream, or
-// counts it as dropped when the stream is still busy, and Hold-off runs before the lanes rearm.
+// configuration and status crossings. The first marker freezes the lanes, and the markers of the
+// next ten cycles are weighed with it, so that the earliest by lane time wins. The select pulse
+// then carries the estimated start of the -Ga128 block of the winner. The offset estimator's done
+// hands the packet to the result stream, or counts it as dropped when the stream is still busy,
+// and Hold-off runs before the lanes rearm.
 module sequencer (
     input          clk,
     input          rst_n,
@@ -33,6 +34,8 @@ module sequencer (
     output [15:0]  weight_both1,
     output [15:0]  weight_one0,
     output [15:0]  weight_one1,
+    input          lane0_valid,
+    input  [5:0]   lane0_pair,
     input  [3:0]   lane_restart,
     input  [3:0]   lane_overflow,
     input  [3:0]   lane_armed,
@@ -129,44 +132,95 @@ module sequencer (
     assign weight_one0 = weight_one0_copy;
     assign weight_one1 = weight_one1_copy;
 
-    // marker arbitration
-    // The lowest lane wins, and its stream_timing has already chosen stream 0 over stream 1.
-    reg [1:0] winner;
-
-    always @(*) begin
-        if (lane_marker[0]) begin
-            winner = 2'd0;
-        end else if (lane_marker[1]) begin
-            winner = 2'd1;
-        end else if (lane_marker[2]) begin
-            winner = 2'd2;
-        end else begin
-            winner = 2'd3;
-        end
-    end
-
-    wire        winner_stream = lane_marker_stream[winner];
-    wire [15:0] winner_time = lane_marker_time[16*winner +: 16];
-    wire [6:0]  winner_shift = winner_stream ? shift1_copy : shift0_copy;
-    wire [15:0] boundary = winner_time - {7'd0, 2'b10, winner_shift};
-
     // phases
     reg [1:0]  phase;
+    reg [3:0]  window;
     reg        selected;
     reg        pending;
     reg [15:0] hold_count;
 
     wire restart = |lane_restart;
     wire active = enable && phase != STOPPED && !restart;
+    wire taking = active && (phase == SEARCH || (phase == REPORT && window != 4'd0));
     wire marked = active && phase == SEARCH && |lane_marker;
-    wire select_next = !pending && (marked || (active && phase == REPORT));
+    wire lane0_middle = lane0_valid && lane0_pair == 6'd32;
+
+    // marker arbitration
+    // Every marker taken is weighed against the others of its cycle and, in Report, against the
+    // earliest one so far. Lane times are compared by the sign of their difference, since they
+    // wrap. On equal times the lower lane, then stream 0, comes first.
+    reg [1:0]  best_lane;
+    reg        best_stream;
+    reg [15:0] best_time;
+    reg [15:0] best_boundary;
+
+    // first lane time strictly before the second
+    function earlier(input [15:0] first, input [15:0] second);
+        reg [14:0] rest_unused;
+        begin
+            {earlier, rest_unused} = first - second;
+        end
+    endfunction
+
+    wire [3:0]  taken = {4{taking}} & lane_marker;
+    wire [63:0] boundaries;
+    wire [15:0] lane_time [0:3];
+    wire [3:0]  before_best;
+    genvar      lane;
+
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : candidate
+            wire [6:0]  shift = lane_marker_stream[lane] ? shift1_copy : shift0_copy;
+            wire [2:0]  order = {lane[1:0], lane_marker_stream[lane]};
+
+            assign lane_time[lane] = lane_marker_time[16*lane +: 16];
+            assign boundaries[16*lane +: 16] = lane_time[lane] - {7'd0, 2'b10, shift};
+            assign before_best[lane] = earlier(lane_time[lane], best_time) || (lane_time[lane] == best_time && order < {best_lane, best_stream});
+        end
+    endgenerate
+
+    wire ahead_1_0 = earlier(lane_time[1], lane_time[0]);
+    wire ahead_2_0 = earlier(lane_time[2], lane_time[0]);
+    wire ahead_2_1 = earlier(lane_time[2], lane_time[1]);
+    wire ahead_3_0 = earlier(lane_time[3], lane_time[0]);
+    wire ahead_3_1 = earlier(lane_time[3], lane_time[1]);
+    wire ahead_3_2 = earlier(lane_time[3], lane_time[2]);
+    wire [3:0]  beats_held = (phase == REPORT) ? before_best : 4'b1111;
+    wire [3:0]  wins;
+
+    assign wins[0] = taken[0] && beats_held[0] && !(taken[1] && ahead_1_0) && !(taken[2] && ahead_2_0) && !(taken[3] && ahead_3_0);
+    assign wins[1] = taken[1] && beats_held[1] && !(taken[0] && !ahead_1_0) && !(taken[2] && ahead_2_1) && !(taken[3] && ahead_3_1);
+    assign wins[2] = taken[2] && beats_held[2] && !(taken[0] && !ahead_2_0) && !(taken[1] && !ahead_2_1) && !(taken[3] && ahead_3_2);
+    assign wins[3] = taken[3] && beats_held[3] && !(taken[0] && !ahead_3_0) && !(taken[1] && !ahead_3_1) && !(taken[2] && !ahead_3_2);
+
+    integer index;
+
+    always @(posedge clk) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            if (wins[index]) begin
+                best_lane <= index[1:0];
+                best_stream <= lane_marker_stream[index];
+                best_time <= lane_time[index];
+                best_boundary <= boundaries[16*index +: 16];
+            end
+        end
+    end
+
+    // phase control
+    // Run rises only while lane 0 is half a segment from lag pair 0, so every lane, whose FIFO is
+    // at most one beat apart, starts on the same beat.
+    wire select_next = active && phase == REPORT && !selected && !pending && window <= 4'd1;
     wire reported = active && phase == REPORT && selected && offset_done;
     wire hold_over = active && phase == HOLDOFF && hold_count <= 16'd1;
 
     always @(posedge clk) begin
         if (!rst_n || !enable) begin
             phase <= STOPPED;
-        end else if (phase == STOPPED || restart) begin
+        end else if (phase == STOPPED) begin
+            if (lane0_middle) begin
+                phase <= SEARCH;
+            end
+        end else if (restart) begin
             phase <= SEARCH;
         end else if (marked) begin
             phase <= REPORT;
@@ -174,6 +228,16 @@ module sequencer (
             phase <= HOLDOFF;
         end else if (hold_over) begin
             phase <= SEARCH;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            window <= 4'd0;
+        end else if (marked) begin
+            window <= 4'd10;
+        end else if (window != 4'd0) begin
+            window <= window - 4'd1;
         end
     end
 
@@ -190,10 +254,8 @@ module sequencer (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || marked) begin
             selected <= 1'b0;
-        end else if (marked) begin
-            selected <= select_next;
         end else if (select_next) begin
             selected <= 1'b1;
         end
@@ -210,8 +272,8 @@ module sequencer (
     end
 
     // lane control
-    reg        select_pulse;
-    reg        rearm_pulse;
+    reg select_pulse;
+    reg rearm_pulse;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -226,27 +288,17 @@ module sequencer (
     assign run = phase != STOPPED;
     assign freeze = phase[1];
     assign select = select_pulse;
+    assign select_time = best_boundary;
     assign rearm = rearm_pulse;
 
-    // marker record
-    // It follows the winner in every Search cycle, so the marker's own cycle leaves it in place.
-    reg [15:0] boundary_time;
-    reg [1:0]  marker_lane;
-    reg        marker_stream;
-    reg [15:0] marker_time;
+    // timing of every lane before the first marker
     reg [63:0] timing;
 
     always @(posedge clk) begin
         if (phase == SEARCH) begin
-            boundary_time <= boundary;
-            marker_lane <= winner;
-            marker_stream <= winner_stream;
-            marker_time <= winner_time;
             timing <= lane_timing;
         end
     end
-
-    assign select_time = boundary_time;
 
     // counters and flags
     reg [7:0]  results;
@@ -255,9 +307,21 @@ module sequencer (
     reg [23:0] last_offset;
     reg        last_offset_valid;
 
-    wire handed = reported && !result_busy;
-    wire lost = reported && result_busy;
-    wire rising = enable && phase == STOPPED;
+    reg enable_before;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            enable_before <= 1'b0;
+        end else begin
+            enable_before <= enable;
+        end
+    end
+
+    // A report in which no lane had a pass to take makes no packet.
+    wire result = reported && |lane_used;
+    wire handed = result && !result_busy;
+    wire lost = result && result_busy;
+    wire rising = enable && !enable_before;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -290,10 +354,10 @@ module sequencer (
     end
 
     // result packet
-    assign packet_valid = reported;
+    assign packet_valid = result;
     assign packet = {
         timing,
-        results, marker_time, 5'd0, marker_stream, marker_lane,
+        results, best_time, 5'd0, best_stream, best_lane,
         1'b0, lane_used, channel_valid, offset_valid, offset
     };
 
