@@ -29,6 +29,8 @@ module chain_lane #(
     input          select,
     input  [15:0]  select_time,
 
+    output         beat_valid,
+    output [5:0]   beat_pair,
     output         restart,
     output         overflow,
     output         armed,
@@ -62,6 +64,8 @@ module chain_lane #(
     wire [31:0] accumulator_sum_odd;
     wire [15:0] accumulator_gb_even;
     wire [15:0] accumulator_gb_odd;
+    wire [15:0] accumulator_mag_even;
+    wire [15:0] accumulator_mag_odd;
     wire [1:0]  accumulator_slot;
     wire [15:0] accumulator_time;
     wire        history_full;
@@ -81,6 +85,8 @@ module chain_lane #(
     wire [6:0]  window_start0;
     wire [6:0]  window_start1;
     wire [3:0]  operand_shift;
+    wire        timing_disarm;
+    wire        estimator_rearm;
 
     wire        estimator_valid;
     wire [1:0]  estimator_streams;
@@ -128,6 +134,10 @@ module chain_lane #(
     // core-domain lane
     assign stop = ~run;
 
+    // beat seen by the sequencer when it starts the lanes
+    assign beat_valid = fifo_valid;
+    assign beat_pair = fifo_word[101:96];
+
     segment_accumulator u_accum (
         .clk             (clk_core),
         .rst_n           (core_reset_n),
@@ -148,6 +158,8 @@ module chain_lane #(
         .out_sum_odd     (accumulator_sum_odd),
         .out_gb_even     (accumulator_gb_even),
         .out_gb_odd      (accumulator_gb_odd),
+        .out_mag_even    (accumulator_mag_even),
+        .out_mag_odd     (accumulator_mag_odd),
         .out_slot        (accumulator_slot),
         .out_time        (accumulator_time),
         .history_full    (history_full),
@@ -167,6 +179,8 @@ module chain_lane #(
         .in_sum_odd    (accumulator_sum_odd),
         .in_gb_even    (accumulator_gb_even),
         .in_gb_odd     (accumulator_gb_odd),
+        .in_mag_even   (accumulator_mag_even),
+        .in_mag_odd    (accumulator_mag_odd),
         .in_slot       (accumulator_slot),
         .in_time       (accumulator_time),
         .history_full  (history_full),
@@ -181,6 +195,7 @@ module chain_lane #(
         .freeze        (freeze),
         .rearm         (rearm),
         .armed         (armed),
+        .disarm        (timing_disarm),
         .timing        (timing),
         .marker        (marker),
         .marker_stream (marker_stream),
@@ -195,11 +210,14 @@ module chain_lane #(
         .operand_shift (operand_shift)
     );
 
+    // kept passes are cleared on a rearm and when the lane disarms by itself
+    assign estimator_rearm = rearm | timing_disarm;
+
     estimator_lane #(.WINDOW(WINDOW)) u_estim (
         .clk             (clk_core),
         .rst_n           (core_reset_n),
         .stop            (stop),
-        .rearm           (rearm),
+        .rearm           (estimator_rearm),
         .pass_start      (pass_start),
         .pass_tag0       (pass_tag0),
         .pass_tag1       (pass_tag1),

@@ -2,8 +2,9 @@
 // Each accepted correlator word writes its two Ga values into the history files and
 // adds their magnitudes into the leaky sums of its lag pair. The sum word is read as
 // the correlator word arrives, leaked and added two cycles later, and written back
-// with the output beat. A lane starts at the first word with lag pair 0 after a
-// restart word, a stop or a reset, and the first segment overwrites every sum.
+// with the output beat, which also carries both magnitudes. A lane starts at the first
+// word with lag pair 0 after a restart word, a stop or a reset, and the first segment
+// overwrites every sum.
 module segment_accumulator (
     input          clk,
     input          rst_n,
@@ -24,6 +25,8 @@ module segment_accumulator (
     output [31:0]  out_sum_odd,
     output [15:0]  out_gb_even,
     output [15:0]  out_gb_odd,
+    output [15:0]  out_mag_even,
+    output [15:0]  out_mag_odd,
     output [1:0]   out_slot,
     output [15:0]  out_time,
     output         history_full,
@@ -218,6 +221,8 @@ module segment_accumulator (
     reg [31:0] sum_odd_3;
     reg [15:0] gb_even_3;
     reg [15:0] gb_odd_3;
+    reg [15:0] mag_even_3;
+    reg [15:0] mag_odd_3;
     reg        overflow_seen;
 
     always @(posedge clk) begin
@@ -241,6 +246,8 @@ module segment_accumulator (
         sum_odd_3 <= new_odd;
         gb_even_3 <= gb_even_2;
         gb_odd_3 <= gb_odd_2;
+        mag_even_3 <= mag_even_2;
+        mag_odd_3 <= mag_odd_2;
     end
 
     assign out_valid = valid_3;
@@ -250,6 +257,8 @@ module segment_accumulator (
     assign out_sum_odd = sum_odd_3;
     assign out_gb_even = gb_even_3;
     assign out_gb_odd = gb_odd_3;
+    assign out_mag_even = mag_even_3;
+    assign out_mag_odd = mag_odd_3;
     assign out_slot = segment_3[1:0];
     assign out_time = {segment_3, pair_3, 1'b0};
     assign history_full = full_3;

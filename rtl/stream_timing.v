@@ -1,10 +1,11 @@
 // Stream timing of one lane: coarse and fine running maxima, arming, end marker and passes.
 // Each beat is compared within itself first, then a one-cycle running maximum over
-// the segment gives the coarse peak, and one over each stream's window gives its
-// timing. The coarse marker threshold is multiplied out while the segment runs, and a
-// marker test that comes before it is ready waits with its Gb sample. The arming test
-// and the window-peak thresholds share a second shift-and-add multiplier, so an arming
-// or disarming decision takes effect at the end of the following segment.
+// the segment gives the coarse peak with its raw magnitude, and one over each stream's
+// window gives its timing. The coarse marker threshold is multiplied out while the segment
+// runs, and a marker test that comes before it is ready waits with its Gb sample. The
+// segment test and the window-peak thresholds share a second multiplier, so an arming or
+// disarming decision takes effect at the end of the following segment. Long sums are kept
+// as chunks or as sum and carry words and added a chunk a cycle, so no carry runs far in a cycle.
 module stream_timing #(
     parameter WINDOW = 16
 ) (
@@ -18,6 +19,8 @@ module stream_timing #(
     input  [31:0] in_sum_odd,
     input  [15:0] in_gb_even,
     input  [15:0] in_gb_odd,
+    input  [15:0] in_mag_even,
+    input  [15:0] in_mag_odd,
     input  [1:0]  in_slot,
     input  [15:0] in_time,
     input         history_full,
@@ -32,6 +35,7 @@ module stream_timing #(
     input         freeze,
     input         rearm,
     output        armed,
+    output        disarm,
     output [15:0] timing,
     output        marker,
     output        marker_stream,
@@ -54,6 +58,18 @@ module stream_timing #(
     localparam [1:0] JOB_OWN0 = 2'd1;
     localparam [1:0] JOB_OWN1 = 2'd2;
 
+    // steps of a shared-multiplier job after its four partial-product steps
+    localparam [3:0] STEP_CHUNK_0 = 4'd4;
+    localparam [3:0] STEP_CHUNK_1 = 4'd5;
+    localparam [3:0] STEP_CHUNK_2 = 4'd6;
+    localparam [3:0] STEP_CHUNK_3 = 4'd7;
+    localparam [3:0] STEP_COMPARE_0 = 4'd5;
+    localparam [3:0] STEP_COMPARE_1 = 4'd6;
+    localparam [3:0] STEP_COMPARE_2 = 4'd7;
+    localparam [3:0] STEP_COMPARE_3 = 4'd8;
+    localparam [3:0] STEP_RESULT = 4'd8;
+    localparam [3:0] STEP_DECIDE = 4'd9;
+
     // A product x is held as floor(x / 256) with a sticky bit of the rest. This gives
     // x / 2^(k + 8) in the same form, so gb * 2^(k + 8) >= x exactly when {gb, 1} exceeds it.
     function [16:0] scaled;
@@ -66,11 +82,17 @@ module stream_timing #(
     endfunction
 
     wire       lane_clear = stop | (in_valid & in_start);
-    wire       disarm = lane_clear | rearm;
+    wire       clearing = lane_clear | rearm;
     wire       beat_last = in_pair == 6'd63;
     wire       switching = in_valid & beat_last;
-    wire [6:0] distance = shift1 - shift0;
     wire [1:0] enabled = {two_streams, 1'b1};
+
+    // The stream distance is a local copy, because the registers sit at the centre.
+    reg [6:0] distance;
+
+    always @(posedge clk) begin
+        distance <= shift1 - shift0;
+    end
 
     reg        armed_state;
     reg        armed_next;
@@ -89,6 +111,7 @@ module stream_timing #(
     wire        odd_larger = in_sum_odd > in_sum_even;
     wire [31:0] beat_larger = odd_larger ? in_sum_odd : in_sum_even;
     wire [31:0] beat_smaller = odd_larger ? in_sum_even : in_sum_odd;
+    wire [15:0] beat_magnitude = odd_larger ? in_mag_odd : in_mag_even;
 
     // window position of the beat, per stream
     reg [1:0] span;
@@ -115,18 +138,30 @@ module stream_timing #(
     end
 
     // marker test at each stream's timing lag
+    // The lag pairs of a running lane follow each other, so the match with the next beat's pair is
+    // found a beat ahead. A new timing lag lies in the window just closed, never in the next few
+    // pairs, so the match is cleared when it is taken and found again from the following beat.
+    reg [1:0]  pair_match;
     reg [1:0]  tested;
     reg [1:0]  own_passed;
     reg [1:0]  coarse_passed;
     reg [15:0] tested_gb [0:1];
+    wire [5:0] next_pair = in_pair + 6'd1;
+    wire       coarse_even = {in_gb_even, 1'b1} > coarse_threshold;
+    wire       coarse_odd = {in_gb_odd, 1'b1} > coarse_threshold;
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
             tested[s] = in_valid & ~lane_clear & armed_state & timing_valid[s] & enabled[s]
-                        & (in_pair == timing_lag[s][6:1]) & ~freeze & ~marked;
+                        & pair_match[s] & ~freeze & ~marked;
             tested_gb[s] = timing_lag[s][0] ? in_gb_odd : in_gb_even;
-            own_passed[s] = {tested_gb[s], 1'b1} > own_threshold[s];
-            coarse_passed[s] = {tested_gb[s], 1'b1} > coarse_threshold;
+            if (timing_lag[s][0]) begin
+                own_passed[s] = {in_gb_odd, 1'b1} > own_threshold[s];
+                coarse_passed[s] = coarse_odd;
+            end else begin
+                own_passed[s] = {in_gb_even, 1'b1} > own_threshold[s];
+                coarse_passed[s] = coarse_even;
+            end
         end
     end
 
@@ -159,13 +194,18 @@ module stream_timing #(
 
     always @(posedge clk) begin
         for (s = 0; s < 2; s = s + 1) begin
-            if (!rst_n || disarm || coarse_ready) begin
+            if (!rst_n || clearing || coarse_ready) begin
                 waiting[s] <= 1'b0;
             end else if (tested[s] && own_passed[s]) begin
                 waiting[s] <= 1'b1;
             end
         end
     end
+
+    // Waiting tests of the two streams can come from different beats, so their order is kept.
+    wire [6:0] stored_lag_0 = tested[0] ? timing_lag[0] : waiting_lag[0];
+    wire [6:0] stored_lag_1 = tested[1] ? timing_lag[1] : waiting_lag[1];
+    reg        waiting_one_first;
 
     always @(posedge clk) begin
         for (s = 0; s < 2; s = s + 1) begin
@@ -176,11 +216,14 @@ module stream_timing #(
         end
         if (|tested && !coarse_ready) begin
             waiting_segment <= in_time[15:7];
+            waiting_one_first <= stored_lag_1 < stored_lag_0;
         end
     end
 
     // earlier sample first, then stream 0
-    wire one_wins = passed[1] & (~passed[0] | (passed_lag[1] < passed_lag[0]));
+    // Tests passed in one beat share the lag pair, so only the parity orders them.
+    wire one_first = (|waiting_passed) ? waiting_one_first : ~timing_lag[1][0] & timing_lag[0][0];
+    wire one_wins = passed[1] & (~passed[0] | one_first);
 
     reg        marker_pulse;
     reg        marker_from_one;
@@ -202,7 +245,7 @@ module stream_timing #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n || disarm) begin
+        if (!rst_n || clearing) begin
             marked <= 1'b0;
         end else if (|passed) begin
             marked <= 1'b1;
@@ -210,10 +253,11 @@ module stream_timing #(
     end
 
     // pass starts
+    // No pass starts on the beat at which the lane disarms, since its passes are cleared then.
     reg [1:0]  pass_pulse;
     reg [15:0] tag [0:1];
     reg [1:0]  tag_slot [0:1];
-    wire [1:0] pass_now = {2{in_valid & ~freeze & ~marked & ~disarm}} & span_last & window_open;
+    wire [1:0] pass_now = {2{in_valid & ~freeze & ~marked & ~clearing & ~leaving}} & span_last & window_open;
 
     // The search ends at the marker sample, so no pass starts on the marker beat, and a
     // pass that ends while a marker test waits starts only if that test fails.
@@ -224,7 +268,7 @@ module stream_timing #(
     reg  [1:0] pass_held;
 
     always @(posedge clk) begin
-        if (!rst_n || disarm || coarse_ready) begin
+        if (!rst_n || clearing || coarse_ready) begin
             pass_held <= 2'd0;
         end else begin
             pass_held <= pass_held | (pass_now & {2{pass_wait}});
@@ -250,7 +294,7 @@ module stream_timing #(
 
     always @(posedge clk) begin
         for (s = 0; s < 2; s = s + 1) begin
-            if (!rst_n || disarm || leaving) begin
+            if (!rst_n || clearing || leaving) begin
                 window_open[s] <= 1'b0;
             end else if (in_valid && span_first[s]) begin
                 window_open[s] <= opening[s];
@@ -261,14 +305,14 @@ module stream_timing #(
     end
 
     // Arming and disarming take effect at the end of the segment after the decision.
-    wire test_passed;
-    wire test_failed;
-    wire falling;
-    reg [3:0] failures;
+    wire       test_passed;
+    wire       test_failed;
+    wire       falling;
+    reg [3:0]  failures;
     wire [3:0] failures_next = failures + {3'd0, failures != 4'd15};
 
     always @(posedge clk) begin
-        if (!rst_n || disarm) begin
+        if (!rst_n || clearing) begin
             armed_state <= 1'b0;
             armed_next <= 1'b0;
         end else begin
@@ -284,10 +328,34 @@ module stream_timing #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n || disarm || test_passed) begin
+        if (!rst_n || clearing || test_passed) begin
             failures <= 4'd0;
         end else if (test_failed && armed_state) begin
             failures <= failures_next;
+        end
+    end
+
+    // The estimator clears its kept passes on this pulse. A rearm or a stop reaches it directly.
+    reg disarm_pulse;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            disarm_pulse <= 1'b0;
+        end else begin
+            disarm_pulse <= armed_state & ~stop & ~rearm & (leaving | (in_valid & in_start));
+        end
+    end
+
+    // After the disarm rule the lost preamble's sums decay, so the lane rearms only on a growing peak.
+    reg lost;
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing) begin
+            lost <= 1'b0;
+        end else if (leaving) begin
+            lost <= 1'b1;
+        end else if (test_passed && !armed_state) begin
+            lost <= 1'b0;
         end
     end
 
@@ -299,6 +367,7 @@ module stream_timing #(
     reg        odd_larger_1;
     reg [31:0] larger_1;
     reg [31:0] smaller_1;
+    reg [15:0] magnitude_1;
     reg [1:0]  even_inside_1;
     reg [1:0]  odd_inside_1;
     reg [1:0]  first_1;
@@ -313,7 +382,7 @@ module stream_timing #(
             leaving_1 <= 1'b0;
         end else begin
             valid_1 <= in_valid;
-            searched_1 <= {2{in_valid & ~disarm}} & searched;
+            searched_1 <= {2{in_valid & ~clearing}} & searched;
             leaving_1 <= leaving;
         end
     end
@@ -325,6 +394,7 @@ module stream_timing #(
         odd_larger_1 <= odd_larger;
         larger_1 <= beat_larger;
         smaller_1 <= beat_smaller;
+        magnitude_1 <= beat_magnitude;
         even_inside_1 <= even_inside;
         odd_inside_1 <= odd_inside;
         first_1 <= span_first;
@@ -335,10 +405,10 @@ module stream_timing #(
     wire [31:0] sum_even_1 = odd_larger_1 ? smaller_1 : larger_1;
     wire [31:0] sum_odd_1 = odd_larger_1 ? larger_1 : smaller_1;
 
-    // coarse maximum and total
+    // coarse maximum with the raw magnitude at its lag
     reg [31:0] coarse_run;
     reg [6:0]  coarse_run_lag;
-    reg [38:0] total;
+    reg [15:0] coarse_run_magnitude;
     reg [31:0] coarse_peak;
     reg [6:0]  coarse_lag;
     reg [6:0]  earlier_lag;
@@ -349,12 +419,41 @@ module stream_timing #(
         if (coarse_take) begin
             coarse_run <= larger_1;
             coarse_run_lag <= beat_lag;
+            coarse_run_magnitude <= magnitude_1;
         end
     end
 
+    // segment total in five chunks of eight bits
+    // Each chunk keeps the carry it owes the next one, so no carry runs further than a chunk in
+    // a beat. The chunks and their carries are copied at the segment end and settle four cycles later.
+    reg [7:0] total_0;
+    reg [7:0] total_1;
+    reg [7:0] total_2;
+    reg [7:0] total_3;
+    reg [6:0] total_4;
+    reg [1:0] owed_0;
+    reg [1:0] owed_1;
+    reg [1:0] owed_2;
+    reg [1:0] owed_3;
+
+    wire [9:0] kept = {10{~segment_begin}};
+    wire [9:0] added_0 = {2'd0, larger_1[7:0]} + {2'd0, smaller_1[7:0]} + ({2'd0, total_0} & kept);
+    wire [9:0] added_1 = {2'd0, larger_1[15:8]} + {2'd0, smaller_1[15:8]} + (({2'd0, total_1} + {8'd0, owed_0}) & kept);
+    wire [9:0] added_2 = {2'd0, larger_1[23:16]} + {2'd0, smaller_1[23:16]} + (({2'd0, total_2} + {8'd0, owed_1}) & kept);
+    wire [9:0] added_3 = {2'd0, larger_1[31:24]} + {2'd0, smaller_1[31:24]} + (({2'd0, total_3} + {8'd0, owed_2}) & kept);
+    wire [6:0] added_4 = (total_4 + {5'd0, owed_3}) & kept[6:0];
+
     always @(posedge clk) begin
         if (valid_1) begin
-            total <= (segment_begin ? 39'd0 : total) + {7'd0, larger_1} + {7'd0, smaller_1};
+            total_0 <= added_0[7:0];
+            total_1 <= added_1[7:0];
+            total_2 <= added_2[7:0];
+            total_3 <= added_3[7:0];
+            total_4 <= added_4;
+            owed_0 <= added_0[9:8];
+            owed_1 <= added_1[9:8];
+            owed_2 <= added_2[9:8];
+            owed_3 <= added_3[9:8];
         end
     end
 
@@ -432,16 +531,27 @@ module stream_timing #(
 
     // A window that ends while a marker test waits commits only if that test fails,
     // because the search ends at the marker sample.
-    wire [1:0] window_done = {2{valid_1 & ~freeze & ~marked & ~disarm}} & searched_1 & last_1;
+    wire [1:0] window_done = {2{valid_1 & ~freeze & ~marked & ~clearing}} & searched_1 & last_1;
     wire [1:0] commit_now = window_done & {2{~holding_back}};
     reg  [1:0] commit_held;
     wire [1:0] commit = commit_now | (commit_held & {2{released}});
 
     always @(posedge clk) begin
-        if (!rst_n || disarm || coarse_ready) begin
+        if (!rst_n || clearing || coarse_ready) begin
             commit_held <= 2'd0;
         end else begin
             commit_held <= commit_held | (window_done & {2{test_waiting}});
+        end
+    end
+
+    // match of the next beat with each timing lag, cleared when a window commits
+    always @(posedge clk) begin
+        for (s = 0; s < 2; s = s + 1) begin
+            if (!rst_n || commit[s]) begin
+                pair_match[s] <= 1'b0;
+            end else if (in_valid) begin
+                pair_match[s] <= next_pair == timing_lag[s][6:1];
+            end
         end
     end
 
@@ -466,7 +576,7 @@ module stream_timing #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n || disarm || leaving_1) begin
+        if (!rst_n || clearing || leaving_1) begin
             timing_valid <= 2'd0;
         end else begin
             timing_valid <= timing_valid | commit;
@@ -477,9 +587,7 @@ module stream_timing #(
     reg        segment_end;
     reg        segment_full;
     reg        first_segment;
-    reg [3:0]  steady_count;
-    reg [38:0] total_hold;
-    reg        plus_wins_hold;
+    reg [3:0]  settling;
 
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
@@ -493,19 +601,6 @@ module stream_timing #(
         segment_full <= full_1;
     end
 
-    // stability, either stream's lag
-    wire [6:0] lag_step = coarse_run_lag - coarse_lag;
-    wire [6:0] lag_step_plus = lag_step - distance;
-    wire [6:0] lag_step_minus = lag_step + distance;
-    wire       steady = (lag_step == 7'd0) | (lag_step == 7'd1) | (lag_step == 7'd127)
-                        | (two_streams & ((lag_step_plus == 7'd0) | (lag_step_plus == 7'd1) | (lag_step_plus == 7'd127)))
-                        | (two_streams & ((lag_step_minus == 7'd0) | (lag_step_minus == 7'd1) | (lag_step_minus == 7'd127)));
-    wire [3:0] count_next = first_segment ? 4'd0 : (steady ? steady_count + {3'd0, steady_count != 4'd15} : 4'd0);
-
-    // The ratio part of each segment's arming test waits for the multiplier.
-    wire test_base = segment_full & ~freeze & (coarse_run != 32'd0) & (count_next >= arm_segments);
-    wire ratio_request = segment_end & test_base;
-
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
             first_segment <= 1'b1;
@@ -514,24 +609,72 @@ module stream_timing #(
         end
     end
 
-    // every disarm restarts the count
+    // stability, either stream's lag
+    wire [6:0] lag_step = coarse_run_lag - coarse_lag;
+    wire [6:0] lag_step_plus = lag_step - distance;
+    wire [6:0] lag_step_minus = lag_step + distance;
+    wire       steady = (lag_step == 7'd0) | (lag_step == 7'd1) | (lag_step == 7'd127)
+                        | (two_streams & ((lag_step_plus == 7'd0) | (lag_step_plus == 7'd1) | (lag_step_plus == 7'd127)))
+                        | (two_streams & ((lag_step_minus == 7'd0) | (lag_step_minus == 7'd1) | (lag_step_minus == 7'd127)));
+
+    // raw-magnitude test against the previous segment, which the first segment fails
+    reg  [15:0] peak_magnitude;
+    wire        magnitude_met = ~first_segment & ({coarse_run_magnitude, 1'b0} >= {1'b0, peak_magnitude});
+
+    // The rest of the segment test waits for the ratio product of the shared multiplier.
+    reg        held_first;
+    reg        held_steady;
+    reg        held_magnitude;
+    reg        held_base;
+
     always @(posedge clk) begin
-        if (!rst_n || disarm || leaving) begin
-            steady_count <= 4'd0;
-        end else if (segment_end) begin
-            steady_count <= count_next;
+        if (segment_end) begin
+            held_first <= first_segment;
+            held_steady <= steady;
+            held_magnitude <= magnitude_met;
+            held_base <= segment_full & ~freeze & (coarse_run != 32'd0);
         end
     end
 
+    // The peak comparisons of the segment end are made in halves and finished in the next cycle.
     // An armed lane also disarms when its peak falls below half the highest since arming.
     reg [31:0] highest;
-    assign falling = segment_end & armed_state & ({coarse_run, 1'b0} < {1'b0, highest});
+    reg [2:0]  growing_parts;
+    reg [2:0]  falling_parts;
+    reg [2:0]  higher_parts;
+    reg        held_growing;
 
+    wire [32:0] doubled_peak = {coarse_run, 1'b0};
+    wire [32:0] widened_highest = {1'b0, highest};
+
+    always @(posedge clk) begin
+        if (segment_end) begin
+            growing_parts <= {coarse_run[31:16] > coarse_peak[31:16], coarse_run[31:16] == coarse_peak[31:16],
+                              coarse_run[15:0] >= coarse_peak[15:0]};
+            falling_parts <= {widened_highest[32:16] > doubled_peak[32:16],
+                              widened_highest[32:16] == doubled_peak[32:16],
+                              widened_highest[15:0] > doubled_peak[15:0]};
+            higher_parts <= {coarse_run[31:16] > highest[31:16], coarse_run[31:16] == highest[31:16],
+                             coarse_run[15:0] > highest[15:0]};
+        end
+    end
+
+    wire growing = growing_parts[2] | (growing_parts[1] & growing_parts[0]);
+    wire higher = higher_parts[2] | (higher_parts[1] & higher_parts[0]);
+    assign falling = settling[0] & armed_state & (falling_parts[2] | (falling_parts[1] & falling_parts[0]));
+
+    always @(posedge clk) begin
+        if (settling[0]) begin
+            held_growing <= growing;
+        end
+    end
+
+    // The peak of the segment just ended is in coarse_peak by now.
     always @(posedge clk) begin
         if (test_passed && !armed_state) begin
             highest <= coarse_peak;
-        end else if (segment_end && armed_state && coarse_run > highest) begin
-            highest <= coarse_run;
+        end else if (settling[0] && armed_state && higher) begin
+            highest <= coarse_peak;
         end
     end
 
@@ -540,25 +683,94 @@ module stream_timing #(
             coarse_peak <= coarse_run;
             coarse_lag <= coarse_run_lag;
             earlier_lag <= coarse_lag;
-            total_hold <= total;
-            plus_wins_hold <= plus_wins;
+            peak_magnitude <= coarse_run_magnitude;
+        end
+    end
+
+    // settling of the held total
+    reg [7:0] held_total_0;
+    reg [7:0] held_total_1;
+    reg [7:0] held_total_2;
+    reg [7:0] held_total_3;
+    reg [6:0] held_total_4;
+    reg [1:0] held_owed_0;
+    reg [1:0] held_owed_1;
+    reg [1:0] held_owed_2;
+    reg [1:0] held_owed_3;
+
+    wire [8:0] settled_1 = {1'b0, held_total_1} + {7'd0, held_owed_0};
+    wire [8:0] settled_2 = {1'b0, held_total_2} + {7'd0, held_owed_1};
+    wire [8:0] settled_3 = {1'b0, held_total_3} + {7'd0, held_owed_2};
+
+    always @(posedge clk) begin
+        if (segment_end) begin
+            held_total_0 <= total_0;
+            held_total_1 <= total_1;
+            held_total_2 <= total_2;
+            held_total_3 <= total_3;
+            held_total_4 <= total_4;
+            held_owed_0 <= owed_0;
+            held_owed_1 <= owed_1;
+            held_owed_2 <= owed_2;
+            held_owed_3 <= owed_3;
+        end else begin
+            held_total_1 <= settled_1[7:0];
+            held_total_2 <= settled_2[7:0];
+            held_total_3 <= settled_3[7:0];
+            held_total_4 <= held_total_4 + {5'd0, held_owed_3};
+            held_owed_0 <= 2'd0;
+            held_owed_1 <= {1'b0, settled_1[8]};
+            held_owed_2 <= {1'b0, settled_2[8]};
+            held_owed_3 <= {1'b0, settled_3[8]};
+        end
+    end
+
+    // The ratio job is asked for once the total has settled. A disarm drops the test under way.
+    always @(posedge clk) begin
+        if (!rst_n || clearing) begin
+            settling <= 4'd0;
+        end else begin
+            settling <= {settling[2:0], segment_end};
         end
     end
 
     // The coarse-threshold multiply restarts whenever the running maximum changes, so it is
-    // normally done when the segment ends. Otherwise it finishes on the held peak.
+    // normally done when the segment ends. Otherwise it finishes on the held peak. Both
+    // multipliers take two multiplier bits a step into a sum and a carry word. Of the two bits
+    // that leave a step, the carry between them goes into the next step, and the words are
+    // then added in chunks of at most eleven bits, one chunk a cycle.
     reg        tracking_restart;
     reg        tracking_busy;
+    reg        tracking_ready;
     reg        closing;
     reg [2:0]  tracking_step;
-    reg [32:0] tracking_product;
+    reg [7:0]  tracking_factor;
+    reg [31:0] tracking_sum;
+    reg [31:0] tracking_carry;
+    reg        tracking_carry_in;
     reg        tracking_sticky;
 
+    wire        tracking_multiplying = tracking_busy & ~tracking_step[2];
+    wire        tracking_done = tracking_busy & (tracking_step == 3'd6);
     wire [31:0] tracked = closing ? coarse_peak : coarse_run;
-    wire [32:0] tracking_partial = tracking_product + (marker_coarse[tracking_step] ? {1'b0, tracked} : 33'd0);
-    wire        tracking_done = tracking_busy & (tracking_step == 3'd7);
-    wire        close_now = segment_end & ~tracking_restart & (~tracking_busy | tracking_done);
-    wire        close_later = closing & tracking_done;
+    wire [33:0] tracked_once = tracking_factor[0] ? {2'd0, tracked} : 34'd0;
+    wire [33:0] tracked_twice = tracking_factor[1] ? {1'b0, tracked, 1'b0} : 34'd0;
+
+    wire [33:0] tracking_first_sum = {2'd0, tracking_sum} ^ {2'd0, tracking_carry} ^ tracked_once;
+    wire [31:0] tracking_first_majority = (tracking_sum & tracking_carry) | (tracking_sum & tracked_once[31:0])
+                                          | (tracking_carry & tracked_once[31:0]);
+    wire [33:0] tracking_first_carry = {1'b0, tracking_first_majority, tracking_carry_in};
+    wire [33:0] tracking_second_sum = tracking_first_sum ^ tracking_first_carry ^ tracked_twice;
+    wire [32:0] tracking_second_majority = (tracking_first_sum[32:0] & tracking_first_carry[32:0])
+                                           | (tracking_first_sum[32:0] & tracked_twice[32:0])
+                                           | (tracking_first_carry[32:0] & tracked_twice[32:0]);
+    wire [11:0] tracking_chunk_0 = {1'b0, tracking_sum[10:0]} + {1'b0, tracking_carry[10:0]} + {11'd0, tracking_carry_in};
+    wire [11:0] tracking_chunk_1 = {1'b0, tracking_sum[21:11]} + {1'b0, tracking_carry[21:11]} + {11'd0, tracking_carry_in};
+    wire [9:0]  tracking_chunk_2 = tracking_sum[31:22] + tracking_carry[31:22] + {9'd0, tracking_carry_in};
+
+    // A restart in the last step of a multiply drops its result, so that step is not ready.
+    wire close_now = segment_end & ~tracking_restart & ~tracking_busy;
+    wire close_later = closing & tracking_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -571,22 +783,46 @@ module stream_timing #(
     always @(posedge clk) begin
         if (!rst_n) begin
             tracking_busy <= 1'b0;
-        end else if (tracking_restart && !closing) begin
-            tracking_busy <= 1'b1;
-        end else if (tracking_done) begin
-            tracking_busy <= 1'b0;
+            tracking_ready <= 1'b0;
+        end else begin
+            tracking_ready <= tracking_done & ~(tracking_restart & ~closing);
+            if (tracking_restart && !closing) begin
+                tracking_busy <= 1'b1;
+            end else if (tracking_done) begin
+                tracking_busy <= 1'b0;
+            end
         end
     end
 
+    // The carry-in register holds the step carry, then the carry between chunks.
     always @(posedge clk) begin
         if (tracking_restart && !closing) begin
             tracking_step <= 3'd0;
-            tracking_product <= 33'd0;
+            tracking_factor <= marker_coarse;
+            tracking_sum <= 32'd0;
+            tracking_carry <= 32'd0;
+            tracking_carry_in <= 1'b0;
             tracking_sticky <= 1'b0;
         end else if (tracking_busy) begin
             tracking_step <= tracking_step + 3'd1;
-            tracking_product <= {1'b0, tracking_partial[32:1]};
-            tracking_sticky <= tracking_sticky | tracking_partial[0];
+            if (tracking_multiplying) begin
+                tracking_factor <= {2'd0, tracking_factor[7:2]};
+                tracking_sum <= tracking_second_sum[33:2];
+                tracking_carry <= tracking_second_majority[32:1];
+                tracking_carry_in <= tracking_second_sum[1] & tracking_second_majority[0];
+                tracking_sticky <= tracking_sticky | tracking_second_sum[0] | (tracking_second_sum[1] ^ tracking_second_majority[0]);
+            end
+            if (tracking_step == 3'd4) begin
+                tracking_sum[10:0] <= tracking_chunk_0[10:0];
+                tracking_carry_in <= tracking_chunk_0[11];
+            end
+            if (tracking_step == 3'd5) begin
+                tracking_sum[21:11] <= tracking_chunk_1[10:0];
+                tracking_carry_in <= tracking_chunk_1[11];
+            end
+            if (tracking_step == 3'd6) begin
+                tracking_sum[31:22] <= tracking_chunk_2;
+            end
         end
     end
 
@@ -595,18 +831,14 @@ module stream_timing #(
             closing <= 1'b0;
         end else if (segment_end && !close_now) begin
             closing <= 1'b1;
-        end else if (tracking_done) begin
+        end else if (tracking_ready) begin
             closing <= 1'b0;
         end
     end
 
-    // product registers, or the last partial sum
-    wire [39:0] tracked_floor = tracking_done ? {8'd0, tracking_partial[32:1]} : {7'd0, tracking_product};
-    wire        tracked_sticky = tracking_sticky | (tracking_done & tracking_partial[0]);
-
     always @(posedge clk) begin
         if (close_now || close_later) begin
-            coarse_threshold <= scaled(tracked_floor, tracked_sticky, leak_shift);
+            coarse_threshold <= scaled({8'd0, tracking_sum}, tracking_sticky, leak_shift);
         end
     end
 
@@ -620,20 +852,23 @@ module stream_timing #(
         end
     end
 
-    // shared multiplier for ratio and thresholds
+    // shared multiplier for the ratio and the window-peak thresholds
     reg [2:0]  request;
     reg        busy;
     reg [1:0]  job;
     reg [3:0]  step;
-    reg [39:0] product;
+    reg [7:0]  factor;
+    reg [38:0] product_sum;
+    reg [38:0] product_carry;
+    reg        product_carry_in;
     reg        sticky;
 
-    wire [2:0] request_next = request | {commit, ratio_request};
+    wire [2:0] request_next = request | {commit, settling[3]};
     wire [1:0] job_pick = request[JOB_RATIO] ? JOB_RATIO : (request[JOB_OWN0] ? JOB_OWN0 : JOB_OWN1);
     wire       job_start = ~busy & (|request);
 
     always @(posedge clk) begin
-        if (!rst_n || disarm) begin
+        if (!rst_n || clearing) begin
             request <= 3'd0;
         end else if (job_start) begin
             request <= request_next & ~(3'd1 << job_pick);
@@ -643,35 +878,38 @@ module stream_timing #(
     end
 
     reg [38:0] multiplicand;
-    reg [7:0]  multiplier;
 
     always @(*) begin
         case (job)
-            JOB_RATIO: begin
-                multiplicand = total_hold;
-                multiplier = arm_ratio;
-            end
-            JOB_OWN0: begin
-                multiplicand = {7'd0, fine_peak[0]};
-                multiplier = marker_own;
-            end
-            default: begin
-                multiplicand = {7'd0, fine_peak[1]};
-                multiplier = marker_own;
-            end
+            JOB_RATIO: multiplicand = {held_total_4, held_total_3, held_total_2, held_total_1, held_total_0};
+            JOB_OWN0: multiplicand = {7'd0, fine_peak[0]};
+            default: multiplicand = {7'd0, fine_peak[1]};
         endcase
     end
 
-    wire        multiplying = busy & ~step[3];
-    wire        finishing = busy & step[3];
-    wire [39:0] partial = product + (multiplier[step[2:0]] ? {1'b0, multiplicand} : 40'd0);
+    // The words hold at most 39 bits after each step, since the product so far stays below the multiplicand.
+    wire        multiplying = busy & ~step[3] & ~step[2];
+    wire [40:0] addend_once = factor[0] ? {2'd0, multiplicand} : 41'd0;
+    wire [40:0] addend_twice = factor[1] ? {1'b0, multiplicand, 1'b0} : 41'd0;
+    wire [40:0] first_step_sum = {2'd0, product_sum} ^ {2'd0, product_carry} ^ addend_once;
+    wire [38:0] first_step_majority = (product_sum & product_carry) | (product_sum & addend_once[38:0])
+                                      | (product_carry & addend_once[38:0]);
+    wire [40:0] first_step_carry = {1'b0, first_step_majority, product_carry_in};
+    wire [40:0] second_step_sum = first_step_sum ^ first_step_carry ^ addend_twice;
+    wire [39:0] second_step_majority = (first_step_sum[39:0] & first_step_carry[39:0])
+                                       | (first_step_sum[39:0] & addend_twice[39:0])
+                                       | (first_step_carry[39:0] & addend_twice[39:0]);
+    wire [10:0] product_chunk_0 = {1'b0, product_sum[9:0]} + {1'b0, product_carry[9:0]} + {10'd0, product_carry_in};
+    wire [10:0] product_chunk_1 = {1'b0, product_sum[19:10]} + {1'b0, product_carry[19:10]} + {10'd0, product_carry_in};
+    wire [10:0] product_chunk_2 = {1'b0, product_sum[29:20]} + {1'b0, product_carry[29:20]} + {10'd0, product_carry_in};
+    wire [8:0]  product_chunk_3 = product_sum[38:30] + product_carry[38:30] + {8'd0, product_carry_in};
 
     always @(posedge clk) begin
-        if (!rst_n || disarm) begin
+        if (!rst_n || clearing) begin
             busy <= 1'b0;
         end else if (job_start) begin
             busy <= 1'b1;
-        end else if (finishing) begin
+        end else if (step == STEP_DECIDE) begin
             busy <= 1'b0;
         end
     end
@@ -680,26 +918,103 @@ module stream_timing #(
         if (job_start) begin
             job <= job_pick;
             step <= 4'd0;
-            product <= 40'd0;
+            factor <= job_pick == JOB_RATIO ? arm_ratio : marker_own;
+            product_sum <= 39'd0;
+            product_carry <= 39'd0;
+            product_carry_in <= 1'b0;
             sticky <= 1'b0;
-        end else if (multiplying) begin
+        end else if (busy) begin
             step <= step + 4'd1;
-            product <= {1'b0, partial[39:1]};
-            sticky <= sticky | partial[0];
+            if (multiplying) begin
+                factor <= {2'd0, factor[7:2]};
+                product_sum <= second_step_sum[40:2];
+                product_carry <= second_step_majority[39:1];
+                product_carry_in <= second_step_sum[1] & second_step_majority[0];
+                sticky <= sticky | second_step_sum[0] | (second_step_sum[1] ^ second_step_majority[0]);
+            end
+            if (step == STEP_CHUNK_0) begin
+                product_sum[9:0] <= product_chunk_0[9:0];
+                product_carry_in <= product_chunk_0[10];
+            end
+            if (step == STEP_CHUNK_1) begin
+                product_sum[19:10] <= product_chunk_1[9:0];
+                product_carry_in <= product_chunk_1[10];
+            end
+            if (step == STEP_CHUNK_2) begin
+                product_sum[29:20] <= product_chunk_2[9:0];
+                product_carry_in <= product_chunk_2[10];
+            end
+            if (step == STEP_CHUNK_3) begin
+                product_sum[38:30] <= product_chunk_3;
+            end
         end
     end
 
-    // ratio test
-    wire ratio_pass = {6'd0, coarse_peak, 2'd0, 1'b1} > {product, sticky};
-    assign test_passed = finishing & (job == JOB_RATIO) & ratio_pass;
-    assign test_failed = (segment_end & ~test_base) | (finishing & (job == JOB_RATIO) & ~ratio_pass);
+    // ratio test, peak * 1024 >= ratio * total
+    // With the product held as floor(x / 256) and its sticky bit, the test is
+    // {peak * 4, 1} > {product, sticky}, compared a chunk a cycle from the low end
+    // as soon as the chunk is added.
+    wire [39:0] peak_scaled = {6'd0, coarse_peak, 2'd0};
+    reg  [9:0]  compared_left;
+    reg  [9:0]  compared_right;
+    reg         ratio_met;
+
+    always @(*) begin
+        case (step)
+            STEP_COMPARE_0: begin
+                compared_left = peak_scaled[9:0];
+                compared_right = product_sum[9:0];
+            end
+            STEP_COMPARE_1: begin
+                compared_left = peak_scaled[19:10];
+                compared_right = product_sum[19:10];
+            end
+            STEP_COMPARE_2: begin
+                compared_left = peak_scaled[29:20];
+                compared_right = product_sum[29:20];
+            end
+            default: begin
+                compared_left = peak_scaled[39:30];
+                compared_right = {1'b0, product_sum[38:30]};
+            end
+        endcase
+    end
+
+    wire lower_greater = step == STEP_COMPARE_0 ? ~sticky : ratio_met;
 
     always @(posedge clk) begin
-        if (finishing && job == JOB_OWN0) begin
-            own_threshold[0] <= scaled(product, sticky, leak_shift);
+        if (busy && step >= STEP_COMPARE_0 && step <= STEP_COMPARE_3) begin
+            ratio_met <= (compared_left > compared_right) | ((compared_left == compared_right) & lower_greater);
         end
-        if (finishing && job == JOB_OWN1) begin
-            own_threshold[1] <= scaled(product, sticky, leak_shift);
+    end
+
+    always @(posedge clk) begin
+        if (busy && step == STEP_RESULT && job == JOB_OWN0) begin
+            own_threshold[0] <= scaled({1'b0, product_sum}, sticky, leak_shift);
+        end
+        if (busy && step == STEP_RESULT && job == JOB_OWN1) begin
+            own_threshold[1] <= scaled({1'b0, product_sum}, sticky, leak_shift);
+        end
+    end
+
+    // segment test and stability count
+    // A segment adds to the count only when it passes the segment test, and one that fails clears it.
+    reg  [3:0] steady_count;
+    wire       segment_met = ratio_met & held_magnitude;
+    wire [3:0] count_next = held_first ? 4'd0
+                            : ((held_steady & segment_met) ? steady_count + {3'd0, steady_count != 4'd15} : 4'd0);
+    wire       arming_met = held_base & segment_met & (count_next >= arm_segments) & (held_growing | ~lost);
+    wire       ratio_deciding = busy & (step == STEP_DECIDE) & (job == JOB_RATIO);
+
+    assign test_passed = ratio_deciding & arming_met;
+    assign test_failed = ratio_deciding & ~arming_met;
+
+    // every disarm restarts the count
+    always @(posedge clk) begin
+        if (!rst_n || clearing || leaving) begin
+            steady_count <= 4'd0;
+        end else if (ratio_deciding) begin
+            steady_count <= count_next;
         end
     end
 
@@ -718,21 +1033,36 @@ module stream_timing #(
 
     wire [6:0] shift_excess = {2'd0, peak_msb} - {3'd0, leak_shift} - 7'd7;
     wire [3:0] shift_value = shift_excess[6] ? 4'd0 : (shift_excess[5:4] != 2'd0 ? 4'd15 : shift_excess[3:0]);
+    reg  [3:0] peak_shift;
+
+    always @(posedge clk) begin
+        if (settling[0]) begin
+            peak_shift <= shift_value;
+        end
+    end
 
     // Streams are placed around the same P as the captures.
+    reg        plus_wins_hold;
     wire [6:0] position0 = (two_streams & ~plus_wins_hold) ? earlier_lag - distance : earlier_lag;
     wire [6:0] position1 = plus_wins_hold ? earlier_lag + distance : earlier_lag;
     reg  [3:0] shift_state;
 
     always @(posedge clk) begin
+        if (segment_end) begin
+            plus_wins_hold <= plus_wins;
+        end
+    end
+
+    always @(posedge clk) begin
         if (test_passed && !armed_state) begin
             window_first[0] <= position0 - QUARTER;
             window_first[1] <= position1 - QUARTER;
-            shift_state <= shift_value;
+            shift_state <= peak_shift;
         end
     end
 
     assign armed = armed_state;
+    assign disarm = disarm_pulse;
     assign timing = {timing_valid[1], timing_lag[1] & {7{timing_valid[1]}},
                      timing_valid[0], timing_lag[0] & {7{timing_valid[0]}}};
     assign marker = marker_pulse;
