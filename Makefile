@@ -1,4 +1,4 @@
-# meadowlark_sync: synthesis, floorplan and placement
+# meadowlark_sync: synthesis, floorplan, placement and their checks
 # Run from the project's root; outputs go to build/.
 
 include tools/tools.mk
@@ -9,7 +9,7 @@ NETLIST = build/synth/meadowlark_sync.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_FILES = $(wildcard flow/*)
 
-.PHONY: synth floorplan place check-floorplan clean
+.PHONY: synth floorplan place check-floorplan equiv early ci-flow clean
 
 # Synthesis
 
@@ -46,20 +46,52 @@ build/place/meadowlark_sync.def: build/floorplan/meadowlark_sync.odb
 	$(ORFS) place
 	cp $(ORFS_RESULTS)/3_place.odb build/place/meadowlark_sync.odb
 	cp $(ORFS_RESULTS)/3_place.def build/place/meadowlark_sync.def
-	cp $(ORFS_WORK)/reports/asap7/meadowlark_sync/base/placed_timing.rpt build/place/timing.rpt
+	cp $(ORFS_RESULTS)/3_place.v build/place/meadowlark_sync.v
+	cp $(ORFS_REPORTS)/placed_timing.rpt build/place/timing.rpt
+	cp $(ORFS_REPORTS)/placed_paths.rpt build/place/paths.rpt
+	cp $(ORFS_REPORTS)/placed_cells.rpt build/place/cells.rpt
 	LAYOUT_DEF=build/place/meadowlark_sync.def LAYOUT_PICTURE=build/place/meadowlark_sync.png \
 	    $(OPENROAD_SCRIPT) flow/picture.tcl > build/place/picture.log 2>&1 \
 	    || (tail -20 build/place/picture.log; exit 1)
-	cat build/place/timing.rpt
+	cat build/place/cells.rpt
+	sed -n '/^side/,/^$$/p' build/place/timing.rpt
+	sed -n '1,/^$$/d; /^$$/q; p' build/place/paths.rpt
 
 # Checks
+# The floorplan check also writes the utilization of each lane column.
 
 check-floorplan: build/place/meadowlark_sync.def
-	LAYOUT_DEF=build/place/meadowlark_sync.def FLOW_CONFIG=flow/config.mk $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl \
-	    > build/place/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|     |[0-9]+ checks)' build/place/check_floorplan.log; \
-	    if [ $$status -ne 0 ]; then tail -3 build/place/check_floorplan.log; fi; exit $$status
+	LAYOUT_DEF=build/place/meadowlark_sync.def FLOW_CONFIG=flow/config.mk COLUMNS_REPORT=build/place/columns.rpt \
+	    $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > build/place/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|     |[0-9]+ checks)' build/place/check_floorplan.log; \
+	    if [ $$status -ne 0 ]; then tail -3 build/place/check_floorplan.log; fi; \
+	    if [ -s build/place/columns.rpt ]; then cat build/place/columns.rpt; fi; exit $$status
+
+# Equivalence of the placed netlist with the RTL, in functional mode
+equiv: build/equiv/proved
+
+build/equiv/proved: build/place/meadowlark_sync.v $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) tools/equiv.tcl
+	rm -f $@
+	$(EQUIVALENCE) meadowlark_sync $(RTL_FILES) build/place/meadowlark_sync.v build/synth/stages build/equiv
+	touch $@
+
+# Constraints and taps of the placed design in every mode, by the sign-off
+# command's early run
+early: build/place/early.passed
+
+build/place/early.passed: build/place/meadowlark_sync.def $(CONSTRAINTS) signoff/meadowlark_sync.toml
+	rm -f $@
+	signoff run -j 4 signoff/meadowlark_sync.toml --early build/place/meadowlark_sync.def
+	touch $@
+
+# The flow through placement with its checks, as CI runs it
+ci-flow:
+	@start=$$(date +%s); \
+	    $(MAKE) --no-print-directory synth floorplan place check-floorplan equiv early; status=$$?; \
+	    echo "ci-flow: $$([ $$status -eq 0 ] && echo passed || echo failed) after $$(( $$(date +%s) - start )) s"; \
+	    exit $$status
 
 # Simulation, bench and sign-off
 
 clean:
-	rm -rf build/synth build/orfs build/floorplan build/place
+	rm -rf build/synth build/orfs build/floorplan build/place build/equiv

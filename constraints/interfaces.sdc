@@ -24,11 +24,23 @@ set_output_delay {*}$apb_clock -max 4000 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {prdata[*] pready pslverr}]
 
 # Scan ports
+# The tester drives and strobes them on scan_clk as in shift mode. Outside
+# shift scan_clk clocks no register, so there is no mean arrival to count
+# from.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 4000 $scan_inputs
+set_input_delay -clock scan_clk -min 0 $scan_inputs
+set_output_delay -clock scan_clk -max 4000 $scan_outputs
+set_output_delay -clock scan_clk -min 0 $scan_outputs
 # scan_in reaches only the scan inputs of the first flops of the chains,
-# which shift mode times. The tester holds it still outside shift.
-set_false_path -from [get_ports {scan_in[*]}]
+# which shift mode times. The tester holds it still outside shift, so the
+# bound of one tester cycle only keeps the crossing bounded, and hold has
+# no meaning.
+set_max_delay -ignore_clock_latency 10000 -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 # scan_out is strobed only while shifting.
-set_false_path -to [get_ports {scan_out[*]}]
+set_false_path -to $scan_outputs
 
 # Sample to core crossings
 # The FIFOs' Gray pointers and words cross through two-flop synchronizers.

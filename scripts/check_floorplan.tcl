@@ -1,5 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan targets.
-# Reads the DEF in LAYOUT_DEF and the settings in FLOW_CONFIG; exits 1 on a miss.
+# Reads the DEF in LAYOUT_DEF and the settings in FLOW_CONFIG, writes the
+# utilization by column to COLUMNS_REPORT, and exits 1 on a miss.
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -328,6 +329,182 @@ foreach inst $cells {
 }
 if {$scan_flops == 0} { lappend problems "no scan flops" }
 verdict "scan flops: $scan_flops on scan_en, $plain_flops plain in the clock controllers" $problems
+
+# Scan chains: eight of equal length from scan_in to scan_out through every
+# scan flop once, traced back from each output through buffers, with a
+# lockup latch on the launching clock wherever the tree changes, and none
+# ending on a synchronizer's first stage
+proc driver_of {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc clock_tree {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "(undriven)" }
+    set key [$net getName]
+    if {![info exists ::clock_trees($key)]} { set ::clock_trees($key) [trace_clock $net] }
+    return $::clock_trees($key)
+}
+
+proc trace_clock {net} {
+    for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "(undriven)" }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return "(undriven)"
+}
+
+set problems {}
+set chain_lengths {}
+set chained {}
+set lockups 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$bterm eq "NULL"} {
+        lappend problems "no port scan_out\[$chain\]"
+        continue
+    }
+    set net [$bterm getNet]
+    set flops {}
+    set latches {}
+    set reached_input 0
+    for {set step 0} {$step < 100000} {incr step} {
+        if {$net eq "NULL"} break
+        set input_ports {}
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} { lappend input_ports [$port getName] }
+        }
+        if {[llength $input_ports]} {
+            set reached_input [expr {[llength $input_ports] == 1 && [lindex $input_ports 0] eq "scan_in\[$chain\]"}]
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set kind [[$inst getMaster] getName]
+        if {[string match SDF* $kind] && [$driver getMTerm] eq [[$inst getMaster] findMTerm QN]} {
+            set flops [linsert $flops 0 $inst]
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^DLL} $kind]} {
+            set latches [linsert $latches 0 [list [llength $flops] $inst]]
+            set net [[$inst findITerm D] getNet]
+        } elseif {[regexp {^(BUF|HB)} $kind]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            lappend problems "chain $chain passes [$inst getName] ($kind)"
+            break
+        }
+    }
+    if {!$reached_input} {
+        lappend problems "chain $chain does not reach back to scan_in\[$chain\]"
+        continue
+    }
+    lappend chain_lengths [llength $flops]
+    foreach flop $flops {
+        if {[dict exists $chained $flop]} { lappend problems "[$flop getName] lies on two chains" }
+        dict set chained $flop $chain
+    }
+
+    # Tree changes and lockup latches, by position before the latch
+    set latch_positions {}
+    foreach item $latches {
+        lassign $item position latch
+        dict set latch_positions [expr {[llength $flops] - $position}] $latch
+    }
+    for {set position 1} {$position < [llength $flops]} {incr position} {
+        set launch [lindex $flops [expr {$position - 1}]]
+        set capture [lindex $flops $position]
+        set launch_tree [clock_tree $launch]
+        set changes [expr {$launch_tree ne [clock_tree $capture]}]
+        if {[dict exists $latch_positions $position]} {
+            set latch [dict get $latch_positions $position]
+            incr lockups
+            if {!$changes} { lappend problems "chain $chain has a latch between [$launch getName] and [$capture getName], on one tree" }
+            if {[clock_tree $latch] ne $launch_tree} { lappend problems "lockup [$latch getName] is not on the clock of [$launch getName]" }
+        } elseif {$changes} {
+            lappend problems "chain $chain passes from [$launch getName] to [$capture getName] without a lockup latch"
+        }
+    }
+    if {[llength $flops] && [regexp {\.stage1(\[|\$|$)} [[lindex $flops end] getName]]} {
+        lappend problems "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+    }
+}
+set all_scan_flops [llength [lsearch -all -inline -glob [lmap inst $cells {[$inst getMaster] getName}] SDF*]]
+if {[dict size $chained] != $all_scan_flops} {
+    lappend problems "the chains hold [dict size $chained] of $all_scan_flops scan flops"
+}
+if {[llength $chain_lengths] && [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1} {
+    lappend problems "chain lengths differ: $chain_lengths"
+}
+verdict "scan chains: [llength $chain_lengths] of lengths [lsort -unique $chain_lengths], $lockups lockup latches" $problems
+
+# Register files: on the site grid of the rows
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set problems {}
+foreach inst $macros {
+    set x [[$inst getBBox] xMin]
+    if {($x - [$core xMin]) % $site_width} { lappend problems "[$inst getName] at x [microns $x] is off the site grid" }
+}
+verdict "register files on the site grid" $problems
+
+# Supplies: every supply pin of every instance on its own net
+set problems {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+    }
+}
+verdict "supplies: every supply pin on a supply net" $problems
+
+# Utilization by lane column and the centre, written for the run record
+set columns {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    lappend columns "lane $lane" [lane_span $lane]
+    if {$lane == 1} { lappend columns centre [list [lindex [lane_span 1] 1] [lindex [lane_span 2] 0]] }
+}
+proc overlap {box_west box_east west east} {
+    return [expr {max(0.0, min($box_east, $east) - max($box_west, $west))}]
+}
+set report [open $::env(COLUMNS_REPORT) w]
+puts $report [format "%-8s %16s %10s %10s %10s %10s %12s %12s" column "x (um)" "area" "macros" "row area" "cells" "utilization" "row density"]
+foreach {name span} $columns {
+    lassign $span west east
+    set area [expr {($east - $west) * $core_height}]
+    set macro_part 0.0
+    set cell_part 0.0
+    set row_part 0.0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set macro_part [expr {$macro_part + [overlap [microns [$box xMin]] [microns [$box xMax]] $west $east] * [microns [$box getDY]]}]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set cell_part [expr {$cell_part + [overlap [microns [$box xMin]] [microns [$box xMax]] $west $east] * [microns [$box getDY]]}]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_part [expr {$row_part + [overlap [microns [$box xMin]] [microns [$box xMax]] $west $east] * [microns [$box dy]]}]
+    }
+    puts $report [format "%-8s %7.1f to %5.1f %10.1f %10.1f %10.1f %10.1f %11.1f%% %11.1f%%" $name $west $east $area \
+        $macro_part $row_part $cell_part [expr {100.0 * ($cell_part + $macro_part) / $area}] [expr {100.0 * $cell_part / $row_part}]]
+}
+puts $report "\nAreas in um2. Cells include taps and repair buffers. Utilization counts cells and register files over the"
+puts $report "column, and row density counts cells over the rows that the register files and their keep-outs leave."
+close $report
 
 puts "$checks checks, $failures failed"
 if {$failures} { exit 1 }

@@ -45,13 +45,20 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # functional clocks. The functional mode is built without it.
 set_disable_timing [get_ports scan_clk]
 
+# The reset ports also reach every register through the reset synchronizers'
+# scan bypass, which the same case analysis closes. gatesyn took that bypass
+# for the latest path and relaxed the whole clock (FLOW-042), so the build
+# leaves the reset ports out. Placement and sign-off time them.
+set_false_path -from [get_ports {core_rst_n smp_rst_n presetn}]
+
 # Instantiated clock gates stay as written, also where one is always open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+file mkdir $out_dir
+synthesize -stages $out_dir/stages
 
 # Reports
-file mkdir $out_dir
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt

@@ -12,6 +12,7 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # netlist and SDC are up to date, so that the flow synthesizes nothing.
 ORFS_WORK = build/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/meadowlark_sync/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/meadowlark_sync/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
     OPENROAD_EXE=$(LAYPNR) \
@@ -19,3 +20,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Pictures and checks read DEF in OpenROAD
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
+
+# Equivalence of the placed netlist with the RTL
+EQUIVALENCE = tclsh tools/equiv.tcl
