@@ -9,7 +9,7 @@ NETLIST = build/synth/meadowlark_sync.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_FILES = $(wildcard flow/*)
 
-.PHONY: synth floorplan place check-floorplan equiv early ci-flow clean
+.PHONY: synth floorplan place check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -91,7 +91,35 @@ ci-flow:
 	    echo "ci-flow: $$([ $$status -eq 0 ] && echo passed || echo failed) after $$(( $$(date +%s) - start )) s"; \
 	    exit $$status
 
-# Simulation, bench and sign-off
+# Model, simulations and the function checks of the sign-off command
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+pulse:
+	BUILD_DIR=build/tests tests/run_pulse.sh
+
+xcheck:
+	BUILD_DIR=build/tests tests/run_xcheck.sh
+
+function:
+	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Everything CI runs: each step is run, and the last line counts them
+CI_STEPS = model-test pulse xcheck function ci-flow
+
+ci:
+	@start=$$(date +%s); passed=0; failed=0; \
+	    for step in $(CI_STEPS); do \
+	        if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	    done; \
+	    echo "ci took $$(( $$(date +%s) - start )) s"; \
+	    echo "ci: $$passed passed, $$failed failed"; \
+	    [ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/synth build/orfs build/floorplan build/place build/equiv

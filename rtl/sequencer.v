@@ -132,6 +132,28 @@ module sequencer (
     assign weight_one0 = weight_one0_copy;
     assign weight_one1 = weight_one1_copy;
 
+    // lane markers at the centre
+    // The markers cross the strip from every lane column, so they are registered here before the
+    // arbitration compares their lane times.
+    reg [3:0]  marker_seen;
+    reg [3:0]  marker_stream_seen;
+    reg [63:0] marker_time_seen;
+    reg [63:0] timing_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            marker_seen <= 4'd0;
+        end else begin
+            marker_seen <= lane_marker;
+        end
+    end
+
+    always @(posedge clk) begin
+        marker_stream_seen <= lane_marker_stream;
+        marker_time_seen <= lane_marker_time;
+        timing_seen <= lane_timing;
+    end
+
     // phases
     reg [1:0]  phase;
     reg [3:0]  window;
@@ -142,7 +164,7 @@ module sequencer (
     wire restart = |lane_restart;
     wire active = enable && phase != STOPPED && !restart;
     wire taking = active && (phase == SEARCH || (phase == REPORT && window != 4'd0));
-    wire marked = active && phase == SEARCH && |lane_marker;
+    wire marked = active && phase == SEARCH && |marker_seen;
     wire lane0_middle = lane0_valid && lane0_pair == 6'd32;
 
     // marker arbitration
@@ -162,7 +184,7 @@ module sequencer (
         end
     endfunction
 
-    wire [3:0]  taken = {4{taking}} & lane_marker;
+    wire [3:0]  taken = {4{taking}} & marker_seen;
     wire [63:0] boundaries;
     wire [15:0] lane_time [0:3];
     wire [3:0]  before_best;
@@ -170,10 +192,10 @@ module sequencer (
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : candidate
-            wire [6:0]  shift = lane_marker_stream[lane] ? shift1_copy : shift0_copy;
-            wire [2:0]  order = {lane[1:0], lane_marker_stream[lane]};
+            wire [6:0]  shift = marker_stream_seen[lane] ? shift1_copy : shift0_copy;
+            wire [2:0]  order = {lane[1:0], marker_stream_seen[lane]};
 
-            assign lane_time[lane] = lane_marker_time[16*lane +: 16];
+            assign lane_time[lane] = marker_time_seen[16*lane +: 16];
             assign boundaries[16*lane +: 16] = lane_time[lane] - {7'd0, 2'b10, shift};
             assign before_best[lane] = earlier(lane_time[lane], best_time) || (lane_time[lane] == best_time && order < {best_lane, best_stream});
         end
@@ -199,7 +221,7 @@ module sequencer (
         for (index = 0; index < 4; index = index + 1) begin
             if (wins[index]) begin
                 best_lane <= index[1:0];
-                best_stream <= lane_marker_stream[index];
+                best_stream <= marker_stream_seen[index];
                 best_time <= lane_time[index];
                 best_boundary <= boundaries[16*index +: 16];
             end
@@ -296,7 +318,7 @@ module sequencer (
 
     always @(posedge clk) begin
         if (phase == SEARCH) begin
-            timing <= lane_timing;
+            timing <= timing_seen;
         end
     end
 
