@@ -167,3 +167,65 @@ Second review
      - serious
      - The latency budget is taken from the late-marker case (155 of 160).
      - Bench case ``late_marker``, which prints its latency figure.
+
+Found in verification
+---------------------
+
+The model and the testbench found these faults in the specification after the
+reviews. Each was fixed in the specification, the model and the RTL, or stays
+open as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With ``LEAK.SHIFT`` 4 the sums reach only 27 to 66% of their settled value
+       in a 16-segment STF, so the marker thresholds fell below the STF's own Gb
+       response and every two-stream case marked inside the STF.
+     - serious
+     - ``LEAK.SHIFT`` is 2 at reset, ``MARKER.OWN`` 150 and ``MARKER.COARSE``
+       128.
+     - Model study, every bench case.
+   * - V2
+     - Two streams of near-equal power made the coarse lag flip between their
+       lags, so lanes disarmed in the STF and the packet was lost.
+     - serious
+     - A move by the stream distance counts as stable.
+     - Model check, bench case ``two_streams_0_96``.
+   * - V3
+     - An STF without a CEF, or a preamble cut off, left a lane armed on a stale
+       lag, and noise then gave a packet at up to 92.8 ppm.
+     - serious
+     - Disarm rules, re-arming only on a growing peak, and Hold-off after a
+       report without a pass.
+     - Model checks, bench cases ``gap_mid_preamble`` and ``reset_core_mid``.
+   * - V4
+     - A sample reset inside a CEF let the lanes arm on its four Ga128 blocks
+       and take a data sample for the marker, at -86 ppm for 20 ppm true.
+     - serious
+     - A segment must show at least half the previous segment's raw Ga
+       magnitude at its coarse lag.
+     - Model check over 196 reset points at 20 and -40 ppm.
+   * - V5
+     - A lone stream with a shift near 32 missed all three Gb responses with
+       ``MARKER.OWN`` 165 and marked at the third Gb128 block, about 236 cycles
+       after the STF.
+     - serious
+     - ``MARKER.OWN`` is 150.
+     - Model check over shifts 31 to 37, bench case ``late_marker``.
+   * - V6
+     - A marker that waits for a new segment's threshold can reach the sequencer
+       11 cycles after its beat, one more than the arbitration window.
+     - minor
+     - None yet. No case has shown a wrong order.
+     - Open.
+
+The first synthesis also answered R10 and R12. The window is 8 lags, the value
+nearest the planned size, and the placed lane columns and the centre hold 58.8
+to 59.9% each (``make check-floorplan``).
