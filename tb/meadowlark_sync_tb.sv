@@ -17,6 +17,22 @@ module meadowlark_sync_tb;
   // A domain leaves reset at the second edge of its clock that sees its pin high
   localparam int RELEASE_EDGES = 2;
 
+  // After a gap the correlator holds its words back for 64 beats, so line 96 of a
+  // case gives the first word of lag pair 32, at which run can rise
+  localparam int FIRST_RUN_LINE = 96;
+
+  // The correlator word of a beat is written into its FIFO at the seventh
+  // clk_smp edge after the one that takes the beat at the pins
+  localparam int FIFO_WRITE_EDGES = 7;
+
+  // Test-mode pins wait at least 16 cycles of each fast clock after a change
+  localparam int TEST_PIN_CYCLES = 20;
+
+  // Carrier offset
+  localparam real PI = 3.14159265358979;
+  localparam real SAMPLE_RATE = 1.76e9;
+  localparam int OFFSET_PER_PPM = 1024;
+
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -93,8 +109,11 @@ module meadowlark_sync_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks, with start phases chosen so that no two rising edges ever coincide
+  // Clocks, with start phases chosen so that no two rising edges ever coincide.
+  // The tester can hold pclk and scan_clk low, and they go on in phase.
   real smp_period = 1.1364;
+  bit pclk_held = 1'b0;
+  bit scan_clk_held = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", smp_period));
@@ -109,11 +128,11 @@ module meadowlark_sync_tb;
       end
       begin
         #1.7;
-        forever #(APB_PERIOD / 2.0) pclk = ~pclk;
+        forever #(APB_PERIOD / 2.0) pclk = ~pclk & ~pclk_held;
       end
       begin
         #3.1;
-        forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+        forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk & ~scan_clk_held;
       end
     join_none
   end
@@ -213,6 +232,17 @@ module meadowlark_sync_tb;
     end
     if ($sscanf(fields[key], "%h", number) != 1)
       fail({case_name, ": field ", key, " is not hexadecimal"});
+    return number;
+  endfunction
+
+  function automatic real field_real(string key);
+    real number;
+    if (!fields.exists(key)) begin
+      fail({case_name, ": no field ", key});
+      return 0.0;
+    end
+    if ($sscanf(fields[key], "%f", number) != 1)
+      fail({case_name, ": field ", key, " is not a number"});
     return number;
   endfunction
 
@@ -464,6 +494,13 @@ module meadowlark_sync_tb;
   int latency_worst = -1;
   int latency_measured = 0;
 
+  // A test may move lane time 0 of a case by whole segments, or turn its
+  // samples by a further carrier offset. A turned case is judged against the
+  // truth, with OFFSET within 1 ppm.
+  int origin_moved = 0;
+  real turned_ppm = 0.0;
+  localparam int TURNED_OFFSET_TOLERANCE = OFFSET_PER_PPM;
+
   task automatic load_expected();
     string prefix;
     expected_count = int'(field_number("packets"));
@@ -561,7 +598,8 @@ module meadowlark_sync_tb;
 
     found = 1'b0;
     for (int s = 0; s < 2; s++) begin
-      distance = beat0[55:40] - 16'(field_number({prefix, "cef_start_lane_time"})) - 16'(shift[s]);
+      distance = beat0[55:40] - 16'(field_number({prefix, "cef_start_lane_time"}) - 2 * origin_moved)
+                 - 16'(shift[s]);
       if (present[s] && ($signed(distance) == -129 || $signed(distance) == -1 || $signed(distance) == 127))
         found = 1'b1;
     end
@@ -597,13 +635,27 @@ module meadowlark_sync_tb;
     expected0 = expected_beat0[p];
     if (has_field($sformatf("packet%0d.port_sequence", p)))
       expected0[63:56] = 8'(field_number($sformatf("packet%0d.port_sequence", p)));
-    offset_error = int'($signed(beat0[23:0])) - int'($signed(expected0[23:0]));
-    if (beat0[63:24] !== expected0[63:24] || beat1 !== expected_beat1[p]
-        || offset_error > offset_tolerance[p] || offset_error < -offset_tolerance[p])
-      fail($sformatf("%s packet %0d: %016h %016h, expected %016h %016h", case_name, p, beat0, beat1,
-                     expected0, expected_beat1[p]));
-    else
-      $display("%s packet %0d: %016h %016h as expected", case_name, p, beat0, beat1);
+    expected0[55:40] = expected0[55:40] - 16'(2 * origin_moved);
+    if (turned_ppm != 0.0) begin
+      offset_error = int'($signed(beat0[23:0]))
+                     - $rtoi((field_real("true_offset_ppm") + turned_ppm) * OFFSET_PER_PPM);
+      if (beat0[30:24] !== expected0[30:24])
+        fail($sformatf("%s turned by %0.1f ppm, packet %0d: %016h, expected the lanes and channels of %016h",
+                       case_name, turned_ppm, p, beat0, expected0));
+      if (offset_error > TURNED_OFFSET_TOLERANCE || offset_error < -TURNED_OFFSET_TOLERANCE)
+        fail($sformatf("%s turned by %0.1f ppm, packet %0d: OFFSET %0d lies %0d from the truth", case_name,
+                       turned_ppm, p, $signed(beat0[23:0]), offset_error));
+      $display("%s turned by %0.1f ppm, packet %0d: %016h %016h, OFFSET %0d from the truth", case_name,
+               turned_ppm, p, beat0, beat1, offset_error);
+    end else begin
+      offset_error = int'($signed(beat0[23:0])) - int'($signed(expected0[23:0]));
+      if (beat0[63:24] !== expected0[63:24] || beat1 !== expected_beat1[p]
+          || offset_error > offset_tolerance[p] || offset_error < -offset_tolerance[p])
+        fail($sformatf("%s packet %0d: %016h %016h, expected %016h %016h", case_name, p, beat0, beat1,
+                       expected0, expected_beat1[p]));
+      else
+        $display("%s packet %0d: %016h %016h as expected", case_name, p, beat0, beat1);
+    end
     check_against_truth(p, beat0, beat1);
 
     if (stf_edge[p] >= 0) begin
@@ -617,13 +669,15 @@ module meadowlark_sync_tb;
 
   // Result stream. Outputs are judged at the falling edge of clk_core, where the
   // beat of the last rising edge stands, and res_tready is set there for the
-  // next rising edge.
+  // next rising edge. A test of the test modes stops this watch and drives
+  // res_tready itself.
   int core_reset_edges = 0;
   int core_release_edges = 0;
   bit ready_pattern = 1'b0;
   bit hold_ready_low = 1'b0;
   bit hold_second_beat = 1'b0;
   logic [15:0] ready_state = 16'hACE1;
+  bit watching_results = 1'b1;
   bit second_beat = 1'b0;
   logic [63:0] first_beat = '0;
   bit waiting = 1'b0;
@@ -652,7 +706,7 @@ module meadowlark_sync_tb;
     return ready_state[1:0] != 2'b00;
   endfunction
 
-  always @(negedge clk_core) begin
+  always @(negedge clk_core iff watching_results) begin
     if (core_reset_edges >= RESET_LATENCY && res_tvalid !== 1'b0)
       fail("res_tvalid not low during core_rst_n");
     if (core_rst_n && core_release_edges <= 8 && res_tvalid !== 1'b0)
@@ -1135,6 +1189,183 @@ module meadowlark_sync_tb;
     finish_case();
   endtask
 
+  // Loud noise over a long leak drives the segment totals past 2^24, and still
+  // no lane arms. Full-scale noise gives a mean Ga magnitude of about 1,100, so
+  // with LEAK.SHIFT at 12 every lag sum grows by about that much a segment, and
+  // the total of the 128 sums passes 2^24 after about 120 segments.
+  localparam int LOUD_NOISE_SEGMENTS = 250;
+
+  task automatic test_loud_noise();
+    logic [31:0] status;
+    bit streaming;
+
+    deadline = $realtime + 3.0 * LOUD_NOISE_SEGMENTS * 64 * smp_period + 40000.0;
+    reset_all();
+    write_register(ADDRESS_LEAK, 32'd12);
+    check_register(ADDRESS_LEAK, 32'd12);
+    write_register(ADDRESS_CTRL, 32'd1);
+    wait_running(1'b1);
+    streaming = 1'b1;
+    fork
+      begin
+        drive_noise(LOUD_NOISE_SEGMENTS * 64);
+        streaming = 1'b0;
+      end
+      while (streaming) begin
+        read_register(ADDRESS_STATUS, status);
+        if (status_field(status, 7, 4) !== 0 || status_field(status, 23, 16) !== 0)
+          fail($sformatf("STATUS %08h during loud noise", status));
+        repeat (20)
+          @(negedge pclk);
+      end
+    join
+    read_register(ADDRESS_STATUS, status);
+    if (status_field(status, 3, 2) !== 32'd1 || status_field(status, 11, 8) !== 0)
+      fail($sformatf("STATUS %08h after loud noise, not searching or with an overflow", status));
+  endtask
+
+  // sample turns, per channel
+  task automatic turn_case(real ppm);
+    real step [2];
+    real angle;
+    real in_phase;
+    real quadrature;
+    logic [15:0] sample;
+
+    for (int channel = 0; channel < 2; channel++)
+      step[channel] = 2.0 * PI * ppm * 1.0e-6 * field_real($sformatf("carrier%0d_ghz", channel)) * 1.0e9
+                      / SAMPLE_RATE;
+    for (int line = 0; line < line_count; line++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int half = 0; half < 2; half++) begin
+          sample = lines[line][32 * lane + 16 * half +: 16];
+          angle = step[lane / 2] * (2 * line + half);
+          in_phase = $itor($signed(sample[7:0]));
+          quadrature = $itor($signed(sample[15:8]));
+          lines[line][32 * lane + 16 * half +: 16] = {
+            sample_byte(in_phase * $sin(angle) + quadrature * $cos(angle)),
+            sample_byte(in_phase * $cos(angle) - quadrature * $sin(angle))
+          };
+        end
+    turned_ppm = ppm;
+  endtask
+
+  // rounded to nearest, saturated
+  function automatic logic [7:0] sample_byte(real value);
+    real limited;
+    limited = value > 127.0 ? 127.0 : (value < -128.0 ? -128.0 : value);
+    return 8'($rtoi(limited < 0.0 ? limited - 0.5 : limited + 0.5));
+  endfunction
+
+  // The 20 ppm of a case turned by another 20 ppm give 40 ppm, the limit of the
+  // specification. There the three-segment angle of each channel has turned
+  // past pi and must be unwrapped.
+  task automatic test_offset_limit(string name, real ppm);
+    start_case(name);
+    if (line_count == 0)
+      return;
+    turn_case(ppm);
+    stream_case();
+    finish_case();
+    turned_ppm = 0.0;
+  endtask
+
+  // The sample domain takes core_rst_n through its own synchronizer, so the
+  // FIFO write sides stay in reset through the second clk_smp edge that sees
+  // the pin high. A release as line FIRST_RUN_LINE + FIFO_WRITE_EDGES is
+  // presented drops the word of line FIRST_RUN_LINE, which the first of those
+  // edges would write. Run then rises at the next lag pair 32, and lane time 0
+  // comes one segment later.
+  task automatic test_core_release(string name);
+    start_case(name);
+    if (line_count == 0)
+      return;
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    origin_moved = 64;
+    fork
+      stream_case();
+      begin
+        wait (driven_line == FIRST_RUN_LINE + FIFO_WRITE_EDGES);
+        core_rst_n = 1'b1;
+        repeat (RELEASE_EDGES)
+          @(posedge clk_core);
+        read_id_after($realtime);
+      end
+    join
+    finish_case();
+    origin_moved = 0;
+  endtask
+
+  // Test-mode pins change while pclk and scan_clk are held low
+  task automatic change_test_pins(input logic mode, input logic shift);
+    pclk_held = 1'b1;
+    scan_clk_held = 1'b1;
+    wait (pclk === 1'b0 && scan_clk === 1'b0);
+    #(APB_PERIOD / 4.0);
+    scan_mode = mode;
+    scan_en = shift;
+    #(APB_PERIOD / 4.0);
+    repeat (TEST_PIN_CYCLES)
+      @(posedge clk_smp);
+  endtask
+
+  function automatic void check_held_beat(logic [63:0] beat, string when);
+    if (res_tvalid !== 1'b1 || res_tlast !== 1'b0 || res_tdata !== beat)
+      fail($sformatf("%s: result beat %016h (valid %b, last %b) where %016h was held", when, res_tdata,
+                     res_tvalid, res_tlast, beat));
+  endfunction
+
+  // In capture mode the fast domains stand still but for two pulses after each
+  // fall of scan_en, scan_clk reaches none of them, and the resets come straight
+  // from the pins. A packet waiting on res_tready shows all three. The shift
+  // gets no scan_clk pulse, so a stitched netlist keeps its state as well.
+  task automatic test_capture(string name);
+    logic [63:0] beat;
+
+    start_case(name);
+    if (line_count == 0)
+      return;
+    hold_ready_low = 1'b1;
+    stream_case();
+    wait (waiting && !second_beat);
+    @(negedge clk_core);
+    watching_results = 1'b0;
+    beat = res_tdata;
+
+    // capture mode
+    change_test_pins(1'b1, 1'b0);
+    res_tready = 1'b1;
+    scan_clk_held = 1'b0;
+    repeat (16)
+      @(posedge scan_clk);
+    scan_clk_held = 1'b1;
+    check_held_beat(beat, "scan_clk pulses in capture mode");
+
+    // one capture, with scan_clk low through the shift
+    change_test_pins(1'b1, 1'b1);
+    check_held_beat(beat, "shift without scan_clk pulses");
+    res_tready = 1'b0;
+    core_rst_n = 1'b0;
+    change_test_pins(1'b1, 1'b0);
+    if (res_tvalid !== 1'b0)
+      fail("res_tvalid stays high after the two capture pulses with core_rst_n low");
+
+    // back to functional mode, still in reset
+    change_test_pins(1'b0, 1'b0);
+    pclk_held = 1'b0;
+    scan_clk_held = 1'b0;
+    hold_ready_low = 1'b0;
+    @(negedge clk_core);
+    watching_results = 1'b1;
+    repeat (RESET_CYCLES)
+      @(negedge clk_core);
+    core_rst_n = 1'b1;
+    repeat (RELEASE_EDGES)
+      @(posedge clk_core);
+    read_id_after($realtime);
+  endtask
+
   // Runs
   string test = "";
 
@@ -1170,11 +1401,13 @@ module meadowlark_sync_tb;
       "channels": begin
         ready_pattern = 1'b1;
         run_case("channels_unequal");
+        test_offset_limit("single_stream", 20.0);
       end
       "noise": begin
         test_noise_only("noise_only");
         ready_pattern = 1'b1;
         run_case("noise_then_preamble");
+        test_loud_noise();
       end
       "gap": begin
         ready_pattern = 1'b1;
@@ -1187,6 +1420,8 @@ module meadowlark_sync_tb;
       "core_reset": begin
         ready_pattern = 1'b1;
         run_case("reset_core_mid");
+        test_core_release("single_stream");
+        test_capture("two_streams_0_96");
       end
       "shifts": begin
         ready_pattern = 1'b1;
