@@ -49,3 +49,13 @@ wires. Overflow and DRC apply from global and detailed routing on.
      - 116,921
      - 20,403
      - ``marker_register.rst``
+   * - Clock tree trial, on a copy of the flow
+     - ``c42596f``
+     - global route
+     - ``clk_core`` +47.9, ``clk_smp`` +190.9
+     - +6.2
+     - 2 edges, 2 tracks over
+     - 
+     - 120,885
+     - 
+     - ``clock_tree_trial.rst``
