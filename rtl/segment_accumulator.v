@@ -104,6 +104,14 @@ module segment_accumulator (
         .rdata (hist_odd_rdata)
     );
 
+    // No read of a history word in the cycle that writes it (review finding R4)
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(accept && hist_even_ren && hist_even_raddr == {beat_segment[1], word_pair}));
+            assert (!(accept && hist_odd_ren && hist_odd_raddr == {beat_segment[1], word_pair}));
+        end
+    end
+
     // absolute values and their order
     wire [15:0] abs_even_i = even_i[15] ? 16'd0 - even_i : even_i;
     wire [15:0] abs_even_q = even_q[15] ? 16'd0 - even_q : even_q;
