@@ -51,8 +51,9 @@ First review
      - minor
      - Each lag pair is read as segments 0 and 1, then 2 and 3, and the pass
        schedule is counted from it.
-     - Pass schedule in the specification; the bench's check that no history
-       read and write of a pass meet on a word.
+     - Pass schedule in the specification; an assertion in the accumulator
+       that no history read meets its write on a word, live in every bench
+       run.
    * - R5
      - With no packet, the largest of 128 noise sums crossed a usable marker
        fraction about eight times a segment.
