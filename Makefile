@@ -7,9 +7,11 @@ include tools/tools.mk
 RTL_FILES ?= $(if $(wildcard rtl/files.f),rtl/files.f,build/synth/files.f)
 NETLIST = build/synth/meadowlark_sync.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-FLOW_FILES = $(wildcard flow/*)
+CLOCK_TREE_FILES = flow/clock_tree_before.tcl flow/clock_tree_after.tcl flow/clock_reports.tcl
+ROUTE_FILES = flow/routed.tcl
+FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
 
-.PHONY: synth floorplan place check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: synth floorplan place cts global-route check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -56,6 +58,38 @@ build/place/meadowlark_sync.def: build/floorplan/meadowlark_sync.odb
 	cat build/place/cells.rpt
 	sed -n '/^side/,/^$$/p' build/place/timing.rpt
 	sed -n '1,/^$$/d; /^$$/q; p' build/place/paths.rpt
+
+# Clock tree: the register tree, the register files hung on it, and repair
+# at both corners
+
+cts: build/cts/meadowlark_sync.odb
+
+build/cts/meadowlark_sync.odb: build/place/meadowlark_sync.def $(CLOCK_TREE_FILES) flow/config.mk
+	rm -rf build/cts $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_*
+	mkdir -p build/cts
+	$(ORFS) cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_REPORTS)/cts_clocks.rpt build/cts/clocks.rpt
+	cp $(ORFS_REPORTS)/cts_timing.rpt build/cts/timing.rpt
+	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/4_1_cts.log build/cts/cts.log
+	cat build/cts/timing.rpt build/cts/clocks.rpt
+
+# Global route, with the flow's repair on the routes' parasitics. The router
+# writes a congestion report only where overflow remains.
+
+global-route: build/groute/meadowlark_sync.odb
+
+build/groute/meadowlark_sync.odb: build/cts/meadowlark_sync.odb $(ROUTE_FILES)
+	rm -rf build/groute $(ORFS_RESULTS)/5_*
+	mkdir -p build/groute
+	$(ORFS) grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	cp $(ORFS_REPORTS)/routed_timing.rpt build/groute/timing.rpt
+	cp $(ORFS_REPORTS)/routed_clocks.rpt build/groute/clocks.rpt
+	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt build/groute/; fi
+	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/5_1_grt.log build/groute/global_route.log
+	sed -n '/^side/,/^$$/p' build/groute/timing.rpt
+	cat build/groute/clocks.rpt
 
 # Checks
 # The floorplan check also writes the utilization of each lane column.
@@ -122,4 +156,4 @@ ci:
 	    [ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth build/orfs build/floorplan build/place build/equiv
+	rm -rf build/synth build/orfs build/floorplan build/place build/cts build/groute build/equiv

@@ -64,6 +64,23 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
+# Clock tree
+# The register files come off the clock nets before the tree and are hung
+# on the register tree after it, ahead of their registers by a lead sized
+# at the fast corner (ps). The hook then reads the constraints again, so
+# that port budgets follow the built tree, and repairs setup and hold at
+# both corners.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_before.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_after.tcl
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export REGISTER_FILE_CLOCK_LEAD = 40
+export REGISTER_FILE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
+
 # Runs
 export NUM_CORES = 4
 export SKIP_REPORT_METRICS = 1

@@ -14,6 +14,7 @@ set channel 4.0
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [core_box] core_west core_south core_east core_north
 
 # The files of each lane, outer side first
@@ -49,6 +50,24 @@ foreach inst [$block getInsts] {
     # Site grid of the rows, inside the core
     set x [expr {$core_west + ($lane < 2 ? ceil(($x - $core_west) / 0.054) : floor(($x - $core_west) / 0.054)) * 0.054}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+    # Pins on M4 tracks
+    # A file flush with the north edge has its pins between tracks, where
+    # the router finds no access to them. It moves down to the next track.
+    set shift 0
+    if {[$master getName] eq "fakeregfile_32x46"} {
+        lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
+        set below {}
+        foreach track [$m4_grid getGridY] {
+            if {$track <= $pin_y} { lappend below $track }
+        }
+        set shift [expr {$pin_y - [tcl::mathfunc::max {*}$below]}]
+    }
+    if {$shift > 0} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$y - double($shift) / $unit}]] \
+            -orientation $orientation -exact
+    }
     $inst setPlacementStatus FIRM
     incr placed
 }

@@ -9,40 +9,12 @@ foreach net {VDD VSS} {
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog $::env(RESULTS_DIR)/3_place.v
 
-# Worst and total negative slack of each path group
-proc slack_by_group {side corner} {
-    with_output_to_variable text {
-        report_checks -path_delay $side -scenes $corner -format end -group_path_count 1000000 -digits 1
-    }
-    set worst {}
-    set total {}
-    set group ""
-    foreach line [split $text "\n"] {
-        if {[regexp {group (.+?)\s*$} $line -> name]} {
-            set group $name
-            continue
-        }
-        if {$group ne "" && [regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
-            if {![dict exists $worst $group] || $slack < [dict get $worst $group]} { dict set worst $group $slack }
-            if {![dict exists $total $group]} { dict set total $group 0.0 }
-            if {$slack < 0} { dict set total $group [expr {[dict get $total $group] + $slack}] }
-        }
-    }
-    set rows {}
-    dict for {name slack} $worst { lappend rows [list $name $slack [dict get $total $name]] }
-    return $rows
-}
+source [file join [file dirname [info script]] clock_reports.tcl]
 
 set report [open $::env(REPORTS_DIR)/placed_timing.rpt w]
 puts $report "Placed timing (ps), ideal clocks, estimated wires, 5% OCV and the constraints' uncertainty."
 puts $report "The group 'path delay' holds the crossings and resets that set_max_delay bounds.\n"
-puts $report [format "%-6s %-6s %-12s %10s %12s" side corner group WNS TNS]
-foreach {side corner} {max slow max fast min slow min fast} {
-    foreach row [slack_by_group $side $corner] {
-        lassign $row name worst total
-        puts $report [format "%-6s %-6s %-12s %10.1f %12.1f" [expr {$side eq "max" ? "setup" : "hold"}] $corner $name $worst $total]
-    }
-}
+write_slack_table $report
 with_output_to_variable area { report_design_area }
 puts $report "\n$area"
 

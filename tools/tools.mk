@@ -15,8 +15,16 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/meadowlark_sync/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/meadowlark_sync/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
-    OPENROAD_EXE=$(LAYPNR) \
+    OPENROAD_EXE=$(LAYPNR) CTS_ARGS="$(CLOCK_TREE_ARGS)" \
     -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
+
+# laypnr's tree builder trades skew for data-path slack unless -max_skew
+# bounds it. The bound covers the tree and a reserve for routing, and
+# leaves room under the 80 ps limit on skew within a domain.
+CLOCK_TREE_ARGS = -max_skew 50
+
+# Threads of the detailed router. Its result repeats at a fixed count.
+ROUTE_THREADS = 8
 
 # Pictures and checks read DEF in OpenROAD
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
