@@ -11,7 +11,7 @@ CLOCK_TREE_FILES = flow/clock_tree_before.tcl flow/clock_tree_after.tcl flow/clo
 ROUTE_FILES = flow/routed.tcl
 FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
 
-.PHONY: synth floorplan place cts global-route check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: synth floorplan place cts global-route route final check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -91,6 +91,34 @@ build/groute/meadowlark_sync.odb: build/cts/meadowlark_sync.odb $(ROUTE_FILES)
 	sed -n '/^side/,/^$$/p' build/groute/timing.rpt
 	cat build/groute/clocks.rpt
 
+# Detailed route and filler cells
+
+route: build/route/meadowlark_sync.odb
+
+build/route/meadowlark_sync.odb: build/groute/meadowlark_sync.odb
+	rm -rf build/route $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	mkdir -p build/route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
+	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/5_2_route.log build/route/detailed_route.log
+	if [ -f $(ORFS_REPORTS)/5_route_drc.rpt ]; then cp $(ORFS_REPORTS)/5_route_drc.rpt build/route/drc.rpt; fi
+
+# Final database, netlist, DEF and GDS. The register files have no layout
+# and stay black boxes in the GDS.
+
+final: build/final/meadowlark_sync.gds
+
+build/final/meadowlark_sync.gds: build/route/meadowlark_sync.odb
+	rm -rf build/final $(ORFS_RESULTS)/6_*
+	mkdir -p build/final
+	$(ORFS) finish
+	cp $(ORFS_RESULTS)/6_final.odb build/final/meadowlark_sync.odb
+	cp $(ORFS_RESULTS)/6_final.def build/final/meadowlark_sync.def
+	cp $(ORFS_RESULTS)/6_final.v build/final/meadowlark_sync.v
+	cp $(ORFS_RESULTS)/6_final.sdc build/final/meadowlark_sync.sdc
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/6_report.log build/final/report.log
+
 # Checks
 # The floorplan check also writes the utilization of each lane column.
 
@@ -156,4 +184,4 @@ ci:
 	    [ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth build/orfs build/floorplan build/place build/cts build/groute build/equiv
+	rm -rf build/synth build/orfs build/floorplan build/place build/cts build/groute build/route build/final build/equiv

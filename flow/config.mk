@@ -81,6 +81,10 @@ export HOLD_SLACK_MARGIN = 5
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
 
+# GDS
+# The register files have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+
 # Runs
 export NUM_CORES = 4
 export SKIP_REPORT_METRICS = 1

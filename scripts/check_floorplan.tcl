@@ -115,6 +115,8 @@ set expected {fakeregfile_32x46 4 fakeregfile_64x64 4 fakeregfile_128x64 8}
 set counts {}
 set problems {}
 set tolerance 0.001
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_pitch [microns [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]]
 foreach inst $macros {
     set name [$inst getName]
     set kind [[$inst getMaster] getName]
@@ -132,8 +134,10 @@ foreach inst $macros {
     if {$west < $column_west - $tolerance || $east > $column_east + $tolerance} {
         lappend problems [format "%s spans x %.2f to %.2f, outside lane %d (%.2f to %.2f)" $name $west $east $lane $column_west $column_east]
     }
+    # A 32x46 file may stand up to one M4 pitch below the north edge, where
+    # the floorplan moves it so that its pins lie on M4 tracks.
     if {$kind eq "fakeregfile_32x46"} {
-        if {abs($north - $core_north) > $tolerance} { lappend problems [format "%s top at %.3f, not flush with the north core edge %.3f" $name $north $core_north] }
+        if {$north > $core_north + $tolerance || $north < $core_north - $m4_pitch - $tolerance} { lappend problems [format "%s top at %.3f, not flush with the north core edge %.3f" $name $north $core_north] }
     } elseif {abs($south - $core_south) > $tolerance} {
         lappend problems [format "%s bottom at %.3f, not flush with the south core edge %.3f" $name $south $core_south]
     }
