@@ -168,7 +168,7 @@ xcheck:
 	BUILD_DIR=build/tests tests/run_xcheck.sh
 
 function:
-	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Everything CI runs: each step is run, and the last line counts them
 CI_STEPS = model-test pulse xcheck function ci-flow
