@@ -26,6 +26,9 @@ CLOCK_TREE_ARGS = -max_skew 50
 # Threads of the detailed router. Its result repeats at a fixed count.
 ROUTE_THREADS = 8
 
+# Scripts on the router's own databases
+LAYOUT_SCRIPT = $(LAYPNR) -exit
+
 # Pictures and checks read DEF in OpenROAD
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
