@@ -15,6 +15,7 @@ set channel 4.0
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [core_box] core_west core_south core_east core_north
 
 # The files of each lane, outer side first
@@ -68,6 +69,30 @@ foreach inst [$block getInsts] {
         place_macro -macro_name [$inst getName] -location [list $x [expr {$y - double($shift) / $unit}]] \
             -orientation $orientation -exact
     }
+
+    # M5 tracks across the pins
+    # Where an M5 track crosses a pin 11 nm or more from its inner edge, the
+    # router sets its via on the pin and the via's M4 reaches the file's
+    # supply rails inside (459 and 352 spacing faults at two files). The
+    # file then moves by whole sites towards its pin side, each of which
+    # moves the track 6 nm towards the inner edge, until no track crosses
+    # the pin that far out.
+    for {set step 0} {$step < 8} {incr step} {
+        set pin_box [[$inst findITerm rclk] getBBox]
+        set depth -1
+        foreach track [$m5_grid getGridX] {
+            if {$track < [$pin_box xMin] || $track > [$pin_box xMax]} continue
+            set depth [expr {$orientation eq "MY" ? $track - [$pin_box xMin] : [$pin_box xMax] - $track}]
+        }
+        if {$depth * 1000 < 11 * $unit} break
+        set box [$inst getBBox]
+        set inst_x [expr {[$box xMin] + ($orientation eq "MY" ? 1 : -1) * round(0.054 * $unit)}]
+        set inst_y [$box yMin]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list [expr {double($inst_x) / $unit}] [expr {double($inst_y) / $unit}]] \
+            -orientation $orientation -exact
+    }
+    if {$step > 0} { puts "Moved [$inst getName] by $step sites off an M5 track" }
     $inst setPlacementStatus FIRM
     incr placed
 }
