@@ -11,7 +11,16 @@ CLOCK_TREE_FILES = flow/clock_tree_before.tcl flow/clock_tree_after.tcl flow/clo
 ROUTE_FILES = flow/routed.tcl
 FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
 
-.PHONY: synth floorplan place cts global-route route final check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+# Each stage is redone when the content of its inputs changes, not their
+# dates. A stage depends on the checksums of its inputs, and that list is
+# rewritten only when one of them differs.
+STAMPS = build/stamps
+checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: FORCE synth floorplan place cts global-route route final views capture-mask capture check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -21,7 +30,10 @@ build/synth/files.f: design.json
 	mkdir -p build/synth
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 
-$(NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(CONSTRAINTS) tools/synth.tcl
+$(STAMPS)/synth: $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(CONSTRAINTS) tools/synth.tcl FORCE
+	$(checksum)
+
+$(NETLIST): $(STAMPS)/synth
 	mkdir -p build/synth
 	$(SYNTHESIZE) $(RTL_FILES) build/synth > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
 	cat build/synth/cells.rpt
@@ -30,7 +42,10 @@ $(NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(CONSTRAINTS) to
 
 floorplan: build/floorplan/meadowlark_sync.odb
 
-build/floorplan/meadowlark_sync.odb: $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES)
+$(STAMPS)/floorplan: $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) FORCE
+	$(checksum)
+
+build/floorplan/meadowlark_sync.odb: $(STAMPS)/floorplan
 	rm -rf $(ORFS_WORK) build/floorplan build/place
 	mkdir -p $(ORFS_RESULTS) build/floorplan
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
@@ -42,7 +57,10 @@ build/floorplan/meadowlark_sync.odb: $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES)
 
 place: build/place/meadowlark_sync.def
 
-build/place/meadowlark_sync.def: build/floorplan/meadowlark_sync.odb
+$(STAMPS)/place: build/floorplan/meadowlark_sync.odb FORCE
+	$(checksum)
+
+build/place/meadowlark_sync.def: $(STAMPS)/place
 	rm -rf build/place $(ORFS_RESULTS)/3_*
 	mkdir -p build/place
 	$(ORFS) place
@@ -64,7 +82,10 @@ build/place/meadowlark_sync.def: build/floorplan/meadowlark_sync.odb
 
 cts: build/cts/meadowlark_sync.odb
 
-build/cts/meadowlark_sync.odb: build/place/meadowlark_sync.def $(CLOCK_TREE_FILES) flow/config.mk
+$(STAMPS)/cts: build/place/meadowlark_sync.def $(CLOCK_TREE_FILES) flow/config.mk FORCE
+	$(checksum)
+
+build/cts/meadowlark_sync.odb: $(STAMPS)/cts
 	rm -rf build/cts $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_*
 	mkdir -p build/cts
 	$(ORFS) cts
@@ -79,7 +100,10 @@ build/cts/meadowlark_sync.odb: build/place/meadowlark_sync.def $(CLOCK_TREE_FILE
 
 global-route: build/groute/meadowlark_sync.odb
 
-build/groute/meadowlark_sync.odb: build/cts/meadowlark_sync.odb $(ROUTE_FILES)
+$(STAMPS)/groute: build/cts/meadowlark_sync.odb $(ROUTE_FILES) FORCE
+	$(checksum)
+
+build/groute/meadowlark_sync.odb: $(STAMPS)/groute
 	rm -rf build/groute $(ORFS_RESULTS)/5_*
 	mkdir -p build/groute
 	$(ORFS) grt
@@ -95,7 +119,10 @@ build/groute/meadowlark_sync.odb: build/cts/meadowlark_sync.odb $(ROUTE_FILES)
 
 route: build/route/meadowlark_sync.odb
 
-build/route/meadowlark_sync.odb: build/groute/meadowlark_sync.odb
+$(STAMPS)/route: build/groute/meadowlark_sync.odb FORCE
+	$(checksum)
+
+build/route/meadowlark_sync.odb: $(STAMPS)/route
 	rm -rf build/route $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	mkdir -p build/route
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
@@ -108,7 +135,10 @@ build/route/meadowlark_sync.odb: build/groute/meadowlark_sync.odb
 
 final: build/final/meadowlark_sync.gds
 
-build/final/meadowlark_sync.gds: build/route/meadowlark_sync.odb
+$(STAMPS)/final: build/route/meadowlark_sync.odb FORCE
+	$(checksum)
+
+build/final/meadowlark_sync.gds: $(STAMPS)/final
 	rm -rf build/final $(ORFS_RESULTS)/6_*
 	mkdir -p build/final
 	$(ORFS) finish
@@ -118,6 +148,28 @@ build/final/meadowlark_sync.gds: build/route/meadowlark_sync.odb
 	cp $(ORFS_RESULTS)/6_final.sdc build/final/meadowlark_sync.sdc
 	cp $(ORFS_RESULTS)/6_final.gds $@
 	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/6_report.log build/final/report.log
+
+# Hand-off views: LEF abstract, SPEF, and the timing view of each corner,
+# written in a session of its own, with the netlist, GDS and constraints
+
+views: build/views/meadowlark_sync_fast.lib
+
+$(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl $(CONSTRAINTS) FORCE
+	$(checksum)
+
+build/views/meadowlark_sync_fast.lib: $(STAMPS)/views
+	rm -rf build/views
+	mkdir -p build/views/constraints
+	for corner in slow fast; do \
+	    libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
+	    VIEW_CORNER=$$corner VIEW_DIR=build/views VIEW_LIBS="$$libs" FINAL_ODB=build/final/meadowlark_sync.odb \
+	        EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FUNCTIONAL_SDC=constraints/func.sdc \
+	        $(LAYOUT_SCRIPT) flow/views.tcl > build/views/$$corner.log 2>&1 \
+	        || { tail -20 build/views/$$corner.log; exit 1; }; \
+	done
+	cp build/final/meadowlark_sync.gds build/final/meadowlark_sync.v build/views/
+	cp constraints/*.sdc build/views/constraints/
+	ls -l build/views
 
 # Checks
 # The floorplan check also writes the utilization of each lane column.
@@ -132,7 +184,10 @@ check-floorplan: build/place/meadowlark_sync.def
 # Equivalence of the placed netlist with the RTL, in functional mode
 equiv: build/equiv/proved
 
-build/equiv/proved: build/place/meadowlark_sync.v $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) tools/equiv.tcl
+$(STAMPS)/equiv: build/place/meadowlark_sync.v $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) tools/equiv.tcl FORCE
+	$(checksum)
+
+build/equiv/proved: $(STAMPS)/equiv
 	rm -f $@
 	$(EQUIVALENCE) meadowlark_sync $(RTL_FILES) build/place/meadowlark_sync.v build/synth/stages build/equiv
 	touch $@
@@ -141,7 +196,10 @@ build/equiv/proved: build/place/meadowlark_sync.v $(RTL_FILES) $(shell cat $(RTL
 # command's early run
 early: build/place/early.passed
 
-build/place/early.passed: build/place/meadowlark_sync.def $(CONSTRAINTS) signoff/meadowlark_sync.toml
+$(STAMPS)/early: build/place/meadowlark_sync.def $(CONSTRAINTS) signoff/meadowlark_sync.toml FORCE
+	$(checksum)
+
+build/place/early.passed: $(STAMPS)/early
 	rm -f $@
 	signoff run -j 4 signoff/meadowlark_sync.toml --early build/place/meadowlark_sync.def
 	touch $@
@@ -152,6 +210,31 @@ ci-flow:
 	    $(MAKE) --no-print-directory synth floorplan place check-floorplan equiv early; status=$$?; \
 	    echo "ci-flow: $$([ $$status -eq 0 ] && echo passed || echo failed) after $$(( $$(date +%s) - start )) s"; \
 	    exit $$status
+
+# Capture-mode mask list, from the crossing report of the final layout, and
+# the capture simulation of the final netlist at several trigger phases.
+# The list is taken only from a crossing check that ran to its end, whatever
+# its verdict, so the check's exit status is not read here.
+CROSSINGS_OUT = build/signoff/crossings
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64,$(KIT_LEF)/$(macro).lef)
+
+capture-mask: build/capture/mask_list.txt
+
+$(STAMPS)/capture-mask: build/final/meadowlark_sync.gds scripts/capture_mask_list.py signoff/meadowlark_sync.toml FORCE
+	$(checksum)
+
+build/capture/mask_list.txt: $(STAMPS)/capture-mask
+	rm -f $@
+	-signoff run -j 4 signoff/meadowlark_sync.toml --only crossings --out $(CROSSINGS_OUT)
+	mkdir -p build/capture
+	python3 scripts/capture_mask_list.py --report $(CROSSINGS_OUT)/crossings/crossings.tsv \
+	    --signoff-report $(CROSSINGS_OUT)/report.json --netlist $(CROSSINGS_OUT)/layout/final.v \
+	    --lef $(CELL_LEFS) --out $@
+
+capture: build/capture/mask_list.txt
+	NETLIST=build/final/meadowlark_sync.v BUILD_DIR=build/tests tests/run_capture.sh
 
 # Model, simulations and the function checks of the sign-off command
 
@@ -184,4 +267,4 @@ ci:
 	    [ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth build/orfs build/floorplan build/place build/cts build/groute build/route build/final build/equiv
+	rm -rf build/stamps build/synth build/orfs build/floorplan build/place build/cts build/groute build/route build/final build/equiv

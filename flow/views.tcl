@@ -1,0 +1,29 @@
+# Hand-off views of the routed block: LEF abstract, SPEF, and the timing
+# view of one corner
+
+set corner $::env(VIEW_CORNER)
+set out_dir $::env(VIEW_DIR)
+read_db $::env(FINAL_ODB)
+
+# One corner a session
+# With several corners loaded, the fast view took the slow corner's clock to
+# output, which would hide hold misses at the top.
+foreach library $::env(VIEW_LIBS) {
+    read_liberty $library
+}
+
+# Parasitics of the routed wires
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+if {$corner eq "slow"} {
+    write_spef $out_dir/meadowlark_sync.spef
+    write_abstract_lef -bloat_occupied_layers $out_dir/meadowlark_sync.lef
+}
+
+# Functional constraints of the built tree
+# The boundary's driving cells stay out of the view, because the tool that
+# writes it counts the clock port's driver into every arc.
+set ::clock_tree_built 1
+set ::timing_view 1
+read_sdc $::env(FUNCTIONAL_SDC)
+
+write_timing_model -library_name meadowlark_sync_$corner $out_dir/meadowlark_sync_$corner.lib
