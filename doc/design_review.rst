@@ -90,8 +90,8 @@ First review
      - serious
      - Every register reached from the other fast clock is masked, and the list
        is taken from the crossing check.
-     - Mask list in the integration notes and a capture simulation with the
-       triggers at different phases.
+     - Mask list from ``make capture-mask`` and the capture simulation
+       (``make capture``) with the triggers at six phases.
    * - R10
      - Complex multipliers on 16-bit operands cost 2,000 instances each, so the
        design came to at least 62,000.
@@ -147,7 +147,9 @@ Second review
      - serious
      - The mask list also holds every register fed by a masked register on the
        second pulse.
-     - Mask list in the integration notes.
+     - Mask list from ``make capture-mask`` and the capture simulation
+       (``make capture``), in which 406 of 785 differing registers differed
+       only on the second pulse.
    * - S4
      - ``pclk`` has no gate, so a mode change during its high phase cut a pulse,
        and its number of captures depended on its phase.

@@ -47,11 +47,18 @@ to give whole pulses:
 * In capture, each fall of ``scan_en`` gives exactly two pulses of ``clk_smp``
   and two of ``clk_core``, at unrelated phases.
 
-Crossings between ``clk_smp`` and ``clk_core`` are not captured. The test program
-masks every register that a path from the other fast clock reaches, and every
-register that such a register feeds on the second pulse. The list is taken from
-the crossing report of the sign-off run on the routed netlist. It is not yet
-generated; see the open items in the README.
+Crossings between the clocks that pulse in capture are not captured. The test
+program masks every register that a path from another such clock reaches
+(``clk_smp``, ``clk_core`` or ``pclk``), and every register whose data input such
+a register reaches through logic alone, because that register takes the unknown
+value on the second pulse. ``make capture-mask`` writes the list to
+``build/capture/mask_list.txt``, one register instance a line, from the crossing
+report of the final layout. It holds the FIFO word registers and pointer
+synchronizers, the configuration copies and the status snapshot, and the
+accumulator, timing and offset registers behind them. ``make capture`` runs the
+final netlist in capture mode at six trigger phases, from a state with traffic
+in flight and from 16 random scan loads, and fails if a register that differs
+between the phases is missing from the list.
 
 Resets
 ------

@@ -705,11 +705,11 @@ Crossings:
      - ``scan_mode``, ``scan_en`` into the controllers, resets
      - two-flop synchronizer
 
-In capture mode the two fast clocks pulse at unrelated phases, so no crossing
-between them is captured. Every register that a path from the other fast clock
-reaches is masked by the test program. The list is taken from the crossing
-check and kept in the integration notes, together with the registers that those
-registers feed on the second pulse.
+In capture mode the two fast clocks and ``pclk`` pulse at unrelated phases, so
+no crossing between them is captured. Every register that a path from another
+clock that pulses in capture reaches is masked by the test program. The list is
+taken from the crossing check, together with the registers that those registers
+feed on the second pulse, and the integration notes say how it is made.
 
 Units
 -----

@@ -68,9 +68,51 @@ modes = ["shift"]
 period_ns = 1.1364
 uncertainty_ns = [0.008, 0.034]
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a scan bit for half a cycle where a chain passes from one clock tree to the next"
+
 # Scan ports stand in the RTL and are wired by the chain stitching.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_fifo.read_gray", "u_lane*.u_fifo.write_gray", "u_regs.ctrl_enable", "u_regs.status_acknowledge", "u_seq.request", "u_seq.u_enable_sync.stage2"]
+reason = "Gray pointers of the sample FIFOs and the handshakes of the configuration and status transfers, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_fifo.entry_inverted"]
+to = ["u_lane*.u_fifo.data_out"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_*"]
+to = ["u_seq.*_copy"]
+reason = "configuration is held while the sequencer is stopped, and copied on the synchronized enable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.snapshot"]
+to = ["u_regs.snapshot"]
+reason = "the status snapshot is held until the synchronized request has been acknowledged, and taken on it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["smp_rst_n", "core_rst_n", "presetn"]
+reason = "each reset enters every domain that it clears through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["smp_rst_n", "core_rst_n", "presetn"]
+reason = "scan mode bypasses the reset synchronizers, and the tester changes the resets only while every clock is stopped"
