@@ -20,7 +20,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route final views capture-mask capture check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: FORCE synth floorplan place cts global-route route final views capture-mask capture scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -207,7 +207,7 @@ build/place/early.passed: $(STAMPS)/early
 # The flow through placement with its checks, as CI runs it
 ci-flow:
 	@start=$$(date +%s); \
-	    $(MAKE) --no-print-directory synth floorplan place check-floorplan equiv early; status=$$?; \
+	    $(MAKE) --no-print-directory synth floorplan place check-floorplan scan-shift-placed equiv early; status=$$?; \
 	    echo "ci-flow: $$([ $$status -eq 0 ] && echo passed || echo failed) after $$(( $$(date +%s) - start )) s"; \
 	    exit $$status
 
@@ -235,6 +235,15 @@ build/capture/mask_list.txt: $(STAMPS)/capture-mask
 
 capture: build/capture/mask_list.txt
 	NETLIST=build/final/meadowlark_sync.v BUILD_DIR=build/tests tests/run_capture.sh
+
+# Scan shift simulation through every chain, of the final netlist and, in
+# CI, of the placed one
+
+scan-shift:
+	BUILD_DIR=build/tests tests/run_scan_shift.sh
+
+scan-shift-placed:
+	NETLIST=build/place/meadowlark_sync.v BUILD_DIR=build/tests/placed tests/run_scan_shift.sh
 
 # Model, simulations and the function checks of the sign-off command
 

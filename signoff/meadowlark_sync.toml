@@ -74,6 +74,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each holds a scan bit for half a cycle where a chain passes from one clock tree to the next"
 
+# Registers are 32-bit words, so the two low address bits are not decoded.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset within the word is not read"
+
 # Scan ports stand in the RTL and are wired by the chain stitching.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -116,3 +122,11 @@ scheme = "other"
 modes = ["shift", "capture"]
 from = ["smp_rst_n", "core_rst_n", "presetn"]
 reason = "scan mode bypasses the reset synchronizers, and the tester changes the resets only while every clock is stopped"
+
+# The last flop of each scan chain drives its scan_out pin, which the tester
+# strobes on scan_clk in shift mode alone.
+[[crossing]]
+scheme = "other"
+from = ["u_lane1.u_fifo.entry_inverted[2][32]", "u_lane2.u_estim.u_store.sums[169]", "u_lane2.u_fifo.entry_inverted[6][100]", "u_lane3.u_corr.stage_path[3].a5_line[15]", "u_lane3.u_estim.u_store.entry_sums[0][11]", "u_offset.pairs[66]", "u_offset.u_cordic.stage[8].x[0]", "u_regs.snapshot[23]"]
+to = ["scan_out"]
+reason = "the last flop of each scan chain drives scan_out, which is strobed only while shifting, on scan_clk"
