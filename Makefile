@@ -20,7 +20,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route final views capture-mask capture scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: FORCE synth floorplan place cts global-route route final views capture-mask capture check-clocks check-cells scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -52,6 +52,8 @@ build/floorplan/meadowlark_sync.odb: $(STAMPS)/floorplan
 	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	$(ORFS) 2_floorplan.odb.def
+	cp $(ORFS_RESULTS)/2_floorplan.odb.def build/floorplan/meadowlark_sync.def
 
 # Placement: global placement by timing, repair and detailed placement
 
@@ -146,7 +148,11 @@ build/final/meadowlark_sync.gds: $(STAMPS)/final
 	cp $(ORFS_RESULTS)/6_final.def build/final/meadowlark_sync.def
 	cp $(ORFS_RESULTS)/6_final.v build/final/meadowlark_sync.v
 	cp $(ORFS_RESULTS)/6_final.sdc build/final/meadowlark_sync.sdc
+	cp $(ORFS_RESULTS)/6_final.spef build/final/meadowlark_sync.spef
 	cp $(ORFS_RESULTS)/6_final.gds $@
+	LAYOUT_DEF=build/final/meadowlark_sync.def LAYOUT_PICTURE=build/final/meadowlark_sync.png \
+	    $(OPENROAD_SCRIPT) flow/picture.tcl > build/final/picture.log 2>&1 \
+	    || (tail -20 build/final/picture.log; exit 1)
 	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/6_report.log build/final/report.log
 
 # Hand-off views: LEF abstract, SPEF, and the timing view of each corner,
@@ -235,6 +241,18 @@ build/capture/mask_list.txt: $(STAMPS)/capture-mask
 
 capture: build/capture/mask_list.txt
 	NETLIST=build/final/meadowlark_sync.v BUILD_DIR=build/tests tests/run_capture.sh
+
+# Skew, insertion and the register files' clock lead, in the functional and
+# capture modes at both corners, and the SLVT share of the final layout with
+# the starting utilization of the floorplan
+
+check-clocks: build/final/meadowlark_sync.gds
+	$(OPENROAD_SCRIPT) scripts/check_clocks.tcl > build/final/check_clocks.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO' build/final/check_clocks.log; exit $$status
+
+check-cells: build/final/meadowlark_sync.gds build/floorplan/meadowlark_sync.odb
+	$(OPENROAD_SCRIPT) scripts/check_cells.tcl > build/final/check_cells.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO' build/final/check_cells.log; exit $$status
 
 # Scan shift simulation through every chain, of the final netlist and, in
 # CI, of the placed one

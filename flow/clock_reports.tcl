@@ -2,9 +2,7 @@
 
 # Worst and total negative slack of each path group
 proc slack_by_group {side corner} {
-    with_output_to_variable text {
-        report_checks -path_delay $side -scenes $corner -format end -group_path_count 1000000 -digits 1
-    }
+    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format end -group_path_count 1000000 -digits 1]
     set worst {}
     set total {}
     set group ""
@@ -35,10 +33,14 @@ proc write_slack_table {channel} {
     }
 }
 
-# Rising clock arrival at a pin, early and late, or an empty list
-proc clock_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
-    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+# Rising clock arrival at a pin, early and late, or an empty list. Given a
+# clock, only that clock's arrival counts. The command goes in as a list
+# because OpenROAD's with_output_to_variable runs it in its own scope, where
+# the caller's variables are unknown and the error is swallowed.
+proc clock_arrival {pin corner {clock ""}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+    set name [expr {$clock eq "" ? {\S+} : $clock}]
+    if {[regexp "\\(${name} \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
         return [list $early $late]
     }
     return {}
@@ -80,12 +82,10 @@ proc clock_path_nets {iterm} {
 # passes a cell other than a buffer or inverter. The controllers' own flops,
 # clocked at the port, are kept apart.
 proc clock_sinks {clock} {
-    set block [ord::get_db_block]
     set behind {}
     set ahead {}
     foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-        set name [get_full_name $pin]
-        set iterm [$block findITerm $name]
+        set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
         if {[string match ICG* [[$inst getMaster] getName]]} continue
@@ -115,13 +115,13 @@ proc arrival_spread {pins corner} {
 # that feed it, itself included through a read-modify-write, share its lead
 # and are left out.
 proc register_file_drivers {inst_name} {
-    set block [ord::get_db_block]
     set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
     set drivers {}
+    # Ports go first: OpenROAD crashes on is_clock of a clock port.
     foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-        if {![get_property $pin is_clock]} continue
-        set iterm [$block findITerm [get_full_name $pin]]
+        set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {![get_property $pin is_clock]} continue
         lappend drivers $pin
     }
     return $drivers
@@ -129,10 +129,15 @@ proc register_file_drivers {inst_name} {
 
 # Lead of a register file's clock over the registers that drive it: the
 # earliest driver's mid arrival less the file's own, and the same with the
-# early driver and the late file, as hold sees them under the derates
+# early driver and the late file, as hold sees them under the derates. The
+# file's later clock pin counts.
 proc register_file_lead {inst_name drivers corner} {
-    set macro [clock_arrival [get_pins $inst_name/rclk] $corner]
-    if {![llength $macro]} { return {} }
+    set macro {}
+    foreach pin {rclk wclk} {
+        set arrival [clock_arrival [get_pins $inst_name/$pin] $corner]
+        if {![llength $arrival]} { return {} }
+        if {![llength $macro] || [tcl::mathop::+ {*}$arrival] > [tcl::mathop::+ {*}$macro]} { set macro $arrival }
+    }
     set earliest_mid ""
     set earliest_early ""
     foreach pin $drivers {
