@@ -35,10 +35,13 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 2
 
+# The flops become scan flops before the outline is sized, so that the 52%
+# counts them at their scan size, as the plan does.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
 # Pins are placed with the outline. Given as the footprint script, they also
 # keep the flow's own pin placer and its first global placement out.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Macros and taps
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
