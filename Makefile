@@ -20,7 +20,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route final views capture-mask capture check-clocks check-cells scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: FORCE synth floorplan place cts global-route route eco final views capture-mask capture check-clocks check-cells scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -132,12 +132,31 @@ build/route/meadowlark_sync.odb: $(STAMPS)/route
 	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/5_2_route.log build/route/detailed_route.log
 	if [ -f $(ORFS_REPORTS)/5_route_drc.rpt ]; then cp $(ORFS_REPORTS)/5_route_drc.rpt build/route/drc.rpt; fi
 
+# Repair on the routed database: slew in the functional mode, and hold in
+# shift mode, which the flow does not time. The final stage starts from its
+# result.
+
+eco: build/eco/meadowlark_sync.odb
+
+$(STAMPS)/eco: build/route/meadowlark_sync.odb flow/eco.tcl FORCE
+	$(checksum)
+
+build/eco/meadowlark_sync.odb: $(STAMPS)/eco
+	rm -rf build/eco $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/6_*
+	mkdir -p build/eco
+	cp build/route/meadowlark_sync.odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
+	cp $(ORFS_RESULTS)/5_4_eco.odb $@
+	cp $@ $(ORFS_RESULTS)/5_route.odb
+	grep -E 'RCX-091|RSZ-00' build/eco/eco.log
+
 # Final database, netlist, DEF and GDS. The register files have no layout
 # and stay black boxes in the GDS.
 
 final: build/final/meadowlark_sync.gds
 
-$(STAMPS)/final: build/route/meadowlark_sync.odb FORCE
+$(STAMPS)/final: build/eco/meadowlark_sync.odb FORCE
 	$(checksum)
 
 build/final/meadowlark_sync.gds: $(STAMPS)/final
@@ -294,4 +313,4 @@ ci:
 	    [ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/stamps build/synth build/orfs build/floorplan build/place build/cts build/groute build/route build/final build/equiv
+	rm -rf build/stamps build/synth build/orfs build/floorplan build/place build/cts build/groute build/route build/eco build/final build/equiv

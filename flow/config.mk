@@ -84,6 +84,13 @@ export HOLD_SLACK_MARGIN = 5
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
 
+# Repair of the routed design
+# The sign-off extraction reads slew a little above the flow's, so the
+# repair aims 20 ps under the library's 320 ps limit.
+export ECO_MAX_TRANSITION = 300
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # GDS
 # The register files have no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*
