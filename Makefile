@@ -9,7 +9,13 @@ NETLIST = build/synth/meadowlark_sync.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 CLOCK_TREE_FILES = flow/clock_tree_before.tcl flow/clock_tree_after.tcl flow/clock_reports.tcl
 ROUTE_FILES = flow/routed.tcl
-FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
+LATE_FILES = flow/eco.tcl flow/views.tcl
+FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES) $(LATE_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
+
+# Each stage hands the flow its inputs from build/ and marks them as kept,
+# so that a stage whose inputs came out unchanged is not run again.
+kept = $(foreach file,$(1),-o $(CURDIR)/$(ORFS_RESULTS)/$(file))
+handover = $(foreach pair,$(1),cp build/$(word 1,$(subst :, ,$(pair))) $(ORFS_RESULTS)/$(word 2,$(subst :, ,$(pair)));)
 
 # Each stage is redone when the content of its inputs changes, not their
 # dates. A stage depends on the checksums of its inputs, and that list is
@@ -52,6 +58,7 @@ build/floorplan/meadowlark_sync.odb: $(STAMPS)/floorplan
 	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	cp $(ORFS_RESULTS)/2_floorplan.sdc build/floorplan/meadowlark_sync.sdc
 	$(ORFS) 2_floorplan.odb.def
 	cp $(ORFS_RESULTS)/2_floorplan.odb.def build/floorplan/meadowlark_sync.def
 
@@ -65,7 +72,9 @@ $(STAMPS)/place: build/floorplan/meadowlark_sync.odb FORCE
 build/place/meadowlark_sync.def: $(STAMPS)/place
 	rm -rf build/place $(ORFS_RESULTS)/3_*
 	mkdir -p build/place
-	$(ORFS) place
+	$(call handover,floorplan/meadowlark_sync.odb:2_floorplan.odb floorplan/meadowlark_sync.sdc:2_floorplan.sdc)
+	$(ORFS) $(call kept,2_floorplan.odb 2_floorplan.sdc) place
+	cp $(ORFS_RESULTS)/3_place.sdc build/place/meadowlark_sync.sdc
 	cp $(ORFS_RESULTS)/3_place.odb build/place/meadowlark_sync.odb
 	cp $(ORFS_RESULTS)/3_place.def build/place/meadowlark_sync.def
 	cp $(ORFS_RESULTS)/3_place.v build/place/meadowlark_sync.v
@@ -90,7 +99,9 @@ $(STAMPS)/cts: build/place/meadowlark_sync.def $(CLOCK_TREE_FILES) flow/config.m
 build/cts/meadowlark_sync.odb: $(STAMPS)/cts
 	rm -rf build/cts $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_*
 	mkdir -p build/cts
-	$(ORFS) cts
+	$(call handover,place/meadowlark_sync.odb:3_place.odb place/meadowlark_sync.sdc:3_place.sdc)
+	$(ORFS) $(call kept,3_place.odb 3_place.sdc) cts
+	cp $(ORFS_RESULTS)/4_cts.sdc build/cts/meadowlark_sync.sdc
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_REPORTS)/cts_clocks.rpt build/cts/clocks.rpt
 	cp $(ORFS_REPORTS)/cts_timing.rpt build/cts/timing.rpt
@@ -108,7 +119,9 @@ $(STAMPS)/groute: build/cts/meadowlark_sync.odb $(ROUTE_FILES) FORCE
 build/groute/meadowlark_sync.odb: $(STAMPS)/groute
 	rm -rf build/groute $(ORFS_RESULTS)/5_*
 	mkdir -p build/groute
-	$(ORFS) grt
+	$(call handover,cts/meadowlark_sync.odb:4_cts.odb cts/meadowlark_sync.sdc:4_cts.sdc)
+	$(ORFS) $(call kept,4_cts.odb 4_cts.sdc) grt
+	cp $(ORFS_RESULTS)/5_1_grt.sdc build/groute/meadowlark_sync.sdc
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
 	cp $(ORFS_REPORTS)/routed_timing.rpt build/groute/timing.rpt
 	cp $(ORFS_REPORTS)/routed_clocks.rpt build/groute/clocks.rpt
@@ -127,7 +140,9 @@ $(STAMPS)/route: build/groute/meadowlark_sync.odb FORCE
 build/route/meadowlark_sync.odb: $(STAMPS)/route
 	rm -rf build/route $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	mkdir -p build/route
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
+	$(call handover,groute/meadowlark_sync.odb:5_1_grt.odb groute/meadowlark_sync.sdc:5_1_grt.sdc)
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) $(call kept,5_1_grt.odb 5_1_grt.sdc) route
+	cp $(ORFS_RESULTS)/5_route.sdc build/route/meadowlark_sync.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/5_2_route.log build/route/detailed_route.log
 	if [ -f $(ORFS_REPORTS)/5_route_drc.rpt ]; then cp $(ORFS_REPORTS)/5_route_drc.rpt build/route/drc.rpt; fi
@@ -144,11 +159,10 @@ $(STAMPS)/eco: build/route/meadowlark_sync.odb flow/eco.tcl FORCE
 build/eco/meadowlark_sync.odb: $(STAMPS)/eco
 	rm -rf build/eco $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/6_*
 	mkdir -p build/eco
-	cp build/route/meadowlark_sync.odb $(ORFS_RESULTS)/5_route.odb
+	$(call handover,route/meadowlark_sync.odb:5_route.odb route/meadowlark_sync.sdc:5_route.sdc)
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    > build/eco/eco.log 2>&1 || (tail -20 build/eco/eco.log; exit 1)
 	cp $(ORFS_RESULTS)/5_4_eco.odb $@
-	cp $@ $(ORFS_RESULTS)/5_route.odb
 	grep -E 'RCX-091|RSZ-00' build/eco/eco.log
 
 # Final database, netlist, DEF and GDS. The register files have no layout
@@ -162,7 +176,8 @@ $(STAMPS)/final: build/eco/meadowlark_sync.odb FORCE
 build/final/meadowlark_sync.gds: $(STAMPS)/final
 	rm -rf build/final $(ORFS_RESULTS)/6_*
 	mkdir -p build/final
-	$(ORFS) finish
+	$(call handover,eco/meadowlark_sync.odb:5_route.odb route/meadowlark_sync.sdc:5_route.sdc)
+	$(ORFS) $(call kept,5_route.odb 5_route.sdc) finish
 	cp $(ORFS_RESULTS)/6_final.odb build/final/meadowlark_sync.odb
 	cp $(ORFS_RESULTS)/6_final.def build/final/meadowlark_sync.def
 	cp $(ORFS_RESULTS)/6_final.v build/final/meadowlark_sync.v
