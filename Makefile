@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route eco final views capture-mask capture check-clocks check-cells scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: FORCE synth floorplan place cts global-route route eco final views capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -296,6 +296,24 @@ scan-shift:
 
 scan-shift-placed:
 	NETLIST=build/place/meadowlark_sync.v BUILD_DIR=build/tests/placed tests/run_scan_shift.sh
+
+# Sign-off: every result from the RTL to the GDS and the views, the whole run
+# of the sign-off command, and the project's own checks. Each step is run,
+# and the last line counts them.
+SIGNOFF_STEPS = signoff-run scan-shift xcheck pulse capture check-clocks check-cells
+
+signoff-run:
+	signoff run -j 3 signoff/meadowlark_sync.toml
+
+signoff: views capture-mask
+	@start=$$(date +%s); passed=0; failed=0; \
+	    for step in $(SIGNOFF_STEPS); do \
+	        if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	    done; \
+	    echo "signoff took $$(( $$(date +%s) - start )) s"; \
+	    echo "signoff: $$passed passed, $$failed failed"; \
+	    [ $$failed -eq 0 ]
 
 # Model, simulations and the function checks of the sign-off command
 
