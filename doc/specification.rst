@@ -711,6 +711,64 @@ clock that pulses in capture reaches is masked by the test program. The list is
 taken from the crossing check, together with the registers that those registers
 feed on the second pulse, and the integration notes say how it is made.
 
+Floorplan and clock trees
+-------------------------
+
+The block is a 4:1 strip between the front-end interface on the north edge and
+the demodulator on the south edge. The outline is sized at the starting
+utilization of 52%, counted as cell and register-file area over the core, with
+every flip-flop at the size of its scan twin. Synthesis gives 19,894 um2 of
+cells with scan flops and the 16 files take 3,592 um2, so the core is
+44,917 um2, which is 424.4 by 105.8 um at 4:1. With a margin of 2 um the die is
+428.5 by 110.1 um (47,182 um2).
+
+The core holds four lane columns of 100.6 um, lane 0 at the west end, and a
+centre column of 22 um between lanes 1 and 2 for the offset estimator, the
+sequencer, the result stream and the registers. In each column the data flows
+from north to south:
+
+* The 32x46 delay file stands in the middle of the column, one M4 track below
+  the north edge, under the lane's sample pins.
+* The sum file and the two history files stand flush with the south edge at the
+  column's outer side, 4 um apart, so that their pins can reach M5.
+* Every file turns its pin edge towards the centre column, and is moved by whole
+  sites where an M5 track would cross the middle of its pins, because the
+  router's via there reaches the file's supply rails.
+* A keep-out of 2 um around each file holds no row, so no short row is left
+  without a tap.
+
+The sample pins stand on M5 on the north edge, each lane's 32 bits above its
+column, with ``clk_smp`` in the middle. The results, ``clk_core`` and the APB
+stand on M5 in the middle of the south edge, and the scan pins on M4 on the west
+edge. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6
+straps at a pitch of 5.4 um, narrow M7 straps at a pitch of 16 um that join M6
+to M8, and M8 and M9 straps that carry the supply pins on M9, so the block is
+fed from above.
+
+Each clock controller stands at its pin. The tree of each clock is built from
+LVT buffers with its skew bounded to 50 ps, and its wires are priced at M5. The
+register files come off the clock nets while the tree is built and are then
+hung on the register tree, each through a buffer beside its clock pins, at the
+lowest tap that gives a lead of 40 ps over its driving registers at the fast
+corner, and never on the tree's root net. The lead of 35 ps or more at FF lets
+the files' 50 ps input hold be met mostly by skew. The limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Taken over
+   * - Skew within a domain
+     - 80 ps
+     - the registers behind each controller, at both corners
+   * - Insertion delay, pin to flop through the controller
+     - 350 ps at SS
+     - the same registers, functional and capture modes
+   * - Register file clock lead
+     - 35 ps or more at FF
+     - each file against the earliest register that drives its inputs
+
 Units
 -----
 
