@@ -269,7 +269,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pins: samples north above their lanes, results and APB south at the centre, scan west, supplies on M9" $problems
 
-# Supply straps: M8 and M9 carry both supplies over the whole core
+# Supply straps: M5 to M9 carry both supplies over the whole core
 set problems {}
 foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -285,14 +285,14 @@ foreach name {VDD VSS} {
             if {max([$box getDX], [$box getDY]) > $unit} { dict incr layers [[$box getTechLayer] getName] }
         }
     }
-    foreach layer {M1 M2 M5 M6 M8 M9} {
+    foreach layer {M1 M2 M5 M6 M7 M8 M9} {
         if {![dict exists $layers $layer]} { lappend problems "$name has no straps or rails on $layer" }
     }
-    foreach layer {M3 M4 M7} {
+    foreach layer {M3 M4} {
         if {[dict exists $layers $layer]} { lappend problems "$name has wires on $layer, which carries signals" }
     }
 }
-verdict "power grid: M1 and M2 rails, M5, M6, M8 and M9 straps" $problems
+verdict "power grid: M1 and M2 rails, M5 to M9 straps" $problems
 
 # Scan flops: every flop outside the clock controllers is a scan flop whose
 # enable comes from scan_en through buffers alone
