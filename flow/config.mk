@@ -85,9 +85,10 @@ export HOLD_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
 
 # Repair of the routed design
-# The sign-off extraction reads slew a little above the flow's, so the
-# repair aims 20 ps under the library's 320 ps limit.
-export ECO_MAX_TRANSITION = 300
+# The sign-off extraction read slew up to 23 ps above the repair's own on an
+# inverter that drives eight others, so the repair aims 60 ps under the
+# library's 320 ps limit.
+export ECO_MAX_TRANSITION = 260
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -7,11 +7,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set extraction [list -ext_model_file $::env(EXTRACTION_RULES)]
 remove_fillers
 
-# Slew in the functional mode
-# The sign-off extraction read 334 ps on a net that the flow's own held
-# under the library's 320 ps, so this repair keeps 20 ps in hand.
+# Slew and hold in the functional mode
+# The sign-off extraction reads slew above this repair's own, so the limit
+# here is tighter than the library's.
 set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
-repair_routed_timing -skip_hold -extract_args $extraction
+repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -extract_args $extraction
 
 # Hold in shift mode
 # The flow times the functional mode alone, so hold from the ports that the
