@@ -124,9 +124,10 @@ from = ["smp_rst_n", "core_rst_n", "presetn"]
 reason = "scan mode bypasses the reset synchronizers, and the tester changes the resets only while every clock is stopped"
 
 # The last flop of each scan chain drives its scan_out pin, which the tester
-# strobes on scan_clk in shift mode alone.
+# strobes on scan_clk in shift mode alone. Which flop ends a chain follows
+# the placement, so the entry names the pins rather than the flops.
 [[crossing]]
 scheme = "other"
-from = ["u_lane1.u_fifo.entry_inverted[2][32]", "u_lane2.u_estim.u_store.sums[169]", "u_lane2.u_fifo.entry_inverted[6][100]", "u_lane3.u_corr.stage_path[3].a5_line[15]", "u_lane3.u_estim.u_store.entry_sums[0][11]", "u_offset.pairs[66]", "u_offset.u_cordic.stage[8].x[0]", "u_regs.snapshot[23]"]
+from = ["*"]
 to = ["scan_out"]
 reason = "the last flop of each scan chain drives scan_out, which is strobed only while shifting, on scan_clk"
