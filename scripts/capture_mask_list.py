@@ -171,7 +171,7 @@ def read_netlist(path, top):
 
 
 def register_name(instance):
-    return re.sub(r"\$_[A-Z_]+_$", "", instance)
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
 
 
 def second_pulse_registers(first_level, instances, directions, blocks):
