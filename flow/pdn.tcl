@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M6 and M8 both run along the strip, so narrow M7 straps join them. Vias
 # stacked where an M8 strap lies over an M6 strap left an M7 pad as long as
 # the strip, over the kit's 0.64 um limit on M7's width.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 7.456 -pitch 16.0 -offset 12.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.184 -pitch 16.2 -offset 5.257
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 16.0 -offset 4.0
 
