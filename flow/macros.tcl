@@ -71,12 +71,12 @@ foreach inst [$block getInsts] {
     }
 
     # M5 tracks across the pins
-    # Where an M5 track crosses a pin 11 nm or more from its inner edge, the
-    # router sets its via on the pin and the via's M4 reaches the file's
-    # supply rails inside (459 and 352 spacing faults at two files). The
-    # file then moves by whole sites towards its pin side, each of which
-    # moves the track 6 nm towards the inner edge, until no track crosses
-    # the pin that far out.
+    # Where an M5 track crosses a pin 11 nm or more from its inner edge, or on
+    # that edge, the router can set its via on the pin, and the via's M4 then
+    # reaches the file's supply rails inside (459, 352 and 68 spacing faults
+    # at three files). The file moves by whole sites towards its pin side,
+    # each of which moves the track 6 nm towards the inner edge, until no
+    # track crosses the pin or one crosses it 1 to 10 nm from that edge.
     for {set step 0} {$step < 8} {incr step} {
         set pin_box [[$inst findITerm rclk] getBBox]
         set depth -1
@@ -84,7 +84,8 @@ foreach inst [$block getInsts] {
             if {$track < [$pin_box xMin] || $track > [$pin_box xMax]} continue
             set depth [expr {$orientation eq "MY" ? $track - [$pin_box xMin] : [$pin_box xMax] - $track}]
         }
-        if {$depth * 1000 < 11 * $unit} break
+        set depth_nm [expr {$depth * 1000.0 / $unit}]
+        if {$depth < 0 || ($depth_nm >= 1 && $depth_nm < 11)} break
         set box [$inst getBBox]
         set inst_x [expr {[$box xMin] + ($orientation eq "MY" ? 1 : -1) * round(0.054 * $unit)}]
         set inst_y [$box yMin]
