@@ -99,8 +99,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
 
 # Repair at both corners
+# scan_en and scan_mode are constant by case analysis in every mode, so the
+# timer gives their buffer trees no slew and the flow's repairs pass them by,
+# while sign-off holds them to the slew limit (377 ps on the scan_en tree).
 estimate_parasitics -placement
 set instances_before [dict get [count_instances] instances]
+repair_design -case_ports
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -89,6 +89,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
 # inverter that drives eight others, so the repair aims 60 ps under the
 # library's 320 ps limit.
 export ECO_MAX_TRANSITION = 260
+# Setup slack at sign-off came out 22 ps under the repair's own figure.
+export ECO_SETUP_MARGIN = 25
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 

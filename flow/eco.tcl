@@ -11,7 +11,8 @@ remove_fillers
 # The sign-off extraction reads slew above this repair's own, so the limit
 # here is tighter than the library's.
 set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
-repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -extract_args $extraction
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -extract_args $extraction
 
 # Hold in shift mode
 # The flow times the functional mode alone, so hold from the ports that the
