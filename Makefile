@@ -302,8 +302,10 @@ scan-shift-placed:
 # and the last line counts them.
 SIGNOFF_STEPS = signoff-run scan-shift xcheck pulse capture check-clocks check-cells
 
+# The run records its main figures in runs/signoff.csv, which is committed
+# with the results that it describes.
 signoff-run:
-	signoff run -j 3 signoff/meadowlark_sync.toml
+	signoff run -j 3 signoff/meadowlark_sync.toml --record
 
 signoff: views capture-mask
 	@start=$$(date +%s); passed=0; failed=0; \
