@@ -8,11 +8,17 @@ interface description.
 Views
 -----
 
-The hand-off views (the GDS, the LEF abstract, a Liberty view for each corner,
-the netlist, the SPEF of each corner and the SDC of each mode) are written from
-the routed database. The flow reaches placement so far, so these views are not
-yet built. The SDC of each mode is in ``constraints/``. The register files stay
-black boxes in the GDS, because the kit gives them no layout.
+``make views`` writes the hand-off views from the final database into
+``build/views/``: the GDS, the netlist, the LEF abstract, the SPEF, a Liberty
+timing view at the slow and at the fast corner, and the constraints of the
+three modes. Each timing view is written in a session of its own, with only its
+corner loaded, and without the boundary's driving cells, because the tool that
+writes it would count the clock port's driver into every arc. The kit has one
+set of extraction rules, so one SPEF serves both corners. The timing views
+leave out the path exceptions that name a ``-through`` or ``-to`` point, so
+they can be tighter than the block. The register files stay black boxes in the
+GDS, because the kit gives them no layout, and their timing is typical only, so
+paths through them are estimates.
 
 Floorplan
 ---------
@@ -21,8 +27,9 @@ The block is a strip of about 4:1 between the RF front-end interface to the nort
 and the demodulator to the south. The sample bus and ``clk_smp`` enter on the north
 edge, lane ``c`` above its own column with lane 0 at the west end. Results,
 ``clk_core``, ``pclk`` and the APB enter at the middle of the south edge, and the
-scan ports on the west edge. Signals use M1 to M7. The supply comes from above on
-M8 and M9 straps, and the top level must drop its own M9 onto them.
+scan ports on the west edge. Signals use M2 to M7, and the supply straps on M7
+run at a pitch of 5.4 um. The supply comes from above on M8 and M9 straps, and
+the top level must drop its own M9 onto them. The die is 428.5 by 110.1 um.
 
 Clocks
 ------
