@@ -7,12 +7,22 @@ source $::env(LAYER_PARASITICS_FILE)
 set extraction [list -ext_model_file $::env(EXTRACTION_RULES)]
 remove_fillers
 
-# Slew and hold in the functional mode
-# The sign-off extraction reads slew above this repair's own, so the limit
-# here is tighter than the library's.
+# Scan trees
+# scan_en and scan_mode are constant by case analysis in every mode, so the
+# timer gives their buffer trees no slew, while sign-off holds them to the
+# slew limit (513 ps at scan enable pins). The case analysis is set aside
+# while their limits are repaired, and the repair below routes the changes.
 set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -extract_args $extraction
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# Slew in the functional mode
+# The sign-off extraction reads slew above this repair's own, so the limit
+# here is tighter than the library's. Hold is left to the flow's own repair,
+# because hold buffers that this repair added on res_tready cost that path
+# 17 ps of setup at sign-off.
+repair_routed_timing -skip_hold -setup_margin $::env(ECO_SETUP_MARGIN) -extract_args $extraction
 
 # Hold in shift mode
 # The flow times the functional mode alone, so hold from the ports that the
