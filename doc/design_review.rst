@@ -105,7 +105,9 @@ First review
      - serious
      - The lead is sized at FF (at least 35 ps there), the skew report shows it,
        and remaining hold cells are in the size budget.
-     - Hold at FF in every mode in the sign-off run, and the clock report.
+     - Hold at FF in every mode in the sign-off run (met), and
+       ``make check-clocks``, in which 7 of 16 files still lead by 18.7 to
+       33.8 ps at FF, so their hold is met by hold cells (open).
    * - R12
      - Four 75 um lane columns left 3 um for the centre logic.
      - minor

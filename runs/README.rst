@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow on the whole block. Timing is in ps at the slow
 corner for setup and the fast corner for hold, functional mode, with the
 constraints' uncertainty and 5% OCV. Placed runs use ideal clocks and estimated
-wires. Overflow and DRC apply from global and detailed routing on.
+wires, global-route runs the routes' estimate, and sign-off runs the sign-off
+command's own extraction in every mode. Overflow and DRC apply from global and
+detailed routing on; DRC counts the router's markers, and for sign-off runs
+also the rules of the kit's deck that failed.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +62,67 @@ wires. Overflow and DRC apply from global and detailed routing on.
      - 120,885
      - 
      - ``clock_tree_trial.rst``
+   * - First detailed route
+     - ``78fe538``
+     - detailed route
+     - ``clk_core`` +47.9, ``clk_smp`` +190.9 (global route)
+     - +6.2
+     - 1 edge, 1 track over
+     - 819 router markers
+     - 120,885
+     - 
+     - ``first_routed_pass.rst``
+   * - M5 tracks off the file pins, reset bypass from cells, first whole
+       sign-off run
+     - ``0e114e5``
+     - sign-off
+     - met in the functional and capture modes; shift hold -52.8
+     - +7.0 (global route)
+     - none
+     - 0 router markers; deck: V6 spacing, M7 width
+     - 120,806
+     - 
+     - ``first_routed_pass.rst``
+   * - Outline at 52% with scan flops, repair stage for shift hold
+     - ``11295a4``
+     - sign-off
+     - met in every mode and corner (54 of 54 slack items)
+     - met
+     - none
+     - 0 router markers
+     - 120,516
+     - 
+     - ``first_routed_pass.rst``
+   * - M7 straps at 16 um, repair with 60 ps of slew in hand
+     - ``96b9860``
+     - sign-off
+     - ``res_tready`` to ``u_result.beat[40]`` -3.1 at SS, functional and
+       capture; else met
+     - +7.2
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 120,969
+     - 20,746
+     - ``first_routed_pass.rst``
+   * - M7 straps at the M6 pitch, scan enable tree repaired at the clock
+       tree, whole run with ``make signoff``
+     - ``7b143c0``
+     - sign-off
+     - ``res_tready`` to ``u_result.beat[6]`` -17.2 at SS, functional and
+       capture; else met
+     - +6.8
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 121,374
+     - 20,775
+     - ``first_routed_pass.rst``
+   * - Scan enable tree repaired with its case analysis set aside
+     - ``51ccfdd``
+     - sign-off (electrical, slack and routing only)
+     - as above
+     - met
+     - none
+     - 0 router markers
+     - 
+     - 
+     - ``first_routed_pass.rst``
