@@ -69,3 +69,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"  # worst clk_core cycles from the last STF sample to timing and offset, over the runs that print it
 max = 160
+
+# Frozen outline: 428.5 by 110.1 um, from the 52% starting utilization at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 47182
