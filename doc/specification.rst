@@ -536,6 +536,15 @@ a core-domain reset abandons a packet. A result that is ready while the previous
 packet is still waiting for ``res_tready`` is dropped and counted in
 ``STATUS``. The packet format is in the interface description.
 
+``res_tready`` drives a single register at the port, because the 500 ps input
+budget leaves no room for its fanout to the beat registers. The two beats of a
+packet stand in two entries, and each cycle the handshake of the cycle before,
+read from that register and from a registered copy of ``res_tvalid``, clears
+the entry that was shown. The outputs are therefore a function of registers
+only, and the stream still moves one beat every cycle. Seen from the ports the
+stream behaves exactly as a single output register would, so the latency with
+``res_tready`` high is unchanged.
+
 Latency
 -------
 

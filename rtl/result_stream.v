@@ -1,4 +1,8 @@
-// Result stream: holds its own copy of one packet and sends it as two AXI4-Stream beats
+// Result stream: holds its own copy of one packet and sends it as two AXI4-Stream beats.
+// res_tready only loads one register, so the port's input budget never meets the beat
+// registers' enables. The two beats stand in two entries, and the handshake seen through
+// that register clears the entry shown in the cycle before, so one beat still moves
+// every cycle with res_tready high.
 module result_stream (
     input          clk,
     input          rst_n,
@@ -11,41 +15,54 @@ module result_stream (
     output         res_tlast
 );
 
-    reg        valid;
-    reg        last;
-    reg [63:0] beat;
-    reg [63:0] second;
+    reg        ready_seen;
+    reg        shown;
+    reg        first_held;
+    reg        second_held;
+    reg [63:0] first_beat;
+    reg [63:0] second_beat;
 
-    wire load = packet_valid && !valid;
-    wire taken = valid && res_tready;
-
+    // handshake of the cycle before
     always @(posedge clk) begin
         if (!rst_n) begin
-            valid <= 1'b0;
-            last <= 1'b0;
-        end else if (load) begin
-            valid <= 1'b1;
-            last <= 1'b0;
-        end else if (taken) begin
-            valid <= !last;
-            last <= !last;
+            ready_seen <= 1'b0;
+            shown <= 1'b0;
+        end else begin
+            ready_seen <= res_tready;
+            shown <= res_tvalid;
         end
     end
 
-    // beats
-    // The output register holds the beat on the port, so data never changes while it waits.
+    wire taken = ready_seen && shown;
+    wire first_left = first_held && !taken;
+    wire second_left = second_held && !(taken && !first_held);
+    wire empty = !first_left && !second_left;
+    wire load = packet_valid && empty;
+
+    // entries
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            first_held <= 1'b0;
+            second_held <= 1'b0;
+        end else if (load) begin
+            first_held <= 1'b1;
+            second_held <= 1'b1;
+        end else begin
+            first_held <= first_left;
+            second_held <= second_left;
+        end
+    end
+
     always @(posedge clk) begin
         if (load) begin
-            beat <= packet[63:0];
-            second <= packet[127:64];
-        end else if (taken && !last) begin
-            beat <= second;
+            first_beat <= packet[63:0];
+            second_beat <= packet[127:64];
         end
     end
 
-    assign busy = valid;
-    assign res_tvalid = valid;
-    assign res_tdata = beat;
-    assign res_tlast = last;
+    assign busy = !empty;
+    assign res_tvalid = !empty;
+    assign res_tdata = first_left ? first_beat : second_beat;
+    assign res_tlast = second_left && !first_left;
 
 endmodule
