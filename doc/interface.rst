@@ -173,6 +173,7 @@ Result stream
 Each result is one packet of two 64-bit beats. ``res_tvalid`` stays high and
 the beat stays unchanged until ``res_tready`` is seen high. ``res_tlast`` is high
 on the second beat.
+
 A beat is taken at every ``clk_core`` edge that sees ``res_tvalid`` and
 ``res_tready`` high, and the next beat, or ``res_tvalid`` low, follows in the
 next cycle. With ``res_tready`` high the two beats leave on consecutive edges.
