@@ -619,6 +619,23 @@ instances at ``W = 16``. The block stays well above 50,000 instances at any
 ``W``, because the correlators' delay lines, the FIFOs and the kept passes need
 about 32,000 flip-flops, where the estimate allowed 14,500.
 
+The planned size is therefore corrected to the figures of the first full pass
+at ``W = 8``. The block is neither padded nor cut toward the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Instances at ``W = 8``
+   * - After synthesis
+     - about 111,000
+   * - After scan, clock tree, hold and repair
+     - about 121,000
+
+The outline is frozen with the RTL at the one that the 52% starting utilization
+gives with the scan flops counted: a core of 424.4 by 105.8 um and a die of
+428.5 by 110.1 um (47,182 um2).
+
 Against ``W = 16``, the model's rms offset error with two streams of equal power
 at 20 ppm rose from 0.236 to 0.251 ppm at 5 dB and from 0.124 to 0.129 ppm at
 10 dB. The timing and the marker times of the shift sweep did not change.
@@ -759,8 +776,12 @@ LVT buffers with its skew bounded to 50 ps, and its wires are priced at M5. The
 register files come off the clock nets while the tree is built and are then
 hung on the register tree, each through a buffer beside its clock pins, at the
 lowest tap that gives a lead of 40 ps over its driving registers at the fast
-corner, and never on the tree's root net. The lead of 35 ps or more at FF lets
-the files' 50 ps input hold be met mostly by skew. The limits are:
+corner, and never on the tree's root net. The lead lets the files' 50 ps input
+hold be met mostly by skew. Where the highest tap below the root gives less,
+hold cells on the file's inputs make up the rest, so the lead is reported
+beside the count of those cells and not held to a figure. What stands for the
+files is the sign-off hold check at SS and FF on every macro input, with setup
+at SS. The limits are:
 
 .. list-table::
    :header-rows: 1
@@ -775,7 +796,7 @@ the files' 50 ps input hold be met mostly by skew. The limits are:
      - 350 ps at SS
      - the same registers, functional and capture modes
    * - Register file clock lead
-     - 35 ps or more at FF
+     - reported, with the hold cells on the file's inputs
      - each file against the earliest register that drives its inputs
 
 Units
