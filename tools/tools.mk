@@ -32,5 +32,8 @@ LAYOUT_SCRIPT = $(LAYPNR) -exit
 # Pictures and checks read DEF in OpenROAD
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
+# Boundary arcs of the views in OpenSTA, which links a netlist without LEF
+STA_SCRIPT = sta -no_splash -exit
+
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE = tclsh tools/equiv.tcl
