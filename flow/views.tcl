@@ -13,11 +13,15 @@ foreach library $::env(VIEW_LIBS) {
 }
 
 # Parasitics of the routed wires
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+# The slow session extracts and writes the SPEF, and both sessions time with
+# it read back. Extraction alone left the timing view without wires, which
+# put the clock to output of res_tdata 110 ps early.
 if {$corner eq "slow"} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
     write_spef $out_dir/meadowlark_sync.spef
     write_abstract_lef -bloat_occupied_layers $out_dir/meadowlark_sync.lef
 }
+read_spef $out_dir/meadowlark_sync.spef
 
 # Functional constraints of the built tree
 # The boundary's driving cells stay out of the view, because the tool that
