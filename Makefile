@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route eco final views capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: FORCE synth floorplan place cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
 
 # Synthesis
 
@@ -190,9 +190,10 @@ build/final/meadowlark_sync.gds: $(STAMPS)/final
 	cp $(ORFS_WORK)/logs/asap7/meadowlark_sync/base/6_report.log build/final/report.log
 
 # Hand-off views: LEF abstract, SPEF, and the timing view of each corner,
-# written in a session of its own, with the netlist, GDS and constraints
+# written in a session of its own, with the netlist, GDS and constraints.
+# The boundary arcs of each timing view are then held to flat timing.
 
-views: build/views/meadowlark_sync_fast.lib
+views: build/views/meadowlark_sync_fast.lib check-arcs
 
 $(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl $(CONSTRAINTS) FORCE
 	$(checksum)
@@ -210,6 +211,34 @@ build/views/meadowlark_sync_fast.lib: $(STAMPS)/views
 	cp build/final/meadowlark_sync.gds build/final/meadowlark_sync.v build/views/
 	cp constraints/*.sdc build/views/constraints/
 	ls -l build/views
+
+# Boundary arcs at each corner, timed flat from the netlist and SPEF and
+# from the Liberty view in an empty top. ARC_VIEWS names another folder of
+# timing views to hold to the same flat timing.
+ARC_VIEWS = build/views
+ARC_CORNERS = slow fast
+ARC_TOLERANCE = 5
+ARC_DIR = $(ARC_VIEWS)/arcs
+
+check-arcs: $(foreach corner,$(ARC_CORNERS),$(ARC_DIR)/$(corner).passed)
+
+build/views/meadowlark_sync_slow.lib: build/views/meadowlark_sync_fast.lib ;
+
+$(ARC_DIR)/%.passed: build/views/meadowlark_sync_fast.lib $(ARC_VIEWS)/meadowlark_sync_%.lib \
+    scripts/boundary_arcs.tcl scripts/compare_arcs.tcl constraints/func.sdc
+	rm -f $@
+	mkdir -p $(ARC_DIR)
+	libs=$$($(ORFS) print-$$(echo $* | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
+	    export ARC_LIBS="$$libs" ARC_NETLIST=build/views/meadowlark_sync.v ARC_SDC=constraints/func.sdc; \
+	    ARC_SPEF=build/views/meadowlark_sync.spef ARC_OUT=$(ARC_DIR)/$*_flat.txt \
+	        $(STA_SCRIPT) scripts/boundary_arcs.tcl > $(ARC_DIR)/$*_flat.log 2>&1 \
+	        || { tail -20 $(ARC_DIR)/$*_flat.log; exit 1; }; \
+	    ARC_VIEW=$(ARC_VIEWS)/meadowlark_sync_$*.lib ARC_OUT=$(ARC_DIR)/$*_view.txt \
+	        $(STA_SCRIPT) scripts/boundary_arcs.tcl > $(ARC_DIR)/$*_view.log 2>&1 \
+	        || { tail -20 $(ARC_DIR)/$*_view.log; exit 1; }
+	echo "Boundary arcs at the $* corner (ps)"
+	tclsh scripts/compare_arcs.tcl $(ARC_TOLERANCE) $(ARC_DIR)/$*_flat.txt $(ARC_DIR)/$*_view.txt
+	touch $@
 
 # Checks
 # The floorplan check also writes the utilization of each lane column.
