@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: FORCE synth floorplan place cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck function ci clean
 
 # Synthesis
 
@@ -329,7 +329,7 @@ scan-shift-placed:
 # Sign-off: every result from the RTL to the GDS and the views, the whole run
 # of the sign-off command, and the project's own checks. Each step is run,
 # and the last line counts them.
-SIGNOFF_STEPS = signoff-run scan-shift xcheck pulse capture check-clocks check-cells
+SIGNOFF_STEPS = signoff-run scan-shift xcheck pulse-netlist capture check-clocks check-cells
 
 # The run records its main figures in runs/signoff.csv, which is committed
 # with the results that it describes.
@@ -356,6 +356,16 @@ cases:
 
 pulse:
 	BUILD_DIR=build/tests tests/run_pulse.sh
+
+# The pulse test of the RTL and of the controllers in the final netlist,
+# which writes the committed result
+PULSE_NETLIST = build/final/meadowlark_sync.v
+PULSE_RESULT = tests/pulse/result.rst
+
+pulse-netlist:
+	libs=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
+	    BUILD_DIR=build/tests PULSE_NETLIST=$(PULSE_NETLIST) PULSE_RESULT=$(PULSE_RESULT) PULSE_LIBS="$$libs" \
+	    STA_SCRIPT="$(STA_SCRIPT)" tests/run_pulse.sh
 
 xcheck:
 	BUILD_DIR=build/tests tests/run_xcheck.sh

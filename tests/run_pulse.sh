@@ -1,37 +1,126 @@
 #!/bin/bash
-# Pulse test of the clock controller in Icarus, once with the kit's cell models and once with the project's
+# Pulse test of the clock controllers in Icarus: the RTL with the kit's cell models and with the project's,
+# and with PULSE_NETLIST also the controllers as they stand in that netlist. The result goes to PULSE_RESULT.
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build/tests}/pulse
+netlist=${PULSE_NETLIST:-}
+result=${PULSE_RESULT:-$build/result.rst}
 mkdir -p "$build"
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+kit_cells=$(for library in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 \
+  SIMPLE_RVT_TT_201020; do echo "$kit/asap7sc7p5t_$library.v"; done)
 controller="rtl/clock_controller.v rtl/clock_gate.v rtl/clock_mux.v rtl/sync_2ff.v"
 bench="tests/pulse/clock_controller_pulse_tb.v tests/pulse/pulse_monitor.v"
-
-# The kit's models compile with notes on specify paths that Icarus ignores, and
-# those paths carry no delay.
 status=0
-for model in kit project; do
-  if [ "$model" = kit ]; then
-    cells="$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
-  else
-    cells=$(ls models/*_ASAP7_75t_R.v)
+rows=()
+
+# A row for a run that gave no figures: design, cell models, controller, reason
+missing() {
+  rows+=("$1|$2|$3|-|-|-|-|-|-|-|FAIL, $4")
+  status=1
+}
+
+# One run: name, design, cell models, then the sources and defines
+run() {
+  local name=$1 design=$2 models=$3
+  shift 3
+  # The kit's models compile with notes on specify paths that Icarus ignores, and those paths carry no delay.
+  if ! iverilog -g2012 -o "$build/pulse_$name.vvp" $bench "$@" 2> "$build/compile_$name.log"; then
+    cat "$build/compile_$name.log"
+    echo "pulse test of the $design with the $models cell models: does not compile"
+    missing "$design" "$models" both "does not compile"
+    return
   fi
-  if ! iverilog -g2012 -o "$build/pulse_$model.vvp" $bench $controller $cells 2> "$build/compile_$model.log"; then
-    cat "$build/compile_$model.log"
-    echo "pulse test with the $model cell models: does not compile"
+  vvp -n "$build/pulse_$name.vvp" > "$build/pulse_$name.log" 2>&1
+  local exit_code=$?
+  grep -v -e '\$finish called' -e '^RESULT' "$build/pulse_$name.log"
+  local verdict=pass
+  if [ $exit_code -ne 0 ] || ! grep -q "^PULSE TEST PASS" "$build/pulse_$name.log"; then
+    verdict=FAIL
     status=1
-    continue
   fi
-  vvp -n "$build/pulse_$model.vvp" > "$build/pulse_$model.log" 2>&1
-  result=$?
-  grep -v '\$finish called' "$build/pulse_$model.log"
-  if [ $result -ne 0 ] || ! grep -q "^PULSE TEST PASS" "$build/pulse_$model.log"; then
-    echo "pulse test with the $model cell models: FAIL"
-    status=1
+  echo "pulse test of the $design with the $models cell models: $verdict"
+  local figures
+  figures=$(grep '^RESULT' "$build/pulse_$name.log")
+  if [ -z "$figures" ]; then
+    missing "$design" "$models" both "no figures"
+    return
+  fi
+  while read -r _ instance triggers good rises high low short unknown; do
+    rows+=("$design|$models|$instance|$triggers|$good|$rises|$high|$low|$short|$unknown|$verdict")
+  done <<< "$figures"
+}
+
+run rtl_kit RTL kit $controller $kit_cells
+run rtl_project RTL project $controller models/*_ASAP7_75t_R.v
+
+# Controllers cut out of the netlist, which must hold both
+source_line=""
+if [ -n "$netlist" ]; then
+  if [ ! -s "$netlist" ]; then
+    echo "pulse test of the netlist: no netlist at $netlist"
+    missing netlist kit both "no netlist at $netlist"
   else
-    echo "pulse test with the $model cell models: pass"
+    cut=ok
+    for domain in smp core; do
+      rm -f "$build/${domain}_controller.v"
+      if ! PULSE_NETLIST=$netlist PULSE_INSTANCE=u_${domain}_clock PULSE_CLOCK=clk_$domain \
+          PULSE_MODULE=${domain}_clock_controller PULSE_OUT=$build/${domain}_controller.v \
+          ${STA_SCRIPT:?names the timer that cuts out the controllers} tests/pulse/extract_controller.tcl > "$build/extract_$domain.log" 2>&1 \
+          || [ ! -s "$build/${domain}_controller.v" ]; then
+        grep -v 'Warning 1212' "$build/extract_$domain.log" | tail -5
+        echo "pulse test of the netlist: u_${domain}_clock can't be cut out of $netlist"
+        missing netlist kit "u_${domain}_clock" "not found in the netlist"
+        cut=failed
+      fi
+    done
+    if [ $cut = ok ]; then
+      run netlist netlist kit -DSMP_CONTROLLER=smp_clock_controller -DCORE_CONTROLLER=core_clock_controller \
+        "$build/smp_controller.v" "$build/core_controller.v" $kit_cells
+      smp_cells=$(sed -n 's/^u_smp_clock: \([0-9]*\) cells.*/\1/p' "$build/extract_smp.log")
+      core_cells=$(sed -n 's/^u_core_clock: \([0-9]*\) cells.*/\1/p' "$build/extract_core.log")
+      source_line="The netlist run took each controller out of $netlist
+(sha1 $(sha1sum "$netlist" | cut -c1-12)) as the cells from its
+clock multiplexer back to the block's ports, $smp_cells for u_smp_clock and $core_cells for u_core_clock,
+clock tree and scan_en buffers included."
+    fi
   fi
-done
+fi
+
+# Result file
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+if git status --porcelain --untracked-files=no | grep -q -v ' tests/pulse/result.rst$'; then
+  commit="$commit with local changes"
+fi
+phases=$(grep -h -o 'fell at [0-9]* phases' "$build"/pulse_*.log 2>/dev/null | head -1 | grep -o '[0-9]*')
+{
+  echo "Pulse test result"
+  echo "================="
+  echo
+  echo "This file is generated by \`\`make pulse-netlist\`\` (\`\`tests/run_pulse.sh\`\`) and is not edited by hand."
+  echo
+  echo "Each run simulated both clock controllers in $(iverilog -V 2>&1 | head -1 | sed 's/ (stable)//; s/ ([^)]*)$//'),"
+  echo "in four states and without delays, at commit $commit. scan_en fell at ${phases:-no} phases of"
+  echo "each clock's period, first of clk_smp and then of clk_core, which gives each controller twice as"
+  echo "many triggers. The RTL ran with the kit's cell models and with the project's own, and the netlist"
+  echo "with the kit's. ${source_line:-No netlist was run.}"
+  echo
+  echo "Rising edges counts the pulses at each controller's output in every mode while the bench was"
+  echo "checking. Widths are in ns, and a short phase is one under half the period by more than 1 ps."
+  echo
+  echo ".. list-table::"
+  echo "   :header-rows: 1"
+  echo
+  header="Design|Cell models|Controller|Triggers|Two full pulses|Rising edges|Shortest high|Shortest low|Short phases|Unknown values|Result"
+  for row in "$header" "${rows[@]}"; do
+    IFS='|' read -r -a cells <<< "$row"
+    echo "   * - ${cells[0]}"
+    for cell in "${cells[@]:1}"; do
+      echo "     - $cell"
+    done
+  done
+} > "$result"
+echo "pulse test result written to $result"
 exit $status

@@ -1,5 +1,14 @@
 // Capture pulses and mode changes of both clock controllers, over 1,000 trigger phases of each clock
 `timescale 1ns/1fs
+
+// Controllers: the RTL, or those cut out of a netlist
+`ifndef SMP_CONTROLLER
+`define SMP_CONTROLLER clock_controller
+`endif
+`ifndef CORE_CONTROLLER
+`define CORE_CONTROLLER clock_controller
+`endif
+
 module clock_controller_pulse_tb;
   localparam real SMP_PERIOD = 1.1364;
   localparam real CORE_PERIOD = 1.0;
@@ -23,7 +32,7 @@ module clock_controller_pulse_tb;
   wire smp_out;
   wire core_out;
 
-  clock_controller u_smp_clock (
+  `SMP_CONTROLLER u_smp_clock (
     .clk_in(clk_smp),
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
@@ -31,7 +40,7 @@ module clock_controller_pulse_tb;
     .clk_out(smp_out)
   );
 
-  clock_controller u_core_clock (
+  `CORE_CONTROLLER u_core_clock (
     .clk_in(clk_core),
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
@@ -240,6 +249,12 @@ module clock_controller_pulse_tb;
     $display("u_core_clock: %0d triggers, %0d with exactly two full-width pulses, %0d short phases, %0d unknown values",
              triggers, core_good, u_core_monitor.short_phases, u_core_monitor.unknown_values);
     $display("shift sequences with a wrong pulse count: %0d, outputs off their source: %0d", scan_misses, mismatches);
+    $display("RESULT u_smp_clock %0d %0d %0d %0.3f %0.3f %0d %0d", triggers, smp_good, u_smp_monitor.rises,
+             u_smp_monitor.shortest_high, u_smp_monitor.shortest_low, u_smp_monitor.short_phases,
+             u_smp_monitor.unknown_values);
+    $display("RESULT u_core_clock %0d %0d %0d %0.3f %0.3f %0d %0d", triggers, core_good, u_core_monitor.rises,
+             u_core_monitor.shortest_high, u_core_monitor.shortest_low, u_core_monitor.short_phases,
+             u_core_monitor.unknown_values);
     if (triggers == 2 * PHASES && smp_good == triggers && core_good == triggers
         && u_smp_monitor.short_phases == 0 && u_core_monitor.short_phases == 0
         && u_smp_monitor.unknown_values == 0 && u_core_monitor.unknown_values == 0

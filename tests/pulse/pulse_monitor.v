@@ -16,6 +16,8 @@ module pulse_monitor #(
   real previous_rise = 0.0;
   real last_high = 0.0;
   real previous_high = 0.0;
+  real shortest_high = 1.0e9;
+  real shortest_low = 1.0e9;
   real width;
 
   always @(clk_out) begin
@@ -35,9 +37,13 @@ module pulse_monitor #(
           rises = rises + 1;
           previous_rise = last_rise;
           last_rise = $realtime;
+          if (width < shortest_low)
+            shortest_low = width;
         end else begin
           previous_high = last_high;
           last_high = width;
+          if (width < shortest_high)
+            shortest_high = width;
         end
       end
     end
