@@ -1,7 +1,7 @@
 #!/bin/bash
 # Fails when a tool that the build or the tests call is not on PATH
 missing=""
-for tool in signoff gatesyn laypnr poppy eqcheck verilator iverilog openroad make; do
+for tool in signoff gatesyn laypnr poppy eqcheck verilator iverilog openroad sta tclsh make; do
     command -v "$tool" >/dev/null || missing="$missing $tool"
 done
 if [ -n "$missing" ]; then
