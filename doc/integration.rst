@@ -54,7 +54,8 @@ with the routed wires read back from the SPEF.
      - Clocks, port budgets, crossings and case analysis of the func, shift and
        capture modes
      - Both corners, all three modes
-     - Nothing, but the port budgets follow the block's mean clock arrival
+     - None. The port budgets count from the mean clock arrival inside the
+       block
 
 The timing views are written without the boundary's driving cells, because the
 tool that writes them counts the clock port's driver into every arc. Without
