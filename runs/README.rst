@@ -126,3 +126,13 @@ also the rules of the kit's deck that failed.
      - 
      - 
      - ``first_routed_pass.rst``
+   * - ``res_tready`` registered at the port
+     - ``60e1f63``
+     - sign-off (slack, electrical and routing only)
+     - met in every mode and corner, +50.0 at SS
+     - +7.0
+     - none
+     - 0 router markers
+     - 121,012 (without taps and fill)
+     - 20,798
+     - ``result_ready_register.rst``
