@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck function ci clean
+.PHONY: FORCE synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck function ci clean
 
 # Synthesis
 
@@ -87,6 +87,17 @@ build/place/meadowlark_sync.def: $(STAMPS)/place
 	cat build/place/cells.rpt
 	sed -n '/^side/,/^$$/p' build/place/timing.rpt
 	sed -n '1,/^$$/d; /^$$/q; p' build/place/paths.rpt
+
+# Floorplan picture of the placed design: lane columns, centre, register files
+# and pins, for the README
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach size,32x46 64x64 128x64,$(PLATFORM_LEF)/fakeregfile_$(size).lef)
+
+floorplan-picture: build/place/meadowlark_sync.def
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< build/place/floorplan.png $(PICTURE_LEFS)
 
 # Clock tree: the register tree, the register files hung on it, and repair
 # at both corners
