@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts global-route route eco final views capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck function ci clean
+.PHONY: FORCE synth floorplan place cts global-route route eco final views capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -300,7 +300,7 @@ scan-shift-placed:
 # Sign-off: every result from the RTL to the GDS and the views, the whole run
 # of the sign-off command, and the project's own checks. Each step is run,
 # and the last line counts them.
-SIGNOFF_STEPS = signoff-run scan-shift xcheck pulse capture check-clocks check-cells
+SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse capture check-clocks check-cells
 
 # The run records its main figures in runs/signoff.csv, which is committed
 # with the results that it describes.
@@ -331,11 +331,14 @@ pulse:
 xcheck:
 	BUILD_DIR=build/tests tests/run_xcheck.sh
 
+arbitration:
+	BUILD_DIR=build/tests tests/run_arbitration.sh
+
 function:
 	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Everything CI runs: each step is run, and the last line counts them
-CI_STEPS = model-test pulse xcheck function ci-flow
+CI_STEPS = model-test pulse xcheck arbitration function ci-flow
 
 ci:
 	@start=$$(date +%s); passed=0; failed=0; \
