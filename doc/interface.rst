@@ -344,7 +344,7 @@ Requests that meet
      - The packet is finished; the search restarts
    * - Status read during a snapshot update
      - Old or new snapshot, whole
-   * - Markers of several lanes within three cycles
+   * - Markers of several lanes within 10 cycles of the first
      - The earliest by lane time wins, then the lowest lane, then stream 0
 
 Resets

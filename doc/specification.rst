@@ -344,7 +344,7 @@ around the CEF start ``C``:
 
 With ``MARKER.OWN`` at 150 (0.59), a lone stream marked between ``C - 98`` and
 ``C + 160`` at every shift in the model's runs. The latency limit allows up to
-``C + 167``, because the steps of the latency table after the marker take 64
+``C + 165``, because the steps of the latency table after the marker take 65
 cycles. At 165, a lone stream with a shift of 32 to 35 sometimes passes none of the three
 responses and marks at the end of the +Gb128 block near ``C + 415``, which breaks
 the latency limit. A lower fraction lets the STF's own response through more
@@ -520,10 +520,18 @@ The sequencer has four phases:
 
 A marker test at a lag in the first beats of a segment waits for that segment's
 coarse threshold, which is formed from the coarse peak of the segment just
-ended. Such a marker can reach the sequencer up to 9 cycles after its beat, and
-the FIFOs of the four lanes can deliver one beat one cycle apart. The sequencer
-therefore takes markers for 10 cycles after the first one and keeps the earliest
-by lane time, with the lowest lane, then stream 0, on equal lane times.
+ended. The threshold is ready 3 to 11 cycles after the segment's last beat
+leaves the accumulator, and 11 only when that beat holds the coarse peak. A test
+at the first beat of the new segment then reaches the sequencer up to 10 cycles
+later than it would with the threshold ready. A later marker by lane time from
+another lane comes from the same or a later segment, and its own lane's
+threshold is ready at the earliest 3 cycles after the segment end, so it can
+lead the earlier marker by at most 8 cycles. The FIFOs of the four lanes can
+deliver one beat one cycle apart, which makes 9. The sequencer takes markers for
+10 cycles after the first one and keeps the earliest by lane time, with the
+lowest lane, then stream 0, on equal lane times. A test of an earlier beat in
+another lane is always made before ``freeze`` rises, 3 cycles after the first
+marker passes.
 ``freeze`` rises with the first marker and stays high through Report and
 Hold-off, so no pass starts in those cycles.
 
@@ -560,7 +568,7 @@ its worst.
    * - Accumulator pipeline and marker test
      - 4
    * - Wait for the coarse threshold of a new segment
-     - 9
+     - 10
    * - Marker arbitration
      - 10
    * - Pass selection and lane sums to the centre
@@ -574,10 +582,10 @@ its worst.
    * - Two result beats
      - 2
    * - Total
-     - 157
+     - 158
 
-The total is 3 cycles within the limit of 160 cycles. The steps behind the
-marker take 64 cycles, so a marker later than ``C + 167`` would break the
+The total is 2 cycles within the limit of 160 cycles. The steps behind the
+marker take 65 cycles, so a marker later than ``C + 165`` would break the
 limit, and no pipeline stage can be added on this path.
 
 Size

@@ -50,11 +50,11 @@ ARBITRATION_CYCLES = 10
 # FIFO, and are lost with it. The RTL's figure depends on its synchronizers, so
 # the cases are checked with this point moved by a few beats either way.
 SMP_RESET_LOST_BEATS = 8
-# The marker sample must reach the pins within 96 core cycles of the last STF
-# sample, which is 160 less the 64 of the specification's latency table behind
-# the marker. That is 84 beats, so lane time C + 167 at most for either parity
+# The marker sample must reach the pins within 95 core cycles of the last STF
+# sample, which is 160 less the 65 of the specification's latency table behind
+# the marker. That is 83 beats, so lane time C + 165 at most for either parity
 # of the CEF start C.
-LATEST_MARKER = 167
+LATEST_MARKER = 165
 
 
 @dataclass
