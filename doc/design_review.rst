@@ -177,8 +177,8 @@ Found in verification
 ---------------------
 
 The model and the testbench found these faults in the specification after the
-reviews. Each was fixed in the specification, the model and the RTL, or stays
-open as listed.
+reviews. Each was fixed in the specification, the model and the RTL, was shown
+not to occur, or stays open as listed.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,14 @@ open as listed.
      - A marker that waits for a new segment's threshold can reach the sequencer
        11 cycles after its beat, one more than the arbitration window.
      - minor
-     - None yet. No case has shown a wrong order.
-     - Open.
+     - No change is needed. The threshold is ready 3 to 11 cycles after the
+       segment end, and a later marker of another lane waits for its own, so
+       it leads by at most 9 cycles with the FIFO skew, within the window of
+       10. The specification gives the schedule.
+     - ``make arbitration``: markers forced 9 and 10 cycles apart at the
+       sequencer, the later one by lane time first (the wrong lane wins at
+       11), and the threshold timed over case ``weak_stream0``, where it
+       comes 3 to 11 cycles after the segment end.
 
 The first synthesis also answered R10 and R12. The window is 8 lags, the value
 nearest the planned size, and the placed lane columns and the centre hold 58.8
