@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck function ci clean
+.PHONY: FORCE synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -340,7 +340,7 @@ scan-shift-placed:
 # Sign-off: every result from the RTL to the GDS and the views, the whole run
 # of the sign-off command, and the project's own checks. Each step is run,
 # and the last line counts them.
-SIGNOFF_STEPS = signoff-run scan-shift xcheck pulse-netlist capture check-clocks check-cells
+SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse-netlist capture check-clocks check-cells
 
 # The run records its main figures in runs/signoff.csv, which is committed
 # with the results that it describes.
@@ -381,11 +381,14 @@ pulse-netlist:
 xcheck:
 	BUILD_DIR=build/tests tests/run_xcheck.sh
 
+arbitration:
+	BUILD_DIR=build/tests tests/run_arbitration.sh
+
 function:
 	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Everything CI runs: each step is run, and the last line counts them
-CI_STEPS = model-test pulse xcheck function ci-flow
+CI_STEPS = model-test pulse xcheck arbitration function ci-flow
 
 ci:
 	@start=$$(date +%s); passed=0; failed=0; \
