@@ -30,7 +30,42 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
-# Their supply pins run across them on M4 and meet the core's M5 straps.
-define_pdn_grid -name register_files -macro -cells {fakeregfile_.*} -voltage_domains CORE \
-    -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid register_files -layers {M4 M5}
+# Their supply pins run across them on M4. M5 straps over the body of each
+# file meet every rail and the core's M6 straps. They stay 2 um clear of the
+# pin edge, where the router takes the pins up to M5, so the files get one
+# grid for each side that their pins face.
+set strap_width 0.216
+set strap_pitch 1.056
+set pin_clearance 2.0
+set back_clearance 0.6
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set groups [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match fakeregfile_* [$master getName]]} continue
+    lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? "west" : "east"}]
+    set width [expr {double([$master getWidth]) / $unit}]
+    dict lappend groups [list [$master getName] $side $width] [$inst getName]
+}
+
+# Straps and cuts
+# The files are black boxes in the GDS, so the deck checks each cut against
+# the via's own M4 alone. One bar of 8 cuts keeps 36 nm of it on a rail, and
+# a second bar would leave 7 nm, under the 11 nm rule. Three bars to M6 keep
+# M5 beside them where a strap ends at an M6 strap, and the small default
+# cuts stay out where a strap ends under part of one. The grids take no
+# halo, so the core's M5 straps still reach the rows beside the files.
+dict for {group instances} $groups {
+    lassign $group name side width
+    set pair [expr {$strap_pitch / 2.0 + $strap_width}]
+    set straps [expr {int(floor(($width - $pin_clearance - $back_clearance - $pair) / $strap_pitch)) + 1}]
+    set span [expr {($straps - 1) * $strap_pitch + $pair}]
+    set offset [expr {$side eq "west" ? $pin_clearance : $width - $pin_clearance - $span}]
+    define_pdn_grid -name ${name}_$side -macro -instances $instances -voltage_domains CORE
+    add_pdn_stripe -grid ${name}_$side -layer M5 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
+        -pitch $strap_pitch -offset $offset -number_of_straps $straps -snap_to_grid
+    add_pdn_connect -grid ${name}_$side -layers {M4 M5} -max_rows 1
+    add_pdn_connect -grid ${name}_$side -layers {M5 M6} -max_columns 3 -dont_use_vias {^VIA56}
+}
