@@ -126,3 +126,13 @@ also the rules of the kit's deck that failed.
      - 
      - 
      - ``first_routed_pass.rst``
+   * - M5 straps over the register files
+     - ``ee14e41``
+     - sign-off (ir, routing and drc only)
+     - ``clk_core`` +9.0, ``clk_smp`` +180.6 (global route)
+     - +5.5 (global route)
+     - 1 edge, 1 track over
+     - 0 router markers
+     - 120,425
+     - 
+     - ``register_file_grid.rst``
