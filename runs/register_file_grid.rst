@@ -90,8 +90,8 @@ cuts, and the deck sees no other M4 there, because the files are black boxes
 in the GDS.
 
 The first try kept only 1.1 um clear of the pin edge, and the router left
-three markers at one 128x64 file, where a via on a data pin reached the file's
-supply rail:
+three markers at one 128x64 file, where the wire on a data pin came too close
+to the file's supply rail:
 
 .. code-block:: text
 
