@@ -126,6 +126,7 @@ also the rules of the kit's deck that failed.
      - 
      - 
      - ``first_routed_pass.rst``
+<<<<<<< HEAD
    * - ``res_tready`` registered at the port
      - ``60e1f63``
      - sign-off (slack, electrical and routing only)
@@ -136,3 +137,15 @@ also the rules of the kit's deck that failed.
      - 121,012 (without taps and fill)
      - 20,798
      - ``result_ready_register.rst``
+=======
+   * - M5 straps over the register files
+     - ``ee14e41``
+     - sign-off (ir, routing and drc only)
+     - ``clk_core`` +9.0, ``clk_smp`` +180.6 (global route)
+     - +5.5 (global route)
+     - 1 edge, 1 track over
+     - 0 router markers
+     - 120,425
+     - 
+     - ``register_file_grid.rst``
+>>>>>>> ir2
