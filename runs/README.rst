@@ -126,7 +126,6 @@ also the rules of the kit's deck that failed.
      - 
      - 
      - ``first_routed_pass.rst``
-<<<<<<< HEAD
    * - ``res_tready`` registered at the port
      - ``60e1f63``
      - sign-off (slack, electrical and routing only)
@@ -137,7 +136,6 @@ also the rules of the kit's deck that failed.
      - 121,012 (without taps and fill)
      - 20,798
      - ``result_ready_register.rst``
-=======
    * - M5 straps over the register files
      - ``ee14e41``
      - sign-off (ir, routing and drc only)
@@ -148,4 +146,3 @@ also the rules of the kit's deck that failed.
      - 120,425
      - 
      - ``register_file_grid.rst``
->>>>>>> ir2
