@@ -276,9 +276,10 @@ build/capture/mask_list.txt: $(STAMPS)/capture-mask
 capture: build/capture/mask_list.txt
 	NETLIST=build/final/meadowlark_sync.v BUILD_DIR=build/tests tests/run_capture.sh
 
-# Skew, insertion and the register files' clock lead, in the functional and
-# capture modes at both corners, and the SLVT share of the final layout with
-# the starting utilization of the floorplan
+# Skew, insertion and the register files' clock lead and hold cells, in the
+# functional and capture modes at both corners, the scan enable and scan mode
+# trees at the slow corner, and the SLVT share of the final layout with the
+# starting utilization of the floorplan
 
 check-clocks: build/final/meadowlark_sync.gds
 	$(OPENROAD_SCRIPT) scripts/check_clocks.tcl > build/final/check_clocks.log 2>&1; status=$$?; \

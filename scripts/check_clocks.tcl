@@ -1,4 +1,4 @@
-# Skew, insertion delay and register file clock lead of the final layout
+# Skew, insertion delay, register file clock lead and scan trees of the final layout
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -13,7 +13,8 @@ set modes [setting CLOCK_MODES {func capture}]
 set work [setting CLOCK_WORK build/final/clocks]
 set skew_limit [setting SKEW_LIMIT 80]
 set insertion_limit [setting INSERTION_LIMIT 350]
-set lead_limit [setting LEAD_LIMIT 35]
+set capture_cycles [setting CAPTURE_CYCLES 3]
+set shift_settle [setting SHIFT_SETTLE 10000]
 set corners {slow fast}
 set clocks {clk_smp clk_core pclk}
 
@@ -35,6 +36,79 @@ proc library_files {corner} {
 
 proc spef_of {corner} {
     return [setting LAYOUT_SPEF_[string toupper $corner] $::layout_spef]
+}
+
+# Hold cells: the repair's hold buffers by name, and any cell of the kit's
+# hold buffer family
+proc is_hold_cell {cell} {
+    expr {[regexp {^hold[0-9]+$} [get_full_name $cell]] || [string match HB* [get_property $cell ref_name]]}
+}
+
+# Hold cells between a register file's data inputs and the registers that
+# drive them
+proc register_file_hold_cells {inst_name} {
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {rclk wclk}} { lappend inputs $pin }
+    }
+    set count 0
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        if {[is_hold_cell $cell]} { incr count }
+    }
+    return $count
+}
+
+# Pins that a port's buffer tree reaches, past buffers and inverters
+proc tree_sinks {port} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set sinks {}
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+                }
+            } else {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Largest late arrival over rise and fall that a clock's edge launched, or
+# empty where none. The arrival property is not used, because it also counts
+# the unclocked arrivals of every other input.
+proc late_arrival {pin corner clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+    set values {}
+    foreach line [split $text "\n"] {
+        if {![string match "($clock ^)*" [string trim $line]]} continue
+        foreach {match late} [regexp -all -inline {[rf] -?[0-9.]+:(-?[0-9.]+)} $line] { lappend values $late }
+    }
+    if {![llength $values]} { return {} }
+    tcl::mathfunc::max {*}$values
+}
+
+# Worst setup slack from a port to the registers of one clock, with the
+# port's change launched at a given time after that clock's edge
+proc port_slack {port clock launch cycles} {
+    set_input_delay $launch -clock $clock [get_ports $port]
+    set_multicycle_path -setup $cycles -from [get_ports $port]
+    with_output_to_variable text [list report_checks -from [get_ports $port] -to [get_clocks $clock] -path_delay max -format end -digits 1]
+    unset_input_delay -clock $clock [get_ports $port]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin required arrival slack]} {
+            return [list $slack $pin]
+        }
+    }
+    return {}
 }
 
 # Session of one mode and corner
@@ -148,7 +222,124 @@ if {[info exists ::env(CLOCK_SESSION)]} {
             lappend problems "register file $name has no lead in $mode at $corner"
             continue
         }
-        dict set figures file $name [dict create drivers [llength $drivers] mid [lindex $lead 0] derated [lindex $lead 1]]
+        if {[catch {register_file_hold_cells $name} hold]} {
+            lappend problems "hold cells into register file $name cannot be counted: $hold"
+            continue
+        }
+        dict set figures file $name [dict create drivers [llength $drivers] mid [lindex $lead 0] derated [lindex $lead 1] hold $hold]
+    }
+
+    # Scan enable and scan mode trees
+    # Case analysis holds both pins in every mode, so the timer never sees
+    # their trees. It is set aside here, after the figures above, and each pin
+    # is timed alone, in the capture mode at the slow corner.
+    if {$mode eq "capture" && $corner eq "slow"} {
+        set domains {}
+        foreach clock $clocks {
+            foreach cell [all_registers -cells -edge_triggered -clock [get_clocks $clock]] {
+                dict set domains [get_full_name $cell] $clock
+            }
+        }
+        set periods {}
+        foreach clock {clk_smp clk_core pclk scan_clk} {
+            dict set periods $clock [get_property [get_clocks $clock] period]
+        }
+
+        # Latest clock at each synchronizer's first stage
+        set launches {}
+        foreach port {scan_en scan_mode} {
+            foreach clock {clk_smp clk_core} controller {u_smp_clock u_core_clock} {
+                set pin [get_pins -quiet $controller.u_${port}_sync.stage1*/CLK]
+                set arrival [expr {[llength $pin] == 1 ? [clock_arrival $pin $corner $clock] : {}}]
+                if {![llength $arrival]} {
+                    lappend problems "no $clock arrival at the $port synchronizer of $controller"
+                    continue
+                }
+                dict set launches $port $clock [lindex $arrival 1]
+            }
+        }
+
+        unset_case_analysis [get_ports {scan_mode scan_en}]
+
+        # Outputs are left out, because no controller pulses them.
+        set_false_path -from [get_ports {scan_mode scan_en}] -to [all_outputs]
+        set scan {}
+        foreach port {scan_en scan_mode} {
+            set_input_delay 0 -clock scan_clk [get_ports $port]
+            set largest {}
+            set counts {}
+            set reached 0
+            foreach pin [tree_sinks $port] {
+                incr reached
+                set arrival [late_arrival $pin $corner scan_clk]
+                if {$arrival eq ""} {
+                    lappend problems "$port has no arrival at [get_full_name $pin]"
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set inst [get_full_name $cell]
+                if {[regexp {^(u_smp_clock|u_core_clock|u_pclk_mux)\.} $inst]} continue
+                if {[get_property $pin lib_pin_name] eq "SE" && [string match SDF* [get_property $cell ref_name]]} {
+                    set kind "SE [expr {[dict exists $domains $inst] ? [dict get $domains $inst] : {unclocked}}]"
+                } else {
+                    set kind logic
+                }
+                dict incr counts $kind
+                if {![dict exists $largest $kind] || $arrival > [lindex [dict get $largest $kind] 0]} {
+                    dict set largest $kind [list $arrival [get_full_name $pin]]
+                }
+            }
+            if {!$reached} { lappend problems "the tree of $port reaches no pin" }
+
+            # Controller inputs: the synchronizer and the multiplexer select
+            foreach controller {u_smp_clock u_core_clock u_pclk_mux} {
+                set pins [get_pins -quiet [list $controller.u_mux.u_cell/A2 $controller.u_mux.u_cell/B2 \
+                    $controller.u_cell/A2 $controller.u_cell/B2 $controller.u_${port}_sync.stage1*/D]]
+                set expected [expr {$controller eq "u_pclk_mux" ? 2 : 3}]
+                if {[llength $pins] != $expected} {
+                    lappend problems "$controller has [llength $pins] of its $expected $port input pins"
+                    continue
+                }
+                foreach pin $pins {
+                    set arrival [late_arrival $pin $corner scan_clk]
+                    if {$arrival eq ""} {
+                        lappend problems "$port has no arrival at [get_full_name $pin]"
+                        continue
+                    }
+                    set kind "controller $controller"
+                    dict incr counts $kind
+                    if {![dict exists $largest $kind] || $arrival > [lindex [dict get $largest $kind] 0]} {
+                        dict set largest $kind [list $arrival [get_full_name $pin]]
+                    }
+                }
+            }
+            unset_input_delay -clock scan_clk [get_ports $port]
+
+            # Timed checks
+            # A change caught just after the synchronizer's clock gives the
+            # first pulse the capture cycles later, and the tester's first
+            # shift or pclk edge comes the settling time after the change.
+            set slacks {}
+            set checks {}
+            foreach clock {clk_core clk_smp} {
+                if {[dict exists $launches $port $clock]} {
+                    lappend checks $clock [dict get $launches $port $clock] $capture_cycles
+                }
+            }
+            foreach clock {scan_clk pclk} {
+                lappend checks $clock [expr {[dict get $periods $clock] - $shift_settle}] 1
+            }
+            foreach {clock launch cycles} $checks {
+                set slack [port_slack $port $clock $launch $cycles]
+                if {![llength $slack]} {
+                    lappend problems "no timed path from $port to the $clock registers"
+                    continue
+                }
+                dict set slacks $clock [list {*}$slack $launch $cycles]
+            }
+            dict set scan $port [dict create reached $reached largest $largest counts $counts slacks $slacks]
+        }
+        dict set figures scan [dict create ports $scan periods $periods]
     }
 
     set handle [open $figures_file w]
@@ -232,9 +423,10 @@ foreach mode $modes {
 }
 
 # Lead table
-puts "\nRegister file clock lead over the registers that drive its inputs (ps)."
-puts "Mid: earliest driver less the file's later clock pin, both at mid arrival. Derated: early driver, late file.\n"
-puts [format "%-8s %-40s %7s %9s %9s %9s %9s" mode "register file" drivers "mid slow" "der slow" "mid fast" "der fast"]
+puts "\nRegister file clock lead over the registers that drive its inputs (ps), reported and not held."
+puts "Mid: earliest driver less the file's later clock pin, both at mid arrival. Derated: early driver, late file."
+puts "Hold cells: the repair's hold buffers and the kit's hold cells between the file's data inputs and their registers.\n"
+puts [format "%-8s %-40s %7s %9s %9s %9s %9s %10s" mode "register file" drivers "mid slow" "der slow" "mid fast" "der fast" "hold cells"]
 foreach mode $modes {
     set names {}
     foreach corner $corners {
@@ -242,23 +434,80 @@ foreach mode $modes {
     }
     foreach name [lsort -unique $names] {
         set count "-"
+        set hold "-"
         set cells ""
         foreach corner $corners {
             if {[dict exists $results $mode $corner file $name]} {
                 set lead [dict get $results $mode $corner file $name]
                 set count [dict get $lead drivers]
+                set hold [dict get $lead hold]
                 append cells [format " %9.1f %9.1f" [dict get $lead mid] [dict get $lead derated]]
             } else {
                 append cells [format " %9s %9s" - -]
             }
         }
-        puts [format "%-8s %-40s %7s%s" $mode $name $count $cells]
+        puts [format "%-8s %-40s %7s%s %10s" $mode $name $count $cells $hold]
+    }
+}
+
+# Scan trees
+# A fall of scan_en or scan_mode caught just after a synchronizer's clock
+# gives the controller's first pulse the capture cycles later. The tester
+# gives the settling time after a change of scan_en before the next edge of
+# scan_clk or pclk, which is the longer wait for scan_mode.
+set scan {}
+if {[dict exists $results capture slow scan]} {
+    set scan [dict get $results capture slow scan]
+} else {
+    lappend problems "no figures of the scan trees, which the capture session at slow measures"
+}
+set allowed {}
+if {[llength $scan]} {
+    set periods [dict get $scan periods]
+    set capture_smp [expr {$capture_cycles * [dict get $periods clk_smp]}]
+    set capture_core [expr {$capture_cycles * [dict get $periods clk_core]}]
+    set allowed [dict create \
+        "SE clk_core" [expr {min($capture_core, $shift_settle)}] \
+        "SE clk_smp" [expr {min($capture_smp, $shift_settle)}] \
+        "SE pclk" $shift_settle \
+        "controller u_core_clock" [expr {min($capture_core, $shift_settle)}] \
+        "controller u_smp_clock" [expr {min($capture_smp, $shift_settle)}] \
+        "controller u_pclk_mux" $shift_settle]
+
+    puts "\nScan enable and scan mode trees at slow, with their case analysis set aside (ps)."
+    puts "Delay: largest late arrival from the pin. Allowed: the earlier of the controller's first capture pulse,"
+    puts [format "%d cycles after the fall (%.1f for clk_core, %.1f for clk_smp), and the tester's %.1f before a shift or pclk edge." \
+        $capture_cycles $capture_core $capture_smp $shift_settle]
+    puts "Other logic has no limit of its own: it feeds the controllers' pins, or registers that the timed checks cover.\n"
+    puts [format "%-10s %8s  %-26s %7s %9s %9s  %s" pin reached to pins delay allowed "at"]
+    foreach port {scan_en scan_mode} {
+        if {![dict exists $scan ports $port]} continue
+        set figures [dict get $scan ports $port]
+        set reached [dict get $figures reached]
+        dict for {kind largest} [dict get $figures largest] {
+            set limit [expr {[dict exists $allowed $kind] ? [format %.1f [dict get $allowed $kind]] : "-"}]
+            puts [format "%-10s %8s  %-26s %7d %9.1f %9s  %s" $port $reached $kind \
+                [dict get $figures counts $kind] [lindex $largest 0] $limit [lindex $largest 1]]
+            set reached ""
+        }
+    }
+
+    puts "\nTimed checks of the same trees: setup at the registers of each clock, with the change launched after the"
+    puts "clock's edge (the latest clock at the synchronizer, or the period less the tester's time) and its cycles.\n"
+    puts [format "%-10s %-9s %8s %6s %9s  %s" pin registers launch cycles slack endpoint]
+    foreach port {scan_en scan_mode} {
+        if {![dict exists $scan ports $port]} continue
+        dict for {clock row} [dict get $scan ports $port slacks] {
+            lassign $row slack pin launch cycles
+            puts [format "%-10s %-9s %8.1f %6d %9.1f  %s" $port $clock $launch $cycles $slack $pin]
+        }
     }
 }
 
 # Judgement
-# Skew is held at both corners, insertion at the slow one and the lead at
-# the fast one, all at mid arrival. pclk has no insertion limit.
+# Skew is held at both corners and insertion at the slow one, both at mid
+# arrival. pclk has no insertion limit. The register file lead is reported
+# only, because the sign-off hold check covers every file input.
 set checks 0
 set misses {}
 foreach mode $modes {
@@ -279,16 +528,38 @@ foreach mode $modes {
                 if {$most > $insertion_limit} { lappend misses [format "insertion of %s in %s at %s is %.1f ps, over %s" $clock $mode $corner $most $insertion_limit] }
             }
         }
-        if {$corner ne "fast"} continue
-        if {![dict exists $results $mode $corner file]} {
-            incr checks
-            lappend misses "no register file leads in $mode at $corner"
-            continue
+        if {![dict exists $results $mode $corner file]} { lappend problems "no register file leads in $mode at $corner" }
+    }
+}
+
+# Scan trees: each expected figure is read and under its allowed time
+set expected {scan_en {{SE clk_core} {SE clk_smp} {SE pclk} {controller u_core_clock} {controller u_smp_clock} {controller u_pclk_mux}}
+    scan_mode {{controller u_core_clock} {controller u_smp_clock} {controller u_pclk_mux}}}
+if {[llength $scan]} {
+    dict for {port kinds} $expected {
+        foreach kind $kinds {
+            if {![dict exists $scan ports $port largest $kind]} { lappend problems "no delay from $port to $kind" }
         }
-        dict for {name lead} [dict get $results $mode $corner file] {
+        foreach clock {clk_core clk_smp scan_clk pclk} {
+            if {![dict exists $scan ports $port slacks $clock]} { lappend problems "no timed check from $port to the $clock registers" }
+        }
+        if {![dict exists $scan ports $port]} continue
+        dict for {kind largest} [dict get $scan ports $port largest] {
+            if {[string match "SE unclocked" $kind]} {
+                incr checks
+                lappend misses "[dict get $scan ports $port counts $kind] scan flops that $port reaches have no clock in capture"
+                continue
+            }
+            if {![dict exists $allowed $kind]} continue
             incr checks
-            set mid [dict get $lead mid]
-            if {$mid < $lead_limit} { lappend misses [format "lead of %s in %s at %s is %.1f ps, under %s" $name $mode $corner $mid $lead_limit] }
+            set delay [lindex $largest 0]
+            set limit [dict get $allowed $kind]
+            if {$delay >= $limit} { lappend misses [format "%s reaches %s after %.1f ps, not within %.1f" $port [lindex $largest 1] $delay $limit] }
+        }
+        dict for {clock row} [dict get $scan ports $port slacks] {
+            incr checks
+            lassign $row slack pin
+            if {$slack < 0} { lappend misses [format "%s to the %s registers misses by %.1f ps at %s" $port $clock [expr {-$slack}] $pin] }
         }
     }
 }
@@ -297,7 +568,7 @@ puts ""
 foreach problem [lrange $problems 0 19] { puts "     cannot read a figure: $problem" }
 if {[llength $problems] > 20} { puts "     ... and [expr {[llength $problems] - 20}] more figures unread" }
 foreach miss $misses { puts "     $miss" }
-set summary "skew $skew_limit ps, insertion $insertion_limit ps at slow, register file lead $lead_limit ps at fast"
+set summary "skew $skew_limit ps, insertion $insertion_limit ps at slow, scan trees within $capture_cycles cycles and $shift_settle ps"
 if {[llength $problems] || [llength $misses] || $checks == 0} {
     puts "FAIL clocks ($summary): [llength $misses] of $checks checks missed, [llength $problems] figures unread"
     exit 1
