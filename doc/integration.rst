@@ -51,6 +51,9 @@ to give whole pulses:
   each fast clock after any change of ``scan_mode``.
 * Keep ``pclk`` low around every change of ``scan_mode`` and ``scan_en``, and give
   it a fixed number of pulses in capture. ``pclk`` has no gate of its own.
+* After each change of ``scan_en``, wait the settling time that the interface
+  description gives under test modes before the next edge of ``scan_clk`` or
+  ``pclk``.
 * In capture, each fall of ``scan_en`` gives exactly two pulses of ``clk_smp``
   and two of ``clk_core``, at unrelated phases.
 

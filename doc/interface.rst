@@ -391,3 +391,10 @@ clock after any change of ``scan_mode`` before changing ``scan_en``, and keep
 ``pclk`` low around every change of ``scan_mode`` and ``scan_en``, giving it a
 fixed number of pulses in capture. Resets are taken straight from the ports
 while ``scan_mode`` is 1.
+
+After each change of ``scan_en`` the tester must wait at least 10 ns, one
+``scan_clk`` period, before the next rising edge of ``scan_clk`` or ``pclk``.
+``scan_en`` reaches every flop of the block through one buffer tree, and the
+wait gives that tree the whole cycle that a chain's data gets from one flop to
+the next in shift mode. It costs at most one ``scan_clk`` cycle at each end of
+a load, because ``scan_clk`` is held low around the change anyway.

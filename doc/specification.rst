@@ -659,6 +659,26 @@ two cycles of the running clock, and its pulse counter is cleared while
 ``scan_mode`` is low. ``pclk`` has only a clock multiplexer (``u_pclk_mux``) with
 the same select.
 
+The first capture pulse comes on the third clock edge after the one that first
+sees ``scan_en`` low. Call that edge 0. The synchronizer's second stage takes
+the low value at edge 1, so the fall is detected from edge 1, the gate enable
+register is set at edge 2 and the gate passes edges 3 and 4. A fall that
+reaches the synchronizer just inside its setup time before edge 0 gives the
+least delay to the first pulse, three cycles (3000 ps for ``clk_core`` and
+3409.2 ps for ``clk_smp``). A fall just after an edge waits almost one cycle
+more. A fall of ``scan_mode`` takes the same count, because its synchronized
+value sets the gate enable register at edge 2 in the same way.
+
+Static timing holds ``scan_en`` and ``scan_mode`` constant in every mode, so
+their trees are checked apart, at SS with the case analysis set aside. A fall
+must reach every pin of the tree within three cycles of the domain that the pin
+serves, and a change of ``scan_mode`` must pass the reset bypass to every
+register within the same time. A rise of ``scan_en`` has the tester's settling
+time from the interface description before the first shift edge, and the
+``pclk`` registers have the same time after either change. The clock
+report launches each fall at the latest clock of the controller's
+synchronizer, and counts the registers' clock arrival, setup and uncertainty.
+
 Every other register has a synchronous reset from its domain's reset
 synchronizer, because ASAP7's scan flop has no asynchronous reset. A reset
 synchronizer is a two-flop synchronizer of the reset pin. While ``scan_mode`` is 1
@@ -750,8 +770,12 @@ LVT buffers with its skew bounded to 50 ps, and its wires are priced at M5. The
 register files come off the clock nets while the tree is built and are then
 hung on the register tree, each through a buffer beside its clock pins, at the
 lowest tap that gives a lead of 40 ps over its driving registers at the fast
-corner, and never on the tree's root net. The lead of 35 ps or more at FF lets
-the files' 50 ps input hold be met mostly by skew. The limits are:
+corner, and never on the tree's root net. Where no tap below the root gives
+that lead, the files' 50 ps input hold at FF rests on the data path and on the
+hold cells that the repair adds, so the lead is reported and not held. The
+clock report gives each file's lead at SS and FF and the hold cells between its
+data inputs and their registers, and the sign-off hold check at SS and FF
+covers every file input. The limits are:
 
 .. list-table::
    :header-rows: 1
@@ -765,9 +789,9 @@ the files' 50 ps input hold be met mostly by skew. The limits are:
    * - Insertion delay, pin to flop through the controller
      - 350 ps at SS
      - the same registers, functional and capture modes
-   * - Register file clock lead
-     - 35 ps or more at FF
-     - each file against the earliest register that drives its inputs
+   * - Scan enable and scan mode trees
+     - three cycles after a fall, the tester's settling time after a rise
+     - every pin that each tree reaches, at SS
 
 Units
 -----
