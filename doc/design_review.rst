@@ -103,11 +103,12 @@ First review
      - A 40 ps macro clock lead at SS fell to 22 ps at FF and missed the macros'
        50 ps hold by 2 ps on up to 2,100 pins.
      - serious
-     - The lead is sized at FF (at least 35 ps there), the skew report shows it,
-       and remaining hold cells are in the size budget.
-     - Hold at FF in every mode in the sign-off run (met), and
-       ``make check-clocks``, in which 7 of 16 files still lead by 18.7 to
-       33.8 ps at FF, so their hold is met by hold cells (open).
+     - The files hang at the lowest tap that gives a 40 ps lead at FF. Where
+       none does, the lead is reported and not held, beside the hold cells on
+       the file's inputs.
+     - Hold at SS and FF on every file input in the sign-off run (met), and
+       ``make check-clocks``, in which 7 of 16 files lead by 18.7 to 33.8 ps
+       at FF with one hold cell on all file inputs (``45560b9``).
    * - R12
      - Four 75 um lane columns left 3 um for the centre logic.
      - minor
