@@ -378,6 +378,52 @@ cycle.
        domain stops. ``pready`` is low during the reset. A packet already handed
        to the result stream is finished.
 
+A reset in mid-traffic acts at the third edge of its clock that sees the pin
+low. The first two edges carry the pin through the synchronizer and the third
+clears the registers. This is the reset latency. At power-up the clock
+controllers of ``clk_smp`` and ``clk_core`` add three edges to it, because their
+own registers have no reset and may start with the clock gate closed. Their
+``scan_mode`` synchronizer gives 0 from the second edge, the gate enable is set
+at the third, and the gate passes every edge from the fourth on. The power-up
+reset latency is therefore six edges, counted from the first edge of the clock,
+with the pin low and ``scan_mode`` and ``scan_en`` at 0 from power-up. ``pclk``
+passes only a clock multiplexer, so ``presetn`` has no power-up addition. Both
+latencies lie within the minimum reset length, so the release does not change.
+
+The table gives, for each output, the edge of its clock from which it holds its
+reset value. Edges are counted from the first one that sees the reset pin low.
+The sample domain has no outputs, and its registers follow the same two
+latencies in ``clk_smp`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Reset value
+     - Reset in mid-traffic
+     - Reset at power-up
+   * - ``res_tvalid``, ``res_tlast``
+     - ``clk_core``
+     - 0
+     - third edge
+     - sixth edge
+   * - ``res_tdata``
+     - ``clk_core``
+     - none, read only while ``res_tvalid`` is high
+     -
+     -
+   * - ``pready``
+     - ``pclk``
+     - 0
+     - at once, gated by the pin
+     - at once, gated by the pin
+   * - ``prdata``, ``pslverr``
+     - ``pclk``
+     - none, read only while ``pready`` is high
+     - registers behind them from the third edge
+     - registers behind them from the third edge
+
 Test modes
 ----------
 
