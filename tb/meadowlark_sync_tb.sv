@@ -14,6 +14,11 @@ module meadowlark_sync_tb;
   // edge of a reset on.
   localparam int RESET_LATENCY = 3;
 
+  // At power-up a clock controller can keep its gate closed for the three edges
+  // that its own registers take to settle, so the core outputs are judged from
+  // the sixth edge of the first reset on
+  localparam int POWER_UP_RESET_LATENCY = 6;
+
   // A domain leaves reset at the second edge of its clock that sees its pin high
   localparam int RELEASE_EDGES = 2;
 
@@ -276,7 +281,6 @@ module meadowlark_sync_tb;
   // presetn a given number of cycles before its setup phase.
   bit apb_busy = 1'b0;
   bit apb_open = 1'b0;
-  int apb_reset_edges = 0;
   int apb_release_edges = 0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -389,15 +393,16 @@ module meadowlark_sync_tb;
       fail($sformatf("ID reads %08h in the first access after a reset", data));
   endtask
 
+  // pready low from the fall of presetn on. The bench drops presetn at a falling
+  // edge of pclk, so this is judged at the rising edges to avoid a race.
   always @(posedge pclk) begin
-    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    if (presetn === 1'b0 && pready !== 1'b0)
+      fail($sformatf("pready %b during presetn", pready));
     apb_release_edges = presetn ? apb_release_edges + 1 : 0;
   end
 
-  // pready low in reset and up to the release edge
+  // pready low up to the release edge
   always @(negedge pclk) begin
-    if (presetn === 1'b0 && apb_reset_edges >= RESET_LATENCY && pready !== 1'b0)
-      fail($sformatf("pready %b during presetn", pready));
     if (presetn === 1'b1 && apb_release_edges < RELEASE_EDGES && pready !== 1'b0)
       fail($sformatf("pready %b at release edge %0d of presetn", pready, apb_release_edges + 1));
   end
@@ -673,6 +678,7 @@ module meadowlark_sync_tb;
   // res_tready itself.
   int core_reset_edges = 0;
   int core_release_edges = 0;
+  bit core_power_up = 1'b1;
   bit ready_pattern = 1'b0;
   bit hold_ready_low = 1'b0;
   bit hold_second_beat = 1'b0;
@@ -689,6 +695,7 @@ module meadowlark_sync_tb;
     if (core_rst_n) begin
       core_reset_edges = 0;
       core_release_edges++;
+      core_power_up = 1'b0;
     end else begin
       core_reset_edges++;
       core_release_edges = 0;
@@ -707,8 +714,12 @@ module meadowlark_sync_tb;
   endfunction
 
   always @(negedge clk_core iff watching_results) begin
-    if (core_reset_edges >= RESET_LATENCY && res_tvalid !== 1'b0)
-      fail("res_tvalid not low during core_rst_n");
+    if (core_reset_edges >= (core_power_up ? POWER_UP_RESET_LATENCY : RESET_LATENCY)) begin
+      if (res_tvalid !== 1'b0)
+        fail("res_tvalid not low during core_rst_n");
+      if (res_tlast !== 1'b0)
+        fail("res_tlast not low during core_rst_n");
+    end
     if (core_rst_n && core_release_edges <= 8 && res_tvalid !== 1'b0)
       fail("res_tvalid high right after core_rst_n");
 
