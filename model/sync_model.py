@@ -247,12 +247,14 @@ class Model:
                     rise = beat + math.ceil(length * BEATS_PER_CORE_CYCLE)
                     cuts.append((beat, self.run_start(run_start, rise - CORE_FIRST_WORD_BEATS)))
             begin = self.run_start(run_start, first) if run_start in enabled else first
+            after_core_reset = False
             for beat, restart in sorted(cuts):
                 if begin < beat:
-                    lane_runs.append((run_start, begin, beat, False))
+                    lane_runs.append((run_start, begin, beat, after_core_reset))
                 begin = restart
+                after_core_reset = True
             if begin < run_end:
-                lane_runs.append((run_start, begin, run_end, bool(cuts)))
+                lane_runs.append((run_start, begin, run_end, after_core_reset))
         return sample_runs, lane_runs
 
     @staticmethod
