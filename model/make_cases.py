@@ -341,6 +341,17 @@ def cases():
     found.append(Case("drop_rule", starts[-1] + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(start, [(0, 0.0), (96, -3.0)], 3500) for start in starts],
                       ready_low=(starts[0], starts[1] + spacing // 2), seed=24))
+
+    # Preambles close together, for the result stream under a changing res_tready.
+    # The short hold-off ends inside each preamble's CEF, where no lane arms.
+    train = []
+    line = 100
+    for index in range(8):
+        streams = [(0, 0.0), (96, -3.0 * (index % 3))] if index % 2 == 0 else [(0, 0.0), None]
+        train.append(Packet(line, streams, 150))
+        line += PREAMBLE_SAMPLES // 2 + 200
+    found.append(Case("packet_train", line + 100, train, config=replace(CASE_CONFIG, holdoff=512),
+                      seed=25))
     return found
 
 

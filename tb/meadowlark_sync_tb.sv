@@ -667,6 +667,33 @@ module meadowlark_sync_tb;
     end
   endtask
 
+  // Ready patterns of the result-stream stretches. The seeded pattern has its own
+  // generator, so a run repeats whatever seeds the simulator's $urandom.
+  localparam int READY_HIGH = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_SEEDED = 2;
+  localparam logic [31:0] READY_SEED = 32'h5EED_0001;
+  int ready_mode = READY_HIGH;
+  bit ready_level = 1'b0;
+  logic [31:0] ready_random = READY_SEED;
+  int ready_low_left = 0;
+
+  // About half the cycles high, and one cycle in 32 starts 2 to 17 low cycles
+  function automatic bit seeded_ready();
+    ready_random ^= ready_random << 13;
+    ready_random ^= ready_random >> 17;
+    ready_random ^= ready_random << 5;
+    if (ready_low_left > 0) begin
+      ready_low_left--;
+      return 1'b0;
+    end
+    if (ready_random[31:27] == 5'd0) begin
+      ready_low_left = 1 + int'(ready_random[3:0]);
+      return 1'b0;
+    end
+    return ready_random[16];
+  endfunction
+
   // Result stream. Outputs are judged at the falling edge of clk_core, where the
   // beat of the last rising edge stands, and res_tready is set there for the
   // next rising edge. A test of the test modes stops this watch and drives
@@ -700,6 +727,12 @@ module meadowlark_sync_tb;
       return 1'b0;
     if (hold_second_beat && second_beat)
       return 1'b0;
+    if (ready_mode == READY_TOGGLE) begin
+      ready_level = !ready_level;
+      return ready_level;
+    end
+    if (ready_mode == READY_SEEDED)
+      return seeded_ready();
     if (!ready_pattern)
       return 1'b1;
     ready_state = {ready_state[14:0], ready_state[15] ^ ready_state[13] ^ ready_state[12] ^ ready_state[10]};
@@ -1164,6 +1197,132 @@ module meadowlark_sync_tb;
     finish_case();
   endtask
 
+  // Beat log of the result stream. Every beat taken is compared in order with the
+  // expected packets, beat 0 then beat 1. It is judged a quarter cycle after each
+  // falling edge of clk_core, once res_tready is set for the next rising edge.
+  bit beat_log = 1'b0;
+  logic [63:0] beat_expected [2 * MAX_PACKETS];
+  int beat_count = 0;
+  int beats_taken = 0;
+  int beats_at_first_edge = 0;
+  int beats_after_wait = 0;
+  int longest_wait = 0;
+  bit beat_offered = 1'b0;
+  logic [63:0] offered_data = '0;
+  logic offered_last = 1'b0;
+  int offered_edges = 0;
+  bit first_taken = 1'b0;
+  bit last_taken = 1'b0;
+  logic [63:0] taken_data = '0;
+
+  task automatic start_beat_log();
+    logic [63:0] beat0;
+
+    beat_count = 0;
+    for (int p = 0; p < expected_count; p++) begin
+      if (expected_dropped[p])
+        continue;
+      beat0 = expected_beat0[p];
+      if (has_field($sformatf("packet%0d.port_sequence", p)))
+        beat0[63:56] = 8'(field_number($sformatf("packet%0d.port_sequence", p)));
+      beat_expected[beat_count] = beat0;
+      beat_expected[beat_count + 1] = expected_beat1[p];
+      beat_count += 2;
+    end
+    beats_taken = 0;
+    beats_at_first_edge = 0;
+    beats_after_wait = 0;
+    longest_wait = 0;
+    beat_offered = 1'b0;
+    first_taken = 1'b0;
+    last_taken = 1'b0;
+    beat_log = 1'b1;
+  endtask
+
+  always @(negedge clk_core) begin
+    if (beat_log) begin
+      #(CORE_PERIOD / 4.0);
+
+      // the beat shown since the last rising edge
+      if (beat_offered && (res_tvalid !== 1'b1 || res_tdata !== offered_data || res_tlast !== offered_last))
+        fail($sformatf("beat log: offered beat %016h (last %b) became %016h (valid %b, last %b) before it was taken",
+                       offered_data, offered_last, res_tdata, res_tvalid, res_tlast));
+      if (first_taken && (res_tvalid !== 1'b1 || res_tlast !== 1'b1))
+        fail($sformatf("beat log: no second beat in the cycle after beat 0 was taken (valid %b, last %b)",
+                       res_tvalid, res_tlast));
+      if (last_taken && res_tvalid === 1'b1 && res_tdata === taken_data)
+        fail($sformatf("beat log: beat %016h offered again after it was taken", taken_data));
+      first_taken = 1'b0;
+      last_taken = 1'b0;
+
+      // the handshake of the next rising edge
+      if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+        if (beats_taken >= beat_count)
+          fail($sformatf("beat log: beat %0d (%016h) taken, %0d expected", beats_taken + 1, res_tdata, beat_count));
+        else if (res_tdata !== beat_expected[beats_taken])
+          fail($sformatf("beat log: beat %0d is %016h, expected %016h", beats_taken, res_tdata,
+                         beat_expected[beats_taken]));
+        if (res_tlast !== 1'(beats_taken % 2))
+          fail($sformatf("beat log: res_tlast %b on beat %0d", res_tlast, beats_taken));
+        if (beat_offered)
+          beats_after_wait++;
+        else
+          beats_at_first_edge++;
+        first_taken = beats_taken % 2 == 0;
+        last_taken = beats_taken % 2 == 1;
+        taken_data = res_tdata;
+        beats_taken++;
+        beat_offered = 1'b0;
+      end else if (res_tvalid === 1'b1) begin
+        if (!beat_offered)
+          offered_edges = 0;
+        beat_offered = 1'b1;
+        offered_data = res_tdata;
+        offered_last = res_tlast;
+        offered_edges++;
+        if (offered_edges > longest_wait)
+          longest_wait = offered_edges;
+      end else begin
+        if (res_tvalid !== 1'b0)
+          fail("beat log: res_tvalid unknown");
+        beat_offered = 1'b0;
+      end
+    end
+  end
+
+  // res_tready toggles every cycle, or follows the seeded pattern, over a train of
+  // packets. A toggled beat waits at most one edge.
+  task automatic test_ready_stretch(string name, int mode);
+    string label;
+
+    label = mode == READY_TOGGLE ? "toggled" : "seeded";
+    start_case(name);
+    if (line_count == 0)
+      return;
+    ready_level = 1'b0;
+    ready_random = READY_SEED;
+    ready_low_left = 0;
+    ready_mode = mode;
+    start_beat_log();
+    stream_case();
+    finish_case();
+    beat_log = 1'b0;
+    ready_mode = READY_HIGH;
+
+    $display("%s with res_tready %s: %0d of %0d beats taken, %0d at the first edge, %0d after a wait of up to %0d edges",
+             name, label, beats_taken, beat_count, beats_at_first_edge, beats_after_wait, longest_wait);
+    if (beat_count < 2 * 6)
+      fail($sformatf("%s: %0d beats expected, too few for a stretch", name, beat_count));
+    if (beats_taken != beat_count)
+      fail($sformatf("%s with res_tready %s: %0d beats taken, %0d expected", name, label, beats_taken, beat_count));
+    if (beats_at_first_edge == 0 || beats_after_wait == 0)
+      fail($sformatf("%s with res_tready %s: the beats met only one phase of res_tready", name, label));
+    if (mode == READY_TOGGLE && longest_wait != 1)
+      fail($sformatf("%s with res_tready toggled: a beat waited %0d edges", name, longest_wait));
+    if (mode == READY_SEEDED && longest_wait < 2)
+      fail($sformatf("%s with res_tready seeded: no beat waited more than one edge", name));
+  endtask
+
   // Noise alone never arms a lane and gives no result
   task automatic test_noise_only(string name);
     logic [31:0] status;
@@ -1383,6 +1542,8 @@ module meadowlark_sync_tb;
       end
       "backpressure": begin
         test_backpressure("drop_rule");
+        test_ready_stretch("packet_train", READY_TOGGLE);
+        test_ready_stretch("packet_train", READY_SEEDED);
       end
       "registers": begin
         test_registers();
