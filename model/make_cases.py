@@ -352,6 +352,19 @@ def cases():
         line += PREAMBLE_SAMPLES // 2 + 200
     found.append(Case("packet_train", line + 100, train, config=replace(CASE_CONFIG, holdoff=512),
                       seed=25))
+
+    # A core-domain reset while the first preamble's packet waits with its first
+    # beat, and another while the second one's waits with its second beat. Only
+    # the third preamble's packet is sent. Both resets fall at lag pair 52, as in
+    # reset_core_mid.
+    first = 200
+    spacing = PREAMBLE_SAMPLES // 2 + 900
+    starts = [first + index * spacing for index in range(3)]
+    resets = [{"kind": "core_reset", "beat": mid_segment_line(start + PREAMBLE_SAMPLES // 2 + 200, 52),
+               "length": 20} for start in starts[:2]]
+    found.append(Case("reset_core_waiting", starts[-1] + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(start, [(0, 0.0), (96, -3.0)], 900) for start in starts],
+                      config=replace(CASE_CONFIG, holdoff=1536), disturbances=resets, seed=26))
     return found
 
 

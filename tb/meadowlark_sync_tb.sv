@@ -1323,6 +1323,44 @@ module meadowlark_sync_tb;
       fail($sformatf("%s with res_tready seeded: no beat waited more than one edge", name));
   endtask
 
+  // A core-domain reset while a packet waits on res_tready low, first with its
+  // first beat and then with its second. Each is abandoned, res_tready is high
+  // from the first cycle after the reset, and the packet after the second reset
+  // starts SEQUENCE again.
+  task automatic test_core_reset_waiting(string name);
+    int p;
+
+    start_case(name);
+    if (line_count == 0)
+      return;
+    if (field_or("disturbances", 0) != 2) begin
+      fail({name, " has not two core-domain resets"});
+      return;
+    end
+    hold_ready_low = 1'b1;
+    fork
+      stream_case();
+      for (int d = 0; d < 2; d++) begin
+        wait (core_rst_n === 1'b0);
+        if (res_tvalid !== 1'b1 || res_tlast !== 1'(d) || !waiting || waiting_cycles < 20)
+          fail($sformatf("%s: beat %0d of a packet was not waiting at core reset %0d (valid %b, last %b)", name, d, d,
+                         res_tvalid, res_tlast));
+        p = next_expected;
+        while (p < expected_count && expected_dropped[p])
+          p++;
+        if (p < expected_count)
+          expected_dropped[p] = 1'b1;
+        $display("%s: core-domain reset with beat %0d of packet %0d waiting %0d cycles", name, d, p, waiting_cycles);
+        wait (core_rst_n === 1'b1);
+        hold_ready_low = 1'b0;
+        hold_second_beat = d == 0;
+      end
+    join
+    finish_case();
+    if (received_count != 1)
+      fail($sformatf("%s: %0d packets received after the resets, expected 1", name, received_count));
+  endtask
+
   // Noise alone never arms a lane and gives no result
   task automatic test_noise_only(string name);
     logic [31:0] status;
@@ -1583,6 +1621,7 @@ module meadowlark_sync_tb;
         run_case("reset_core_mid");
         test_core_release("single_stream");
         test_capture("two_streams_0_96");
+        test_core_reset_waiting("reset_core_waiting");
       end
       "shifts": begin
         ready_pattern = 1'b1;
