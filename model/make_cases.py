@@ -365,6 +365,17 @@ def cases():
     found.append(Case("reset_core_waiting", starts[-1] + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(start, [(0, 0.0), (96, -3.0)], 900) for start in starts],
                       config=replace(CASE_CONFIG, holdoff=1536), disturbances=resets, seed=26))
+
+    # Markers set by lanes 1 and 3. One channel is 20 dB down in each preamble, and
+    # the lower MARKER.OWN lets a lane pass the half-height Gb response at C - 33
+    # on its own noise. This seed gives lane 1, then lane 3. MARKER.COARSE is one
+    # above its reset value, so that its lowest bit is set.
+    first = 150
+    second = first + PREAMBLE_SAMPLES // 2 + 900
+    found.append(Case("marker_lanes", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), (96, 0.0)], 900, channel_gain_db=(0.0, -20.0)),
+                       Packet(second, [(0, 0.0), (96, 0.0)], 400, channel_gain_db=(-20.0, 0.0))],
+                      config=replace(CASE_CONFIG, marker_own=128, marker_coarse=129, holdoff=1536), seed=605))
     return found
 
 

@@ -1601,6 +1601,7 @@ module meadowlark_sync_tb;
         ready_pattern = 1'b1;
         run_case("channels_unequal");
         test_offset_limit("single_stream", 20.0);
+        run_case("marker_lanes");
       end
       "noise": begin
         test_noise_only("noise_only");
