@@ -366,6 +366,16 @@ def cases():
                       [Packet(start, [(0, 0.0), (96, -3.0)], 900) for start in starts],
                       config=replace(CASE_CONFIG, holdoff=1536), disturbances=resets, seed=26))
 
+    # A lone stream at lag 120, then at 124, with TWO set and a stream distance of
+    # 10, so that the empty window of the other label opens a segment. The marker
+    # tests there wait for the coarse threshold, which a peak this late in the
+    # segment leaves still busy, while that window closes.
+    first = 316
+    second = 2878
+    found.append(Case("early_window", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), None], 900), Packet(second, [(0, 0.0), None], 400)],
+                      config=replace(CASE_CONFIG, shift1=10, holdoff=1536), seed=27))
+
     # Markers set by lanes 1 and 3. One channel is 20 dB down in each preamble, and
     # the lower MARKER.OWN lets a lane pass the half-height Gb response at C - 33
     # on its own noise. This seed gives lane 1, then lane 3. MARKER.COARSE is one

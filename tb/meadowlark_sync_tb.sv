@@ -1612,6 +1612,7 @@ module meadowlark_sync_tb;
       "gap": begin
         ready_pattern = 1'b1;
         run_case("gap_mid_preamble");
+        run_case("early_window");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
