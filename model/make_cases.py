@@ -376,6 +376,11 @@ def cases():
                       [Packet(first, [(0, 0.0), None], 900), Packet(second, [(0, 0.0), None], 400)],
                       config=replace(CASE_CONFIG, shift1=10, holdoff=1536), seed=27))
 
+    # With LEAK.SHIFT at 4 the sums are still far from settled when a lane arms,
+    # so its operand shift is small and the operands of its passes saturate.
+    found.append(Case("leak_four", 2600, [Packet(300, [(0, 0.0), (96, -3.0)], 500)],
+                      config=replace(CASE_CONFIG, leak_shift=4), seed=39))
+
     # Markers set by lanes 1 and 3. One channel is 20 dB down in each preamble, and
     # the lower MARKER.OWN lets a lane pass the half-height Gb response at C - 33
     # on its own noise. This seed gives lane 1, then lane 3. MARKER.COARSE is one

@@ -1628,6 +1628,7 @@ module meadowlark_sync_tb;
       "shifts": begin
         ready_pattern = 1'b1;
         run_case("shifts_sweep");
+        run_case("leak_four");
       end
       "single_stream": begin
         run_case("single_stream");
