@@ -1421,6 +1421,44 @@ module meadowlark_sync_tb;
       fail($sformatf("STATUS %08h after loud noise, not searching or with an overflow", status));
   endtask
 
+  // Silence gives every lag the same zero sum, so the coarse lag stays put and
+  // the ratio and magnitude tests hold. Only the rule that the coarse peak is not
+  // 0 keeps the lanes from arming.
+  localparam int SILENT_SEGMENTS = 12;
+
+  task automatic test_silence();
+    logic [31:0] status;
+    bit streaming;
+
+    deadline = $realtime + 3.0 * SILENT_SEGMENTS * 64 * smp_period + 40000.0;
+    reset_all();
+    write_register(ADDRESS_CTRL, 32'd1);
+    wait_running(1'b1);
+    streaming = 1'b1;
+    fork
+      begin
+        repeat (SILENT_SEGMENTS * 64) begin
+          @(negedge clk_smp);
+          smp_tvalid = 1'b1;
+          smp_tdata = '0;
+          driven_line = -1;
+        end
+        streaming = 1'b0;
+      end
+      while (streaming) begin
+        read_register(ADDRESS_STATUS, status);
+        if (status_field(status, 7, 4) !== 0 || status_field(status, 23, 16) !== 0)
+          fail($sformatf("STATUS %08h during silence", status));
+        repeat (20)
+          @(negedge pclk);
+      end
+    join
+    read_register(ADDRESS_STATUS, status);
+    if (status_field(status, 3, 2) !== 32'd1 || status_field(status, 7, 4) !== 0)
+      fail($sformatf("STATUS %08h after silence, not searching or with a lane armed", status));
+    drive_idle(1);
+  endtask
+
   // sample turns, per channel
   task automatic turn_case(real ppm);
     real step [2];
@@ -1608,6 +1646,7 @@ module meadowlark_sync_tb;
         ready_pattern = 1'b1;
         run_case("noise_then_preamble");
         test_loud_noise();
+        test_silence();
       end
       "gap": begin
         ready_pattern = 1'b1;
