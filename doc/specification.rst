@@ -893,3 +893,164 @@ Within a lane, the units meet at these points:
 * The sequencer raises ``freeze`` on the marker and gives ``T`` with a one-cycle
   select pulse. Every lane then gives its three sums and its used flag exactly
   two cycles after the select pulse.
+
+Verification
+------------
+
+The self-checking testbench drives only the ports and judges them against the
+interface description and against the reference model's cases, which
+``model/make_cases.py`` writes into ``tests/cases/``. Every run ends in a pass
+or a fail.
+
+Result stream
+~~~~~~~~~~~~~
+
+The backpressure run sends the case ``packet_train`` (eight packets) twice. In
+the first stretch ``res_tready`` toggles every cycle, and in the second it
+follows a seeded pattern that is high in about half of the cycles and starts 2
+to 17 low cycles in one cycle of 32. A beat log takes each beat at the edge
+that sees ``res_tvalid`` and ``res_tready`` high and compares it, in order, with
+the beats of the expected packets. It checks that ``res_tlast`` is high on every
+second beat only, that an offered beat stays unchanged until it is taken, that
+the second beat follows in the cycle after the first is taken, and that no beat
+is offered again. The number of beats taken must be twice the number of
+packets. Both stretches must have taken beats at their first edge and beats
+that waited. A toggled beat waits at most one edge, and at least one seeded
+beat waits longer.
+
+Resets
+~~~~~~
+
+Each reset is applied alone, with samples flowing, and a transfer follows in
+the first cycle after the domain leaves reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Run and case
+     - State when the reset comes
+     - First cycle after it
+   * - ``smp_rst_n``
+     - ``smp_reset``, ``reset_smp_mid``
+     - Mid-preamble
+     - Sample beat and APB read
+   * - ``smp_rst_n``
+     - ``backpressure``, ``drop_rule``
+     - Second beat of a packet waiting on ``res_tready`` low
+     - Sample beat
+   * - ``core_rst_n``
+     - ``core_reset``, ``reset_core_mid``
+     - Mid-preamble
+     - APB read
+   * - ``core_rst_n``
+     - ``core_reset``, ``single_stream``
+     - Held from the start of the case and released while samples flow
+     - APB read
+   * - ``core_rst_n``
+     - ``core_reset``, ``reset_core_waiting``
+     - First beat, then second beat, waiting on ``res_tready`` low
+     - ``res_tready`` high and APB read
+   * - ``presetn``
+     - ``registers``, ``single_stream``
+     - Packet waiting on ``res_tready`` low
+     - APB access
+
+Mutants
+~~~~~~~
+
+The sign-off command draws its mutants from the text of each expression, so the
+same ones return while the RTL stays unchanged, and a change to one expression
+redraws only there. The whole run on commit ``7b143c0`` left the ten survivors
+below. The draw on commit ``90e0c63`` holds the same ones but the last, whose
+place went to a result-stream mutant that the bench catches. A survivor counts
+as equivalent only where no input can show it at a port. With the bench of
+commit ``767391d`` the draw catches 26 of 30 mutants over the design and 16 of
+20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Outcome
+   * - ``sequencer.v:104``
+     - ``leak_shift_copy`` follows the register while running
+     - Not caught. The copy differs only between ``presetn`` clearing
+       ``LEAK`` and the synchronized ``ENABLE`` stopping the lanes, two or three
+       core cycles. The stop restarts every lane, so every sum is written fresh
+       and every threshold formed again, and no result is handed in that
+       time. We found no input that shows it, but it is not proved.
+   * - ``regfile_64x64.v:13``, lane 3
+     - Sum file read enable stuck at 1
+     - Equivalent. The read data is used only in the cycles after an accepted
+       word, when the read enable is high anyway.
+   * - ``stream_timing.v:681``, lane 3
+     - ``coarse_peak[4]`` stuck at 0
+     - Not caught. It moves lane 3's coarse peak by 16, against peaks of
+       thousands, so it changes a result only where a threshold or ratio test
+       lies within that margin.
+   * - ``stream_timing.v:1029``, lane 2
+     - ``peak_msb`` test of bit 3 inverted
+     - Equivalent. ``peak_msb`` feeds only the operand shift and differs only
+       for a coarse peak below 16, where both values give a shift of 0.
+   * - ``stream_timing.v:928``, lane 1
+     - ``sticky`` held at 0 while multiplying
+     - Not caught. It changes a ratio or marker test only when the compared
+       value equals the rounded-down product exactly.
+   * - ``stream_timing.v:832``, lane 1
+     - ``closing`` set in every cycle
+     - Caught by ``channels`` (case ``marker_lanes``, lane 1 sets the marker)
+       and by ``shifts`` (case ``leak_four``).
+   * - ``estimator_lane.v:459``, lane 2
+     - ``sum2_imag`` accumulates in every cycle
+     - Equivalent. A pass clears the sum at its first product, accumulates in
+       every cycle up to its last, and is stored before a later cycle can
+       change it.
+   * - ``stream_timing.v:651``, lane 2
+     - ``higher_parts`` taken in every cycle but the segment end
+     - Not caught. It differs only when the coarse peak lies at lag 126 or 127,
+       and then only where the armed lane must disarm by the falling-peak rule.
+   * - ``pass_store.v:49``, lane 3
+     - Oldest stream 1 entry shifts on stream 0 writes
+     - Not caught. That entry is taken only when three newer stream 1 passes
+       all end after the select time, and the marker freezes the passes within
+       about two segments of it.
+   * - ``stream_timing.v:775``, lane 3
+     - ``tracking_restart`` inverted
+     - Not caught. The threshold keeps its value but is ready up to seven
+       cycles later in each segment, which changes a result only where a
+       marker test in the first beats of a segment decides the arbitration.
+       A copy of the RTL with this change passes every run.
+
+Coverage
+~~~~~~~~
+
+With the bench of commit ``767391d`` the runs reach 99.3% of the lines (1,231
+of 1,240) and 98.2% of the branches (587 of 598). These branches are not
+reached by any run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``cdc_fifo.v:44``
+     - The core side reads a word in every cycle, faster than ``clk_smp``
+       writes one, so the FIFO never fills at the specified clocks.
+   * - ``segment_accumulator.v:67``
+     - A restart word at a lag pair other than 0 comes only after a FIFO
+       overflow.
+   * - ``estimator_lane.v:89``, ``91``, ``93``
+     - With ``W`` of 8 both multipliers are in group 0.
+   * - ``estimator_lane.v:135``
+     - Each stream closes one window a segment (73 cycles) and a pass takes
+       24, so at most one pass waits.
+   * - ``estimator_lane.v:463``
+     - The first product of a pass always has separation 1.
+   * - ``stream_timing.v:487``
+     - Both captures fall in one beat only with a stream distance of 0 or 64,
+       which the specification rules out.
+   * - ``stream_timing.v:1035``, saturation at 15
+     - Every sum stays below ``2^(16 + LEAK.SHIFT)``, so the shift excess is
+       at most 8.
