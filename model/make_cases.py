@@ -341,6 +341,56 @@ def cases():
     found.append(Case("drop_rule", starts[-1] + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(start, [(0, 0.0), (96, -3.0)], 3500) for start in starts],
                       ready_low=(starts[0], starts[1] + spacing // 2), seed=24))
+
+    # Preambles close together, for the result stream under a changing res_tready.
+    # The short hold-off ends inside each preamble's CEF, where no lane arms.
+    train = []
+    line = 100
+    for index in range(8):
+        streams = [(0, 0.0), (96, -3.0 * (index % 3))] if index % 2 == 0 else [(0, 0.0), None]
+        train.append(Packet(line, streams, 150))
+        line += PREAMBLE_SAMPLES // 2 + 200
+    found.append(Case("packet_train", line + 100, train, config=replace(CASE_CONFIG, holdoff=512),
+                      seed=25))
+
+    # A core-domain reset while the first preamble's packet waits with its first
+    # beat, and another while the second one's waits with its second beat. Only
+    # the third preamble's packet is sent. Both resets fall at lag pair 52, as in
+    # reset_core_mid.
+    first = 200
+    spacing = PREAMBLE_SAMPLES // 2 + 900
+    starts = [first + index * spacing for index in range(3)]
+    resets = [{"kind": "core_reset", "beat": mid_segment_line(start + PREAMBLE_SAMPLES // 2 + 200, 52),
+               "length": 20} for start in starts[:2]]
+    found.append(Case("reset_core_waiting", starts[-1] + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(start, [(0, 0.0), (96, -3.0)], 900) for start in starts],
+                      config=replace(CASE_CONFIG, holdoff=1536), disturbances=resets, seed=26))
+
+    # A lone stream at lag 120, then at 124, with TWO set and a stream distance of
+    # 10, so that the empty window of the other label opens a segment. The marker
+    # tests there wait for the coarse threshold, which a peak this late in the
+    # segment leaves still busy, while that window closes.
+    first = 316
+    second = 2878
+    found.append(Case("early_window", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), None], 900), Packet(second, [(0, 0.0), None], 400)],
+                      config=replace(CASE_CONFIG, shift1=10, holdoff=1536), seed=27))
+
+    # With LEAK.SHIFT at 4 the sums are still far from settled when a lane arms,
+    # so its operand shift is small and the operands of its passes saturate.
+    found.append(Case("leak_four", 2600, [Packet(300, [(0, 0.0), (96, -3.0)], 500)],
+                      config=replace(CASE_CONFIG, leak_shift=4), seed=39))
+
+    # Markers set by lanes 1 and 3. One channel is 20 dB down in each preamble, and
+    # the lower MARKER.OWN lets a lane pass the half-height Gb response at C - 33
+    # on its own noise. This seed gives lane 1, then lane 3. MARKER.COARSE is one
+    # above its reset value, so that its lowest bit is set.
+    first = 150
+    second = first + PREAMBLE_SAMPLES // 2 + 900
+    found.append(Case("marker_lanes", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), (96, 0.0)], 900, channel_gain_db=(0.0, -20.0)),
+                       Packet(second, [(0, 0.0), (96, 0.0)], 400, channel_gain_db=(-20.0, 0.0))],
+                      config=replace(CASE_CONFIG, marker_own=128, marker_coarse=129, holdoff=1536), seed=605))
     return found
 
 
