@@ -391,6 +391,11 @@ def cases():
                       [Packet(first, [(0, 0.0), (96, 0.0)], 900, channel_gain_db=(0.0, -20.0)),
                        Packet(second, [(0, 0.0), (96, 0.0)], 400, channel_gain_db=(-20.0, 0.0))],
                       config=replace(CASE_CONFIG, marker_own=128, marker_coarse=129, holdoff=1536), seed=605))
+
+    # ARM.RATIO 93 with LEAK.SHIFT 1 puts lane 3's ratio test of one STF segment within
+    # 16 of its coarse peak, so the coarse peak's bit 4 decides whether lane 3 arms.
+    found.append(Case("ratio_margin", 2600, [Packet(300, [(0, -10.0), (96, 0.0)], 500)],
+                      config=replace(CASE_CONFIG, leak_shift=1, arm_ratio=93), seed=12))
     return found
 
 

@@ -1651,6 +1651,7 @@ module meadowlark_sync_tb;
         run_case("channels_unequal");
         test_offset_limit("single_stream", 20.0);
         run_case("marker_lanes");
+        run_case("ratio_margin");
       end
       "noise": begin
         test_noise_only("noise_only");
