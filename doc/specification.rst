@@ -1039,9 +1039,9 @@ commit ``767391d`` the draw catches 26 of 30 mutants over the design and 16 of
        word, when the read enable is high anyway.
    * - ``stream_timing.v:681``, lane 3
      - ``coarse_peak[4]`` stuck at 0
-     - Not caught. It moves lane 3's coarse peak by 16, against peaks of
-       thousands, so it changes a result only where a threshold or ratio test
-       lies within that margin.
+     - Caught by ``channels`` (case ``ratio_margin``). Its ratio test lies
+       within 16 of lane 3's coarse peak, so lane 3 does not arm and the
+       packet loses its lane 3 timing.
    * - ``stream_timing.v:1029``, lane 2
      - ``peak_msb`` test of bit 3 inverted
      - Equivalent. ``peak_msb`` feeds only the operand shift and differs only
