@@ -1017,7 +1017,7 @@ redraws only there. The whole run on commit ``7b143c0`` left the ten survivors
 below. The draw on commit ``90e0c63`` holds the same ones but the last, whose
 place went to a result-stream mutant that the bench catches. A survivor counts
 as equivalent only where no input can show it at a port. With the bench of
-commit ``767391d`` the draw catches 26 of 30 mutants over the design and 16 of
+commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
 20 in control logic.
 
 .. list-table::
