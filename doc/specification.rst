@@ -774,7 +774,9 @@ utilization of 52%, counted as cell and register-file area over the core, with
 every flip-flop at the size of its scan twin. Synthesis gives 19,894 um2 of
 cells with scan flops and the 16 files take 3,592 um2, so the core is
 44,917 um2, which is 424.4 by 105.8 um at 4:1. With a margin of 2 um the die is
-428.5 by 110.1 um (47,182 um2).
+428.5 by 110.1 um (47,182 um2). That outline was frozen with the RTL, and the
+flow sets it as a fixed die and core area, so a later change of cell area
+moves the utilization and never the outline.
 
 The core holds four lane columns of 100.6 um, lane 0 at the west end, and a
 centre column of 22 um between lanes 1 and 2 for the offset estimator, the

@@ -31,12 +31,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
     DFF*_SL DHL*_SL DLL*_SL CKINVDC*_SL
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 2
+# The outline is frozen with the RTL at the one that a starting utilization
+# of 52% gave, with the flops counted at their scan size, an aspect ratio of
+# 0.25 and a 2 um margin. Later netlists keep it, so a change of cell area
+# moves the utilization and never the outline.
+export DIE_AREA = 0 0 428.468 110.117
+export CORE_AREA = 2.052 2.16 426.438 108.0
 
-# The flops become scan flops before the outline is sized, so that the 52%
-# counts them at their scan size, as the plan does.
+# The flops become scan flops before the floorplan is made, so that the
+# utilization counts them at their scan size, as the plan does.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Pins are placed with the outline. Given as the footprint script, they also

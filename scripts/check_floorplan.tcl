@@ -52,11 +52,11 @@ proc setting {name} {
 }
 
 set problems {}
-foreach {name wanted} {CORE_UTILIZATION 52 CORE_ASPECT_RATIO 0.25 MAX_ROUTING_LAYER M7 GPL_TIMING_DRIVEN 1} {
+foreach {name wanted} {DIE_AREA {0 0 428.468 110.117} CORE_AREA {2.052 2.16 426.438 108.0} MAX_ROUTING_LAYER M7 GPL_TIMING_DRIVEN 1} {
     if {[setting $name] ne $wanted} { lappend problems "$name is [setting $name], not $wanted" }
 }
 if {[setting MIN_ROUTING_LAYER] ni {M1 M2}} { lappend problems "MIN_ROUTING_LAYER is [setting MIN_ROUTING_LAYER]" }
-verdict "flow settings: 52% start, 4:1 core, signals on M1 to M7, timing-driven placement" $problems
+verdict "flow settings: frozen outline, signals on M1 to M7, timing-driven placement" $problems
 
 # Outline
 set core [$block getCoreArea]
@@ -72,10 +72,13 @@ set die_south [microns [$die yMin]]
 set die_east [microns [$die xMax]]
 set die_north [microns [$die yMax]]
 
+# The outline was frozen with the RTL: die 428.468 by 110.117 um.
 set problems {}
 set ratio [expr {$core_width / $core_height}]
 if {abs($ratio - 4.0) > 0.1} { lappend problems [format "core is %.1f by %.1f um, %.2f:1" $core_width $core_height $ratio] }
-verdict [format "outline: core %.1f by %.1f um, 4:1 strip" $core_width $core_height] $problems
+set outline [format "%.3f %.3f %.3f %.3f" $die_west $die_south $die_east $die_north]
+if {$outline ne "0.000 0.000 428.468 110.117"} { lappend problems "die is $outline, not the frozen 0 0 428.468 110.117" }
+verdict [format "outline: die %.3f by %.3f um, core %.1f by %.1f um, 4:1 strip" [expr {$die_east - $die_west}] [expr {$die_north - $die_south}] $core_width $core_height] $problems
 
 # Instances by kind
 set macros {}
