@@ -1,9 +1,263 @@
 Integration notes
 =================
 
-Meadowlark-SYNC is delivered as one flat hard block in ASAP7. This page gives
-what the top level needs beyond the ports and registers, which are in the
-interface description.
+Meadowlark-SYNC is delivered as one flat hard block in ASAP7, with a die of
+428.468 by 110.117 um. This page gives what the top level and the test program
+need beyond the ports and registers, which are in the interface description.
+Figures come from the release run on commit ``e51b78e`` unless they name
+another run.
+
+Pins
+----
+
+The block sits between the RF front-end interface to the north and the
+demodulator to the south. Each lane's sample bits stand above the lane's own
+column, lane 0 at the west end. Pin positions are in um from the die's
+south-west corner, and every signal pin stands on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``clk_smp``
+     - north
+     - M5
+     - x 214.092
+   * - ``smp_rst_n``, ``smp_tvalid``
+     - north
+     - M5
+     - x 215.100, 216.108
+   * - ``smp_tdata[31:0]``, lane 0
+     - north
+     - M5
+     - x 3.612 to 101.004
+   * - ``smp_tdata[63:32]``, lane 1
+     - north
+     - M5
+     - x 104.172 to 201.516
+   * - ``smp_tdata[95:64]``, lane 2
+     - north
+     - M5
+     - x 226.668 to 324.060
+   * - ``smp_tdata[127:96]``, lane 3
+     - north
+     - M5
+     - x 327.228 to 424.620
+   * - ``clk_core``
+     - south
+     - M5
+     - x 214.092
+   * - ``core_rst_n``, ``res_tvalid``, ``res_tready``, ``res_tlast``,
+       ``res_tdata[63:0]``
+     - south
+     - M5
+     - x 200.028 to 212.892, in that order at a pitch of 0.192
+   * - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pready``,
+       ``pslverr``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``
+     - south
+     - M5
+     - x 215.100 to 230.844, in that order at a pitch of 0.192
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - west
+     - M4
+     - y 45.516 to 63.516, in that order at a pitch of 1.008
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps 1.6 um wide across the block, VDD and VSS in turn every 8 um
+
+Signals use M2 to M7. M8 and M9 hold only the supply, and the top level drops
+its own M9 onto the block's M9 straps. The LEF abstract blocks M1 to M7 over the
+whole block.
+
+Clocks
+------
+
+The four clocks are asynchronous to each other and are created only on their
+ports. Each fast clock enters a clock controller next to its pin, whose gate and
+multiplexer are timed by case analysis on ``scan_mode`` and ``scan_en``. The top
+level balances its neighbours against the insertion delay from the block pin to
+the registers. The figures below are the arrival at the registers behind each
+controller, in ps, from ``make check-clocks`` on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - Most, late derate
+   * - ``clk_smp``
+     - SS
+     - 12,764
+     - 265.1
+     - 269.4
+     - 274.7
+     - 9.6
+     - 297.1
+   * - ``clk_smp``
+     - FF
+     - 12,764
+     - 159.6
+     - 164.8
+     - 168.6
+     - 9.0
+     - 182.4
+   * - ``clk_core``
+     - SS
+     - 18,228
+     - 253.3
+     - 262.8
+     - 275.9
+     - 22.6
+     - 300.7
+   * - ``clk_core``
+     - FF
+     - 18,228
+     - 150.6
+     - 160.3
+     - 173.9
+     - 23.3
+     - 188.6
+   * - ``pclk``
+     - SS
+     - 186
+     - 93.5
+     - 94.4
+     - 94.9
+     - 1.4
+     - 104.1
+   * - ``pclk``
+     - FF
+     - 186
+     - 56.4
+     - 57.3
+     - 57.9
+     - 1.5
+     - 63.1
+
+The capture mode gives the same figures. In shift mode ``scan_clk`` reaches the
+registers 363.0 ps after its pin on average at SS (225.4 ps at FF), as the
+sign-off command reads it. The register files' clock pins lead their driving
+registers by 22.4 to 51.8 ps at FF. No hold cell stands on a file input, so the
+files' input hold is met by the data paths.
+
+Port budgets
+------------
+
+Each port budget is counted from the mean clock arrival at the registers of its
+clock, so the top level times its own side of a port from its own clock pin and
+the block's insertion delay does not enter the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget inside the block
+   * - ``smp_tvalid``, ``smp_tdata``
+     - ``clk_smp``
+     - 626.4 ps of the 1136.4 ps cycle (input delay 510 ps)
+   * - ``res_tvalid``, ``res_tdata``, ``res_tlast``
+     - ``clk_core``
+     - 500 ps (output delay 500 ps)
+   * - ``res_tready``
+     - ``clk_core``
+     - 500 ps (input delay 500 ps), into one register
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - 6 ns (input delay 4 ns)
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 6 ns (output delay 4 ns)
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk``, shift only
+     - 6 ns (4 ns each side)
+
+Each output drives 5 fF, and each input comes from a ``BUFx4`` of the neighbour.
+The resets are asynchronous and reach their synchronizers within one cycle of
+the fastest domain they clear.
+
+Resets
+------
+
+Each reset pin is synchronized inside the block by two flip-flops, and a
+domain leaves reset at the second edge of its own clock that sees its pin high.
+Every reset must be held low for at least 8 cycles of its own clock while that
+clock runs. While ``scan_mode`` is 1 the synchronizers are bypassed and the pins
+reach the registers directly.
+
+After a reset pin falls in mid-traffic, ``res_tvalid`` and ``res_tlast`` are 0
+from the third ``clk_core`` edge. At power-up the clock controller may start
+with its gate closed for up to three edges, so they are 0 from the sixth edge.
+``pready`` is low at once while ``presetn`` is low, because the pin gates it.
+The interface description gives the table for every output.
+
+Test program
+------------
+
+The tester must follow these rules, because the block's controllers rely on them
+to give whole pulses:
+
+* Keep ``scan_clk`` low around every change of ``scan_mode`` and ``scan_en``.
+* Change ``scan_en`` only while ``scan_mode`` is 1, and at least 16 cycles of
+  each fast clock after any change of ``scan_mode``.
+* Keep ``pclk`` low around every change of ``scan_mode`` and ``scan_en``, and give
+  it a fixed number of pulses in capture. ``pclk`` has no gate of its own.
+* After each change of ``scan_en``, wait the settling time that the interface
+  description gives under test modes before the next edge of ``scan_clk`` or
+  ``pclk``.
+* In capture, each fall of ``scan_en`` gives exactly two pulses of ``clk_smp``
+  and two of ``clk_core``, at unrelated phases.
+
+Crossings between the clocks that pulse in capture are not captured. The test
+program masks every register that a path from another such clock reaches
+(``clk_smp``, ``clk_core`` or ``pclk``), and every register whose data input such
+a register reaches through logic alone, because that register takes the unknown
+value on the second pulse. ``make capture-mask`` writes the list to
+``build/capture/mask_list.txt``, one register instance a line, from the crossing
+report of the final layout. It holds the FIFO word registers and pointer
+synchronizers, the configuration copies and the status snapshot, and the
+accumulator, timing and offset registers behind them. ``make capture`` runs the
+final netlist in capture mode at six trigger phases, from a state with traffic
+in flight and from 16 random scan loads, and fails if a register that differs
+between the phases is missing from the list. In the release run the list held
+2,242 registers (630 reached from another clock and 1,612 more on the second
+pulse), and the 700 registers that differed between phases were all on it.
+
+The pulse test of both clock controllers is part of the hand-off, and
+``tests/pulse/result.rst`` holds its result, generated by ``make
+pulse-netlist``. In the release run on commit ``e51b78e`` each controller, in the
+RTL and as it stands in the final netlist, gave exactly two full-width pulses
+for each of 2,000 triggers, with no short phase and no unknown value at any
+change of ``scan_mode`` or ``scan_en``. The shortest phase seen was 0.568 ns on
+``clk_smp`` and 0.500 ns on ``clk_core``, half of each period. The simulation is
+four-state without delays, so it judges the controllers' logic and not the
+timing of their cells.
+
+Power and static drop
+---------------------
+
+The sign-off command's power analysis of the sustained workload (bench run
+``workload``, functional mode, TT) gives 187.5 mW, of which the register files
+take 121.8 mW as the specification's figures and their own models state, the
+clock trees 15.5 mW and leakage 2.2 mW. The figure is an estimate, because the
+register files' power is not characterized.
+
+The static drop, with each rail fed at its M9 pins as from ideal bumps, is
+2.14% (15.0 mV) on VDD at the 32x46 file of lane 3 and 1.61% (11.3 mV) on VSS
+at the 32x46 file of lane 1, against the specification's 3% per rail. The top
+level's own drop adds to these, so its share of the limit is what remains.
+Each register file has M5 straps of its own over its body, which keep 2 um
+clear of its pin edge, so a top-level grid needs no strap over the files.
 
 Views
 -----
@@ -84,12 +338,13 @@ side finds no path.
 Both sides see the same boundary: an input slew of zero and 5 fF on each
 output. The view's tables then need no interpolation in slew, and interpolate
 in load between 2.88 and 11.52 fF, where delay is close to linear. What remains
-is the difference between two delay calculators on the same SPEF. Together
-these gave at most 1.1 ps. The tolerance of 5 ps stays below the 8 ps hold
+is the difference between two delay calculators on the same SPEF, which came
+to at most 1.7 ps. The tolerance of 5 ps stays below the 8 ps hold
 uncertainty, so an error that passes the check is covered by the top's margin.
 
-The check ran at commit ``7e4bedb`` on the final layout, and passed at both
-corners. All times are in ps.
+The check ran in the release run on commit ``e51b78e``, on the final layout, and
+passed at both corners with at most 1.7 ps between the two sides. All times are
+in ps.
 
 .. list-table::
    :header-rows: 1
@@ -100,55 +355,55 @@ corners. All times are in ps.
      - Fast, flat
      - Fast, view
    * - ``smp_tdata[0]`` setup
-     - -38.2
-     - -38.3
-     - -59.4
-     - -59.4
+     - -18.1
+     - -18.1
+     - -48.7
+     - -48.6
    * - ``smp_tdata[0]`` hold
-     - 140.1
-     - 139.3
-     - 113.0
-     - 112.8
+     - 120.9
+     - 119.8
+     - 102.0
+     - 101.7
    * - ``res_tdata[0]`` latest
-     - 454.3
-     - 453.3
-     - 250.3
-     - 250.1
+     - 543.5
+     - 542.5
+     - 312.7
+     - 312.5
    * - ``res_tdata[0]`` earliest
-     - 377.3
-     - 377.3
-     - 213.0
+     - 381.5
+     - 380.7
+     - 213.2
      - 213.1
    * - ``pwdata[0]`` setup
-     - 236.3
-     - 236.5
-     - 101.0
-     - 101.1
+     - 218.9
+     - 218.8
+     - 89.4
+     - 89.4
    * - ``pwdata[0]`` hold
-     - -64.6
-     - -65.7
-     - -16.6
-     - -16.8
+     - -2.8
+     - -4.5
+     - 12.9
+     - 12.4
    * - ``prdata[0]`` latest
-     - 459.8
-     - 458.7
-     - 230.8
-     - 230.7
+     - 460.2
+     - 458.9
+     - 232.6
+     - 232.3
    * - ``prdata[0]`` earliest
-     - 281.4
-     - 281.4
-     - 143.4
-     - 143.4
+     - 283.2
+     - 283.2
+     - 145.0
+     - 145.0
    * - ``paddr`` to ``prdata[0]`` latest
-     - 429.1
-     - 429.7
-     - 213.8
-     - 213.9
+     - 446.8
+     - 447.4
+     - 226.2
+     - 226.6
    * - ``paddr`` to ``prdata[0]`` earliest
-     - 194.3
-     - 193.9
-     - 90.4
-     - 90.3
+     - 178.2
+     - 178.1
+     - 85.0
+     - 84.8
 
 To see the check fail, scale the tables of one pin in a copy of a view and
 point the check at that copy:
@@ -160,62 +415,7 @@ point the check at that copy:
        > /tmp/scaled_views/meadowlark_sync_slow.lib
    make check-arcs ARC_VIEWS=/tmp/scaled_views ARC_CORNERS=slow
 
-With the tables 5% up, ``res_tdata[0]`` read 475.9 and 396.2 ps against 454.3
-and 377.3 ps flat, and the check failed on both arcs.
+On the layout of commit ``7e4bedb``, with the tables 5% up, ``res_tdata[0]``
+read 475.9 and 396.2 ps against 454.3 and 377.3 ps flat, and the check failed
+on both arcs.
 
-Floorplan
----------
-
-The block is a strip of about 4:1 between the RF front-end interface to the north
-and the demodulator to the south. The sample bus and ``clk_smp`` enter on the north
-edge, lane ``c`` above its own column with lane 0 at the west end. Results,
-``clk_core``, ``pclk`` and the APB enter at the middle of the south edge, and the
-scan ports on the west edge. Signals use M2 to M7, and the supply straps on M7
-run at a pitch of 5.4 um. The supply comes from above on M8 and M9 straps, and
-the top level must drop its own M9 onto them. The die is 428.5 by 110.1 um.
-
-Clocks
-------
-
-The four clocks are asynchronous to each other and are created only on their
-ports. Each fast clock enters a clock controller next to its pin, whose gate and
-multiplexer are timed by case analysis on ``scan_mode`` and ``scan_en``. The
-top level should balance its neighbours against the insertion delay from the
-block pin to the registers, which is held to 350 ps or less at the slow corner.
-
-Test program
-------------
-
-The tester must follow these rules, because the block's controllers rely on them
-to give whole pulses:
-
-* Keep ``scan_clk`` low around every change of ``scan_mode`` and ``scan_en``.
-* Change ``scan_en`` only while ``scan_mode`` is 1, and at least 16 cycles of
-  each fast clock after any change of ``scan_mode``.
-* Keep ``pclk`` low around every change of ``scan_mode`` and ``scan_en``, and give
-  it a fixed number of pulses in capture. ``pclk`` has no gate of its own.
-* After each change of ``scan_en``, wait the settling time that the interface
-  description gives under test modes before the next edge of ``scan_clk`` or
-  ``pclk``.
-* In capture, each fall of ``scan_en`` gives exactly two pulses of ``clk_smp``
-  and two of ``clk_core``, at unrelated phases.
-
-Crossings between the clocks that pulse in capture are not captured. The test
-program masks every register that a path from another such clock reaches
-(``clk_smp``, ``clk_core`` or ``pclk``), and every register whose data input such
-a register reaches through logic alone, because that register takes the unknown
-value on the second pulse. ``make capture-mask`` writes the list to
-``build/capture/mask_list.txt``, one register instance a line, from the crossing
-report of the final layout. It holds the FIFO word registers and pointer
-synchronizers, the configuration copies and the status snapshot, and the
-accumulator, timing and offset registers behind them. ``make capture`` runs the
-final netlist in capture mode at six trigger phases, from a state with traffic
-in flight and from 16 random scan loads, and fails if a register that differs
-between the phases is missing from the list.
-
-Resets
-------
-
-Each reset pin is synchronized inside the block, and a domain leaves reset at
-the second edge of its own clock that sees its pin high. While ``scan_mode`` is 1
-the synchronizers are bypassed and the pins reach the registers directly.
