@@ -106,9 +106,11 @@ First review
      - The files hang at the lowest tap that gives a 40 ps lead at FF. Where
        none does, the lead is reported and not held, beside the hold cells on
        the file's inputs.
-     - Hold at SS and FF on every file input in the sign-off run (met), and
-       ``make check-clocks``, in which 7 of 16 files lead by 18.7 to 33.8 ps
-       at FF with one hold cell on all file inputs (``45560b9``).
+     - The sign-off hold check at SS and FF on every file input, in every mode:
+       met in the release run on ``e51b78e`` (worst hold +6.0 ps over the block,
+       setup +36.4 ps at SS). ``make check-clocks`` in that run gives leads of
+       22.4 to 51.8 ps at FF and no hold cell on any file input, so the data
+       paths into the files are long enough for their hold on their own.
    * - R12
      - Four 75 um lane columns left 3 um for the centre logic.
      - minor
@@ -237,6 +239,47 @@ not to occur, or stays open as listed.
        sequencer, the later one by lane time first (the wrong lane wins at
        11), and the threshold timed over case ``weak_stream0``, where it
        comes 3 to 11 cycles after the segment end.
+
+Changes at closure
+------------------
+
+The closure runs changed the plan in three places. Each change was checked
+against the findings above, and none of them reopened one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``res_tready`` fanned out to the enables of the 64 beat registers inside
+       its 500 ps input budget, and setup missed by 17.2 ps at SS on 14
+       endpoints (whole run on ``7b143c0``).
+     - serious
+     - ``res_tready`` loads one register. The two beats stand in two entries,
+       and the registered handshake clears the entry shown in the cycle
+       before, so the ports behave as before and one beat moves every cycle.
+     - Sign-off ``slack`` (+36.4 ps at SS in the release run on ``e51b78e``, where ``res_tready`` keeps 350.1 ps at FF), and the backpressure run with
+       ``res_tready`` toggled every cycle and in a seeded pattern.
+   * - C2
+     - The plan's 50,000 instances against 111,091 after synthesis at
+       ``W = 8``, because the design needs about 31,000 flip-flops.
+     - minor
+     - The planned size is about 111,000 instances after synthesis and about
+       121,000 at the end. Nothing is padded or cut, and the outline is frozen
+       at 428.5 by 110.1 um.
+     - Sign-off ``size`` and ``goals`` (109,553 cells after synthesis and 119,905 logic cells at the end in the release run).
+   * - C3
+     - The first routed tree gave 7 of 16 register files a clock lead of 18.7
+       to 33.8 ps at FF, under the 35 ps that R11 asked for.
+     - minor
+     - The lead is reported, not held. See R11.
+     - Sign-off hold at SS and FF on every file input, and ``make
+       check-clocks``.
 
 The first synthesis also answered R10 and R12. The window is 8 lags, the value
 nearest the planned size, and the placed lane columns and the centre hold 58.8

@@ -1020,7 +1020,7 @@ below. The draw on commit ``90e0c63`` holds the same ones but the last, whose
 place went to a result-stream mutant that the bench catches. A survivor counts
 as equivalent only where no input can show it at a port. With the bench of
 commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
-20 in control logic.
+20 in control logic, and the release run on commit ``e51b78e`` gives the same.
 
 .. list-table::
    :header-rows: 1
