@@ -71,8 +71,8 @@ south-west corner, and every signal pin stands on the die edge.
      - straps 1.6 um wide across the block, VDD and VSS in turn every 8 um
 
 Signals use M2 to M7. M8 and M9 hold only the supply, and the top level drops
-its own M9 onto the block's M9 straps. The LEF abstract blocks M1 to M7 over the
-whole block.
+its own M9 onto the block's M9 straps. The LEF abstract blocks every layer over
+the whole block, M8 and M9 included.
 
 Clocks
 ------
@@ -286,8 +286,10 @@ with the routed wires read back from the SPEF.
      - None
      - Tap, fill and decap cells
    * - ``meadowlark_sync.lef``
-     - The outline, the pins, and obstructions over every layer that the block
-       uses
+     - The outline (428.468 by 110.117 um), the pins, and obstructions over the
+       whole block on every layer that it uses, M1 to M9 and the threshold
+       implants. M8 and M9 are therefore blocked between the supply straps
+       too
      - None
      - The cells and wires inside, which the obstructions cover
    * - ``meadowlark_sync.spef``
