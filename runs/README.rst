@@ -146,3 +146,24 @@ also the rules of the kit's deck that failed.
      - 120,425
      - 
      - ``register_file_grid.rst``
+   * - Register file straps with ``res_tready`` registered
+     - ``7268cc6``
+     - sign-off (slack, electrical, routing and ir only)
+     - met in every mode and corner, +33.8 at SS
+     - +7.0
+     - none
+     - 0 router markers
+     - 
+     - 
+     - ``register_file_grid.rst``
+   * - Release 1.0: outline frozen as fixed areas, ``make signoff`` from a
+       clean checkout
+     - ``e51b78e``
+     - sign-off, whole run, SIGNOFF PASS
+     - met in every mode and corner, +36.4 at SS
+     - +6.0
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 119,905 (logic cells)
+     - 20,734
+     - ``release_1_0.rst``
