@@ -26,6 +26,10 @@ CLOCK_TREE_ARGS = -max_skew 50
 # Threads of the detailed router. Its result repeats at a fixed count.
 ROUTE_THREADS = 8
 
+# The routed repair of flow/eco.tcl calls laypnr's own command, which
+# stands in this hook.
+export ROUTED_REPAIR_HOOK = $(CURDIR)/tools/routed_repair.tcl
+
 # Scripts on the router's own databases
 LAYOUT_SCRIPT = $(LAYPNR) -exit
 
