@@ -164,7 +164,7 @@ build/route/meadowlark_sync.odb: $(STAMPS)/route
 
 eco: build/eco/meadowlark_sync.odb
 
-$(STAMPS)/eco: build/route/meadowlark_sync.odb flow/eco.tcl FORCE
+$(STAMPS)/eco: build/route/meadowlark_sync.odb flow/eco.tcl tools/routed_repair.tcl FORCE
 	$(checksum)
 
 build/eco/meadowlark_sync.odb: $(STAMPS)/eco

@@ -7,6 +7,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set extraction [list -ext_model_file $::env(EXTRACTION_RULES)]
 remove_fillers
 
+# The routed repair, extracting the wires before each round
+source $::env(ROUTED_REPAIR_HOOK)
+
 # Scan trees
 # scan_en and scan_mode are constant by case analysis in every mode, so the
 # timer gives their buffer trees no slew, while sign-off holds them to the
@@ -22,7 +25,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # here is tighter than the library's. Hold is left to the flow's own repair,
 # because hold buffers that this repair added on res_tready cost that path
 # 17 ps of setup at sign-off.
-repair_routed_timing -skip_hold -setup_margin $::env(ECO_SETUP_MARGIN) -extract_args $extraction
+repair_routed_slew_setup $::env(ECO_SETUP_MARGIN) $extraction
 
 # Hold in shift mode
 # The flow times the functional mode alone, so hold from the ports that the
@@ -31,7 +34,7 @@ repair_routed_timing -skip_hold -setup_margin $::env(ECO_SETUP_MARGIN) -extract_
 # replaces the functional ones, and shift mode keeps the flow's corners.
 set ::clock_tree_built 1
 read_sdc -mode shift $::env(SHIFT_SDC)
-repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -extract_args $extraction
+repair_routed_hold $::env(HOLD_SLACK_MARGIN) $extraction
 
 # Fillers and supplies
 filler_placement $::env(FILL_CELLS)
