@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
+.PHONY: FORCE eco-source synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -357,6 +357,32 @@ signoff: views capture-mask
 	    echo "signoff took $$(( $$(date +%s) - start )) s"; \
 	    echo "signoff: $$passed passed, $$failed failed"; \
 	    [ $$failed -eq 0 ]
+
+# Release 1.1: the LAST_MARKER register, as an ECO on the release 1.0
+# database. The RTL and bench changes stand as patches in eco/last_marker/,
+# applied to a copy of the sources, whose design.json names the copied files.
+ECO_NAME = last_marker
+ECO_DIR = build/$(ECO_NAME)
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED = rtl tb tests model design.json
+
+eco-source: $(ECO_DIR)/design.json
+
+$(STAMPS)/eco-source: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null) FORCE
+	$(checksum)
+
+$(ECO_DIR)/design.json: $(STAMPS)/eco-source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
 
 # Model, simulations and the function checks of the sign-off command
 
