@@ -10,7 +10,8 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 CLOCK_TREE_FILES = flow/clock_tree_before.tcl flow/clock_tree_after.tcl flow/clock_reports.tcl
 ROUTE_FILES = flow/routed.tcl
 LATE_FILES = flow/eco.tcl flow/views.tcl
-FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES) $(LATE_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
+ECO_FLOW_FILES = flow/functional_eco.tcl flow/eco_scan.tcl
+FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES) $(LATE_FILES) $(ECO_FLOW_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
 
 # Each stage hands the flow its inputs from build/ and marks them as kept,
 # so that a stage whose inputs came out unchanged is not run again.
@@ -26,7 +27,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE eco-source synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
+.PHONY: FORCE eco-source eco-synth eco-cones eco-layout eco-final synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -383,6 +384,79 @@ $(ECO_DIR)/design.json: $(STAMPS)/eco-source
 	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+# Synthesis of the patched copy, with the release's script and settings
+ECO_NETLIST = $(ECO_DIR)/synth/meadowlark_sync.v
+
+eco-synth: $(ECO_NETLIST)
+
+$(STAMPS)/eco-synth: $(STAMPS)/eco-source $(CONSTRAINTS) tools/synth.tcl FORCE
+	$(checksum)
+
+$(ECO_NETLIST): $(STAMPS)/eco-synth $(ECO_DIR)/design.json
+	rm -rf $(ECO_DIR)/synth
+	mkdir -p $(ECO_DIR)/synth
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(ECO_DIR)/design.json > $(ECO_DIR)/synth/files.f
+	$(SYNTHESIZE) $(ECO_DIR)/synth/files.f $(ECO_DIR)/synth > $(ECO_DIR)/synth/synth.log 2>&1 \
+	    || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
+	cat $(ECO_DIR)/synth/cells.rpt
+
+# Cones that the release database lacks, found by simulating both netlists
+# on the same random words
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(foreach family,AO OA INVBUF SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+    $(foreach macro,$(REGISTER_FILES),$(LIBERTY_DIR)/$(macro).lib)
+REGISTER_FILES = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
+ECO_CONES = $(ECO_DIR)/cones.txt
+
+eco-cones: $(ECO_CONES)
+
+$(STAMPS)/eco-cones: $(ECO_NETLIST) build/final/meadowlark_sync.gds scripts/eco_cones.py FORCE
+	$(checksum)
+
+$(ECO_CONES): $(STAMPS)/eco-cones
+	python3 scripts/eco_cones.py --new $(ECO_NETLIST) --database build/final/meadowlark_sync.v \
+	    --liberty $(ECO_LIBERTY) --prefix eco_$(ECO_NAME)_ --out $@ > $(ECO_DIR)/cones.log \
+	    || (tail -20 $(ECO_DIR)/cones.log; exit 1)
+	sed -n '1,/^  changed/p' $(ECO_DIR)/cones.log
+
+# The ECO on the release's final database: new cells placed beside their
+# loads with every release cell locked, the new registers stitched into the
+# chains, and the changed nets routed
+eco-layout: $(ECO_DIR)/route/meadowlark_sync.odb
+
+$(STAMPS)/eco-layout: $(ECO_CONES) build/final/meadowlark_sync.odb $(ECO_FLOW_FILES) FORCE
+	$(checksum)
+
+$(ECO_DIR)/route/meadowlark_sync.odb: $(STAMPS)/eco-layout
+	rm -rf $(ECO_ORFS_WORK) $(ECO_DIR)/route $(ECO_DIR)/final
+	mkdir -p $(ECO_ORFS_RESULTS) $(ECO_DIR)/route
+	cp build/final/meadowlark_sync.odb $(ECO_ORFS_RESULTS)/release.odb
+	cp build/final/meadowlark_sync.sdc $(ECO_ORFS_RESULTS)/release.sdc
+	ECO_PATCH=$(CURDIR)/$(ECO_CONES) ECO_REPORT=$(CURDIR)/$(ECO_DIR)/route/eco.rpt ECO_PREFIX=eco_$(ECO_NAME)_ \
+	    ECO_SCAN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl \
+	    $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_functional_eco > $(ECO_DIR)/route/eco.log 2>&1 || (tail -30 $(ECO_DIR)/route/eco.log; exit 1)
+	cp $(ECO_ORFS_RESULTS)/5_route.odb $@
+	cp $(ECO_ORFS_RESULTS)/release.sdc $(ECO_ORFS_RESULTS)/5_route.sdc
+	grep -E '^summary|^Scan chains' $(ECO_DIR)/route/eco.rpt $(ECO_DIR)/route/eco.log
+
+# Final database, netlist, DEF and GDS of the ECO
+eco-final: $(ECO_DIR)/final/meadowlark_sync.gds
+
+$(STAMPS)/eco-final: $(ECO_DIR)/route/meadowlark_sync.odb FORCE
+	$(checksum)
+
+$(ECO_DIR)/final/meadowlark_sync.gds: $(STAMPS)/eco-final
+	rm -rf $(ECO_DIR)/final $(ECO_ORFS_RESULTS)/6_*
+	mkdir -p $(ECO_DIR)/final
+	$(ECO_ORFS) $(foreach file,5_route.odb 5_route.sdc,-o $(CURDIR)/$(ECO_ORFS_RESULTS)/$(file)) finish \
+	    > $(ECO_DIR)/final/finish.log 2>&1 || (tail -30 $(ECO_DIR)/final/finish.log; exit 1)
+	for kind in odb def v sdc spef gds; do cp $(ECO_ORFS_RESULTS)/6_final.$$kind $(ECO_DIR)/final/meadowlark_sync.$$kind; done
+	LAYOUT_DEF=$(ECO_DIR)/final/meadowlark_sync.def LAYOUT_PICTURE=$(ECO_DIR)/final/meadowlark_sync.png \
+	    $(OPENROAD_SCRIPT) flow/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1 \
+	    || (tail -20 $(ECO_DIR)/final/picture.log; exit 1)
 
 # Model, simulations and the function checks of the sign-off command
 
