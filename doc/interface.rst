@@ -303,7 +303,12 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x028
      - ``LAST_OFFSET``
      - RO
-     - 23:0 ``OFFSET`` of the last packet, 24 ``OFFSET_VALID``
+     - 23:0 ``OFFSET`` (0), 31:24 ``SEQUENCE`` (0)
+   * - 0x02C
+     - ``LAST_MARKER``
+     - RO
+     - 15:0 ``MARKER_TIME`` (0), 17:16 ``MARKER_LANE`` (0), 18 ``MARKER_STREAM``
+       (0), 31:24 ``SEQUENCE`` (0)
 
 ``STATUS.RUNNING`` is ``CTRL.ENABLE`` as the core domain has taken it.
 ``PHASE`` is 0 stopped, 1 search, 2 report and 3 hold-off. ``ARMED`` shows the
@@ -311,6 +316,12 @@ lanes that are armed. ``OVERFLOW`` shows lanes whose FIFO dropped a word since
 ``ENABLE`` last rose. ``RESULTS`` counts packets handed to the result stream and
 ``DROPPED`` counts results lost because the result stream was still busy, both
 modulo 256 since the core-domain reset.
+
+``LAST_OFFSET`` and ``LAST_MARKER`` hold the fields of the same names from beat 0
+of the last packet handed to the result stream. They are loaded when the packet
+is handed over, so a dropped result changes neither. Both read 0 until the first
+packet after a core-domain reset. From then on their ``SEQUENCE`` is one less than
+``RESULTS`` in the same snapshot, modulo 256.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -325,10 +336,15 @@ A write to ``CTRL`` is always taken.
 Status reads
 ~~~~~~~~~~~~
 
-``STATUS`` (except ``RUNNING``) and ``LAST_OFFSET`` are snapshots of core-domain
-state that cross into ``pclk`` as one word behind a synchronized handshake. A read
-returns either the snapshot before an update or the one after it, never a mix of
-the two. A snapshot is at most about 10 ``pclk`` cycles old.
+``STATUS`` (except ``RUNNING``), ``LAST_OFFSET`` and ``LAST_MARKER`` are taken
+from one snapshot of core-domain state that crosses into ``pclk`` as one word
+behind a synchronized handshake. A read returns either the snapshot before an
+update or the one after it, never a mix of the two. A snapshot is at most about
+10 ``pclk`` cycles old.
+
+Two reads can fall on either side of an update. Software that pairs
+``LAST_OFFSET`` with ``LAST_MARKER`` compares their ``SEQUENCE`` fields and reads
+again when they differ.
 
 Requests that meet
 ------------------
@@ -344,11 +360,15 @@ Requests that meet
      - The lanes stop at once; a packet already handed over is still sent
    * - Marker while a packet waits on ``res_tready`` low
      - The new result is dropped and ``DROPPED`` counts it; the waiting packet is
-       sent unchanged
+       sent unchanged, and ``LAST_OFFSET`` and ``LAST_MARKER`` keep its fields
    * - Gap or sample-domain reset while a packet is being sent
      - The packet is finished; the search restarts
-   * - Status read during a snapshot update
+   * - ``STATUS``, ``LAST_OFFSET`` or ``LAST_MARKER`` read during a snapshot
+       update
      - Old or new snapshot, whole
+   * - ``LAST_OFFSET`` and ``LAST_MARKER`` read while a packet is handed over
+     - Each read gives the last packet before or after it, whole; the two reads
+       may differ in ``SEQUENCE``
    * - Markers of several lanes within 10 cycles of the first
      - The earliest by lane time wins, then the lowest lane, then stream 0
 
@@ -377,11 +397,15 @@ cycle.
      - All core-domain state is cleared and the sample domain flushes the FIFOs'
        write sides. ``res_tvalid`` is low and any packet is abandoned. Lanes
        restart from the FIFO's next word, with every lag sum written fresh on its
-       first visit. ``STATUS`` snapshots return to zero.
+       first visit. The snapshot behind ``STATUS``, ``LAST_OFFSET`` and
+       ``LAST_MARKER`` returns to zero.
    * - ``presetn``
      - Registers return to their reset values, so ``ENABLE`` is 0 and the core
        domain stops. ``pready`` is low during the reset. A packet already handed
-       to the result stream is finished.
+       to the result stream is finished. The snapshot copy is cleared and then
+       refilled from the core domain, which keeps its state, so ``STATUS``,
+       ``LAST_OFFSET`` and ``LAST_MARKER`` show it again within about 10
+       ``pclk`` cycles.
 
 A reset in mid-traffic acts at the third edge of its clock that sees the pin
 low. The first two edges carry the pin through the synchronizer and the third
@@ -449,3 +473,29 @@ After each change of ``scan_en`` the tester must wait at least 10 ns, one
 wait gives that tree the whole cycle that a chain's data gets from one flop to
 the next in shift mode. It costs at most one ``scan_clk`` cycle at each end of
 a load, because ``scan_clk`` is held low around the change anyway.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes only the registers. The ports, the result stream and every
+other register behave as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - 0x02C
+     - Not listed, so a read or write completes with ``pslverr``
+     - ``LAST_MARKER``, read-only. A read completes without ``pslverr``, and a
+       write still completes with ``pslverr``.
+   * - ``LAST_OFFSET`` bits 31:24
+     - 24 ``OFFSET_VALID``, 31:25 read as 0
+     - ``SEQUENCE`` of the last packet
+
+Bit 24 of ``LAST_OFFSET`` is now bit 0 of ``SEQUENCE``. In release 1.0 it held
+``OFFSET_VALID``, which is 1 in every packet, because a report in which no lane
+was used makes no packet. The bit therefore told only whether a packet had been
+handed over since the core-domain reset. Software written for release 1.0 that
+tests the bit must be changed.

@@ -544,6 +544,46 @@ a core-domain reset abandons a packet. A result that is ready while the previous
 packet is still waiting for ``res_tready`` is dropped and counted in
 ``STATUS``. The packet format is in the interface description.
 
+The status registers, but for ``RUNNING``, come from one 70-bit snapshot, which
+the sequencer builds from its counters, flags and last-packet registers and
+holds until the register side has copied it. The last-packet registers are
+``last_offset``, ``last_offset_valid``, ``last_marker_time``,
+``last_marker_lane`` and ``last_marker_stream``, all loaded in the cycle in
+which a packet is handed to the result stream. The marker fields must have
+registers of their own, because ``best_time``, ``best_lane`` and ``best_stream``
+change with the next marker while the last packet's fields must stay. The
+packet's ``SEQUENCE`` needs no register. It is the result count at hand-over,
+and the count then steps, so the register side reads it as ``RESULTS`` less one.
+``last_offset_valid`` is 1 from the first packet on, because every packet has a
+used lane and so a valid offset, and it holds ``SEQUENCE`` at 0 before that
+packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Snapshot bits
+     - Contents
+   * - 1:0
+     - phase
+   * - 5:2
+     - armed lanes
+   * - 9:6
+     - overflow flags
+   * - 17:10
+     - ``RESULTS``
+   * - 25:18
+     - ``DROPPED``
+   * - 49:26
+     - ``last_offset``
+   * - 50
+     - ``last_offset_valid``
+   * - 66:51
+     - ``last_marker_time``
+   * - 68:67
+     - ``last_marker_lane``
+   * - 69
+     - ``last_marker_stream``
+
 ``res_tready`` drives a single register at the port, because the 500 ps input
 budget leaves no room for its fanout to the beat registers. The two beats of a
 packet stand in two entries, and each cycle the handshake of the cycle before,
@@ -1108,3 +1148,22 @@ reached by any run.
    * - ``stream_timing.v:1035``, saturation at 15
      - Every sum stays below ``2^(16 + LEAK.SHIFT)``, so the shift excess is
        at most 8.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds the ``LAST_MARKER`` register and puts ``SEQUENCE`` into bits
+31:24 of ``LAST_OFFSET``, where bit 24 held ``OFFSET_VALID``. The interface
+description lists the changes seen at the registers. The change is made as an
+ECO on the routed release 1.0 design, so the release 1.0 RTL stays as it is and
+the build applies the change to a copy as a patch.
+
+In the sequencer, ``last_marker_time``, ``last_marker_lane`` and
+``last_marker_stream`` are new, and the status snapshot grows from 51 to 70
+bits in both ``u_seq`` and ``u_regs``. Bits 50:0 keep their release 1.0
+meaning. The register side adds the decoding of 0x02C, the subtraction that
+forms ``SEQUENCE`` and the read multiplexer's new inputs. That is 57 new
+flip-flops, 19 each in the last-packet registers, in the snapshot of ``u_seq``
+and in its copy in ``u_regs``. A synthesis of the two changed
+modules alone gives 57 more cells than release 1.0 besides the flip-flops. No
+instance of release 1.0 is renamed.
