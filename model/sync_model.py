@@ -210,6 +210,7 @@ class Model:
         self.out = out
         self.sequence = 0
         self.handed = 0
+        self.last_handed = None
         self.packets = []
         self.on_arm = None
         self.dump_lane = None
@@ -293,6 +294,7 @@ class Model:
             if after_core_reset:
                 self.sequence = 0
                 self.handed = 0
+                self.last_handed = None
                 self.busy_until = None
             self.trace("restart: lane time 0 at line %d, run ends at line %d" % (begin, end))
             lanes = []
@@ -651,12 +653,28 @@ class Model:
         packet["dropped"] = self.result_stream(packet["marker_line"])
         packet["port_sequence"] = self.handed & 255
         self.handed += not packet["dropped"]
+        if not packet["dropped"]:
+            self.last_handed = packet
         self.trace("packet: beat 0 %016x beat 1 %016x offset %.4f ppm%s"
                    % (packet["beat0"], packet["beat1"], offset_ppm,
                       ", dropped" if packet["dropped"] else ""))
         self.sequence += 1
         self.packets.append(packet)
         return True
+
+    def status_registers(self):
+        """LAST_OFFSET and LAST_MARKER after the packets run so far."""
+        # Release 1.1 adds LAST_MARKER and puts SEQUENCE in bits 31:24 of
+        # LAST_OFFSET, where release 1.0 had OFFSET_VALID in bit 24.
+        packet = self.last_handed
+        if packet is None:
+            return {"last_offset": 0, "last_marker": 0}
+        sequence = packet["port_sequence"]
+        return {
+            "last_offset": (packet["offset"] & 0xFFFFFF) | sequence << 24,
+            "last_marker": packet["marker_time"] | packet["marker_lane"] << 16
+            | packet["marker_stream"] << 18 | sequence << 24,
+        }
 
     def result_stream(self, marker_line):
         """Hands a result over, and says whether it was dropped.

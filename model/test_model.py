@@ -527,11 +527,20 @@ def result_dropped_while_a_packet_waits(ready_low=(0, 5000)):
     i, q = scene.finish(20.0, 10.0)
     model = Model(replace(CASE_CONFIG, holdoff=1536))
     model.ready_low = ready_low
+    assert model.status_registers() == {"last_offset": 0, "last_marker": 0}, \
+        "before any packet %s" % model.status_registers()
     packets = model.run(i, q)
     assert [p["dropped"] for p in packets] == [False, True], \
         "dropped %s" % [p["dropped"] for p in packets]
     assert [p["port_sequence"] for p in packets] == [0, 1], \
         "port sequence %s" % [p["port_sequence"] for p in packets]
+
+    # the dropped result leaves the registers at beat 0 of the packet sent
+    beat0 = packets[0]["beat0"]
+    expected = {"last_offset": beat0 & 0xFFFFFF | (beat0 >> 56) << 24,
+                "last_marker": (beat0 >> 40) & 0xFFFF | ((beat0 >> 32) & 7) << 16 | (beat0 >> 56) << 24}
+    assert model.status_registers() == expected, \
+        "registers %s, expected %s" % (model.status_registers(), expected)
 
 
 def main():
