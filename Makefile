@@ -27,7 +27,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE eco-source eco-synth eco-cones eco-layout eco-final synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
+.PHONY: FORCE record eco-record eco-function eco-signoff-run eco-scan-shift eco-xcheck eco-arbitration eco-pulse-netlist eco-capture-mask eco-capture eco-check-clocks eco-check-cells eco-source eco-synth eco-cones eco-layout eco-final synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -344,14 +344,20 @@ scan-shift-placed:
 # and the last line counts them.
 SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse-netlist capture check-clocks check-cells
 
-# The run records its main figures in runs/signoff.csv, which is committed
-# with the results that it describes.
-signoff-run:
-	signoff run -j 3 signoff/meadowlark_sync.toml --record
+# The run's main figures are held to runs/signoff.csv. After a change that
+# moves them, make record writes the file anew, and it is committed with the
+# change.
+SIGNOFF_THREADS = 3
 
-signoff: views capture-mask
+signoff-run:
+	signoff run -j $(SIGNOFF_THREADS) signoff/meadowlark_sync.toml
+
+record:
+	signoff run -j $(SIGNOFF_THREADS) signoff/meadowlark_sync.toml --record
+
+signoff: views capture-mask eco-views eco-capture-mask
 	@start=$$(date +%s); passed=0; failed=0; \
-	    for step in $(SIGNOFF_STEPS); do \
+	    for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	        if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	    done; \
@@ -366,7 +372,7 @@ ECO_NAME = last_marker
 ECO_DIR = build/$(ECO_NAME)
 ECO_SOURCE = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_COPIED = rtl tb tests model design.json
+ECO_COPIED = rtl tb tests model models design.json
 
 eco-source: $(ECO_DIR)/design.json
 
@@ -417,7 +423,7 @@ $(STAMPS)/eco-cones: $(ECO_NETLIST) build/final/meadowlark_sync.gds scripts/eco_
 
 $(ECO_CONES): $(STAMPS)/eco-cones
 	python3 scripts/eco_cones.py --new $(ECO_NETLIST) --database build/final/meadowlark_sync.v \
-	    --liberty $(ECO_LIBERTY) --prefix eco_$(ECO_NAME)_ --out $@ > $(ECO_DIR)/cones.log \
+	    --liberty $(ECO_LIBERTY) --inserted 'scan_out*' --prefix eco_$(ECO_NAME)_ --out $@ > $(ECO_DIR)/cones.log \
 	    || (tail -20 $(ECO_DIR)/cones.log; exit 1)
 	sed -n '1,/^  changed/p' $(ECO_DIR)/cones.log
 
@@ -457,6 +463,67 @@ $(ECO_DIR)/final/meadowlark_sync.gds: $(STAMPS)/eco-final
 	LAYOUT_DEF=$(ECO_DIR)/final/meadowlark_sync.def LAYOUT_PICTURE=$(ECO_DIR)/final/meadowlark_sync.png \
 	    $(OPENROAD_SCRIPT) flow/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1 \
 	    || (tail -20 $(ECO_DIR)/final/picture.log; exit 1)
+
+# Checks of the ECO's database: the patched copy's own tests on its RTL and
+# final netlist, and the project's layout checks on its final layout
+ECO_CONFIG = signoff/meadowlark_sync_last_marker.toml
+ECO_FINAL = $(ECO_DIR)/final
+ECO_TESTS = $(CURDIR)/$(ECO_DIR)/tests
+ECO_TEST_RUN = cd $(ECO_SOURCE) && TOOLS_DIR=$(CURDIR)/tools BUILD_DIR=$(ECO_TESTS)
+ECO_SIGNOFF_STEPS = eco-signoff-run eco-scan-shift eco-xcheck eco-arbitration eco-pulse-netlist eco-capture \
+    eco-check-clocks eco-check-cells
+
+eco-signoff-run:
+	signoff run -j $(SIGNOFF_THREADS) $(ECO_CONFIG)
+
+eco-record:
+	signoff run -j $(SIGNOFF_THREADS) $(ECO_CONFIG) --record
+
+eco-function: $(ECO_DIR)/design.json
+	signoff run -j 4 $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
+
+eco-scan-shift: $(ECO_FINAL)/meadowlark_sync.gds
+	$(ECO_TEST_RUN) NETLIST=$(CURDIR)/$(ECO_FINAL)/meadowlark_sync.v tests/run_scan_shift.sh
+
+eco-xcheck: $(ECO_DIR)/design.json
+	$(ECO_TEST_RUN) tests/run_xcheck.sh
+
+eco-arbitration: $(ECO_DIR)/design.json
+	$(ECO_TEST_RUN) tests/run_arbitration.sh
+
+# The clock controllers are the release's, so the pulse test runs from the
+# project's root on the ECO's final netlist.
+eco-pulse-netlist: $(ECO_FINAL)/meadowlark_sync.gds
+	$(MAKE) --no-print-directory pulse-netlist PULSE_NETLIST=$(ECO_FINAL)/meadowlark_sync.v \
+	    PULSE_RESULT=tests/pulse/result_$(ECO_NAME).rst
+
+ECO_CROSSINGS_OUT = $(ECO_DIR)/signoff_crossings
+
+eco-capture-mask: $(ECO_DIR)/capture/mask_list.txt
+
+$(STAMPS)/eco-capture-mask: $(ECO_FINAL)/meadowlark_sync.gds scripts/capture_mask_list.py $(ECO_CONFIG) FORCE
+	$(checksum)
+
+$(ECO_DIR)/capture/mask_list.txt: $(STAMPS)/eco-capture-mask
+	rm -f $@
+	-signoff run -j 4 $(ECO_CONFIG) --only crossings --out $(ECO_CROSSINGS_OUT)
+	mkdir -p $(ECO_DIR)/capture
+	python3 scripts/capture_mask_list.py --report $(ECO_CROSSINGS_OUT)/crossings/crossings.tsv \
+	    --signoff-report $(ECO_CROSSINGS_OUT)/report.json --netlist $(ECO_CROSSINGS_OUT)/layout/final.v \
+	    --lef $(CELL_LEFS) --out $@
+
+eco-capture: $(ECO_DIR)/capture/mask_list.txt
+	$(ECO_TEST_RUN) NETLIST=$(CURDIR)/$(ECO_FINAL)/meadowlark_sync.v MASK_LIST=$(CURDIR)/$< tests/run_capture.sh
+
+eco-check-clocks: $(ECO_FINAL)/meadowlark_sync.gds
+	LAYOUT_DEF=$(ECO_FINAL)/meadowlark_sync.def LAYOUT_SPEF=$(ECO_FINAL)/meadowlark_sync.spef CLOCK_WORK=$(ECO_FINAL)/clocks \
+	    $(OPENROAD_SCRIPT) scripts/check_clocks.tcl > $(ECO_FINAL)/check_clocks.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO' $(ECO_FINAL)/check_clocks.log; exit $$status
+
+eco-check-cells: $(ECO_FINAL)/meadowlark_sync.gds build/floorplan/meadowlark_sync.odb
+	LAYOUT_DEF=$(ECO_FINAL)/meadowlark_sync.def SYNTH_NETLIST=$(ECO_NETLIST) \
+	    $(OPENROAD_SCRIPT) scripts/check_cells.tcl > $(ECO_FINAL)/check_cells.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO' $(ECO_FINAL)/check_cells.log; exit $$status
 
 # Model, simulations and the function checks of the sign-off command
 

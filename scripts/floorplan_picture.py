@@ -1,4 +1,4 @@
-"""Floorplan picture of a placed DEF: lane columns, centre, register files and pins in colour.
+"""Floorplan picture of a placed DEF: lane columns, centre, register files and signal pins in colour.
 
 Usage: floorplan_picture.py PLACED.def PICTURE.png LEF...
 """
@@ -59,7 +59,8 @@ def read_def(path):
             x, y, orient = placed[0] / units, placed[1] / units, placed[2]
             if section == "COMPONENTS":
                 components.append((words[1], words[2], x, y, orient))
-            else:
+            elif "POWER" not in words and "GROUND" not in words:
+                # Supply pins are the grid's M9 straps over the core, not pins on the outline.
                 pins.append((words[1], x, y))
     return die, components, pins
 

@@ -91,7 +91,7 @@ fi
 
 # Result file
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-if git status --porcelain --untracked-files=no | grep -q -v ' tests/pulse/result.rst$'; then
+if git status --porcelain --untracked-files=no | grep -q -v -E ' tests/pulse/result[a-z_]*\.rst$'; then
   commit="$commit with local changes"
 fi
 phases=$(grep -h -o 'fell at [0-9]* phases' "$build"/pulse_*.log 2>/dev/null | head -1 | grep -o '[0-9]*')
