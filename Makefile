@@ -202,16 +202,17 @@ build/final/meadowlark_sync.gds: $(STAMPS)/final
 
 # Hand-off views: LEF abstract, SPEF, and the timing view of each corner,
 # written in a session of its own, with the netlist, GDS and constraints.
+# The supply straps on M8 and M9 become the abstract's supply pin shapes.
 # The boundary arcs of each timing view are then held to flat timing.
 
 views: build/views/meadowlark_sync_fast.lib check-arcs
 
-$(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl $(CONSTRAINTS) FORCE
+$(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl scripts/abstract_supply_pins.py $(CONSTRAINTS) FORCE
 	$(checksum)
 
 build/views/meadowlark_sync_fast.lib: $(STAMPS)/views
 	rm -rf build/views
-	mkdir -p build/views/constraints
+	mkdir -p build/views/constraints build/views/abstract
 	for corner in slow fast; do \
 	    libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
 	    VIEW_CORNER=$$corner VIEW_DIR=build/views VIEW_LIBS="$$libs" FINAL_ODB=build/final/meadowlark_sync.odb \
@@ -219,6 +220,8 @@ build/views/meadowlark_sync_fast.lib: $(STAMPS)/views
 	        $(LAYOUT_SCRIPT) flow/views.tcl > build/views/$$corner.log 2>&1 \
 	        || { tail -20 build/views/$$corner.log; exit 1; }; \
 	done
+	python3 scripts/abstract_supply_pins.py build/views/abstract/written.lef build/views/abstract/supply_straps.txt \
+	    build/views/meadowlark_sync.lef
 	cp build/final/meadowlark_sync.gds build/final/meadowlark_sync.v build/views/
 	cp constraints/*.sdc build/views/constraints/
 	ls -l build/views

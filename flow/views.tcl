@@ -19,8 +19,33 @@ foreach library $::env(VIEW_LIBS) {
 if {$corner eq "slow"} {
     extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
     write_spef $out_dir/meadowlark_sync.spef
-    write_abstract_lef -bloat_occupied_layers $out_dir/meadowlark_sync.lef
 }
+
+# LEF abstract
+# The writer blocks every layer in use over the whole block. The top level
+# feeds the supply on M8 and M9, so the straps on those layers are listed
+# here, and the Makefile makes them the supply pins' shapes and opens the
+# rest of both layers.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/abstract/written.lef
+
+    set block [ord::get_db_block]
+    set straps [open $out_dir/abstract/supply_straps.txt w]
+    puts $straps "units [$block getDbUnitsPerMicron]"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M8 M9}} continue
+                puts $straps "[$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            }
+        }
+    }
+    close $straps
+}
+
 read_spef $out_dir/meadowlark_sync.spef
 
 # Functional constraints of the built tree
