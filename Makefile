@@ -26,7 +26,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE eco-source synth floorplan place floorplan-picture cts global-route route eco final views check-arcs capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
+.PHONY: FORCE eco-source synth floorplan place floorplan-picture cts global-route route eco final views check-arcs check-lef capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -203,9 +203,10 @@ build/final/meadowlark_sync.gds: $(STAMPS)/final
 # Hand-off views: LEF abstract, SPEF, and the timing view of each corner,
 # written in a session of its own, with the netlist, GDS and constraints.
 # The supply straps on M8 and M9 become the abstract's supply pin shapes.
-# The boundary arcs of each timing view are then held to flat timing.
+# The boundary arcs of each timing view are then held to flat timing, and
+# the abstract to the final DEF.
 
-views: build/views/meadowlark_sync_fast.lib check-arcs
+views: build/views/meadowlark_sync_fast.lib check-arcs check-lef
 
 $(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl scripts/abstract_supply_pins.py $(CONSTRAINTS) FORCE
 	$(checksum)
@@ -253,6 +254,16 @@ $(ARC_DIR)/%.passed: build/views/meadowlark_sync_fast.lib $(ARC_VIEWS)/meadowlar
 	echo "Boundary arcs at the $* corner (ps)"
 	tclsh scripts/compare_arcs.tcl $(ARC_TOLERANCE) $(ARC_DIR)/$*_flat.txt $(ARC_DIR)/$*_view.txt
 	touch $@
+
+# The LEF abstract against the final DEF: M1 to M7 obstructed over the core,
+# and on M8 and M9 the supply straps alone, as shapes of the supply pins.
+# LEF_VIEW names another abstract to check.
+LEF_VIEW = build/views/meadowlark_sync.lef
+
+check-lef: $(LEF_VIEW) build/final/meadowlark_sync.gds
+	python3 scripts/check_lef.py $(LEF_VIEW) build/final/meadowlark_sync.def
+
+build/views/meadowlark_sync.lef: build/views/meadowlark_sync_fast.lib ;
 
 # Checks
 # The floorplan check also writes the utilization of each lane column.
