@@ -69,10 +69,15 @@ south-west corner, and every signal pin stands on the die edge.
      - top
      - M9
      - straps 1.6 um wide across the block, VDD and VSS in turn every 8 um
+   * - ``VDD``, ``VSS``
+     - top
+     - M8
+     - straps 1.6 um wide along the block, a VDD and VSS pair every 16.2 um
 
-Signals use M2 to M7. M8 and M9 hold only the supply, and the top level drops
-its own M9 onto the block's M9 straps. The LEF abstract blocks every layer over
-the whole block, M8 and M9 included.
+Signals use M2 to M7. M8 and M9 hold only the supply straps, and the top level
+feeds the block from above through them. The LEF abstract gives the straps of
+both layers as the shapes of the ``VDD`` and ``VSS`` pins and leaves the rest
+of M8 and M9 open.
 
 Clocks
 ------
@@ -286,12 +291,13 @@ with the routed wires read back from the SPEF.
      - None
      - Tap, fill and decap cells
    * - ``meadowlark_sync.lef``
-     - The outline (428.468 by 110.117 um), the pins, and obstructions over the
-       whole block on every layer that it uses, M1 to M9 and the threshold
-       implants. M8 and M9 are therefore blocked between the supply straps
-       too
+     - The outline (428.468 by 110.117 um), the signal pins, the ``VDD`` and
+       ``VSS`` pins with the supply straps on M8 and M9 as their shapes, and
+       obstructions over the whole block on M1 to M7 and the threshold
+       implants
      - None
-     - The cells and wires inside, which the obstructions cover
+     - The cells and wires on M1 to M7, which the obstructions cover, and the
+       vias that join the straps, whose metal lies within them
    * - ``meadowlark_sync.spef``
      - Resistance, ground and coupling capacitance of every routed net
      - The kit's one set of extraction rules, so it serves both corners
@@ -421,3 +427,45 @@ On the layout of commit ``7e4bedb``, with the tables 5% up, ``res_tdata[0]``
 read 475.9 and 396.2 ps against 454.3 and 377.3 ps flat, and the check failed
 on both arcs.
 
+LEF abstract
+~~~~~~~~~~~~
+
+The top level sees the block through its LEF abstract. M1 to M7 are closed to
+it over the whole block. On M8 and M9 it connects its own grid to the block's
+straps, and the rest of both layers is free for its own wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In the abstract
+   * - M1 to M7, and the LVT, RVT and SLVT implants
+     - One obstruction over the whole block on each layer
+   * - M4 and M5
+     - The signal pins, as in the pin table above
+   * - M8
+     - The 6 ``VDD`` and 7 ``VSS`` straps as pin shapes, and nothing else
+   * - M9
+     - The 26 ``VDD`` and 27 ``VSS`` straps as pin shapes, and nothing else
+
+``VDD`` is ``USE POWER`` and ``VSS`` is ``USE GROUND``, and each has one port
+that holds all of its straps on both layers. The router's abstract writer
+blocks every layer that the block uses over the whole die, and its supply pins
+carry only the M9 pins of the grid. ``make views`` therefore lists the supply
+straps on M8 and M9 from the final database and writes them as the supply
+pins' shapes in place of the M8 and M9 obstructions.
+
+``make check-lef``, which ``make views`` also runs, reads the abstract and the
+final DEF. It fails where M8 or M9 holds an obstruction, where a supply strap
+of the DEF on M8 or M9 is not a shape of its pin or the pin's use differs from
+the net's, where a pin shape on M8 or M9 is not a strap of its net, where the
+metal of a supply via on M8 or M9 lies outside the pin shapes, where a signal
+net is routed on M8 or M9, and where any of M1 to M7 is not obstructed over
+the whole core. Another abstract can be
+checked with ``make check-lef LEF_VIEW=path``.
+
+On the release 1.0 database the check passes. The abstract that the writer
+gives alone, as release 1.0 delivered it, fails three of its six checks: M8
+and M9 are obstructed over the whole block, the 13 M8 straps are missing from
+the supply pins, and so the metal of 1,366 vias on M8 lies outside the pin
+shapes.
