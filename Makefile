@@ -27,7 +27,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
-.PHONY: FORCE record eco-record eco-function eco-signoff-run eco-scan-shift eco-xcheck eco-arbitration eco-pulse-netlist eco-capture-mask eco-capture eco-check-clocks eco-check-cells eco-source eco-synth eco-cones eco-layout eco-final synth floorplan place floorplan-picture cts global-route route eco final views check-arcs check-lef capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
+.PHONY: FORCE record eco-views eco-record eco-function eco-signoff-run eco-scan-shift eco-xcheck eco-arbitration eco-pulse-netlist eco-capture-mask eco-capture eco-check-clocks eco-check-cells eco-source eco-synth eco-cones eco-layout eco-final synth floorplan place floorplan-picture cts global-route route eco final views check-arcs check-lef capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -213,25 +213,32 @@ $(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl scripts/abstract
 	$(checksum)
 
 build/views/meadowlark_sync_fast.lib: $(STAMPS)/views
-	rm -rf build/views
-	mkdir -p build/views/constraints build/views/abstract
+	$(call write_views,build/final,build/views)
+
+# Views of the final layout in $(1), written to $(2)
+define write_views
+	rm -rf $(2)
+	mkdir -p $(2)/constraints $(2)/abstract
 	for corner in slow fast; do \
 	    libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
-	    VIEW_CORNER=$$corner VIEW_DIR=build/views VIEW_LIBS="$$libs" FINAL_ODB=build/final/meadowlark_sync.odb \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(2) VIEW_LIBS="$$libs" FINAL_ODB=$(1)/meadowlark_sync.odb \
 	        EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FUNCTIONAL_SDC=constraints/func.sdc \
-	        $(LAYOUT_SCRIPT) flow/views.tcl > build/views/$$corner.log 2>&1 \
-	        || { tail -20 build/views/$$corner.log; exit 1; }; \
+	        $(LAYOUT_SCRIPT) flow/views.tcl > $(2)/$$corner.log 2>&1 \
+	        || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/abstract_supply_pins.py build/views/abstract/written.lef build/views/abstract/supply_straps.txt \
-	    build/views/meadowlark_sync.lef
-	cp build/final/meadowlark_sync.gds build/final/meadowlark_sync.v build/views/
-	cp constraints/*.sdc build/views/constraints/
-	ls -l build/views
+	python3 scripts/abstract_supply_pins.py $(2)/abstract/written.lef $(2)/abstract/supply_straps.txt \
+	    $(2)/meadowlark_sync.lef
+	cp $(1)/meadowlark_sync.gds $(1)/meadowlark_sync.v $(2)/
+	cp constraints/*.sdc $(2)/constraints/
+	ls -l $(2)
+endef
 
 # Boundary arcs at each corner, timed flat from the netlist and SPEF and
-# from the Liberty view in an empty top. ARC_VIEWS names another folder of
-# timing views to hold to the same flat timing.
-ARC_VIEWS = build/views
+# from the Liberty view in an empty top. ARC_FLAT names the folder of the
+# netlist and SPEF, and ARC_VIEWS another folder of timing views to hold to
+# the same flat timing.
+ARC_FLAT = build/views
+ARC_VIEWS = $(ARC_FLAT)
 ARC_CORNERS = slow fast
 ARC_TOLERANCE = 5
 ARC_DIR = $(ARC_VIEWS)/arcs
@@ -240,13 +247,13 @@ check-arcs: $(foreach corner,$(ARC_CORNERS),$(ARC_DIR)/$(corner).passed)
 
 build/views/meadowlark_sync_slow.lib: build/views/meadowlark_sync_fast.lib ;
 
-$(ARC_DIR)/%.passed: build/views/meadowlark_sync_fast.lib $(ARC_VIEWS)/meadowlark_sync_%.lib \
+$(ARC_DIR)/%.passed: $(ARC_FLAT)/meadowlark_sync_fast.lib $(ARC_VIEWS)/meadowlark_sync_%.lib \
     scripts/boundary_arcs.tcl scripts/compare_arcs.tcl constraints/func.sdc
 	rm -f $@
 	mkdir -p $(ARC_DIR)
 	libs=$$($(ORFS) print-$$(echo $* | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
-	    export ARC_LIBS="$$libs" ARC_NETLIST=build/views/meadowlark_sync.v ARC_SDC=constraints/func.sdc; \
-	    ARC_SPEF=build/views/meadowlark_sync.spef ARC_OUT=$(ARC_DIR)/$*_flat.txt \
+	    export ARC_LIBS="$$libs" ARC_NETLIST=$(ARC_FLAT)/meadowlark_sync.v ARC_SDC=constraints/func.sdc; \
+	    ARC_SPEF=$(ARC_FLAT)/meadowlark_sync.spef ARC_OUT=$(ARC_DIR)/$*_flat.txt \
 	        $(STA_SCRIPT) scripts/boundary_arcs.tcl > $(ARC_DIR)/$*_flat.log 2>&1 \
 	        || { tail -20 $(ARC_DIR)/$*_flat.log; exit 1; }; \
 	    ARC_VIEW=$(ARC_VIEWS)/meadowlark_sync_$*.lib ARC_OUT=$(ARC_DIR)/$*_view.txt \
@@ -260,9 +267,10 @@ $(ARC_DIR)/%.passed: build/views/meadowlark_sync_fast.lib $(ARC_VIEWS)/meadowlar
 # and on M8 and M9 the supply straps alone, as shapes of the supply pins.
 # LEF_VIEW names another abstract to check.
 LEF_VIEW = build/views/meadowlark_sync.lef
+LEF_DEF = build/final/meadowlark_sync.def
 
-check-lef: $(LEF_VIEW) build/final/meadowlark_sync.gds
-	python3 scripts/check_lef.py $(LEF_VIEW) build/final/meadowlark_sync.def
+check-lef: $(LEF_VIEW) $(LEF_DEF)
+	python3 scripts/check_lef.py $(LEF_VIEW) $(LEF_DEF)
 
 build/views/meadowlark_sync.lef: build/views/meadowlark_sync_fast.lib ;
 
@@ -534,6 +542,21 @@ eco-check-clocks: $(ECO_FINAL)/meadowlark_sync.gds
 	    $(OPENROAD_SCRIPT) scripts/check_clocks.tcl > $(ECO_FINAL)/check_clocks.log 2>&1; status=$$?; \
 	    grep -v '^\[INFO' $(ECO_FINAL)/check_clocks.log; exit $$status
 
+# Views of the ECO's final layout, with the same checks as the release's
+ECO_VIEWS = $(ECO_DIR)/views
+
+eco-views: $(ECO_VIEWS)/meadowlark_sync_fast.lib
+	$(MAKE) --no-print-directory check-arcs ARC_FLAT=$(ECO_VIEWS)
+	$(MAKE) --no-print-directory check-lef LEF_VIEW=$(ECO_VIEWS)/meadowlark_sync.lef LEF_DEF=$(ECO_FINAL)/meadowlark_sync.def
+
+$(STAMPS)/eco-views: $(ECO_FINAL)/meadowlark_sync.gds flow/views.tcl scripts/abstract_supply_pins.py $(CONSTRAINTS) FORCE
+	$(checksum)
+
+$(ECO_VIEWS)/meadowlark_sync_fast.lib: $(STAMPS)/eco-views
+	$(call write_views,$(ECO_FINAL),$(ECO_VIEWS))
+
+$(ECO_VIEWS)/meadowlark_sync_slow.lib $(ECO_VIEWS)/meadowlark_sync.lef: $(ECO_VIEWS)/meadowlark_sync_fast.lib ;
+
 eco-check-cells: $(ECO_FINAL)/meadowlark_sync.gds build/floorplan/meadowlark_sync.odb
 	LAYOUT_DEF=$(ECO_FINAL)/meadowlark_sync.def SYNTH_NETLIST=$(ECO_NETLIST) \
 	    $(OPENROAD_SCRIPT) scripts/check_cells.tcl > $(ECO_FINAL)/check_cells.log 2>&1; status=$$?; \
@@ -570,7 +593,7 @@ function:
 	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Everything CI runs: each step is run, and the last line counts them
-CI_STEPS = model-test pulse xcheck arbitration function ci-flow
+CI_STEPS = model-test pulse xcheck arbitration function eco-function ci-flow
 
 ci:
 	@start=$$(date +%s); passed=0; failed=0; \

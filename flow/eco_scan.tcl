@@ -28,41 +28,54 @@ proc tree_of {flop} {
     return $::tree_cache($start)
 }
 
-# The chain pin that a scan net reaches, through any buffers on the way
-proc chain_pin {net} {
+# The next chain element that a scan net reaches, through any buffers on
+# the way (buffers, hold cells and inverter pairs): the pin on this net that leads there, and the element itself (a
+# scan input, a lockup latch's input, or the scan_out port)
+proc drives_output {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { return 1 }
+    }
+    return 0
+}
+
+proc chain_step {net} {
     set found {}
-    set queue [list $net]
+    set queue {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend queue [list $iterm $iterm] }
+    }
+    if {[drives_output $net]} { lappend found [list NULL port] }
     while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master] && $pin eq "SI"} {
-                lappend found $iterm
-            } elseif {[string match DLL* $master] && $pin eq "D"} {
-                lappend found $iterm
-            } elseif {[string match scan_out_buffer_* [$inst getName]]} {
-                lappend found $iterm
-            } elseif {[regexp {^(BUF|HB)} $master]} {
-                lappend queue [[$inst findITerm Y] getNet]
+        set queue [lassign $queue item]
+        lassign $item hop iterm
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend found [list $hop $iterm]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+            lappend found [list $hop $iterm]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set next_net [[$inst findITerm Y] getNet]
+            if {[drives_output $next_net]} { lappend found [list $hop port] }
+            foreach next [$next_net getITerms] {
+                if {[$next isInputSignal]} { lappend queue [list $hop $next] }
             }
         }
     }
-    if {[llength $found] != 1} { error "scan net [$net getName] reaches [llength $found] chain pins" }
+    if {[llength $found] != 1} { error "scan net [$net getName] reaches [llength $found] chain elements" }
     return [lindex $found 0]
 }
 
-# Chains as they stand: each flop with the chain pin after it
+# Chains as they stand, from each scan_in port
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
-    set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set members {}
     while 1 {
-        set iterm [chain_pin $net]
+        lassign [chain_step $net] hop iterm
+        if {$iterm eq "port"} break
         set inst [$iterm getInst]
-        if {[string match scan_out_buffer_* [$inst getName]]} break
         if {[string match DLL* [[$inst getMaster] getName]]} {
             set net [[$inst findITerm Q] getNet]
             continue
@@ -76,8 +89,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts "Scan chains before: [lmap chain [lsort -integer [array names length]] {set length($chain)}]"
 
 # Each new register after the nearest flop of its tree in one of the
-# shortest chains, or at the end of a chain that has none
-foreach flop $new_registers {
+# shortest chains, or at the end of a chain that has none. Registers are
+# taken tree by tree in the chain order, so a chain's end never comes
+# before a tree that a later register needs.
+set ordered [lsort -integer -index 0 [lmap flop $new_registers {list [tree_of $flop] $flop}]]
+set lockup_count 0
+foreach flop [lmap item $ordered {lindex $item 1}] {
     set tree [tree_of $flop]
     set shortest [tcl::mathfunc::min {*}[lmap chain [array names length] {set length($chain)}]]
     set best ""
@@ -95,17 +112,24 @@ foreach flop $new_registers {
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $chain $last end] }
         }
     }
-    if {$best eq ""} { error "no chain can take [$flop getName]" }
+    if {$best eq ""} {
+        for {set chain 0} {$chain < 8} {incr chain} {
+            set counts [dict create]
+            foreach member [lindex $chains $chain] { dict incr counts [tree_of $member] }
+            puts "chain $chain: $length($chain) flops, by tree $counts"
+        }
+        error "no chain can take [$flop getName] (tree $tree)"
+    }
     lassign $best cost chain previous where
 
-    set next [chain_pin [[$previous findITerm QN] getNet]]
-    set link [$next getNet]
+    set link [[$previous findITerm QN] getNet]
+    set next [lindex [chain_step $link] 0]
     $next disconnect
     if {$where eq "end"} {
-        set latch [odb::dbInst_create $block $lockup_master "${prefix}lockup_$chain"]
+        set latch [odb::dbInst_create $block $lockup_master "${prefix}lockup_[incr lockup_count]"]
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
         [$latch findITerm D] connect $link
-        set link [new_net "${prefix}lockup_${chain}_q"]
+        set link [new_net "${prefix}lockup_${lockup_count}_q"]
         [$latch findITerm Q] connect $link
         lassign [$previous getLocation] x y
         $latch setLocation $x $y

@@ -71,7 +71,7 @@ proc patch_net {kind args} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal]} { lappend loads $iterm }
             }
-            if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+            if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]]} {
                 error "input [lindex $args 0] has no single port buffer"
             }
             return [pin_net [[lindex $loads 0] getInst] Y]
@@ -174,7 +174,7 @@ foreach endpoint $endpoints {
         foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             error "output $port has no port buffer"
         }
         set iterm [$driver findITerm A]
@@ -195,6 +195,7 @@ foreach endpoint $endpoints {
 # Gates of the old cones that now drive nothing are removed, back to the
 # registers and ports.
 set removed 0
+set removed_cells [dict create]
 while {[llength $freed]} {
     set net [$block findNet [lindex $freed 0]]
     set freed [lrange $freed 1 end]
@@ -227,6 +228,7 @@ while {[llength $freed]} {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [[$iterm getNet] getName] }
     }
     note removed [$driver getName] [$master getName]
+    dict set removed_cells $driver 1
     odb::dbInst_destroy $driver
     foreach name $outputs {
         dict unset touched_nets $name
@@ -320,7 +322,9 @@ source $::env(ECO_SCAN_SCRIPT)
 # Supplies, places and wires of the changed nets
 global_connect
 detailed_placement
-foreach inst $release_placed { $inst setPlacementStatus PLACED }
+foreach inst $release_placed {
+    if {![dict exists $removed_cells $inst]} { $inst setPlacementStatus PLACED }
+}
 check_placement -verbose
 
 foreach name [lsort [dict keys $touched_nets]] {

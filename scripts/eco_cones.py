@@ -16,6 +16,7 @@ check then proves the patched database against the new netlist.
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -183,6 +184,8 @@ def main():
     parser.add_argument("--database", required=True, help="netlist written from the routed database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", required=True, help="name prefix of copied cells")
+    parser.add_argument("--inserted", nargs="*", default=[],
+                        help="output ports that layout adds or rewires, such as scan outputs, left as the database has them")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -205,6 +208,8 @@ def main():
     changed = []
     for point, net in sorted(new_points.items()):
         if point[1] in clock_pins:
+            continue
+        if point[0] == "port" and any(fnmatch.fnmatchcase(point[1], pattern) for pattern in arguments.inserted):
             continue
         other = database_points.get(point)
         if other is None or database.words[other] != new.words[net]:
