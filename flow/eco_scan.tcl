@@ -148,3 +148,39 @@ foreach flop [lmap item $ordered {lindex $item 1}] {
     note scan [$flop getName] chain $chain after [$previous getName] $where
 }
 puts "Scan chains after: [lmap chain [lsort -integer [array names length]] {set length($chain)}]"
+
+# Long scan links
+# A link from the chain to a new register far away would load a flop's
+# functional output, or a lockup latch, with a long wire. Each such link
+# gets a buffer beside its driver.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set link_limit [expr {20 * $unit}]
+set buffer_count 0
+
+proc buffer_link {load} {
+    set net [$load getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [distance $driver [$load getInst]] <= $::link_limit} return
+    set buffer [odb::dbInst_create $::block $::buffer_master "$::prefix[incr ::buffer_count]_scan_buffer"]
+    set output [new_net "$::prefix${::buffer_count}_scan_link"]
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $load connect $output
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::added $buffer
+    touch $net $output
+    note scan_buffer [$buffer getName] [$driver getName] [[$load getInst] getName]
+}
+
+foreach flop $new_registers {
+    buffer_link [$flop findITerm SI]
+    set hop [lindex [chain_step [[$flop findITerm QN] getNet]] 0]
+    if {$hop ne "NULL"} { buffer_link $hop }
+}
+puts "Scan links buffered: $buffer_count"

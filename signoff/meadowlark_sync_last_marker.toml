@@ -23,29 +23,48 @@ reason = "the LAST_MARKER change adds its own cells beside their loads and moves
 except = [
     "eco_last_marker_*",
     "u_seq.last_marker_*",
-    "u_regs.snapshot[51]$_SDFFE_PP0P_", "u_regs.snapshot[52]$_SDFFE_PP0P_", "u_regs.snapshot[53]$_SDFFE_PP0P_", "u_regs.snapshot[54]$_SDFFE_PP0P_", "u_regs.snapshot[55]$_SDFFE_PP0P_", "u_regs.snapshot[56]$_SDFFE_PP0P_", "u_regs.snapshot[57]$_SDFFE_PP0P_", "u_regs.snapshot[58]$_SDFFE_PP0P_", "u_regs.snapshot[59]$_SDFFE_PP0P_", "u_regs.snapshot[60]$_SDFFE_PP0P_", "u_regs.snapshot[61]$_SDFFE_PP0P_", "u_regs.snapshot[62]$_SDFFE_PP0P_", "u_regs.snapshot[63]$_SDFFE_PP0P_", "u_regs.snapshot[64]$_SDFFE_PP0P_", "u_regs.snapshot[65]$_SDFFE_PP0P_", "u_regs.snapshot[66]$_SDFFE_PP0P_", "u_regs.snapshot[67]$_SDFFE_PP0P_", "u_regs.snapshot[68]$_SDFFE_PP0P_", "u_regs.snapshot[69]$_SDFFE_PP0P_",
-    "u_seq.snapshot[[]51[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]52[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]53[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]54[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]55[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]56[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]57[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]58[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]59[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]60[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]61[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]62[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]63[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]64[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]65[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]66[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]67[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]68[]]$_SDFFE_PP0P_", "u_seq.snapshot[[]69[]]$_SDFFE_PP0P_",
-    "rebuffer2023", "_130093_", "_130094_", "_130095_", "_151982_", "_151983_", "_151984_", 
-    "_151985_", "_151986_", "_153128_", "_153289_", "_153290_", "_153291_", "_153292_", "_153293_", 
-    "_153300_", "_153301_", "_153302_", "_153472_", "_153473_", "_153474_", "_153475_", "_153476_", 
-    "_153477_", "_153478_", "_153479_", "_153480_", "_153481_", "_153482_", "_153483_", "_153484_", 
-    "_153485_", "_153486_", "_153487_", "_153488_", "_153489_", "_153490_", "_153491_", "_153492_", 
-    "_153493_", "_153494_", "_153495_", "_153496_", "_153497_", "_153498_", "_153499_", "_153508_", 
-    "_153509_", "_153510_", "_153511_", "_153512_", "_153513_", "_153515_", "_153516_", "_153517_", 
-    "_169246_", "_169247_", "_169248_", "_169249_", "_169250_", "_169291_", "_169878_", "_169879_", 
-    "_169880_", "_169881_", "_169882_", "_169883_", "_169884_", "_169885_", "_169886_", "_169887_", 
-    "_170088_", "_170089_", "_170090_", "_170091_", "_170092_", "_170093_", "_170094_", "_177438_", 
-    "_178385_", "_178386_", "_178724_", "_178725_", "_178726_", "_178727_", "_178728_", "_178729_", 
+    "u_regs.snapshot[51]$_SDFFE_PP0P_", "u_regs.snapshot[52]$_SDFFE_PP0P_",
+    "u_regs.snapshot[53]$_SDFFE_PP0P_", "u_regs.snapshot[54]$_SDFFE_PP0P_",
+    "u_regs.snapshot[55]$_SDFFE_PP0P_", "u_regs.snapshot[56]$_SDFFE_PP0P_",
+    "u_regs.snapshot[57]$_SDFFE_PP0P_", "u_regs.snapshot[58]$_SDFFE_PP0P_",
+    "u_regs.snapshot[59]$_SDFFE_PP0P_", "u_regs.snapshot[60]$_SDFFE_PP0P_",
+    "u_regs.snapshot[61]$_SDFFE_PP0P_", "u_regs.snapshot[62]$_SDFFE_PP0P_",
+    "u_regs.snapshot[63]$_SDFFE_PP0P_", "u_regs.snapshot[64]$_SDFFE_PP0P_",
+    "u_regs.snapshot[65]$_SDFFE_PP0P_", "u_regs.snapshot[66]$_SDFFE_PP0P_",
+    "u_regs.snapshot[67]$_SDFFE_PP0P_", "u_regs.snapshot[68]$_SDFFE_PP0P_",
+    "u_regs.snapshot[69]$_SDFFE_PP0P_",
+    "u_seq.snapshot[51]$_SDFFE_PP0P_", "u_seq.snapshot[52]$_SDFFE_PP0P_",
+    "u_seq.snapshot[53]$_SDFFE_PP0P_", "u_seq.snapshot[54]$_SDFFE_PP0P_",
+    "u_seq.snapshot[55]$_SDFFE_PP0P_", "u_seq.snapshot[56]$_SDFFE_PP0P_",
+    "u_seq.snapshot[57]$_SDFFE_PP0P_", "u_seq.snapshot[58]$_SDFFE_PP0P_",
+    "u_seq.snapshot[59]$_SDFFE_PP0P_", "u_seq.snapshot[60]$_SDFFE_PP0P_",
+    "u_seq.snapshot[61]$_SDFFE_PP0P_", "u_seq.snapshot[62]$_SDFFE_PP0P_",
+    "u_seq.snapshot[63]$_SDFFE_PP0P_", "u_seq.snapshot[64]$_SDFFE_PP0P_",
+    "u_seq.snapshot[65]$_SDFFE_PP0P_", "u_seq.snapshot[66]$_SDFFE_PP0P_",
+    "u_seq.snapshot[67]$_SDFFE_PP0P_", "u_seq.snapshot[68]$_SDFFE_PP0P_",
+    "u_seq.snapshot[69]$_SDFFE_PP0P_",
+    "rebuffer2023", "_130093_", "_130094_", "_130095_", "_151982_", "_151983_", "_151984_",
+    "_151985_", "_151986_", "_153128_", "_153289_", "_153290_", "_153291_", "_153292_", "_153293_",
+    "_153300_", "_153301_", "_153302_", "_153472_", "_153473_", "_153474_", "_153475_", "_153476_",
+    "_153477_", "_153478_", "_153479_", "_153480_", "_153481_", "_153482_", "_153483_", "_153484_",
+    "_153485_", "_153486_", "_153487_", "_153488_", "_153489_", "_153490_", "_153491_", "_153492_",
+    "_153493_", "_153494_", "_153495_", "_153496_", "_153497_", "_153498_", "_153499_", "_153508_",
+    "_153509_", "_153510_", "_153511_", "_153512_", "_153513_", "_153515_", "_153516_", "_153517_",
+    "_169246_", "_169247_", "_169248_", "_169249_", "_169250_", "_169291_", "_169878_", "_169879_",
+    "_169880_", "_169881_", "_169882_", "_169883_", "_169884_", "_169885_", "_169886_", "_169887_",
+    "_170088_", "_170089_", "_170090_", "_170091_", "_170092_", "_170093_", "_170094_", "_177438_",
+    "_178385_", "_178386_", "_178724_", "_178725_", "_178726_", "_178727_", "_178728_", "_178729_",
     "_179126_", "_183793_", "_184286_",
 ]
 
-# ECO targets, from the patch: 255 copied cells, 57 new registers and at
-# most two lockup latches a chain, no release cell moved, and the nets of
-# the new cells, the reused nets that gain a load, the old cones' nets, and
-# the clock, scan enable and scan links of the new registers.
+# ECO targets, from the patch: 255 copied cells and 57 new registers, with
+# about ten lockup latches and twenty buffers where the stitching crosses
+# trees and reaches far; no release cell moved; and as nets, those of the new
+# cells, the reused nets that gain a load, the old cones' nets, and the
+# clock, scan enable and scan links of the new registers.
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 345
 
 [[goal]]
 figure = "cells_moved"
