@@ -1,10 +1,11 @@
 # Scan chains of the new registers
 #
-# Each new register joins the shortest chains, beside the nearest flop of
-# its own clock tree, so that the eight chains stay within two flops of
-# each other. A chain without a flop of that tree takes the register at its
-# end, behind a lockup latch, as the stitching does where a chain passes
-# from one tree to the next.
+# Each new register joins a chain beside the nearest flop of its own clock
+# tree. The chains keep the stitching's balance: with N flops in all, chain
+# k holds (k+1)N/8 - kN/8 of them, each term rounded down, so they stay
+# within one flop of each other. A chain without a flop of that tree takes
+# the register at its end, behind a lockup latch, as the stitching does
+# where a chain passes from one tree to the next.
 
 set tree_order {u_smp_clock u_core_clock u_pclk_mux}
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -88,18 +89,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 puts "Scan chains before: [lmap chain [lsort -integer [array names length]] {set length($chain)}]"
 
-# Each new register after the nearest flop of its tree in one of the
-# shortest chains, or at the end of a chain that has none. Registers are
+set total [llength $new_registers]
+for {set chain 0} {$chain < 8} {incr chain} { incr total $length($chain) }
+for {set chain 0} {$chain < 8} {incr chain} {
+    set chain_target($chain) [expr {($chain + 1) * $total / 8 - $chain * $total / 8}]
+}
+
+# Each new register after the nearest flop of its tree in a chain below its
+# length, or at the end of a chain that has none. Registers are
 # taken tree by tree in the chain order, so a chain's end never comes
 # before a tree that a later register needs.
 set ordered [lsort -integer -index 0 [lmap flop $new_registers {list [tree_of $flop] $flop}]]
 set lockup_count 0
 foreach flop [lmap item $ordered {lindex $item 1}] {
     set tree [tree_of $flop]
-    set shortest [tcl::mathfunc::min {*}[lmap chain [array names length] {set length($chain)}]]
     set best ""
     for {set chain 0} {$chain < 8} {incr chain} {
-        if {$length($chain) > $shortest + 1} continue
+        if {$length($chain) >= $chain_target($chain)} continue
         set members [lindex $chains $chain]
         foreach member $members {
             if {[tree_of $member] != $tree} continue
