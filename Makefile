@@ -398,7 +398,8 @@ ECO_COPIED = rtl tb tests model models design.json
 
 eco-source: $(ECO_DIR)/design.json
 
-$(STAMPS)/eco-source: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null) FORCE
+# The pulse results that make writes into tests/ are not sources.
+$(STAMPS)/eco-source: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f ! -path 'tests/pulse/result*' 2>/dev/null) FORCE
 	$(checksum)
 
 $(ECO_DIR)/design.json: $(STAMPS)/eco-source

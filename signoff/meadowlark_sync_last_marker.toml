@@ -10,6 +10,13 @@ synth = "build/last_marker/synth/meadowlark_sync.v"
 def = "build/last_marker/final/meadowlark_sync.def"
 gds = "build/last_marker/final/meadowlark_sync.gds"
 
+# Lockup latches that the ECO adds where a chain passes to a new register
+# of another clock tree
+[[allow]]
+what = "latch"
+names = ["eco_last_marker_lockup_*"]
+reason = "each holds a scan bit for half a cycle where a chain passes from one clock tree to a register that the ECO added on the next"
+
 # The ECO starts from the release 1.0 final layout. Its own cells are the
 # copied cones (eco_last_marker_*), the new registers and the lockup latches
 # at the chain ends, which are also the clock tree's new sinks. The cells it
