@@ -25,6 +25,7 @@ class Packet:
     streams: list
     data_lines: int = 300
     channel_gain_db: tuple = (0.0, 0.0)
+    lost_after: int = None
 
 
 @dataclass
@@ -46,7 +47,8 @@ def build(case):
     scene = Scene(2 * case.lines, rng, carriers_ghz=case.carriers_ghz)
     for packet in case.packets:
         data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
-        scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db)
+        scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
+                         lost_after=packet.lost_after)
     i, q = scene.finish(case.offset_ppm, case.snr_db)
     return scene, i, q
 
@@ -147,7 +149,9 @@ def write_case(case, directory, check_slip=True):
     rises. A core_reset holds core_rst_n
     low for length core cycles from the cycle in which line beat is presented.
     A configure holds smp_tvalid low before line beat while ENABLE is cleared,
-    the listed registers are written and ENABLE is set again. Every register
+    the listed registers are written and ENABLE is set again. A register_reset
+    holds smp_tvalid low before line beat while presetn is pulsed and ENABLE is
+    set again with the fast clocks held in test mode. Every register
     field is listed, and registers_changed names those that differ from their
     reset values.
 
@@ -396,6 +400,36 @@ def cases():
     # 16 of its coarse peak, so the coarse peak's bit 4 decides whether lane 3 arms.
     found.append(Case("ratio_margin", 2600, [Packet(300, [(0, -10.0), (96, 0.0)], 500)],
                       config=replace(CASE_CONFIG, leak_shift=1, arm_ratio=93), seed=12))
+
+    # Stream 0 at shift 120 marks at C + 119, which takes stream 1's pass of
+    # C - 374, the oldest of its four kept, because its three newer passes all
+    # end after T = C - 257.
+    found.append(Case("two_streams_120_6", 2600, [Packet(300, [(120, 0.0), (6, 0.0)], 500)],
+                      config=replace(CASE_CONFIG, shift0=120, shift1=6), seed=11))
+
+    # ARM.RATIO 69 puts lane 1's ratio product of segment 13 just 140 above
+    # 1024 times its coarse peak, so the test fails only on the remainder that
+    # the product's low byte holds, and lane 1 arms too late for a pass.
+    found.append(Case("ratio_remainder", 2600,
+                      [Packet(300, [(0, -14.0), None], 500, channel_gain_db=(-6.0, 0.0))],
+                      config=replace(CASE_CONFIG, two=0, arm_ratio=69), snr_db=20.0, seed=100))
+
+    # A preamble whose CEF is lost, with its coarse peak at lag 126, and four
+    # segments later one 6 dB stronger at the same lag. The falling peak
+    # disarms every lane at the end of the fourth segment, so none takes the
+    # second STF for a marker on the first preamble's thresholds.
+    first = 319
+    second = first + (CEF_START + 4 * SEGMENT) // 2
+    found.append(Case("lost_cef", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
+                       Packet(second, [(0, 6.0), None], 400)],
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42))
+
+    # presetn with the fast clocks held in test mode, before the preamble. The
+    # core keeps LEAK.SHIFT at 3 while the register reads its reset value.
+    found.append(Case("reset_apb_held", 2600, [Packet(400, [(0, 0.0), (96, -3.0)], 500)],
+                      config=replace(CASE_CONFIG, leak_shift=3),
+                      disturbances=[{"kind": "register_reset", "beat": 160, "length": 20}], seed=41))
     return found
 
 

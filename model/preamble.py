@@ -74,11 +74,12 @@ class Scene:
         self.signal = np.zeros((LANES, samples), dtype=np.complex128)
         self.packets = []
 
-    def add_packet(self, start, streams, data_samples, channel_gain_db=(0.0, 0.0), taps=3):
+    def add_packet(self, start, streams, data_samples, channel_gain_db=(0.0, 0.0), taps=3, lost_after=None):
         """Add one packet at sample start.
 
         streams is a list of (cyclic shift, power in dB) for stream 0 and stream 1,
-        with None for a stream that is not sent.
+        with None for a stream that is not sent. With lost_after, only that many
+        samples of the packet are received.
         """
         length = PREAMBLE_SAMPLES + data_samples
         record = {"start": start, "streams": streams, "taps": {}}
@@ -92,6 +93,8 @@ class Scene:
                 taps_lane = random_taps(self.rng, taps)
                 record["taps"][(index, lane)] = taps_lane
                 received = np.convolve(field, taps_lane)[:length]
+                if lost_after is not None:
+                    received[lost_after:] = 0.0
                 stop = min(self.samples, start + length)
                 amplitude = self.level * 10.0 ** (gain_db / 20.0)
                 self.signal[lane, start:stop] += amplitude * received[:stop - start]

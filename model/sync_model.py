@@ -229,7 +229,7 @@ class Model:
         start = 0
         enabled = {0}
         for kind, beat, length, _ in sorted(disturbances, key=lambda d: d[1]):
-            if kind in ("gap", "configure"):
+            if kind in ("gap", "configure", "register_reset"):
                 sample_runs.append((start, beat))
                 start = beat
                 if kind == "configure":
@@ -269,7 +269,9 @@ class Model:
 
         A disturbance is (kind, line, length, config): "gap" is an idle cycle
         before the line, "configure" is a gap during which the registers are
-        written with config, "smp_reset" drops length lines from the line on,
+        written with config, "register_reset" is a gap during which the
+        register domain alone is reset, which leaves the running core's
+        configuration as it was, "smp_reset" drops length lines from the line on,
         the SMP_RESET_LOST_BEATS lines in flight before it and the
         SMP_RELEASE_BEATS lines after it, and
         "core_reset" holds the core domain in reset for length core cycles from
