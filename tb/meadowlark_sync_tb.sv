@@ -401,9 +401,9 @@ module meadowlark_sync_tb;
     apb_release_edges = presetn ? apb_release_edges + 1 : 0;
   end
 
-  // pready low up to the release edge
+  // pready low up to the release edge, except in test mode, which bypasses the synchronizer
   always @(negedge pclk) begin
-    if (presetn === 1'b1 && apb_release_edges < RELEASE_EDGES && pready !== 1'b0)
+    if (presetn === 1'b1 && scan_mode === 1'b0 && apb_release_edges < RELEASE_EDGES && pready !== 1'b0)
       fail($sformatf("pready %b at release edge %0d of presetn", pready, apb_release_edges + 1));
   end
 
@@ -816,6 +816,23 @@ module meadowlark_sync_tb;
     read_id_after($realtime);
   endtask
 
+  // presetn while test mode holds the fast clocks, and ENABLE set again before they
+  // run. The core never sees ENABLE low, so it keeps its configuration copies.
+  task automatic register_reset_held();
+    change_test_pins(1'b1, 1'b0);
+    pclk_held = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (RESET_CYCLES)
+      @(negedge pclk);
+    presetn = 1'b1;
+    check_register(ADDRESS_LEAK, REGISTER_RESET[3]);
+    write_register(ADDRESS_CTRL, 32'd1);
+    change_test_pins(1'b0, 1'b0);
+    pclk_held = 1'b0;
+    scan_clk_held = 1'b0;
+  endtask
+
   task automatic reset_all();
     smp_rst_n = 1'b0;
     core_rst_n = 1'b0;
@@ -912,6 +929,9 @@ module meadowlark_sync_tb;
           fork
             core_reset_pulse(length);
           join_none
+        end else if (kind == "register_reset") begin
+          drive_idle(length);
+          register_reset_held();
         end else begin
           fail({case_name, ": unknown disturbance ", kind});
         end
@@ -1636,6 +1656,7 @@ module meadowlark_sync_tb;
         test_registers();
         test_apb_reset("single_stream");
         test_enable_clear("two_streams_0_96");
+        run_case("reset_apb_held");
       end
       "two_streams": begin
         run_case("two_streams_0_96");
@@ -1652,6 +1673,7 @@ module meadowlark_sync_tb;
         test_offset_limit("single_stream", 20.0);
         run_case("marker_lanes");
         run_case("ratio_margin");
+        run_case("ratio_remainder");
       end
       "noise": begin
         test_noise_only("noise_only");
@@ -1664,6 +1686,7 @@ module meadowlark_sync_tb;
         ready_pattern = 1'b1;
         run_case("gap_mid_preamble");
         run_case("early_window");
+        run_case("lost_cef");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
@@ -1680,6 +1703,7 @@ module meadowlark_sync_tb;
         ready_pattern = 1'b1;
         run_case("shifts_sweep");
         run_case("leak_four");
+        run_case("two_streams_120_6");
       end
       "single_stream": begin
         run_case("single_stream");
