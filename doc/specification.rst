@@ -1009,6 +1009,10 @@ the first cycle after the domain leaves reset.
      - ``registers``, ``single_stream``
      - Packet waiting on ``res_tready`` low
      - APB access
+   * - ``presetn``
+     - ``registers``, ``reset_apb_held``
+     - Before a preamble, with both fast clocks held in test mode
+     - APB read of ``LEAK``
 
 Mutants
 ~~~~~~~
@@ -1021,6 +1025,9 @@ place went to a result-stream mutant that the bench catches. A survivor counts
 as equivalent only where no input can show it at a port. With the bench of
 commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
 20 in control logic, and the release run on commit ``e51b78e`` gives the same.
+With the bench of commit ``08eda3e`` it catches 28 of 30 over the design and 19
+of 20 in control logic, and only the three survivors called equivalent below
+remain.
 
 .. list-table::
    :header-rows: 1
@@ -1030,11 +1037,11 @@ commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
      - Outcome
    * - ``sequencer.v:104``
      - ``leak_shift_copy`` follows the register while running
-     - Not caught. The copy differs only between ``presetn`` clearing
-       ``LEAK`` and the synchronized ``ENABLE`` stopping the lanes, two or three
-       core cycles. The stop restarts every lane, so every sum is written fresh
-       and every threshold formed again, and no result is handed in that
-       time. We found no input that shows it, but it is not proved.
+     - Caught by ``registers`` (case ``reset_apb_held``). ``presetn`` comes
+       while test mode holds both fast clocks, and ``ENABLE`` is set again
+       before they run, so the core never sees ``ENABLE`` low and keeps
+       ``LEAK.SHIFT`` at 3. The mutant takes the reset value 2, and the marker
+       moves from ``C - 33`` to ``C + 95``.
    * - ``regfile_64x64.v:13``, lane 3
      - Sum file read enable stuck at 1
      - Equivalent. The read data is used only in the cycles after an accepted
@@ -1050,8 +1057,12 @@ commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
        for a coarse peak below 16, where both values give a shift of 0.
    * - ``stream_timing.v:928``, lane 1
      - ``sticky`` held at 0 while multiplying
-     - Not caught. It changes a ratio or marker test only when the compared
-       value equals the rounded-down product exactly.
+     - Caught by ``channels`` (case ``ratio_remainder``). With ``ARM.RATIO``
+       at 69 the ratio product of lane 1's segment 13 lies 140 above 1024 times
+       its coarse peak, so only the remainder below the product's low byte
+       fails the test. The true lane passes its arming test only at segment
+       17, too late for a pass at or before ``T``, while the mutant passes it
+       at segment 15 and adds lane 1 to the packet.
    * - ``stream_timing.v:832``, lane 1
      - ``closing`` set in every cycle
      - Caught by ``channels`` (case ``marker_lanes``, lane 1 sets the marker)
@@ -1063,13 +1074,21 @@ commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
        change it.
    * - ``stream_timing.v:651``, lane 2
      - ``higher_parts`` taken in every cycle but the segment end
-     - Not caught. It differs only when the coarse peak lies at lag 126 or 127,
-       and then only where the armed lane must disarm by the falling-peak rule.
+     - Caught by ``gap`` (case ``lost_cef``). A preamble whose CEF is lost has
+       its coarse peak at lag 126, which the mutant leaves out of the
+       comparison, so lane 2 keeps a lower highest peak and disarms one
+       segment late. A second preamble, 6 dB stronger at the same lag, starts
+       in that segment, and lane 2 takes its first block for a marker while
+       its passes are cleared. No packet is made, and the hold-off that
+       follows loses the second preamble.
    * - ``pass_store.v:49``, lane 3
-     - Oldest stream 1 entry shifts on stream 0 writes
-     - Not caught. That entry is taken only when three newer stream 1 passes
-       all end after the select time, and the marker freezes the passes within
-       about two segments of it.
+     - ``write_stream`` stuck at 0 at entry 7, so the oldest stream 1 entry is
+       never written
+     - Caught by ``shifts`` (case ``two_streams_120_6``). Stream 0 at shift 120
+       marks at ``C + 119``, so ``T`` is ``C - 257``. Stream 1 at shift 6 has
+       three passes that end between ``T`` and the marker, and every lane
+       takes its oldest kept pass, of ``C - 374``. The mutant lane 3 takes no
+       stream 1 pass.
    * - ``stream_timing.v:775``, lane 3
      - ``tracking_restart`` inverted
      - Not caught. The threshold keeps its value but is ready up to seven
