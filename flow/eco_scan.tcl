@@ -29,9 +29,12 @@ proc tree_of {flop} {
     return $::tree_cache($start)
 }
 
-# The next chain element that a scan net reaches, through any buffers on
-# the way (buffers, hold cells and inverter pairs): the pin on this net that leads there, and the element itself (a
-# scan input, a lockup latch's input, or the scan_out port)
+# The next chain element that a scan net reaches, through any buffers,
+# hold cells and inverter pairs on the way: the pin that takes the chain's
+# bit into it (a scan input, a lockup latch's input, or the input of the
+# cell that drives the scan_out port), and its kind. A buffer or inverter on
+# the way may also drive functional logic, so the chain is only ever cut at
+# that last pin.
 proc drives_output {net} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} { return 1 }
@@ -43,24 +46,23 @@ proc chain_step {net} {
     set found {}
     set queue {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend queue [list $iterm $iterm] }
+        if {[$iterm isInputSignal]} { lappend queue $iterm }
     }
-    if {[drives_output $net]} { lappend found [list NULL port] }
+    if {[drives_output $net]} { error "scan net [$net getName] drives a port without a port buffer" }
     while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item hop iterm
+        set queue [lassign $queue iterm]
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && $pin eq "SI"} {
-            lappend found [list $hop $iterm]
+            lappend found [list $iterm flop]
         } elseif {[string match DLL* $master] && $pin eq "D"} {
-            lappend found [list $hop $iterm]
+            lappend found [list $iterm latch]
         } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             set next_net [[$inst findITerm Y] getNet]
-            if {[drives_output $next_net]} { lappend found [list $hop port] }
+            if {[drives_output $next_net]} { lappend found [list $iterm port] }
             foreach next [$next_net getITerms] {
-                if {[$next isInputSignal]} { lappend queue [list $hop $next] }
+                if {[$next isInputSignal]} { lappend queue $next }
             }
         }
     }
@@ -74,10 +76,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set members {}
     while 1 {
-        lassign [chain_step $net] hop iterm
-        if {$iterm eq "port"} break
+        lassign [chain_step $net] iterm kind
+        if {$kind eq "port"} break
         set inst [$iterm getInst]
-        if {[string match DLL* [[$inst getMaster] getName]]} {
+        if {$kind eq "latch"} {
             set net [[$inst findITerm Q] getNet]
             continue
         }
@@ -128,14 +130,14 @@ foreach flop [lmap item $ordered {lindex $item 1}] {
     }
     lassign $best cost chain previous where
 
-    set link [[$previous findITerm QN] getNet]
-    set next [lindex [chain_step $link] 0]
+    set next [lindex [chain_step [[$previous findITerm QN] getNet]] 0]
+    set link [$next getNet]
     $next disconnect
     if {$where eq "end"} {
         set latch [odb::dbInst_create $block $lockup_master "${prefix}lockup_[incr lockup_count]"]
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
         [$latch findITerm D] connect $link
-        set link [new_net "${prefix}lockup_${lockup_count}_q"]
+        set link [new_net "${prefix}net_[incr ::net_count]"]
         [$latch findITerm Q] connect $link
         lassign [$previous getLocation] x y
         $latch setLocation $x $y
@@ -171,7 +173,7 @@ proc buffer_link {load} {
     }
     if {$driver eq "NULL" || [distance $driver [$load getInst]] <= $::link_limit} return
     set buffer [odb::dbInst_create $::block $::buffer_master "$::prefix[incr ::buffer_count]_scan_buffer"]
-    set output [new_net "$::prefix${::buffer_count}_scan_link"]
+    set output [new_net "${::prefix}net_[incr ::net_count]"]
     $load disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -186,7 +188,6 @@ proc buffer_link {load} {
 
 foreach flop $new_registers {
     buffer_link [$flop findITerm SI]
-    set hop [lindex [chain_step [[$flop findITerm QN] getNet]] 0]
-    if {$hop ne "NULL"} { buffer_link $hop }
+    buffer_link [lindex [chain_step [[$flop findITerm QN] getNet]] 0]
 }
 puts "Scan links buffered: $buffer_count"

@@ -40,7 +40,7 @@ proc pin_net {inst pin} {
     if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [new_net "$::prefix[$inst getName]_$pin"]
+        set net [new_net "${::prefix}net_[incr ::net_count]"]
         $iterm connect $net
         touch $net
     }
@@ -79,7 +79,7 @@ proc patch_net {kind args} {
         tie {
             set level [lindex $args 0]
             set tie [odb::dbInst_create $::block [$::db findMaster TIE${level}x1_ASAP7_75t_L] "$::prefix[incr ::tie_count]_tie"]
-            set net [new_net "$::prefix${::tie_count}_tie"]
+            set net [new_net "${::prefix}net_[incr ::net_count]"]
             [$tie findITerm [expr {$level eq "HI" ? "H" : "L"}]] connect $net
             lappend ::added $tie
             return $net
@@ -91,6 +91,7 @@ proc patch_net {kind args} {
 set touched_nets [dict create]
 set added {}
 set tie_count 0
+set net_count 0
 
 # Release cells stay where they are
 remove_fillers
@@ -127,10 +128,15 @@ foreach line $lines {
             if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge size vt]} {
                 error "register $name is a $master, which has no scan twin"
             }
-            set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] $name]
+            # The database keeps the brackets of bus bits escaped, as the
+            # release's registers have them, so that the netlist and the
+            # parasitics name the new registers alike.
+            set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] \
+                [string map {[ \\[ ] \\]} $name]]
             set new_cells($name) $inst
             lappend added $inst
             lappend new_registers $inst
+            set register_name($inst) $name
         }
         clock {
             dict set clock_siblings [lindex $fields 1] [lrange $fields 2 end]
@@ -306,7 +312,7 @@ proc distance {a b} {
 
 foreach flop $new_registers {
     set nearest NULL
-    foreach name [dict get $clock_siblings [$flop getName]] {
+    foreach name [dict get $clock_siblings $register_name($flop)] {
         set sibling [find_inst $name]
         if {$nearest eq "NULL" || [distance $flop $sibling] < [distance $flop $nearest]} { set nearest $sibling }
     }

@@ -1,6 +1,5 @@
 Release 1.1 testbench: LAST_MARKER and the SEQUENCE of LAST_OFFSET, checked against beat 0 of
 every packet, across each reset and in whole pairs while packets arrive
-
 --- a/tb/meadowlark_sync_tb.sv
 +++ b/tb/meadowlark_sync_tb.sv
 @@ -44,17 +44,18 @@
@@ -280,7 +279,7 @@ every packet, across each reset and in whole pairs while packets arrive
    // Resets of the case's disturbances
    task automatic core_reset_pulse(int cycles);
      @(negedge clk_core);
-@@ -817,6 +1050,7 @@
+@@ -834,6 +1067,7 @@
    endtask
  
    task automatic reset_all();
@@ -288,7 +287,7 @@ every packet, across each reset and in whole pairs while packets arrive
      smp_rst_n = 1'b0;
      core_rst_n = 1'b0;
      presetn = 1'b0;
-@@ -847,17 +1081,25 @@
+@@ -864,17 +1098,25 @@
      apb_reset_release(0);
    endtask
  
@@ -320,7 +319,7 @@ every packet, across each reset and in whole pairs while packets arrive
    endtask
  
    task automatic apply_configuration(string prefix);
-@@ -958,8 +1200,11 @@
+@@ -978,8 +1220,11 @@
      if (status_field(status, 31, 24) !== 32'(expected_drops & 255))
        fail($sformatf("%s: STATUS.DROPPED %0d, %0d expected", case_name, status_field(status, 31, 24),
                       expected_drops));
@@ -334,7 +333,7 @@ every packet, across each reset and in whole pairs while packets arrive
    endtask
  
    task automatic start_case(string name);
-@@ -1000,10 +1245,11 @@
+@@ -1020,10 +1265,11 @@
        check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
  
      // unlisted addresses and read-only registers
@@ -348,7 +347,7 @@ every packet, across each reset and in whole pairs while packets arrive
      write_register(12'h800, 32'hFFFF_FFFF, 1'b1);
      write_register(ADDRESS_ID, 32'h0000_0000, 1'b1);
      write_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 1'b1);
-@@ -1097,7 +1343,7 @@
+@@ -1117,7 +1363,7 @@
            @(negedge pclk);
          apb_reset_release(2);
          for (int r = 0; r < REGISTERS; r++)
@@ -357,7 +356,7 @@ every packet, across each reset and in whole pairs while packets arrive
              check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
          wait_running(1'b0);
          hold_ready_low = 1'b0;
-@@ -1133,6 +1379,13 @@
+@@ -1153,6 +1399,13 @@
        end
      join
      finish_case();
@@ -371,7 +370,7 @@ every packet, across each reset and in whole pairs while packets arrive
    endtask
  
    // The case holds res_tready low across the marker of a result that the block
-@@ -1315,7 +1568,14 @@
+@@ -1335,7 +1588,14 @@
      ready_low_left = 0;
      ready_mode = mode;
      start_beat_log();
@@ -387,7 +386,7 @@ every packet, across each reset and in whole pairs while packets arrive
      finish_case();
      beat_log = 1'b0;
      ready_mode = READY_HIGH;
-@@ -1688,6 +1948,9 @@
+@@ -1712,6 +1972,9 @@
        default:
          fail({"unknown run test=", test});
      endcase
