@@ -1136,6 +1136,17 @@ remain.
        marker test in the first beats of a segment decides the arbitration.
        A copy of the RTL with this change passes every run.
 
+One difference between the model and the RTL is known and not yet settled.
+When a lane's marker falls on the last beat of the segment at whose end the
+lane disarms, the model still uses the lane's kept passes, while the RTL has
+already cleared them, because the disarm pulse comes before the select. A
+variant of the ``lost_cef`` case with the second preamble one segment earlier
+and a weaker first preamble shows it: the model expects lanes 0 to 3 used, and
+the RTL uses lane 3 alone and gives another offset. The arming rule above
+(the lane stays armed through segment n + 1 with its passes) reads like the model. The
+variant is not among the bench's cases, so no run fails on it, and the
+difference stays listed until the rule, the model or the RTL is changed.
+
 Coverage
 ~~~~~~~~
 
