@@ -3,9 +3,14 @@
 # Each new register joins a chain beside the nearest flop of its own clock
 # tree. The chains keep the stitching's balance: with N flops in all, chain
 # k holds (k+1)N/8 - kN/8 of them, each term rounded down, so they stay
-# within one flop of each other. A chain without a flop of that tree takes
-# the register at its end, behind a lockup latch, as the stitching does
-# where a chain passes from one tree to the next.
+# within one flop of each other. A chain without a flop of that tree may
+# take the register at its end, behind a lockup latch, as the stitching does
+# where a chain passes from one tree to the next, but only where the chain
+# ends on the tree just before the register's own. Those crossings (clk_smp
+# to clk_core, clk_core to pclk) are the ones that the constraints bound in
+# every mode; clk_smp to pclk has no bound, since the design has no such
+# path, and a scan link across it is timed at the nearest edges of two
+# unrelated periods.
 
 set tree_order {u_smp_clock u_core_clock u_pclk_mux}
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -98,10 +103,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Each new register after the nearest flop of its tree in a chain below its
-# length, or at the end of a chain that has none. Registers are
-# taken tree by tree in the chain order, so a chain's end never comes
-# before a tree that a later register needs.
-set ordered [lsort -integer -index 0 [lmap flop $new_registers {list [tree_of $flop] $flop}]]
+# length, or at the end of a chain that ends on the tree before its own.
+# Registers are taken tree by tree from the last tree in the chain order
+# back to the first: the later trees lie in fewer chains, so they choose
+# first, and an earlier tree's register can still go beside any flop of
+# its own tree, also ahead of a lockup latch that a later register brought.
+set ordered [lsort -integer -decreasing -index 0 [lmap flop $new_registers {list [tree_of $flop] $flop}]]
 set lockup_count 0
 foreach flop [lmap item $ordered {lindex $item 1}] {
     set tree [tree_of $flop]
@@ -115,7 +122,7 @@ foreach flop [lmap item $ordered {lindex $item 1}] {
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $chain $member after] }
         }
         set last [lindex $members end]
-        if {[tree_of $last] < $tree} {
+        if {[tree_of $last] == $tree - 1} {
             set cost [expr {[distance $flop $last] + 200 * $unit}]
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $chain $last end] }
         }
