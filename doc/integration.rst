@@ -252,10 +252,26 @@ Power and static drop
 ---------------------
 
 The sign-off command's power analysis of the sustained workload (bench run
-``workload``, functional mode, TT) gives 187.5 mW, of which the register files
-take 121.8 mW as the specification's figures and their own models state, the
-clock trees 15.5 mW and leakage 2.2 mW. The figure is an estimate, because the
-register files' power is not characterized.
+``workload``, functional mode, TT) gives 187.5 mW for release 1.0 (release run
+on ``e51b78e``) and 187.4 mW for release 1.1, with the clock trees at 15.5 mW
+and leakage at 2.2 mW. The register files' share, 121.8 mW, holds their power
+twice:
+
+* 85.8 mW is the Liberty internal power of the kit's abstract register-file
+  models at the workload's activity: 44.1 mW for the 128x64 files, 22.1 mW
+  for the 64x64 files and 19.6 mW for the 32x46 files (power of each
+  instance, release 1.1 run). These models are not characterized for the
+  block's files, so this part is an estimate.
+* 36 mW is the sum of the figures that the sign-off limits give each file
+  for the static drop, 1.5 mW per 32x46 file and 2.5 mW per 64x64 or 128x64
+  file (4 and 12 files), which the sign-off command adds to each instance's
+  own Liberty power.
+
+Both parts describe the power of the same 16 files, so the 36 mW counts it a
+second time. Counting the files once, at the limits' figures, the
+block takes about 101.6 mW; counting them once by the kit's models, about
+151.4 mW. The static drop below is computed with the sum, so it is the larger
+of the two.
 
 The static drop, with each rail fed at its M9 pins as from ideal bumps, is
 2.14% (15.0 mV) on VDD at the 32x46 file of lane 3 and 1.61% (11.3 mV) on VSS
