@@ -160,3 +160,31 @@ instead of a proof. Seven mutants survive (three over the whole design, four in
 control logic), and the specification's verification section gives each its
 reason. The pulse test file says "with local changes" because the run had
 written ``runs/signoff.csv`` into the clone before the pulse test ran.
+
+Closed since the first whole run
+--------------------------------
+
+Closed since the first whole run on ``7b143c0``: setup at SS (registered
+``res_tready``), the static drop (M5 straps of each register file's own), the
+gate-level start-up case (the interface states the power-up reset latency and
+the bench checks it), the scan enable slews (repaired with the case analysis
+set aside), the register file lead (reported with its hold cells), the marker
+arbitration window (shown not to be exceeded, and tested), the scan enable
+and scan mode trees (timed in the clock report), and the Liberty views, which
+now carry the routed wires and are checked against flat timing.
+
+The RTL was frozen at commit ``0e114e5``. One change followed, with a sign-off
+report as its reason: ``res_tready`` is registered at the port (commit
+``60e1f63``, ``result_ready_register.rst``).
+
+Size
+----
+
+The first estimate was 50,000 instances with 14,500 flip-flops. The
+correlators' delay lines, the FIFO words, the kept passes and the pipelines
+that 1.0 GHz needs come to about 31,000 flip-flops, so the block synthesizes to
+about 110,000 instances even at the smallest window of 8 lags, which was chosen
+because it comes nearest the estimate. The specification's size section
+corrects the planned size to about 111,000 instances after synthesis and
+121,000 at the end. The design was neither padded nor cut, and the locked size
+bar (1.5 times 100,000 cells) holds.
