@@ -14,3 +14,18 @@ meadowlark_sync,setup_slack_ns,0.036383
 meadowlark_sync,synth_cells,109553
 meadowlark_sync,timed_endpoints,192223
 meadowlark_sync,wire_length_um,586595
+meadowlark_sync-last_marker,bench_latency_cycles,112
+meadowlark_sync-last_marker,bench_samples_per_cycle,8
+meadowlark_sync-last_marker,cell_area_um2,20772.2
+meadowlark_sync-last_marker,core_area_um2,44917
+meadowlark_sync-last_marker,die_area_um2,47181.6
+meadowlark_sync-last_marker,excepted_endpoints,34950
+meadowlark_sync-last_marker,exceptions,23
+meadowlark_sync-last_marker,hold_slack_ns,0.006109
+meadowlark_sync-last_marker,max_delays_ns,11
+meadowlark_sync-last_marker,period_ns,1.1364
+meadowlark_sync-last_marker,power_mw,187.381
+meadowlark_sync-last_marker,setup_slack_ns,0.023257
+meadowlark_sync-last_marker,synth_cells,111177
+meadowlark_sync-last_marker,timed_endpoints,192580
+meadowlark_sync-last_marker,wire_length_um,592100
