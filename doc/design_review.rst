@@ -284,3 +284,54 @@ against the findings above, and none of them reopened one.
 The first synthesis also answered R10 and R12. The window is 8 lags, the value
 nearest the planned size, and the placed lane columns and the centre hold 58.8
 to 59.9% each (``make check-floorplan``).
+
+Release 1.1
+-----------
+
+The ``LAST_MARKER`` change of release 1.1 had no second review of the plan.
+These faults were found while the change was made, each with its failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Bit 24 of ``LAST_OFFSET`` held ``OFFSET_VALID`` in release 1.0 and now
+       holds bit 0 of ``SEQUENCE``. Software that tests the bit reads 0 after
+       every second packet and takes it for "no packet".
+     - serious
+     - None in the block, since ``SEQUENCE`` fills 31:24. The interface states
+       the change and that such software must be changed.
+     - The bench checks ``SEQUENCE`` in ``LAST_OFFSET`` after every packet.
+   * - E2
+     - Software reads ``LAST_OFFSET`` before a snapshot update and
+       ``LAST_MARKER`` after it, and pairs an offset with the next packet's
+       marker.
+     - minor
+     - Both words carry ``SEQUENCE``; the interface tells software to compare
+       the two and read again when they differ.
+     - The bench's stretch that reads both words while packets arrive back to
+       back, checking that each read is one whole snapshot of a packet seen
+       on the stream.
+   * - E3
+     - The ECO stitched APB registers behind ``clk_smp`` lockup latches at
+       chain ends. The constraints bound no ``clk_smp`` to ``pclk`` path, so
+       the link was timed between unrelated edges and setup missed by 693 ps.
+     - serious
+     - A new register goes to a chain's end only after a flop of the tree
+       just before its own.
+     - Sign-off ``slack`` of the ECO, run D in ``runs/last_marker_eco.rst``.
+   * - E4
+     - A lane's marker on the last beat of the segment at whose end the lane
+       disarms: the model keeps the lane's passes, the RTL has cleared them,
+       and the two give different offsets.
+     - minor
+     - Open: listed in the specification's verification section until the
+       arming rule, the model or the RTL is changed.
+     - None yet; the case is not among the bench's cases.
