@@ -167,3 +167,24 @@ also the rules of the kit's deck that failed.
      - 119,905 (logic cells)
      - 20,734
      - ``release_1_0.rst``
+   * - Release 1.1 ECO, run C: ``LAST_MARKER`` on the release 1.0 database
+     - ``6fb3e26``
+     - sign-off, whole run on the ECO configuration, SIGNOFF FAIL
+     - ECO lockup latch to ``u_regs.snapshot[62]`` -693 at SS, functional
+       and capture (2 endpoints); else met
+     - +6.1
+     - none
+     - 0 router markers
+     - 
+     - 
+     - ``last_marker_eco.rst``
+   * - Release 1.1 ECO, run D: chain ends only after the tree before
+     - ``cffa9fe``
+     - sign-off, whole run on the ECO configuration, SIGNOFF PASS
+     - met in every mode and corner, +23.3 at SS
+     - +6.1
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 120,146 (logic cells)
+     - 20,772
+     - ``last_marker_eco.rst``
