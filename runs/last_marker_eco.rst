@@ -115,6 +115,13 @@ Each is the sign-off command's whole run on the ECO configuration.
        ``faults`` (none listed), ``record`` (run with ``--record``, which
        wrote the ECO's figures to ``signoff.csv``)
 
+   * - E
+     - ``2ddf4ec``, the database of run D
+     - SIGNOFF PASS, 30 passed, with ``--release``
+     - The release bars on the working folder; the record check compared
+       17 of 17 figures with run D's record, each within 2%. Not
+       applicable: ``antenna``, ``rebuilt``, ``levels``, ``faults``
+
 Report lines of run D::
 
     PASS  frozen       5 of 5 items passed, 287 s
@@ -132,7 +139,8 @@ Timing before and after
 -----------------------
 
 Slack in ps, the sign-off command's own extraction with 5% OCV. Release 1.0
-is the release run on ``e51b78e``; release 1.1 is run D.
+is the rebuild below, whose figures equal those of the release run on
+``e51b78e``; release 1.1 is run D.
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +186,43 @@ Run on ``cffa9fe`` after run D, each with its make target: ``eco-scan-shift``
 ``eco-arbitration``, ``eco-pulse-netlist`` (``tests/pulse/result_last_marker.rst``),
 ``eco-capture`` with the mask list regenerated from the ECO database,
 ``eco-check-clocks`` (33 checks), ``eco-check-cells`` (SLVT 6.26% of 120,146
-logic cells) and ``check-lef`` on the abstract. Each passed.
+logic cells), ``check-lef`` on the abstract, and ``eco-views`` with the
+boundary-arc check (10 arcs within 5 ps at each corner). Each passed.
+
+Report lines of run E::
+
+    PASS  frozen       5 of 5 items passed, 468 s
+    PASS  slack        54 of 54 items passed, 1815 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS meadowlark_sync-last_marker: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0 rebuilt with the routed repair in a hook
+----------------------------------------------------
+
+The repair stage of release 1.0 (``flow/eco.tcl``) now keeps to OpenROAD's
+commands and calls the router's own routed repair through a hook under
+``tools/``. Release 1.0 was rebuilt with it from an empty ``build/`` in the
+working folder (RTL and flow as at ``cffa9fe``) and its configuration run
+without ``--record``, so that the record check judged the rebuild against the
+figures of the release run on ``e51b78e``::
+
+    PASS  slack        54 of 54 items passed, 1544 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS meadowlark_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +36.4 ps and hold +6.0 ps, as in the release run.
+The project's checks on the rebuilt database (``scan-shift``, ``xcheck``,
+``arbitration``, ``capture``, ``check-clocks``, ``check-cells``, ``views``
+with its boundary-arc and abstract checks) passed as well.
 
 What is unchecked or open
 -------------------------
 
 * The release 1.1 hand-off run, ``make signoff`` and then ``signoff run
   signoff/meadowlark_sync_last_marker.toml --release`` from a clean clone of
-  the release commit, has not been made. Run D and the checks above ran in
-  the working folder at ``cffa9fe``.
+  the release commit, has not been made. Runs D and E and the checks above
+  ran in the working folder. The committed pulse-test result of release 1.0
+  still names its clone "with local changes"; the hand-off run writes it
+  anew from the release commit.
 * The ECO's goals were set after the first layout was seen (above).
