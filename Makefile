@@ -593,13 +593,27 @@ arbitration:
 function:
 	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Everything CI runs: each step is run, and the last line counts them
-CI_STEPS = model-test pulse xcheck arbitration function eco-function ci-flow
+# Everything CI runs, in three lanes side by side: the flow through
+# placement, the release's function checks, and the short tests with the
+# ECO's function checks. The lanes take 4 to 8 cores each. Every step is run,
+# its log is shown once all lanes are done, and the last line counts them. A
+# step that leaves no exit status counts as failed.
+CI_FLOW_LANE = ci-flow
+CI_FUNCTION_LANE = function
+CI_TEST_LANE = model-test pulse xcheck arbitration eco-function
+CI_STEPS = $(CI_TEST_LANE) $(CI_FUNCTION_LANE) $(CI_FLOW_LANE)
+CI_LOGS = build/ci
 
 ci:
-	@start=$$(date +%s); passed=0; failed=0; \
+	@start=$$(date +%s); rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	    lane() { for step in "$$@"; do \
+	        $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; \
+	        echo $$? > $(CI_LOGS)/$$step.status; done; }; \
+	    lane $(CI_FLOW_LANE) & lane $(CI_FUNCTION_LANE) & lane $(CI_TEST_LANE) & wait; \
+	    passed=0; failed=0; \
 	    for step in $(CI_STEPS); do \
-	        if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	        echo "ci: $$step"; cat $(CI_LOGS)/$$step.log; \
+	        if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	    done; \
 	    echo "ci took $$(( $$(date +%s) - start )) s"; \
