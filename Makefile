@@ -302,9 +302,11 @@ early: build/place/early.passed
 $(STAMPS)/early: build/place/meadowlark_sync.def $(CONSTRAINTS) signoff/meadowlark_sync.toml FORCE
 	$(checksum)
 
+# Most of the early run is its exception audit of each mode at SS. With 8
+# cores the three modes run side by side, which halves the run.
 build/place/early.passed: $(STAMPS)/early
 	rm -f $@
-	signoff run -j 4 signoff/meadowlark_sync.toml --early build/place/meadowlark_sync.def
+	signoff run -j 8 signoff/meadowlark_sync.toml --early build/place/meadowlark_sync.def
 	touch $@
 
 # The flow through placement with its checks, as CI runs it
