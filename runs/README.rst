@@ -188,3 +188,14 @@ also the rules of the kit's deck that failed.
      - 120,146 (logic cells)
      - 20,772
      - ``last_marker_eco.rst``
+   * - Release 1.1 hand-off: ``make signoff`` and the release bars on clean
+       clones
+     - ``4dcfe7e``
+     - sign-off, whole runs on both configurations, SIGNOFF PASS
+     - met in every mode and corner, +23.3 at SS (1.0: +36.4)
+     - +6.1 (1.0: +6.0)
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 120,146 (logic cells)
+     - 20,772
+     - ``release_1_1.rst``

@@ -219,10 +219,6 @@ with its boundary-arc and abstract checks) passed as well.
 What is unchecked or open
 -------------------------
 
-* The release 1.1 hand-off run, ``make signoff`` and then ``signoff run
-  signoff/meadowlark_sync_last_marker.toml --release`` from a clean clone of
-  the release commit, has not been made. Runs D and E and the checks above
-  ran in the working folder. The committed pulse-test result of release 1.0
-  still names its clone "with local changes"; the hand-off run writes it
-  anew from the release commit.
+* The release 1.1 hand-off on ``4dcfe7e`` is recorded in
+  ``release_1_1.rst``. Its figures equal run D's.
 * The ECO's goals were set after the first layout was seen (above).
