@@ -16,8 +16,8 @@ from a second clean clone of ``4dcfe7e`` beside the locked limits, whose
 bars applied to the same database. ``signoff lock`` there gave LOCK PASS
 (0 of 1 locked files missing or changed).
 
-Release 1.0 gave SIGNOFF PASS in ``make signoff`` and the ECO configuration
-under the release bars, and every project check passed on both databases. The
+Both configurations gave SIGNOFF PASS in ``make signoff``, which passed all
+16 of its steps, and the ECO configuration also under the release bars. The
 ECO's figures equal those of run D in the working folder
 (``last_marker_eco.rst``), and the pulse tests found both final netlists'
 clock controllers unchanged, so the build repeats from the commit.
@@ -125,15 +125,34 @@ shift (8 chains of 3,897 and 3,898 flops), X check, arbitration, the pulse
 test of the RTL and the final netlist, capture with its mask list, clocks (33
 checks) and cells (SLVT 6.27% of 119,905 logic cells).
 
-What was not seen
------------------
+The ECO configuration in make signoff
+-------------------------------------
 
-``make signoff`` runs the ECO configuration's whole run again after release
-1.0's checks, on the same database as the release bars above, and then the
-ECO checks listed above. That second run had passed every check it had reached
-(gatesim 24 of 24 at 7,945 s, with drc and mutants running) when this record
-was written, and the command's closing count was not reached. The checks above
-ran by the same make targets in the same clone.
+``make signoff`` then ran the ECO configuration's whole run on the same
+database, which gave SIGNOFF PASS with the lock not applicable in that clone,
+and the ECO checks again by their make targets:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 620 s
+   PASS  slack        54 of 54 items passed, 3169 s
+   PASS  drc          3 of 3 items passed, 8728 s
+   PASS  mutants      2 of 2 items passed, 8854 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meadowlark_sync-last_marker: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every ECO check passed again there (scan shift, X check, arbitration, pulse
+test, capture, clocks, cells), and the command closed with::
+
+   signoff took 18466 s
+   signoff: 16 passed, 0 failed
+
+The whole command took 345 minutes from the empty ``build/``, most of it in
+the two whole runs, which shared the machine with the release-bar run, a CI
+run and the ECO checks.
+
+What was not checked
+--------------------
 
 The register files have typical-only timing views and no characterized
 power, so timing through them, the power and the static drop are estimates.
