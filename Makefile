@@ -20,14 +20,15 @@ handover = $(foreach pair,$(1),cp build/$(word 1,$(subst :, ,$(pair))) $(ORFS_RE
 
 # Each stage is redone when the content of its inputs changes, not their
 # dates. A stage depends on the checksums of its inputs, and that list is
-# rewritten only when one of them differs.
+# rewritten only when one of them differs. Each make writes the new list
+# under its own name first, since lanes side by side check the same stamps.
 STAMPS = build/stamps
-checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.new; \
-    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.$$$$; \
+    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FORCE:
 
-.PHONY: FORCE record eco-views eco-record eco-function eco-signoff-run eco-scan-shift eco-xcheck eco-arbitration eco-pulse-netlist eco-capture-mask eco-capture eco-check-clocks eco-check-cells eco-source eco-synth eco-cones eco-layout eco-final synth floorplan place floorplan-picture cts global-route route eco final views check-arcs check-lef capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
+.PHONY: FORCE record synth floorplan place floorplan-picture cts global-route route eco final views check-arcs check-lef capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
 
 # Synthesis
 
@@ -364,14 +365,19 @@ scan-shift-placed:
 	NETLIST=build/place/meadowlark_sync.v BUILD_DIR=build/tests/placed tests/run_scan_shift.sh
 
 # Sign-off: every result from the RTL to the GDS and the views, the whole run
-# of the sign-off command, and the project's own checks. Each step is run,
-# and the last line counts them.
+# of the sign-off command, and the project's own checks, for each release.
+# The three databases are built first, one after the other, since each ECO
+# starts from the release before it. Each release's checks then run in a
+# lane of their own, side by side, each sign-off run on SIGNOFF_THREADS
+# cores. Every step is run, its log is shown once all lanes are done, and the
+# last line counts them. A step that leaves no exit status counts as failed.
 SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse-netlist capture check-clocks check-cells
+SIGNOFF_LOGS = build/signoff_steps
 
 # The run's main figures are held to runs/signoff.csv. After a change that
 # moves them, make record writes the file anew, and it is committed with the
 # change.
-SIGNOFF_THREADS = 3
+SIGNOFF_THREADS = 4
 
 signoff-run:
 	signoff run -j $(SIGNOFF_THREADS) signoff/meadowlark_sync.toml
@@ -379,191 +385,219 @@ signoff-run:
 record:
 	signoff run -j $(SIGNOFF_THREADS) signoff/meadowlark_sync.toml --record
 
-signoff: views capture-mask eco-views eco-capture-mask
-	@start=$$(date +%s); passed=0; failed=0; \
-	    for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
-	        if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+SIGNOFF_LANE_1_0 = views capture-mask $(SIGNOFF_STEPS)
+SIGNOFF_LANE_1_1 = eco-views eco-capture-mask $(eco_SIGNOFF_STEPS)
+SIGNOFF_LANE_1_2 = pass-hold-views pass-hold-capture-mask $(pass-hold_SIGNOFF_STEPS)
+
+signoff:
+	@start=$$(date +%s); rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	    lane() { for step in "$$@"; do \
+	        $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/$$step.status; done; }; \
+	    lane pass-hold-final; \
+	    echo "signoff: databases built after $$(( $$(date +%s) - start )) s"; \
+	    lane $(SIGNOFF_LANE_1_0) & lane $(SIGNOFF_LANE_1_1) & lane $(SIGNOFF_LANE_1_2) & wait; \
+	    passed=0; failed=0; \
+	    for step in pass-hold-final $(SIGNOFF_LANE_1_0) $(SIGNOFF_LANE_1_1) $(SIGNOFF_LANE_1_2); do \
+	        echo "signoff: $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
+	        if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	    done; \
 	    echo "signoff took $$(( $$(date +%s) - start )) s"; \
 	    echo "signoff: $$passed passed, $$failed failed"; \
 	    [ $$failed -eq 0 ]
 
-# Release 1.1: the LAST_MARKER register, as an ECO on the release 1.0
-# database. The RTL and bench changes stand as patches in eco/last_marker/,
-# applied to a copy of the sources, whose design.json names the copied files.
-ECO_NAME = last_marker
-ECO_DIR = build/$(ECO_NAME)
-ECO_SOURCE = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+# ECOs on a released database. The RTL and bench changes of each stand as
+# patches in eco/NAME/, applied in order to a copy of the sources, whose
+# design.json names the copied files. An ECO starts from the final database
+# of the release before it, with the scripts of release 1.1, and its targets
+# carry a prefix of their own. The pulse results that make writes into tests/
+# are not sources.
 ECO_COPIED = rtl tb tests model models design.json
+ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -path 'tests/pulse/result*' 2>/dev/null)
 
-eco-source: $(ECO_DIR)/design.json
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REGISTER_FILES = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
+ECO_LIBERTY = $(foreach family,AO OA INVBUF SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+    $(foreach macro,$(REGISTER_FILES),$(LIBERTY_DIR)/$(macro).lib)
 
-# The pulse results that make writes into tests/ are not sources.
-$(STAMPS)/eco-source: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f ! -path 'tests/pulse/result*' 2>/dev/null) FORCE
-	$(checksum)
+# Rules of one ECO: target prefix, name, patch folders in order, final folder
+# of the release it starts from, sign-off configuration
+define eco_rules
+$(1)_DIR = build/$(2)
+$(1)_SOURCE = build/$(2)/src
+$(1)_PATCHES = $$(foreach folder,$(3),$$(sort $$(wildcard $$(folder)/*.patch)))
+$(1)_NETLIST = build/$(2)/synth/meadowlark_sync.v
+$(1)_CONES = build/$(2)/cones.txt
+$(1)_FINAL = build/$(2)/final
+$(1)_VIEWS = build/$(2)/views
+$(1)_CONFIG = $(5)
+$(1)_TEST_RUN = cd build/$(2)/src && TOOLS_DIR=$$(CURDIR)/tools BUILD_DIR=$$(CURDIR)/build/$(2)/tests
+$(1)_CROSSINGS_OUT = build/$(2)/signoff_crossings
+$(1)_SIGNOFF_STEPS = $(1)-signoff-run $(1)-scan-shift $(1)-xcheck $(1)-arbitration $(1)-pulse-netlist \
+    $(1)-capture $(1)-check-clocks $(1)-check-cells
 
-$(ECO_DIR)/design.json: $(STAMPS)/eco-source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+.PHONY: $(1)-source $(1)-synth $(1)-cones $(1)-layout $(1)-final $(1)-views $(1)-signoff-run $(1)-record \
+    $(1)-function $(1)-scan-shift $(1)-xcheck $(1)-arbitration $(1)-pulse-netlist $(1)-capture-mask \
+    $(1)-capture $(1)-check-clocks $(1)-check-cells
+
+$(1)-source: build/$(2)/design.json
+
+$$(STAMPS)/$(1)-source: $$($(1)_PATCHES) $$(ECO_SOURCES) FORCE
+	$$(checksum)
+
+build/$(2)/design.json: $$(STAMPS)/$(1)-source
+	rm -rf $$($(1)_SOURCE)
+	mkdir -p $$($(1)_SOURCE)
+	cp -r $$(ECO_COPIED) $$($(1)_SOURCE)/
+	for patch in $$($(1)_PATCHES); do patch -d $$($(1)_SOURCE) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	    design["files"] = [prefix + name for name in design["files"]]; \
 	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
-	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $$($(1)_SOURCE)/design.json $$($(1)_SOURCE) $$@
 
-# Synthesis of the patched copy, with the release's script and settings
-ECO_NETLIST = $(ECO_DIR)/synth/meadowlark_sync.v
+# synthesis of the patched copy, with the release's script and settings
+$(1)-synth: $$($(1)_NETLIST)
 
-eco-synth: $(ECO_NETLIST)
+$$(STAMPS)/$(1)-synth: $$(STAMPS)/$(1)-source $$(CONSTRAINTS) tools/synth.tcl FORCE
+	$$(checksum)
 
-$(STAMPS)/eco-synth: $(STAMPS)/eco-source $(CONSTRAINTS) tools/synth.tcl FORCE
-	$(checksum)
-
-$(ECO_NETLIST): $(STAMPS)/eco-synth $(ECO_DIR)/design.json
-	rm -rf $(ECO_DIR)/synth
-	mkdir -p $(ECO_DIR)/synth
+$$($(1)_NETLIST): $$(STAMPS)/$(1)-synth build/$(2)/design.json
+	rm -rf build/$(2)/synth
+	mkdir -p build/$(2)/synth
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-	    $(ECO_DIR)/design.json > $(ECO_DIR)/synth/files.f
-	$(SYNTHESIZE) $(ECO_DIR)/synth/files.f $(ECO_DIR)/synth > $(ECO_DIR)/synth/synth.log 2>&1 \
-	    || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
-	cat $(ECO_DIR)/synth/cells.rpt
+	    build/$(2)/design.json > build/$(2)/synth/files.f
+	$$(SYNTHESIZE) build/$(2)/synth/files.f build/$(2)/synth > build/$(2)/synth/synth.log 2>&1 \
+	    || (tail -20 build/$(2)/synth/synth.log; exit 1)
+	cat build/$(2)/synth/cells.rpt
 
-# Cones that the release database lacks, found by simulating both netlists
+# cones that the release database lacks, found by simulating both netlists
 # on the same random words
-LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_LIBERTY = $(foreach family,AO OA INVBUF SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
-    $(foreach macro,$(REGISTER_FILES),$(LIBERTY_DIR)/$(macro).lib)
-REGISTER_FILES = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
-ECO_CONES = $(ECO_DIR)/cones.txt
+$(1)-cones: $$($(1)_CONES)
 
-eco-cones: $(ECO_CONES)
+$$(STAMPS)/$(1)-cones: $$($(1)_NETLIST) $(4)/meadowlark_sync.gds scripts/eco_cones.py FORCE
+	$$(checksum)
 
-$(STAMPS)/eco-cones: $(ECO_NETLIST) build/final/meadowlark_sync.gds scripts/eco_cones.py FORCE
-	$(checksum)
+$$($(1)_CONES): $$(STAMPS)/$(1)-cones
+	python3 scripts/eco_cones.py --new $$($(1)_NETLIST) --database $(4)/meadowlark_sync.v \
+	    --liberty $$(ECO_LIBERTY) --inserted 'scan_out*' --prefix eco_$(2)_ --out $$@ > build/$(2)/cones.log \
+	    || (tail -20 build/$(2)/cones.log; exit 1)
+	sed -n '1,/^  changed/p' build/$(2)/cones.log
 
-$(ECO_CONES): $(STAMPS)/eco-cones
-	python3 scripts/eco_cones.py --new $(ECO_NETLIST) --database build/final/meadowlark_sync.v \
-	    --liberty $(ECO_LIBERTY) --inserted 'scan_out*' --prefix eco_$(ECO_NAME)_ --out $@ > $(ECO_DIR)/cones.log \
-	    || (tail -20 $(ECO_DIR)/cones.log; exit 1)
-	sed -n '1,/^  changed/p' $(ECO_DIR)/cones.log
-
-# The ECO on the release's final database: new cells placed beside their
+# the ECO on the release's final database: new cells placed beside their
 # loads with every release cell locked, the new registers stitched into the
 # chains, and the changed nets routed
-eco-layout: $(ECO_DIR)/route/meadowlark_sync.odb
+$(1)-layout: build/$(2)/route/meadowlark_sync.odb
 
-$(STAMPS)/eco-layout: $(ECO_CONES) build/final/meadowlark_sync.odb $(ECO_FLOW_FILES) FORCE
-	$(checksum)
+$$(STAMPS)/$(1)-layout: $$($(1)_CONES) $(4)/meadowlark_sync.odb $$(ECO_FLOW_FILES) FORCE
+	$$(checksum)
 
-$(ECO_DIR)/route/meadowlark_sync.odb: $(STAMPS)/eco-layout
-	rm -rf $(ECO_ORFS_WORK) $(ECO_DIR)/route $(ECO_DIR)/final
-	mkdir -p $(ECO_ORFS_RESULTS) $(ECO_DIR)/route
-	cp build/final/meadowlark_sync.odb $(ECO_ORFS_RESULTS)/release.odb
-	cp build/final/meadowlark_sync.sdc $(ECO_ORFS_RESULTS)/release.sdc
-	ECO_PATCH=$(CURDIR)/$(ECO_CONES) ECO_REPORT=$(CURDIR)/$(ECO_DIR)/route/eco.rpt ECO_PREFIX=eco_$(ECO_NAME)_ \
-	    ECO_SCAN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl \
-	    $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_5_functional_eco > $(ECO_DIR)/route/eco.log 2>&1 || (tail -30 $(ECO_DIR)/route/eco.log; exit 1)
-	cp $(ECO_ORFS_RESULTS)/5_route.odb $@
-	cp $(ECO_ORFS_RESULTS)/release.sdc $(ECO_ORFS_RESULTS)/5_route.sdc
-	grep -E '^summary|^Scan chains' $(ECO_DIR)/route/eco.rpt $(ECO_DIR)/route/eco.log
+build/$(2)/route/meadowlark_sync.odb: $$(STAMPS)/$(1)-layout
+	rm -rf build/$(2)/orfs build/$(2)/route $$($(1)_FINAL)
+	mkdir -p $$(call eco_orfs_results,$(2)) build/$(2)/route
+	cp $(4)/meadowlark_sync.odb $$(call eco_orfs_results,$(2))/release.odb
+	cp $(4)/meadowlark_sync.sdc $$(call eco_orfs_results,$(2))/release.sdc
+	ECO_PATCH=$$(CURDIR)/$$($(1)_CONES) ECO_REPORT=$$(CURDIR)/build/$(2)/route/eco.rpt ECO_PREFIX=eco_$(2)_ \
+	    ECO_SCAN_SCRIPT=$$(CURDIR)/flow/eco_scan.tcl \
+	    $$(call eco_orfs,$(2)) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/functional_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_functional_eco > build/$(2)/route/eco.log 2>&1 || (tail -30 build/$(2)/route/eco.log; exit 1)
+	cp $$(call eco_orfs_results,$(2))/5_route.odb $$@
+	cp $$(call eco_orfs_results,$(2))/release.sdc $$(call eco_orfs_results,$(2))/5_route.sdc
+	grep -E '^summary|^Scan chains' build/$(2)/route/eco.rpt build/$(2)/route/eco.log
 
-# Final database, netlist, DEF and GDS of the ECO
-eco-final: $(ECO_DIR)/final/meadowlark_sync.gds
+# final database, netlist, DEF and GDS of the ECO
+$(1)-final: $$($(1)_FINAL)/meadowlark_sync.gds
 
-$(STAMPS)/eco-final: $(ECO_DIR)/route/meadowlark_sync.odb FORCE
-	$(checksum)
+$$(STAMPS)/$(1)-final: build/$(2)/route/meadowlark_sync.odb FORCE
+	$$(checksum)
 
-$(ECO_DIR)/final/meadowlark_sync.gds: $(STAMPS)/eco-final
-	rm -rf $(ECO_DIR)/final $(ECO_ORFS_RESULTS)/6_*
-	mkdir -p $(ECO_DIR)/final
-	$(ECO_ORFS) $(foreach file,5_route.odb 5_route.sdc,-o $(CURDIR)/$(ECO_ORFS_RESULTS)/$(file)) finish \
-	    > $(ECO_DIR)/final/finish.log 2>&1 || (tail -30 $(ECO_DIR)/final/finish.log; exit 1)
-	for kind in odb def v sdc spef gds; do cp $(ECO_ORFS_RESULTS)/6_final.$$kind $(ECO_DIR)/final/meadowlark_sync.$$kind; done
-	LAYOUT_DEF=$(ECO_DIR)/final/meadowlark_sync.def LAYOUT_PICTURE=$(ECO_DIR)/final/meadowlark_sync.png \
-	    $(OPENROAD_SCRIPT) flow/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1 \
-	    || (tail -20 $(ECO_DIR)/final/picture.log; exit 1)
+$$($(1)_FINAL)/meadowlark_sync.gds: $$(STAMPS)/$(1)-final
+	rm -rf $$($(1)_FINAL) $$(call eco_orfs_results,$(2))/6_*
+	mkdir -p $$($(1)_FINAL)
+	$$(call eco_orfs,$(2)) $$(foreach file,5_route.odb 5_route.sdc,-o $$(CURDIR)/$$(call eco_orfs_results,$(2))/$$(file)) finish \
+	    > $$($(1)_FINAL)/finish.log 2>&1 || (tail -30 $$($(1)_FINAL)/finish.log; exit 1)
+	for kind in odb def v sdc spef gds; do \
+	    cp $$(call eco_orfs_results,$(2))/6_final.$$$$kind $$($(1)_FINAL)/meadowlark_sync.$$$$kind; done
+	LAYOUT_DEF=$$($(1)_FINAL)/meadowlark_sync.def LAYOUT_PICTURE=$$($(1)_FINAL)/meadowlark_sync.png \
+	    $$(OPENROAD_SCRIPT) flow/picture.tcl > $$($(1)_FINAL)/picture.log 2>&1 \
+	    || (tail -20 $$($(1)_FINAL)/picture.log; exit 1)
 
-# Checks of the ECO's database: the patched copy's own tests on its RTL and
+# checks of the ECO's database: the patched copy's own tests on its RTL and
 # final netlist, and the project's layout checks on its final layout
-ECO_CONFIG = signoff/meadowlark_sync_last_marker.toml
-ECO_FINAL = $(ECO_DIR)/final
-ECO_TESTS = $(CURDIR)/$(ECO_DIR)/tests
-ECO_TEST_RUN = cd $(ECO_SOURCE) && TOOLS_DIR=$(CURDIR)/tools BUILD_DIR=$(ECO_TESTS)
-ECO_SIGNOFF_STEPS = eco-signoff-run eco-scan-shift eco-xcheck eco-arbitration eco-pulse-netlist eco-capture \
-    eco-check-clocks eco-check-cells
+$(1)-signoff-run:
+	signoff run -j $$(SIGNOFF_THREADS) $(5)
 
-eco-signoff-run:
-	signoff run -j $(SIGNOFF_THREADS) $(ECO_CONFIG)
+$(1)-record:
+	signoff run -j $$(SIGNOFF_THREADS) $(5) --record
 
-eco-record:
-	signoff run -j $(SIGNOFF_THREADS) $(ECO_CONFIG) --record
+$(1)-function: build/$(2)/design.json
+	signoff run -j 4 $(5) --only lock,design,bench --out build/signoff/$(2)_function
 
-eco-function: $(ECO_DIR)/design.json
-	signoff run -j 4 $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
+$(1)-scan-shift: $$($(1)_FINAL)/meadowlark_sync.gds
+	$$($(1)_TEST_RUN) NETLIST=$$(CURDIR)/$$($(1)_FINAL)/meadowlark_sync.v tests/run_scan_shift.sh
 
-eco-scan-shift: $(ECO_FINAL)/meadowlark_sync.gds
-	$(ECO_TEST_RUN) NETLIST=$(CURDIR)/$(ECO_FINAL)/meadowlark_sync.v tests/run_scan_shift.sh
+$(1)-xcheck: build/$(2)/design.json
+	$$($(1)_TEST_RUN) tests/run_xcheck.sh
 
-eco-xcheck: $(ECO_DIR)/design.json
-	$(ECO_TEST_RUN) tests/run_xcheck.sh
-
-eco-arbitration: $(ECO_DIR)/design.json
-	$(ECO_TEST_RUN) tests/run_arbitration.sh
+$(1)-arbitration: build/$(2)/design.json
+	$$($(1)_TEST_RUN) tests/run_arbitration.sh
 
 # The clock controllers are the release's, so the pulse test runs from the
 # project's root on the ECO's final netlist.
-eco-pulse-netlist: $(ECO_FINAL)/meadowlark_sync.gds
-	$(MAKE) --no-print-directory pulse-netlist PULSE_NETLIST=$(ECO_FINAL)/meadowlark_sync.v \
-	    PULSE_RESULT=tests/pulse/result_$(ECO_NAME).rst
+$(1)-pulse-netlist: $$($(1)_FINAL)/meadowlark_sync.gds
+	$$(MAKE) --no-print-directory pulse-netlist PULSE_NETLIST=$$($(1)_FINAL)/meadowlark_sync.v \
+	    PULSE_RESULT=tests/pulse/result_$(2).rst PULSE_BUILD=build/$(2)/tests
 
-ECO_CROSSINGS_OUT = $(ECO_DIR)/signoff_crossings
+$(1)-capture-mask: build/$(2)/capture/mask_list.txt
 
-eco-capture-mask: $(ECO_DIR)/capture/mask_list.txt
+$$(STAMPS)/$(1)-capture-mask: $$($(1)_FINAL)/meadowlark_sync.gds scripts/capture_mask_list.py $(5) FORCE
+	$$(checksum)
 
-$(STAMPS)/eco-capture-mask: $(ECO_FINAL)/meadowlark_sync.gds scripts/capture_mask_list.py $(ECO_CONFIG) FORCE
-	$(checksum)
+build/$(2)/capture/mask_list.txt: $$(STAMPS)/$(1)-capture-mask
+	rm -f $$@
+	-signoff run -j 4 $(5) --only crossings --out $$($(1)_CROSSINGS_OUT)
+	mkdir -p build/$(2)/capture
+	python3 scripts/capture_mask_list.py --report $$($(1)_CROSSINGS_OUT)/crossings/crossings.tsv \
+	    --signoff-report $$($(1)_CROSSINGS_OUT)/report.json --netlist $$($(1)_CROSSINGS_OUT)/layout/final.v \
+	    --lef $$(CELL_LEFS) --out $$@
 
-$(ECO_DIR)/capture/mask_list.txt: $(STAMPS)/eco-capture-mask
-	rm -f $@
-	-signoff run -j 4 $(ECO_CONFIG) --only crossings --out $(ECO_CROSSINGS_OUT)
-	mkdir -p $(ECO_DIR)/capture
-	python3 scripts/capture_mask_list.py --report $(ECO_CROSSINGS_OUT)/crossings/crossings.tsv \
-	    --signoff-report $(ECO_CROSSINGS_OUT)/report.json --netlist $(ECO_CROSSINGS_OUT)/layout/final.v \
-	    --lef $(CELL_LEFS) --out $@
+$(1)-capture: build/$(2)/capture/mask_list.txt
+	$$($(1)_TEST_RUN) NETLIST=$$(CURDIR)/$$($(1)_FINAL)/meadowlark_sync.v MASK_LIST=$$(CURDIR)/$$< tests/run_capture.sh
 
-eco-capture: $(ECO_DIR)/capture/mask_list.txt
-	$(ECO_TEST_RUN) NETLIST=$(CURDIR)/$(ECO_FINAL)/meadowlark_sync.v MASK_LIST=$(CURDIR)/$< tests/run_capture.sh
+$(1)-check-clocks: $$($(1)_FINAL)/meadowlark_sync.gds
+	LAYOUT_DEF=$$($(1)_FINAL)/meadowlark_sync.def LAYOUT_SPEF=$$($(1)_FINAL)/meadowlark_sync.spef \
+	    CLOCK_WORK=$$($(1)_FINAL)/clocks \
+	    $$(OPENROAD_SCRIPT) scripts/check_clocks.tcl > $$($(1)_FINAL)/check_clocks.log 2>&1; status=$$$$?; \
+	    grep -v '^\[INFO' $$($(1)_FINAL)/check_clocks.log; exit $$$$status
 
-eco-check-clocks: $(ECO_FINAL)/meadowlark_sync.gds
-	LAYOUT_DEF=$(ECO_FINAL)/meadowlark_sync.def LAYOUT_SPEF=$(ECO_FINAL)/meadowlark_sync.spef CLOCK_WORK=$(ECO_FINAL)/clocks \
-	    $(OPENROAD_SCRIPT) scripts/check_clocks.tcl > $(ECO_FINAL)/check_clocks.log 2>&1; status=$$?; \
-	    grep -v '^\[INFO' $(ECO_FINAL)/check_clocks.log; exit $$status
+# views of the ECO's final layout, with the same checks as the release's
+$(1)-views: $$($(1)_VIEWS)/meadowlark_sync_fast.lib
+	$$(MAKE) --no-print-directory check-arcs ARC_FLAT=$$($(1)_VIEWS)
+	$$(MAKE) --no-print-directory check-lef LEF_VIEW=$$($(1)_VIEWS)/meadowlark_sync.lef \
+	    LEF_DEF=$$($(1)_FINAL)/meadowlark_sync.def
 
-# Views of the ECO's final layout, with the same checks as the release's
-ECO_VIEWS = $(ECO_DIR)/views
+$$(STAMPS)/$(1)-views: $$($(1)_FINAL)/meadowlark_sync.gds flow/views.tcl scripts/abstract_supply_pins.py $$(CONSTRAINTS) FORCE
+	$$(checksum)
 
-eco-views: $(ECO_VIEWS)/meadowlark_sync_fast.lib
-	$(MAKE) --no-print-directory check-arcs ARC_FLAT=$(ECO_VIEWS)
-	$(MAKE) --no-print-directory check-lef LEF_VIEW=$(ECO_VIEWS)/meadowlark_sync.lef LEF_DEF=$(ECO_FINAL)/meadowlark_sync.def
+$$($(1)_VIEWS)/meadowlark_sync_fast.lib: $$(STAMPS)/$(1)-views
+	$$(call write_views,$$($(1)_FINAL),$$($(1)_VIEWS))
 
-$(STAMPS)/eco-views: $(ECO_FINAL)/meadowlark_sync.gds flow/views.tcl scripts/abstract_supply_pins.py $(CONSTRAINTS) FORCE
-	$(checksum)
+$$($(1)_VIEWS)/meadowlark_sync_slow.lib $$($(1)_VIEWS)/meadowlark_sync.lef: $$($(1)_VIEWS)/meadowlark_sync_fast.lib ;
 
-$(ECO_VIEWS)/meadowlark_sync_fast.lib: $(STAMPS)/eco-views
-	$(call write_views,$(ECO_FINAL),$(ECO_VIEWS))
+$(1)-check-cells: $$($(1)_FINAL)/meadowlark_sync.gds build/floorplan/meadowlark_sync.odb
+	LAYOUT_DEF=$$($(1)_FINAL)/meadowlark_sync.def SYNTH_NETLIST=$$($(1)_NETLIST) \
+	    $$(OPENROAD_SCRIPT) scripts/check_cells.tcl > $$($(1)_FINAL)/check_cells.log 2>&1; status=$$$$?; \
+	    grep -v '^\[INFO' $$($(1)_FINAL)/check_cells.log; exit $$$$status
+endef
 
-$(ECO_VIEWS)/meadowlark_sync_slow.lib $(ECO_VIEWS)/meadowlark_sync.lef: $(ECO_VIEWS)/meadowlark_sync_fast.lib ;
+# Release 1.1: the LAST_MARKER register, on the release 1.0 database
+$(eval $(call eco_rules,eco,last_marker,eco/last_marker,build/final,signoff/meadowlark_sync_last_marker.toml))
 
-eco-check-cells: $(ECO_FINAL)/meadowlark_sync.gds build/floorplan/meadowlark_sync.odb
-	LAYOUT_DEF=$(ECO_FINAL)/meadowlark_sync.def SYNTH_NETLIST=$(ECO_NETLIST) \
-	    $(OPENROAD_SCRIPT) scripts/check_cells.tcl > $(ECO_FINAL)/check_cells.log 2>&1; status=$$?; \
-	    grep -v '^\[INFO' $(ECO_FINAL)/check_cells.log; exit $$status
+# Release 1.2: kept passes held from the marker to the select, on the
+# release 1.1 database
+$(eval $(call eco_rules,pass-hold,pass_hold,eco/last_marker eco/pass_hold,build/last_marker/final,signoff/meadowlark_sync_pass_hold.toml))
 
 # Model, simulations and the function checks of the sign-off command
 
@@ -580,10 +614,11 @@ pulse:
 # which writes the committed result
 PULSE_NETLIST = build/final/meadowlark_sync.v
 PULSE_RESULT = tests/pulse/result.rst
+PULSE_BUILD = build/tests
 
 pulse-netlist:
 	libs=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
-	    BUILD_DIR=build/tests PULSE_NETLIST=$(PULSE_NETLIST) PULSE_RESULT=$(PULSE_RESULT) PULSE_LIBS="$$libs" \
+	    BUILD_DIR=$(PULSE_BUILD) PULSE_NETLIST=$(PULSE_NETLIST) PULSE_RESULT=$(PULSE_RESULT) PULSE_LIBS="$$libs" \
 	    STA_SCRIPT="$(STA_SCRIPT)" tests/run_pulse.sh
 
 xcheck:
