@@ -425,6 +425,86 @@ def cases():
                        Packet(second, [(0, 6.0), None], 400)],
                       config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42))
 
+    # A preamble whose CEF is lost, and four segments after its start a second
+    # one at the same lag, 6 dB weaker. The first one's sums fall away under the
+    # second, and lanes 0 and 1 disarm at the end of the segment whose last beat
+    # holds the second one's marker at C + 127. Passes are fixed at the marker,
+    # so all four lanes are used.
+    first = 319
+    second = first + 4 * SEGMENT // 2
+    found.append(Case("lost_cef_last_beat", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
+                       Packet(second, [(0, -6.0), None], 400)],
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42))
+
+    # The same with the first preamble 6 dB down in channel 0 and the marker at
+    # lag 110, eight beats before the last beat of its segment. Lane 0 sets the
+    # marker and stays armed, while lane 3 disarms at the end of that segment.
+    first = 311
+    second = first + 4 * SEGMENT // 2
+    found.append(Case("lost_cef_other_lane", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), None], 900, channel_gain_db=(-6.0, 0.0),
+                              lost_after=CEF_START),
+                       Packet(second, [(0, -6.0), None], 400)],
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=44))
+
+    # Every lane disarms on a preamble whose CEF is lost, with no marker pending,
+    # and a gap follows before the next preamble. Its marker lies in the middle
+    # of a segment, where a disarm still held from the lost preamble would
+    # discard the lane's passes.
+    first = 300
+    cut = first + CEF_START // 2 + 6 * SEGMENT // 2
+    second = cut + 3 * SEGMENT // 2 + 32
+    found.append(Case("disarm_then_gap", second + PREAMBLE_SAMPLES // 2 + 200,
+                      [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
+                       Packet(second, [(0, 0.0), None], 200)],
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42,
+                      disturbances=[{"kind": "gap", "beat": cut, "length": 1}]))
+
+    # A packet, then a gap in its hold-off after the lanes have disarmed there,
+    # so the search starts again without the rearm that ends hold-off. The
+    # next marker lies in the middle of a segment.
+    first = 300
+    cut = first + CEF_START // 2 + 8 * SEGMENT // 2
+    second = cut + 3 * SEGMENT // 2 + 32
+    found.append(Case("holdoff_gap", second + PREAMBLE_SAMPLES // 2 + 200,
+                      [Packet(first, [(0, 0.0), None], 300), Packet(second, [(0, 0.0), None], 200)],
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42,
+                      disturbances=[{"kind": "gap", "beat": cut, "length": 1}]))
+
+    # With ARM.SEGMENTS at 1 the lanes disarm on a lost preamble at the end of
+    # segment 21 and arm again on the next one at the end of segment 22. Its
+    # marker, at lag 88, must find only passes made since then.
+    first = 300
+    second = first + (CEF_START + SEGMENT) // 2
+    found.append(Case("rearm_after_disarm", second + PREAMBLE_SAMPLES // 2 + 200,
+                      [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
+                       Packet(second, [(0, 6.0), None], 200)],
+                      config=replace(CASE_CONFIG, two=0, arm_segments=1), snr_db=15.0, seed=42))
+
+    # The two preambles of lost_cef_last_beat, then a whole one. Each reset
+    # alone falls between the marker at line 1727 and its select, while the
+    # disarms of lanes 1 to 3 are held. The sample-domain reset leaves the
+    # report to finish, and the core-domain reset abandons its packet. The
+    # testbench drives presetn itself from the marker line, and the configure
+    # gap sets ENABLE again before the last preamble.
+    first = 319
+    second = first + 4 * SEGMENT // 2
+    marker_line = 1727
+    resets = {"reset_smp_report": ("smp_reset", 18, 20), "reset_core_report": ("core_reset", 18, 20),
+              "reset_apb_report": ("configure", 7 * SEGMENT // 2, 0)}
+    for name, (kind, after, length) in resets.items():
+        disturbance = {"kind": kind, "beat": marker_line + after, "length": length}
+        if kind == "configure":
+            disturbance["config"] = replace(CASE_CONFIG, two=0)
+        third = marker_line + after + 300
+        found.append(Case(name, third + PREAMBLE_SAMPLES // 2 + 200,
+                          [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
+                           Packet(second, [(0, -6.0), None], 400),
+                           Packet(third, [(0, 0.0), None], 100)],
+                          config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42,
+                          disturbances=[disturbance]))
+
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.
     found.append(Case("reset_apb_held", 2600, [Packet(400, [(0, 0.0), (96, -3.0)], 500)],
