@@ -11,7 +11,9 @@ CLOCK_TREE_FILES = flow/clock_tree_before.tcl flow/clock_tree_after.tcl flow/clo
 ROUTE_FILES = flow/routed.tcl
 LATE_FILES = flow/eco.tcl flow/views.tcl
 ECO_FLOW_FILES = flow/functional_eco.tcl flow/eco_scan.tcl
-FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES) $(LATE_FILES) $(ECO_FLOW_FILES),$(wildcard flow/*)) flow/clock_reports.tcl
+ECO_REPAIR_FILES = flow/eco_repair.tcl
+FLOW_FILES = $(filter-out $(CLOCK_TREE_FILES) $(ROUTE_FILES) $(LATE_FILES) $(ECO_FLOW_FILES) $(ECO_REPAIR_FILES),$(wildcard flow/*)) \
+    flow/clock_reports.tcl
 
 # Each stage hands the flow its inputs from build/ and marks them as kept,
 # so that a stage whose inputs came out unchanged is not run again.
@@ -422,7 +424,8 @@ ECO_LIBERTY = $(foreach family,AO OA INVBUF SIMPLE SEQ,$(foreach vt,RVT LVT SLVT
     $(foreach macro,$(REGISTER_FILES),$(LIBERTY_DIR)/$(macro).lib)
 
 # Rules of one ECO: target prefix, name, patch folders in order, final folder
-# of the release it starts from, sign-off configuration
+# of the release it starts from, sign-off configuration, and the repair script
+# of its new cells, if it has one
 define eco_rules
 $(1)_DIR = build/$(2)
 $(1)_SOURCE = build/$(2)/src
@@ -491,7 +494,7 @@ $$($(1)_CONES): $$(STAMPS)/$(1)-cones
 # chains, and the changed nets routed
 $(1)-layout: build/$(2)/route/meadowlark_sync.odb
 
-$$(STAMPS)/$(1)-layout: $$($(1)_CONES) $(4)/meadowlark_sync.odb $$(ECO_FLOW_FILES) FORCE
+$$(STAMPS)/$(1)-layout: $$($(1)_CONES) $(4)/meadowlark_sync.odb $$(ECO_FLOW_FILES) $(6) FORCE
 	$$(checksum)
 
 build/$(2)/route/meadowlark_sync.odb: $$(STAMPS)/$(1)-layout
@@ -500,7 +503,7 @@ build/$(2)/route/meadowlark_sync.odb: $$(STAMPS)/$(1)-layout
 	cp $(4)/meadowlark_sync.odb $$(call eco_orfs_results,$(2))/release.odb
 	cp $(4)/meadowlark_sync.sdc $$(call eco_orfs_results,$(2))/release.sdc
 	ECO_PATCH=$$(CURDIR)/$$($(1)_CONES) ECO_REPORT=$$(CURDIR)/build/$(2)/route/eco.rpt ECO_PREFIX=eco_$(2)_ \
-	    ECO_SCAN_SCRIPT=$$(CURDIR)/flow/eco_scan.tcl \
+	    ECO_SCAN_SCRIPT=$$(CURDIR)/flow/eco_scan.tcl $(if $(6),ECO_REPAIR_SCRIPT=$$(CURDIR)/$(6)) \
 	    $$(call eco_orfs,$(2)) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/functional_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_5_functional_eco > build/$(2)/route/eco.log 2>&1 || (tail -30 build/$(2)/route/eco.log; exit 1)
 	cp $$(call eco_orfs_results,$(2))/5_route.odb $$@
@@ -596,8 +599,9 @@ endef
 $(eval $(call eco_rules,eco,last_marker,eco/last_marker,build/final,signoff/meadowlark_sync_last_marker.toml))
 
 # Release 1.2: kept passes held from the marker to the select, on the
-# release 1.1 database
-$(eval $(call eco_rules,pass-hold,pass_hold,eco/last_marker eco/pass_hold,build/last_marker/final,signoff/meadowlark_sync_pass_hold.toml))
+# release 1.1 database. Its new cones lie on the paths of the pass selection,
+# so their cells are sized and buffered in the ECO.
+$(eval $(call eco_rules,pass-hold,pass_hold,eco/last_marker eco/pass_hold,build/last_marker/final,signoff/meadowlark_sync_pass_hold.toml,$(ECO_REPAIR_FILES)))
 
 # Model, simulations and the function checks of the sign-off command
 
@@ -632,12 +636,12 @@ function:
 
 # Everything CI runs, in three lanes side by side: the flow through
 # placement, the release's function checks, and the short tests with the
-# ECO's function checks. The lanes take 4 to 8 cores each. Every step is run,
+# function checks of both ECOs. The lanes take 4 to 8 cores each. Every step is run,
 # its log is shown once all lanes are done, and the last line counts them. A
 # step that leaves no exit status counts as failed.
 CI_FLOW_LANE = ci-flow
 CI_FUNCTION_LANE = function
-CI_TEST_LANE = model-test pulse xcheck arbitration eco-function
+CI_TEST_LANE = model-test pulse xcheck arbitration eco-function pass-hold-function
 CI_STEPS = $(CI_TEST_LANE) $(CI_FUNCTION_LANE) $(CI_FLOW_LANE)
 CI_LOGS = build/ci
 

@@ -324,6 +324,7 @@ foreach flop $new_registers {
 }
 
 source $::env(ECO_SCAN_SCRIPT)
+if {[info exists ::env(ECO_REPAIR_SCRIPT)]} { source $::env(ECO_REPAIR_SCRIPT) }
 
 # Supplies, places and wires of the changed nets
 global_connect

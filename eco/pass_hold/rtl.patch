@@ -1,7 +1,7 @@
 Release 1.2: kept passes fixed at the marker, a disarm between the marker and the select held to the select, and a restart clearing the passes at once
 
 diff --git a/rtl/chain_lane.v b/rtl/chain_lane.v
-index 120d37a..f13098f 100644
+index 120d37a..401ed9a 100644
 --- a/rtl/chain_lane.v
 +++ b/rtl/chain_lane.v
 @@ -26,6 +26,8 @@ module chain_lane #(
@@ -26,7 +26,7 @@ index 120d37a..f13098f 100644
  
      wire        estimator_valid;
      wire [1:0]  estimator_streams;
-@@ -210,14 +216,66 @@ module chain_lane #(
+@@ -210,14 +216,68 @@ module chain_lane #(
          .operand_shift (operand_shift)
      );
  
@@ -73,7 +73,9 @@ index 120d37a..f13098f 100644
 +    end
 +
 +    // A marker lies within one segment of a held disarm, so the low two bits of their segments
-+    // order them. A marker in the segment after the disarm takes no pass of this lane.
++    // order them. A marker in the segment after the disarm takes no pass of this lane: its select is
++    // held back, and it gives neither sums nor their flag. The marker's own lane is never held back,
++    // so its flag still starts the estimator.
 +    assign pass_discard = held & (ended_segment - marker_segment == 2'b11);
 +    // A running pass stops on every disarm, because the marker cannot take it.
 +    assign pass_cancel = rearm | timing_disarm;
@@ -96,18 +98,19 @@ index 120d37a..f13098f 100644
          .pass_start      (pass_start),
          .pass_tag0       (pass_tag0),
          .pass_tag1       (pass_tag1),
-@@ -234,7 +292,9 @@ module chain_lane #(
+@@ -233,8 +293,9 @@ module chain_lane #(
+         .hist_odd_raddr  (hist_odd_raddr),
          .hist_odd_rdata  (hist_odd_rdata),
          .freeze          (freeze),
-         .select          (select),
-+        .discard         (pass_discard),
+-        .select          (select),
++        .select          (select & ~pass_discard),
          .select_time     (select_time),
 +        .kept            (passes_kept),
          .sums_valid      (estimator_valid),
          .streams_used    (estimator_streams),
          .sums            (estimator_sums)
 diff --git a/rtl/estimator_lane.v b/rtl/estimator_lane.v
-index 6c8468c..f90f8c3 100644
+index 6c8468c..f3a2fa9 100644
 --- a/rtl/estimator_lane.v
 +++ b/rtl/estimator_lane.v
 @@ -14,7 +14,8 @@ module estimator_lane #(
@@ -120,17 +123,15 @@ index 6c8468c..f90f8c3 100644
    input [1:0] pass_start,
    input [15:0] pass_tag0,
    input [15:0] pass_tag1,
-@@ -31,7 +32,9 @@ module estimator_lane #(
-   input [63:0] hist_odd_rdata,
+@@ -32,6 +33,7 @@ module estimator_lane #(
    input freeze,
    input select,
-+  input discard,
    input [15:0] select_time,
 +  output kept,
    output sums_valid,
    output [1:0] streams_used,
    output [191:0] sums
-@@ -56,8 +59,7 @@ module estimator_lane #(
+@@ -56,8 +58,7 @@ module estimator_lane #(
    localparam SUM3_BITS = $clog2(WINDOW * PRODUCT_LIMIT + 1) + 1;
    localparam SUMS_BITS = 2 * (SUM1_BITS + SUM2_BITS + SUM3_BITS);
  
@@ -140,7 +141,7 @@ index 6c8468c..f90f8c3 100644
  
    // operand rounding to 10 bits, with the rounding bit of the shift
    function automatic [9:0] round_operand;
-@@ -507,13 +509,15 @@ module estimator_lane #(
+@@ -507,13 +508,14 @@ module estimator_lane #(
    ) u_store (
      .clk(clk),
      .rst_n(rst_n),
@@ -151,7 +152,6 @@ index 6c8468c..f90f8c3 100644
      .write_tag(accumulate_tag),
      .write_sums(pass_sums),
      .select(select),
-+    .discard(discard),
      .select_time(select_time),
 +    .kept(kept),
      .sums_valid(sums_valid),
@@ -216,36 +216,18 @@ index b9ccda0..68a299d 100644
          .offset_done              (offset_done),
          .offset                   (offset),
 diff --git a/rtl/pass_store.v b/rtl/pass_store.v
-index b45505b..ed0ec6d 100644
+index b45505b..cd8e3dd 100644
 --- a/rtl/pass_store.v
 +++ b/rtl/pass_store.v
-@@ -3,7 +3,8 @@
- // Each stream keeps its last four completed passes, newest first, with their
- // tags. On select, every stream takes its newest pass whose tag is at most the
- // select time (modulo 2^16), and the taken passes are added into the lane sums,
--// which are given two cycles after the select pulse.
-+// which are given two cycles after the select pulse. With discard the select
-+// takes no pass, and the lane still gives its sums, all zero.
- 
- module pass_store #(
-   parameter WINDOW = 16
-@@ -16,7 +17,9 @@ module pass_store #(
-   input [15:0] write_tag,
+@@ -17,6 +17,7 @@ module pass_store #(
    input [2 * ($clog2(3 * WINDOW * 522242 + 1) + $clog2(2 * WINDOW * 522242 + 1) + $clog2(WINDOW * 522242 + 1)) + 5:0] write_sums,
    input select,
-+  input discard,
    input [15:0] select_time,
 +  output kept,
    output reg sums_valid,
    output reg [1:0] streams_used,
    output reg [191:0] sums
-@@ -101,11 +104,13 @@ module pass_store #(
-       taken <= 8'd0;
-       taken_valid <= 1'b0;
-     end else begin
--      taken <= select ? newest_eligible : 8'd0;
-+      taken <= (select && !discard) ? newest_eligible : 8'd0;
-       taken_valid <= select;
+@@ -106,6 +107,8 @@ module pass_store #(
      end
    end
  
