@@ -10,12 +10,12 @@ synth = "build/pass_hold/synth/meadowlark_sync.v"
 def = "build/pass_hold/final/meadowlark_sync.def"
 gds = "build/pass_hold/final/meadowlark_sync.gds"
 
-# Lockup latches that the ECOs add where a chain passes to a new register of
-# another clock tree
+# Lockup latches that the release 1.1 ECO added where a chain passes to a new
+# register of another clock tree. The release 1.2 ECO adds none.
 [[allow]]
 what = "latch"
-names = ["eco_last_marker_lockup_*", "eco_pass_hold_lockup_*"]
-reason = "each holds a scan bit for half a cycle where a chain passes from one clock tree to a register that an ECO added on the next"
+names = ["eco_last_marker_lockup_*"]
+reason = "each holds a scan bit for half a cycle where a chain passes from one clock tree to a register that the release 1.1 ECO added on the next"
 
 # The ECO starts from the release 1.1 final layout. Its own cells are the
 # copied cones (eco_pass_hold_*), which are new and change nothing of the
