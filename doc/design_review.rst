@@ -332,6 +332,80 @@ case.
        disarms: the model keeps the lane's passes, the RTL has cleared them,
        and the two give different offsets.
      - minor
-     - Open: listed in the specification's verification section until the
-       arming rule, the model or the RTL is changed.
-     - None yet; the case is not among the bench's cases.
+     - Settled in release 1.2, whose RTL follows the model (A1 below).
+     - Bench case ``lost_cef_last_beat``, which fails on release 1.1.
+
+Release 1.2
+-----------
+
+The pass-hold change of release 1.2 had no second review of the plan either.
+These faults were found while it was planned, each with its failing case. The
+three hazards of the hold itself (B to D) were each shown on a copy of the
+release 1.2 RTL without the safeguard in question, where the case fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The select comes about 12 cycles after the marker (marker seen, the
+       10-cycle window of Report, select), not in the marker's beat. Every lane
+       that disarms at the end of the marker's segment loses its passes, the
+       marker's own lane for a marker in about its last ten beats. A lost
+       preamble under a second one 6 dB weaker marks at ``C + 127`` on the
+       last beat, and release 1.1 uses lanes 2 and 3 where the model uses all
+       four.
+     - serious
+     - Every lane's passes are fixed at the marker. A disarm at the end of the
+       marker's segment, or while the marker waits for its select, takes
+       effect after the select.
+     - Bench case ``lost_cef_last_beat`` (run ``gap``), which fails on release
+       1.1 and passes on 1.2.
+   * - A2
+     - The same for a lane other than the marker's: the marker comes 8 beats
+       before the end of its segment, lane 3 disarms at that end, and release
+       1.1 uses lanes 0 to 2.
+     - serious
+     - As A1.
+     - Bench case ``lost_cef_other_lane`` (run ``gap``), which fails on
+       release 1.1 and passes on 1.2.
+   * - B
+     - A restart that leaves old passes. A marker dropped by a restart between
+       marker and select cannot occur, because a gap or a sample-domain reset
+       reaches the lanes only with the restart word, 64 beats later. But a
+       lane whose disarm waits with no marker pending, and whose passes a
+       restart leaves because the lane is not armed, discards them only at the
+       next select, which then takes none of the new packet's passes.
+     - serious
+     - A restart clears the passes at once, armed or not, and drops a held
+       disarm. A disarm with no marker pending clears the passes after a wait
+       of 7 cycles.
+     - Bench case ``disarm_then_gap`` (run ``gap``), which fails on a copy
+       that holds every disarm to a select and restarts only armed lanes.
+   * - C
+     - A select, then Hold-off, then a gap returns to Search without the
+       rearm at the end of Hold-off. Passes held to that rearm survive into the
+       next packet.
+     - serious
+     - A held disarm is released at the select, or after its wait when no
+       marker is pending, never at a rearm.
+     - Bench case ``holdoff_gap`` (run ``gap``), which fails on a copy that
+       releases the hold at the rearm.
+   * - D
+     - A lane that disarms at the end of segment ``n + 1`` with no marker
+       pending arms again at the end of ``n + 2``. A hold that lasts to the
+       next select lets the old passes meet the new packet's marker.
+     - serious
+     - As B: only a pending marker holds a disarm past its wait.
+     - Bench case ``rearm_after_disarm`` (run ``gap``, ``ARM.SEGMENTS`` 1),
+       which fails on a copy that holds every disarm to the next select.
+
+Each reset alone between a marker and its select is run as well
+(``reset_smp_report``, ``reset_core_report`` and ``reset_apb_report``), and an
+assertion in each lane checks that no kept pass is valid while the lane is
+disarmed and holds no disarm.

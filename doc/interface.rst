@@ -499,3 +499,12 @@ Bit 24 of ``LAST_OFFSET`` is now bit 0 of ``SEQUENCE``. In release 1.0 it held
 was used makes no packet. The bit therefore told only whether a packet had been
 handed over since the core-domain reset. Software written for release 1.0 that
 tests the bit must be changed.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes no port and no register. Every lane that is armed at the
+marker's lane time now takes its pass, also when it disarms before the select,
+as the specification's pass selection states. A packet whose marker falls in
+the last beats of a segment at whose end a lane disarms therefore has that
+lane in ``LANES_USED`` and in its offset, where release 1.1 left it out.

@@ -263,8 +263,9 @@ its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, or
 when the coarse peak of segment ``n`` has fallen below half of the highest coarse
 peak since it armed (``2 * coarse_peak < highest``). It stays armed through
 segment ``n + 1``, with its windows, passes and marker tests, and disarms at the
-end of that segment. Its windows, fine timing, kept passes and stability count
-are then cleared, as at the end of hold-off and on a restart, and the test of
+end of that segment. Its windows, fine timing and stability count are then
+cleared, as at the end of hold-off and on a restart, its kept passes as the
+pass selection below says, and the test of
 segment ``n + 1`` is made for a lane that is not armed, so that it can arm again
 at the end of segment ``n + 2``. A
 lane that armed on a preamble whose CEF never gave a marker therefore returns to
@@ -356,8 +357,9 @@ that passed.
 
 *Passes.* When the history write of the last lag of window ``s`` is done, the
 lane starts an estimator pass for stream ``s``. The pass is tagged with the
-lane time of that last lag. Kept passes are cleared when the lane disarms or
-restarts, so a pass of an earlier packet is never taken.
+lane time of that last lag. Kept passes are cleared on a restart and at the end
+of hold-off, and when the lane disarms, once the disarm takes effect as the pass
+selection below says. A pass of an earlier packet is therefore never taken.
 
 Estimator lane (core domain, one per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,6 +413,14 @@ early (a shift above 64) gives an earlier ``T``, so an older clean pass is taken
 which costs nothing. The taken pass is always among the four kept: its tag is at
 most ``T``, which is at most ``t_m - 129``, and tags of one stream lie 128 apart,
 so at most three completed passes lie between it and the marker.
+
+Every lane's passes are fixed at the marker. A lane that is armed at the
+marker's lane time ``t_m`` takes its pass at the select even when it disarms in
+between, so a disarm at the end of the marker's segment, or while the marker
+waits for its select, clears the lane's passes only after the select. A lane
+that disarmed at the end of an earlier segment takes none. A restart clears
+every lane's passes at once, armed or not, and a marker that the restart drops
+leaves no disarm waiting.
 
 A lane's sums ``L1``, ``L2``, ``L3`` are the sums of the taken passes of its streams (32-bit complex), and the lane counts as used when at
 least one pass was taken.
@@ -987,6 +997,19 @@ Within a lane, the units meet at these points:
 * The sequencer raises ``freeze`` on the marker and gives ``T`` with a one-cycle
   select pulse. Every lane then gives its three sums and its used flag exactly
   two cycles after the select pulse.
+* The sequencer's ``marker_pending`` is high from the cycle in which Report
+  starts to the select, and ``marker_segment`` carries the low two bits of the
+  segment of ``best_time``. A lane holds its disarm while ``marker_pending`` is
+  high, and otherwise for 7 cycles after its disarm pulse, long enough for a
+  marker of the same beat in a lane one beat behind to start Report. The held
+  disarm clears the passes at the select, or at the end of the wait when no
+  marker is pending, which is also how a marker dropped by a restart releases
+  it. A held lane whose disarm segment is the one before the marker's does
+  not see the select, so it takes no pass and gives neither sums nor their
+  flag. The marker's own lane always sees it, and its flag starts the offset
+  estimator. Two bits order the two segments, because a marker that finds a
+  disarm held lies within one segment of it. A restart clears the passes in
+  the cycle of its beat.
 
 Verification
 ------------
@@ -1134,18 +1157,11 @@ remain.
      - Not caught. The threshold keeps its value but is ready up to seven
        cycles later in each segment, which changes a result only where a
        marker test in the first beats of a segment decides the arbitration.
-       A copy of the RTL with this change passes every run.
-
-One difference between the model and the RTL is known and not yet settled.
-When a lane's marker falls on the last beat of the segment at whose end the
-lane disarms, the model still uses the lane's kept passes, while the RTL has
-already cleared them, because the disarm pulse comes before the select. A
-variant of the ``lost_cef`` case with the second preamble one segment earlier
-and a weaker first preamble shows it: the model expects lanes 0 to 3 used, and
-the RTL uses lane 3 alone and gives another offset. The arming rule above
-(the lane stays armed through segment n + 1 with its passes) reads like the model. The
-variant is not among the bench's cases, so no run fails on it, and the
-difference stays listed until the rule, the model or the RTL is changed.
+       A copy of the RTL with this change passes every run, those of
+       release 1.2 included. Of about 1,400 single-packet model cases, three
+       have lane 3 win with a marker in the first beats of a segment, and in
+       each the mutant moves only the hand-over, by 1 to 2 cycles, which the
+       bench does not time against the model.
 
 Coverage
 ~~~~~~~~
@@ -1197,3 +1213,29 @@ flip-flops, 19 each in the last-packet registers, in the snapshot of ``u_seq``
 and in its copy in ``u_regs``. A synthesis of the two changed
 modules alone gives 57 more cells than release 1.0 besides the flip-flops. No
 instance of release 1.0 is renamed.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 fixes every lane's passes at the marker, as the pass selection
+states. In release 1.1 a lane cleared its passes one cycle after it disarmed,
+while the select comes about 12 cycles after the marker (the marker seen, the
+10-cycle window of Report, the select). Every lane that disarmed at the end of
+the marker's segment therefore lost its passes. For a marker in about the last
+ten beats of its lane's last armed segment that was the marker's own lane, and
+the packet used fewer lanes and gave another offset than the model. A restart
+of a lane that was not armed left its passes as they were, which no packet
+could see while every disarm cleared them at once. Release 1.2 clears them on
+every restart. The change is made as an ECO on the routed release 1.1 design,
+in the same way as release 1.1, and no register or port changes.
+
+Each lane adds six flip-flops (the held disarm, its 3-bit wait and two bits of
+the last segment end) and about 58 gates, which clear the passes at a restart,
+hold a disarm to the select and keep the select from a lane that disarmed
+before the marker's segment. Synthesis of the changed RTL gives 24 new
+flip-flops and 231 gates that release 1.1 lacks, most of them the pass
+selection of each lane's eight kept passes, which synthesis builds anew once
+the select input changes. The sequencer gives ``marker_pending`` and
+``marker_segment`` to the lanes. The pass store's clear no longer follows the
+disarm pulse, while a running pass still stops on it. No instance of release
+1.1 is renamed.
