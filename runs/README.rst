@@ -199,3 +199,34 @@ also the rules of the kit's deck that failed.
      - 120,146 (logic cells)
      - 20,772
      - ``release_1_1.rst``
+   * - Release 1.2 ECO, layout 1: the pass hold on the release 1.1 database
+     - ``26900eb``
+     - ECO layout, sign-off slack, electrical, frozen and goals
+     - ``u_seq.best_boundary[3]`` to ``u_lane1`` taken entry -92.3 at SS,
+       functional and capture; 14 pins over the slew limit
+     - +2.9
+     - none
+     - 0 router markers
+     - 
+     - 
+     - ``pass_hold_eco.rst``
+   * - Release 1.2 ECO, layout 3: select held back, buffers over 40 um
+     - 
+     - ECO layout, the same checks
+     - -68.6 at SS on 7 taken entries; slew met
+     - +6.1
+     - none
+     - 0 router markers
+     - 
+     - 
+     - ``pass_hold_eco.rst``
+   * - Release 1.2 ECO, layout 5: median places and larger drives
+     - ``9b4a584``
+     - ECO layout, the same checks
+     - met in every mode and corner, +23.3 at SS (the release 1.1 path)
+     - +6.1
+     - none
+     - 0 router markers
+     - 
+     - 
+     - ``pass_hold_eco.rst``
