@@ -213,3 +213,40 @@ The release 1.1 database was built again on this machine before the ECO, and
 its ECO report is the same as before (331 added, 90 removed, 638 nets, chains of
 3,904 and 3,905 flops). The one line added to ``flow/functional_eco.tcl``
 sources the drive step only when the 1.2 rules name it.
+
+Whole run
+---------
+
+The configuration's whole run (``make pass-hold-record``, 4 threads, on
+``e3c3f27``, the ``[[allow]]`` entry fixed after an earlier start found the
+1.2 lockup-latch pattern matching nothing) had passed 20 checks and failed
+none when this record was written, 2 hours 10 minutes in: lock, placement,
+size, structure, grid, design, frozen, lvs, equiv, crossings, power,
+electrical, parasitics, slack, corners, bench, coverage, ir, rtl and macros.
+Its mutants, gate-level runs, DRC windows, routing, antenna, clock, constraint
+and record checks were still running, so the run has no verdict here and
+``runs/signoff.csv`` has no release 1.2 rows yet.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 592 s
+   PASS  slack        54 of 54 items passed, 5090 s
+   PASS  bench        18 of 18 items passed, 5223 s
+   PASS  coverage     3 of 3 items passed, 5558 s
+
+The project's checks of the 1.2 database all passed: ``pass-hold-scan-shift``
+(8 chains of 3,907 and 3,908 flops), ``pass-hold-xcheck``,
+``pass-hold-arbitration``, ``pass-hold-pulse-netlist``, ``pass-hold-capture``
+(31,259 registers compared, 719 differ between phases, all masked, 2,261
+masked in all), ``pass-hold-check-clocks`` (33 checks), ``pass-hold-check-cells``
+(SLVT 6.24% of 120,297 logic cells) and ``pass-hold-views`` (10 boundary arcs
+within 5 ps at each corner, 6 abstract checks).
+
+Not run
+-------
+
+``make signoff`` of the three releases from a clean checkout beside the locked
+limits, whose time the issue bounds at five hours, and the ``--release`` run
+of the 1.2 configuration have not run. ``make signoff`` now builds the three
+databases one after the other and runs each release's checks in a lane of its
+own, but that has not been timed.
