@@ -219,13 +219,13 @@ Whole run
 
 The configuration's whole run (``make pass-hold-record``, 4 threads, on
 ``e3c3f27``, the ``[[allow]]`` entry fixed after an earlier start found the
-1.2 lockup-latch pattern matching nothing) had passed 20 checks and failed
-none when this record was written, 2 hours 10 minutes in: lock, placement,
+1.2 lockup-latch pattern matching nothing) had passed 25 checks and failed
+none when this record was written, 2 hours 25 minutes in: lock, placement,
 size, structure, grid, design, frozen, lvs, equiv, crossings, power,
-electrical, parasitics, slack, corners, bench, coverage, ir, rtl and macros.
-Its mutants, gate-level runs, DRC windows, routing, antenna, clock, constraint
-and record checks were still running, so the run has no verdict here and
-``runs/signoff.csv`` has no release 1.2 rows yet.
+electrical, parasitics, slack, corners, bench, coverage, ir, rtl, macros,
+exceptions, clocks, constrained, sdc and routing. Its mutants, gate-level
+runs, DRC windows, antenna and record checks were still running, so the run
+has no verdict here and ``runs/signoff.csv`` has no release 1.2 rows yet.
 
 .. code-block:: text
 
