@@ -29,3 +29,18 @@ meadowlark_sync-last_marker,setup_slack_ns,0.023257
 meadowlark_sync-last_marker,synth_cells,111177
 meadowlark_sync-last_marker,timed_endpoints,192580
 meadowlark_sync-last_marker,wire_length_um,592100
+meadowlark_sync-pass_hold,bench_latency_cycles,112
+meadowlark_sync-pass_hold,bench_samples_per_cycle,8
+meadowlark_sync-pass_hold,cell_area_um2,20794.3
+meadowlark_sync-pass_hold,core_area_um2,44917
+meadowlark_sync-pass_hold,die_area_um2,47181.6
+meadowlark_sync-pass_hold,excepted_endpoints,35014
+meadowlark_sync-pass_hold,exceptions,23
+meadowlark_sync-pass_hold,hold_slack_ns,0.006078
+meadowlark_sync-pass_hold,max_delays_ns,11
+meadowlark_sync-pass_hold,period_ns,1.1364
+meadowlark_sync-pass_hold,power_mw,187.429
+meadowlark_sync-pass_hold,setup_slack_ns,0.023259
+meadowlark_sync-pass_hold,synth_cells,110800
+meadowlark_sync-pass_hold,timed_endpoints,192724
+meadowlark_sync-pass_hold,wire_length_um,599820
