@@ -1090,7 +1090,8 @@ commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
 20 in control logic, and the release run on commit ``e51b78e`` gives the same.
 With the bench of commit ``08eda3e`` it catches 28 of 30 over the design and 19
 of 20 in control logic, and only the three survivors called equivalent below
-remain.
+remain. The ``tracking_restart`` survivor of the first draw is caught by
+the release 1.2 bench.
 
 .. list-table::
    :header-rows: 1
@@ -1154,14 +1155,17 @@ remain.
        stream 1 pass.
    * - ``stream_timing.v:775``, lane 3
      - ``tracking_restart`` inverted
-     - Not caught. The threshold keeps its value but is ready up to seven
-       cycles later in each segment, which changes a result only where a
-       marker test in the first beats of a segment decides the arbitration.
-       A copy of the RTL with this change passes every run, those of
-       release 1.2 included. Of about 1,400 single-packet model cases, three
-       have lane 3 win with a marker in the first beats of a segment, and in
-       each the mutant moves only the hand-over, by 1 to 2 cycles, which the
-       bench does not time against the model.
+     - Caught by the release 1.2 bench in ``channels`` (cases
+       ``stale_threshold`` and ``stale_threshold_margin``). The threshold
+       multiply then restarts in almost every cycle and takes a step only after
+       a beat that raised the running maximum. Where the last two beats of a
+       segment both raise it in consecutive cycles and ``MARKER.COARSE`` has a
+       bit set in its low pair, the first step uses the smaller maximum, so
+       lane 3's threshold comes out low (2,447 for 2,455 in segment 14 of
+       ``stale_threshold``, with ``MARKER.COARSE`` at 98). A lane 3 marker
+       test then passes that fails in the design, and the marker, its lane and
+       the offset move. The release 1.0 and 1.1 benches lack both cases, and
+       the mutant passes every run of them.
 
 Coverage
 ~~~~~~~~

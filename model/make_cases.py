@@ -505,6 +505,32 @@ def cases():
                           config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42,
                           disturbances=[disturbance]))
 
+    # A preamble whose CEF is lost, at lag 124, and ten segments later one
+    # 7.9 dB stronger at lag 126. While both STFs run, each segment ends on two
+    # rising beats, so the last two beats both raise the running maximum.
+    # MARKER.COARSE has its low bits set, and lane 3's STF response at lane
+    # time 2046 lies just below its threshold. Lane 1 marks on the second
+    # preamble's CEF.
+    first = 370
+    second = first + 10 * SEGMENT // 2 + 1
+    found.append(Case("stale_threshold", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(24, 0.0), None], 900, lost_after=CEF_START),
+                       Packet(second, [(24, 7.9), None], 400)],
+                      config=replace(CASE_CONFIG, two=0, shift0=24, marker_own=64, marker_coarse=98),
+                      snr_db=15.0, seed=2003))
+
+    # The same at lag 125 then 127, the second preamble two segments later and
+    # 3.7 dB stronger. Lane 3's Gb sample of the -Ga128 response at C - 26
+    # lies 6 below its threshold with MARKER.COARSE at 106, and lane 0 marks
+    # at C + 102.
+    first = 331
+    second = first + 2 * SEGMENT // 2 + 1
+    found.append(Case("stale_threshold_margin", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(103, 0.0), None], 900, lost_after=CEF_START),
+                       Packet(second, [(103, 3.7), None], 400)],
+                      config=replace(CASE_CONFIG, two=0, shift0=103, marker_own=100, marker_coarse=106),
+                      snr_db=15.0, seed=2175))
+
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.
     found.append(Case("reset_apb_held", 2600, [Packet(400, [(0, 0.0), (96, -3.0)], 500)],

@@ -88,12 +88,36 @@ stays in Report when ``ENABLE`` falls. The lane assertion (no kept pass in a
 disarmed lane that holds no disarm) fails every run on a copy whose held
 disarm is released without clearing the passes.
 
-The known mutant ``tracking_restart`` inverted in lane 3 still survives. A copy
-of the 1.2 RTL with it passes all twelve runs. Model scans of about 1,400
-single-packet cases found three in which lane 3 wins with a marker in the first
-beats of a segment, and in each the packet was the same with and without the
-mutant, which moved only the hand-over by 1 to 2 cycles. No proof was made
-that no input shows it at a port, so it stays listed as a survivor.
+The known mutant ``tracking_restart`` inverted in lane 3 survived the first
+cases. A copy of the 1.2 RTL with it passed all twelve runs, and of about 1,400
+single-packet model cases three had lane 3 win with a marker in the first beats
+of a segment, where the mutant moved only the hand-over by 1 to 2 cycles. The
+mutant's threshold then turned out to be low, not only late, in any segment
+whose last two beats both raise the running maximum in consecutive cycles,
+provided that ``MARKER.COARSE`` has a bit set in its low pair. A model of the
+mutant's threshold found no changed packet in the 19 undisturbed cases of the
+generator, nor in 40 cases of two streams 1 to 3 lags apart. With
+``MARKER.COARSE`` chosen to flip a test, 41 model runs of 30 such cases gave
+10 changed packets, but in each the bench's timing check fails on the design
+too, because the weaker stream's window holds the stronger peak. A preamble
+whose CEF is lost, followed by a stronger one at a lag 2 higher, gave 5
+changed packets in 45 model runs of 120 cases. The design passes the bench's
+checks in three of those cases, and two of them are now ``stale_threshold`` and ``stale_threshold_margin`` in the
+``channels`` run. Both pass on the 1.2 RTL and fail on the mutant copy:
+
+.. code-block:: text
+
+   ERROR at 25778.250 ns: stale_threshold packet 0: 0007fe037f0050eb 00fe00fc00fc00fc, expected 000efe017f005006 00fe00fe00fe00fe
+   ERROR at 25778.250 ns: stale_threshold packet 0: MARKER_TIME 2046 is on no Gb response of a stream sent with the CEF at 3943
+   ERROR at 30984.250 ns: stale_threshold_margin packet 0: 000aff037f00501f 00ff00ff00ff00ff, expected 000b7f007f004c7a 00ff00ff00ff00ff
+
+In ``stale_threshold`` lane 3's threshold is 8, 28, 42, 54 and 62 below the
+design's in segments 14 to 18, and its Gb sample of 2,455 at lane time 2,046
+passes against 2,447 where the design's test (2,455) fails. The case has no
+margin in the design, so ``stale_threshold_margin`` repeats the fault with
+its sample 12 below the design's threshold and 22 above the mutant's. The cases
+are in the release 1.2 bench only, since releases 1.0 and 1.1 keep their
+benches.
 
 The change
 ----------

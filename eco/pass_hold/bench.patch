@@ -1,4 +1,4 @@
-Release 1.2 testbench: pass-hold cases in the gap run, and resets between a marker and its select in the smp_reset, core_reset and registers runs
+Release 1.2 testbench: pass-hold cases in the gap run, resets between a marker and its select in the smp_reset, core_reset and registers runs, and two lane 3 threshold cases in the channels run
 --- a/tb/meadowlark_sync_tb.sv
 +++ b/tb/meadowlark_sync_tb.sv
 @@ -1373,6 +1373,40 @@
@@ -83,7 +83,16 @@ Release 1.2 testbench: pass-hold cases in the gap run, and resets between a mark
        end
        "two_streams": begin
          run_case("two_streams_0_96");
-@@ -1947,10 +2008,16 @@
+@@ -1934,6 +1995,8 @@
+         run_case("marker_lanes");
+         run_case("ratio_margin");
+         run_case("ratio_remainder");
++        run_case("stale_threshold");
++        run_case("stale_threshold_margin");
+       end
+       "noise": begin
+         test_noise_only("noise_only");
+@@ -1947,10 +2010,16 @@
          run_case("gap_mid_preamble");
          run_case("early_window");
          run_case("lost_cef");
@@ -100,7 +109,7 @@ Release 1.2 testbench: pass-hold cases in the gap run, and resets between a mark
        end
        "core_reset": begin
          ready_pattern = 1'b1;
-@@ -1958,6 +2025,7 @@
+@@ -1958,6 +2027,7 @@
          test_core_release("single_stream");
          test_capture("two_streams_0_96");
          test_core_reset_waiting("reset_core_waiting");
