@@ -373,6 +373,10 @@ scan-shift-placed:
 # lane of their own, side by side, each sign-off run on SIGNOFF_THREADS
 # cores. Every step is run, its log is shown once all lanes are done, and the
 # last line counts them. A step that leaves no exit status counts as failed.
+#
+# A whole run holds up to about 20 GB, and two side by side reached 41 GB of
+# the machine's 47, so the third lane runs its own checks first and starts its
+# whole run only when one of the other two has ended.
 SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse-netlist capture check-clocks check-cells
 SIGNOFF_LOGS = build/signoff_steps
 
@@ -389,7 +393,9 @@ record:
 
 SIGNOFF_LANE_1_0 = views capture-mask $(SIGNOFF_STEPS)
 SIGNOFF_LANE_1_1 = eco-views eco-capture-mask $(eco_SIGNOFF_STEPS)
-SIGNOFF_LANE_1_2 = pass-hold-views pass-hold-capture-mask $(pass-hold_SIGNOFF_STEPS)
+SIGNOFF_LANE_1_2 = pass-hold-views pass-hold-capture-mask $(filter-out pass-hold-signoff-run,$(pass-hold_SIGNOFF_STEPS))
+SIGNOFF_LATE_1_2 = pass-hold-signoff-run
+SIGNOFF_LATE_AFTER = signoff-run eco-signoff-run
 
 signoff:
 	@start=$$(date +%s); rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
@@ -398,9 +404,12 @@ signoff:
 	        echo $$? > $(SIGNOFF_LOGS)/$$step.status; done; }; \
 	    lane pass-hold-final; \
 	    echo "signoff: databases built after $$(( $$(date +%s) - start )) s"; \
-	    lane $(SIGNOFF_LANE_1_0) & lane $(SIGNOFF_LANE_1_1) & lane $(SIGNOFF_LANE_1_2) & wait; \
+	    ended() { for step in $(SIGNOFF_LATE_AFTER); do [ -f $(SIGNOFF_LOGS)/$$step.status ] && return 0; done; return 1; }; \
+	    lane $(SIGNOFF_LANE_1_0) & lane $(SIGNOFF_LANE_1_1) & \
+	    { lane $(SIGNOFF_LANE_1_2); until ended; do sleep 30; done; \
+	        echo "signoff: $(SIGNOFF_LATE_1_2) started after $$(( $$(date +%s) - start )) s"; lane $(SIGNOFF_LATE_1_2); } & wait; \
 	    passed=0; failed=0; \
-	    for step in pass-hold-final $(SIGNOFF_LANE_1_0) $(SIGNOFF_LANE_1_1) $(SIGNOFF_LANE_1_2); do \
+	    for step in pass-hold-final $(SIGNOFF_LANE_1_0) $(SIGNOFF_LANE_1_1) $(SIGNOFF_LANE_1_2) $(SIGNOFF_LATE_1_2); do \
 	        echo "signoff: $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
 	        if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
