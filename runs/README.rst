@@ -230,3 +230,14 @@ also the rules of the kit's deck that failed.
      - 
      - 
      - ``pass_hold_eco.rst``
+   * - Release 1.2 hand-off: ``make signoff`` beside the locked limits, then
+       the release 1.2 whole run and the release bars on its database
+     - ``dddce86``
+     - sign-off, whole runs on all three configurations
+     - met in every mode and corner, +23.3 at SS (1.0: +36.4)
+     - +6.1 (1.0: +6.0)
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 120,297 (logic cells)
+     - 20,794
+     - ``release_1_2.rst``
