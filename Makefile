@@ -376,7 +376,10 @@ scan-shift-placed:
 #
 # A whole run holds up to about 20 GB, and two side by side reached 41 GB of
 # the machine's 47, so the third lane runs its own checks first and starts its
-# whole run only when one of the other two has ended.
+# whole run only when both of the other two have ended. By then the machine is
+# free but for the other lanes' last checks, so that run takes
+# SIGNOFF_LATE_THREADS cores: at 4 it took 172 minutes, against 52 to 55
+# at 14.
 SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse-netlist capture check-clocks check-cells
 SIGNOFF_LOGS = build/signoff_steps
 
@@ -396,6 +399,7 @@ SIGNOFF_LANE_1_1 = eco-views eco-capture-mask $(eco_SIGNOFF_STEPS)
 SIGNOFF_LANE_1_2 = pass-hold-views pass-hold-capture-mask $(filter-out pass-hold-signoff-run,$(pass-hold_SIGNOFF_STEPS))
 SIGNOFF_LATE_1_2 = pass-hold-signoff-run
 SIGNOFF_LATE_AFTER = signoff-run eco-signoff-run
+SIGNOFF_LATE_THREADS = 12
 
 signoff:
 	@start=$$(date +%s); rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
@@ -404,10 +408,13 @@ signoff:
 	        echo $$? > $(SIGNOFF_LOGS)/$$step.status; done; }; \
 	    lane pass-hold-final; \
 	    echo "signoff: databases built after $$(( $$(date +%s) - start )) s"; \
-	    ended() { for step in $(SIGNOFF_LATE_AFTER); do [ -f $(SIGNOFF_LOGS)/$$step.status ] && return 0; done; return 1; }; \
+	    ended() { for step in $(SIGNOFF_LATE_AFTER); do [ -f $(SIGNOFF_LOGS)/$$step.status ] || return 1; done; return 0; }; \
 	    lane $(SIGNOFF_LANE_1_0) & lane $(SIGNOFF_LANE_1_1) & \
 	    { lane $(SIGNOFF_LANE_1_2); until ended; do sleep 30; done; \
-	        echo "signoff: $(SIGNOFF_LATE_1_2) started after $$(( $$(date +%s) - start )) s"; lane $(SIGNOFF_LATE_1_2); } & wait; \
+	        echo "signoff: $(SIGNOFF_LATE_1_2) started after $$(( $$(date +%s) - start )) s"; \
+	        $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LATE_THREADS) $(SIGNOFF_LATE_1_2) \
+	            > $(SIGNOFF_LOGS)/$(SIGNOFF_LATE_1_2).log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/$(SIGNOFF_LATE_1_2).status; } & wait; \
 	    passed=0; failed=0; \
 	    for step in pass-hold-final $(SIGNOFF_LANE_1_0) $(SIGNOFF_LANE_1_1) $(SIGNOFF_LANE_1_2) $(SIGNOFF_LATE_1_2); do \
 	        echo "signoff: $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
