@@ -241,3 +241,14 @@ also the rules of the kit's deck that failed.
      - 120,297 (logic cells)
      - 20,794
      - ``release_1_2.rst``
+   * - ``make signoff`` end to end beside the locked limits, 316 minutes,
+       31 of 31 steps passed
+     - ``ffbc36f``
+     - sign-off, whole runs on all three configurations
+     - met in every mode and corner, +23.3 at SS (1.0: +36.4)
+     - +6.1 (1.0: +6.0)
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 120,297 (logic cells)
+     - 20,794
+     - ``release_1_2.rst``

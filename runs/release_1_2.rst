@@ -125,11 +125,60 @@ With a release 1.2 whole run of 55 to 120 minutes (14 and 4 cores), the command
 would end between about 200 and 270 minutes, but the changed command has not
 been run end to end.
 
+``make signoff`` end to end on ``ffbc36f``
+------------------------------------------
+
+``make signoff SIGNOFF_THREADS=4`` then ran once more, alone on the machine,
+from a clean clone of ``ffbc36f`` beside the locked limits with an empty
+``build/``, in the form that starts the release 1.2 whole run once another
+whole run has ended. A CI run (8 of 8 passed, 1,109 s) ran beside the release
+1.2 whole run for 18 of its minutes. Every step passed, and the command ended
+with::
+
+   signoff took 18958 s
+   signoff: 31 passed, 0 failed
+
+All three whole runs gave SIGNOFF PASS with the lock compared, and their
+figures equal those of the first hand-off and of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS meadowlark_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS meadowlark_sync-last_marker: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 532 s
+   PASS  slack        54 of 54 items passed, 5857 s
+   PASS  gatesim      24 of 24 items passed, 9376 s
+   PASS  drc          3 of 3 items passed, 10096 s
+   PASS  mutants      2 of 2 items passed, 10325 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meadowlark_sync-pass_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0 gave setup +36.4 ps and hold +6.0 ps, release 1.1 +23.3 ps and
++6.1 ps, and release 1.2 +23.3 ps and +6.1 ps. Every project check of the
+three lanes passed again, with the figures above (SLVT 6.27%, 6.26% and
+6.24%; clocks 33 checks each).
+
+The command took 316 minutes, 16 over the five hours asked, so that target
+is missed in this form. The databases were built after 1,156 s, the release
+1.0 and 1.1 whole runs took 109 minutes each side by side (6,520 s and
+6,567 s), and the release 1.2 whole run started after 8,618 s. At 4 cores,
+with the machine otherwise nearly idle, it took 172 minutes (10,325 s), where
+it took 52 to 55 minutes at 14 cores. Memory peaked at 39.9 GB with two whole
+runs and at 25.8 GB with the release 1.2 run alone.
+
+``make signoff`` now starts the release 1.2 whole run once both other whole
+runs have ended, and gives it ``SIGNOFF_LATE_THREADS`` = 12 cores
+(``8fe9ce0``). With the release 1.2 run at about 55 minutes, the command
+would end after about 200 minutes, but that form has not been run end to
+end.
+
 What was not checked
 --------------------
 
 The register files have typical-only timing views and no characterized
 power, so timing through them, the power and the static drop are estimates.
 The deck ran on 104 of the die's 516 windows, and LVS traces metal and vias to
-the cells' pins, since the kit has no LVS deck. ``make signoff`` has not run
-with the release 1.2 whole run in its lane to the end.
+the cells' pins, since the kit has no LVS deck. ``make signoff`` with the
+release 1.2 whole run at 12 cores has not been run end to end.
