@@ -367,19 +367,11 @@ scan-shift-placed:
 	NETLIST=build/place/meadowlark_sync.v BUILD_DIR=build/tests/placed tests/run_scan_shift.sh
 
 # Sign-off: every result from the RTL to the GDS and the views, the whole run
-# of the sign-off command, and the project's own checks, for each release.
-# The three databases are built first, one after the other, since each ECO
-# starts from the release before it. Each release's checks then run in a
-# lane of their own, side by side, each sign-off run on SIGNOFF_THREADS
-# cores. Every step is run, its log is shown once all lanes are done, and the
-# last line counts them. A step that leaves no exit status counts as failed.
-#
-# A whole run holds up to about 20 GB, and two side by side reached 41 GB of
-# the machine's 47, so the third lane runs its own checks first and starts its
-# whole run only when both of the other two have ended. By then the machine is
-# free but for the other lanes' last checks, so that run takes
-# SIGNOFF_LATE_THREADS cores: at 4 it took 172 minutes, against 52 to 55
-# at 14.
+# of the sign-off command, and the project's own checks. Once the database is
+# built, the whole run takes one lane on SIGNOFF_LATE_THREADS cores and the
+# project's checks another beside it. Every step is run, its log is shown once
+# both lanes are done, and the last line counts them. A step that leaves no
+# exit status counts as failed.
 SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse-netlist capture check-clocks check-cells
 SIGNOFF_LOGS = build/signoff_steps
 
@@ -394,11 +386,8 @@ signoff-run:
 record:
 	signoff run -j $(SIGNOFF_THREADS) signoff/meadowlark_sync.toml --record
 
-SIGNOFF_LANE_1_0 = views capture-mask $(SIGNOFF_STEPS)
-SIGNOFF_LANE_1_1 = eco-views eco-capture-mask $(eco_SIGNOFF_STEPS)
-SIGNOFF_LANE_1_2 = pass-hold-views pass-hold-capture-mask $(filter-out pass-hold-signoff-run,$(pass-hold_SIGNOFF_STEPS))
-SIGNOFF_LATE_1_2 = pass-hold-signoff-run
-SIGNOFF_LATE_AFTER = signoff-run eco-signoff-run
+SIGNOFF_RUN_LANE = signoff-run
+SIGNOFF_CHECK_LANE = views capture-mask $(filter-out signoff-run,$(SIGNOFF_STEPS))
 SIGNOFF_LATE_THREADS = 12
 
 signoff:
@@ -406,17 +395,14 @@ signoff:
 	    lane() { for step in "$$@"; do \
 	        $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
 	        echo $$? > $(SIGNOFF_LOGS)/$$step.status; done; }; \
-	    lane pass-hold-final; \
-	    echo "signoff: databases built after $$(( $$(date +%s) - start )) s"; \
-	    ended() { for step in $(SIGNOFF_LATE_AFTER); do [ -f $(SIGNOFF_LOGS)/$$step.status ] || return 1; done; return 0; }; \
-	    lane $(SIGNOFF_LANE_1_0) & lane $(SIGNOFF_LANE_1_1) & \
-	    { lane $(SIGNOFF_LANE_1_2); until ended; do sleep 30; done; \
-	        echo "signoff: $(SIGNOFF_LATE_1_2) started after $$(( $$(date +%s) - start )) s"; \
-	        $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LATE_THREADS) $(SIGNOFF_LATE_1_2) \
-	            > $(SIGNOFF_LOGS)/$(SIGNOFF_LATE_1_2).log 2>&1; \
-	        echo $$? > $(SIGNOFF_LOGS)/$(SIGNOFF_LATE_1_2).status; } & wait; \
+	    lane final; \
+	    echo "signoff: database built after $$(( $$(date +%s) - start )) s"; \
+	    lane $(SIGNOFF_CHECK_LANE) & \
+	    { $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LATE_THREADS) $(SIGNOFF_RUN_LANE) \
+	        > $(SIGNOFF_LOGS)/$(SIGNOFF_RUN_LANE).log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/$(SIGNOFF_RUN_LANE).status; } & wait; \
 	    passed=0; failed=0; \
-	    for step in pass-hold-final $(SIGNOFF_LANE_1_0) $(SIGNOFF_LANE_1_1) $(SIGNOFF_LANE_1_2) $(SIGNOFF_LATE_1_2); do \
+	    for step in final $(SIGNOFF_RUN_LANE) $(SIGNOFF_CHECK_LANE); do \
 	        echo "signoff: $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
 	        if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
@@ -424,200 +410,6 @@ signoff:
 	    echo "signoff took $$(( $$(date +%s) - start )) s"; \
 	    echo "signoff: $$passed passed, $$failed failed"; \
 	    [ $$failed -eq 0 ]
-
-# ECOs on a released database. The RTL and bench changes of each stand as
-# patches in eco/NAME/, applied in order to a copy of the sources, whose
-# design.json names the copied files. An ECO starts from the final database
-# of the release before it, with the scripts of release 1.1, and its targets
-# carry a prefix of their own. The pulse results that make writes into tests/
-# are not sources.
-ECO_COPIED = rtl tb tests model models design.json
-ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -path 'tests/pulse/result*' 2>/dev/null)
-
-LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-REGISTER_FILES = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
-ECO_LIBERTY = $(foreach family,AO OA INVBUF SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
-    $(foreach macro,$(REGISTER_FILES),$(LIBERTY_DIR)/$(macro).lib)
-
-# Rules of one ECO: target prefix, name, patch folders in order, final folder
-# of the release it starts from, sign-off configuration, and the repair script
-# of its new cells, if it has one
-define eco_rules
-$(1)_DIR = build/$(2)
-$(1)_SOURCE = build/$(2)/src
-$(1)_PATCHES = $$(foreach folder,$(3),$$(sort $$(wildcard $$(folder)/*.patch)))
-$(1)_NETLIST = build/$(2)/synth/meadowlark_sync.v
-$(1)_CONES = build/$(2)/cones.txt
-$(1)_FINAL = build/$(2)/final
-$(1)_VIEWS = build/$(2)/views
-$(1)_CONFIG = $(5)
-$(1)_TEST_RUN = cd build/$(2)/src && TOOLS_DIR=$$(CURDIR)/tools BUILD_DIR=$$(CURDIR)/build/$(2)/tests
-$(1)_CROSSINGS_OUT = build/$(2)/signoff_crossings
-$(1)_SIGNOFF_STEPS = $(1)-signoff-run $(1)-scan-shift $(1)-xcheck $(1)-arbitration $(1)-pulse-netlist \
-    $(1)-capture $(1)-check-clocks $(1)-check-cells
-
-.PHONY: $(1)-source $(1)-synth $(1)-cones $(1)-layout $(1)-final $(1)-views $(1)-signoff-run $(1)-record \
-    $(1)-function $(1)-scan-shift $(1)-xcheck $(1)-arbitration $(1)-pulse-netlist $(1)-capture-mask \
-    $(1)-capture $(1)-check-clocks $(1)-check-cells
-
-$(1)-source: build/$(2)/design.json
-
-$$(STAMPS)/$(1)-source: $$($(1)_PATCHES) $$(ECO_SOURCES) FORCE
-	$$(checksum)
-
-build/$(2)/design.json: $$(STAMPS)/$(1)-source
-	rm -rf $$($(1)_SOURCE)
-	mkdir -p $$($(1)_SOURCE)
-	cp -r $$(ECO_COPIED) $$($(1)_SOURCE)/
-	for patch in $$($(1)_PATCHES); do patch -d $$($(1)_SOURCE) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
-	python3 -c 'import json, sys; \
-	    design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-	    design["files"] = [prefix + name for name in design["files"]]; \
-	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
-	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $$($(1)_SOURCE)/design.json $$($(1)_SOURCE) $$@
-
-# synthesis of the patched copy, with the release's script and settings
-$(1)-synth: $$($(1)_NETLIST)
-
-$$(STAMPS)/$(1)-synth: $$(STAMPS)/$(1)-source $$(CONSTRAINTS) tools/synth.tcl FORCE
-	$$(checksum)
-
-$$($(1)_NETLIST): $$(STAMPS)/$(1)-synth build/$(2)/design.json
-	rm -rf build/$(2)/synth
-	mkdir -p build/$(2)/synth
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-	    build/$(2)/design.json > build/$(2)/synth/files.f
-	$$(SYNTHESIZE) build/$(2)/synth/files.f build/$(2)/synth > build/$(2)/synth/synth.log 2>&1 \
-	    || (tail -20 build/$(2)/synth/synth.log; exit 1)
-	cat build/$(2)/synth/cells.rpt
-
-# cones that the release database lacks, found by simulating both netlists
-# on the same random words
-$(1)-cones: $$($(1)_CONES)
-
-$$(STAMPS)/$(1)-cones: $$($(1)_NETLIST) $(4)/meadowlark_sync.gds scripts/eco_cones.py FORCE
-	$$(checksum)
-
-$$($(1)_CONES): $$(STAMPS)/$(1)-cones
-	python3 scripts/eco_cones.py --new $$($(1)_NETLIST) --database $(4)/meadowlark_sync.v \
-	    --liberty $$(ECO_LIBERTY) --inserted 'scan_out*' --prefix eco_$(2)_ --out $$@ > build/$(2)/cones.log \
-	    || (tail -20 build/$(2)/cones.log; exit 1)
-	sed -n '1,/^  changed/p' build/$(2)/cones.log
-
-# the ECO on the release's final database: new cells placed beside their
-# loads with every release cell locked, the new registers stitched into the
-# chains, and the changed nets routed
-$(1)-layout: build/$(2)/route/meadowlark_sync.odb
-
-$$(STAMPS)/$(1)-layout: $$($(1)_CONES) $(4)/meadowlark_sync.odb $$(ECO_FLOW_FILES) $(6) FORCE
-	$$(checksum)
-
-build/$(2)/route/meadowlark_sync.odb: $$(STAMPS)/$(1)-layout
-	rm -rf build/$(2)/orfs build/$(2)/route $$($(1)_FINAL)
-	mkdir -p $$(call eco_orfs_results,$(2)) build/$(2)/route
-	cp $(4)/meadowlark_sync.odb $$(call eco_orfs_results,$(2))/release.odb
-	cp $(4)/meadowlark_sync.sdc $$(call eco_orfs_results,$(2))/release.sdc
-	ECO_PATCH=$$(CURDIR)/$$($(1)_CONES) ECO_REPORT=$$(CURDIR)/build/$(2)/route/eco.rpt ECO_PREFIX=eco_$(2)_ \
-	    ECO_SCAN_SCRIPT=$$(CURDIR)/flow/eco_scan.tcl $(if $(6),ECO_REPAIR_SCRIPT=$$(CURDIR)/$(6)) \
-	    $$(call eco_orfs,$(2)) NUM_CORES=$$(ROUTE_THREADS) run RUN_SCRIPT=$$(CURDIR)/flow/functional_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_5_functional_eco > build/$(2)/route/eco.log 2>&1 || (tail -30 build/$(2)/route/eco.log; exit 1)
-	cp $$(call eco_orfs_results,$(2))/5_route.odb $$@
-	cp $$(call eco_orfs_results,$(2))/release.sdc $$(call eco_orfs_results,$(2))/5_route.sdc
-	grep -E '^summary|^Scan chains' build/$(2)/route/eco.rpt build/$(2)/route/eco.log
-
-# final database, netlist, DEF and GDS of the ECO
-$(1)-final: $$($(1)_FINAL)/meadowlark_sync.gds
-
-$$(STAMPS)/$(1)-final: build/$(2)/route/meadowlark_sync.odb FORCE
-	$$(checksum)
-
-$$($(1)_FINAL)/meadowlark_sync.gds: $$(STAMPS)/$(1)-final
-	rm -rf $$($(1)_FINAL) $$(call eco_orfs_results,$(2))/6_*
-	mkdir -p $$($(1)_FINAL)
-	$$(call eco_orfs,$(2)) $$(foreach file,5_route.odb 5_route.sdc,-o $$(CURDIR)/$$(call eco_orfs_results,$(2))/$$(file)) finish \
-	    > $$($(1)_FINAL)/finish.log 2>&1 || (tail -30 $$($(1)_FINAL)/finish.log; exit 1)
-	for kind in odb def v sdc spef gds; do \
-	    cp $$(call eco_orfs_results,$(2))/6_final.$$$$kind $$($(1)_FINAL)/meadowlark_sync.$$$$kind; done
-	LAYOUT_DEF=$$($(1)_FINAL)/meadowlark_sync.def LAYOUT_PICTURE=$$($(1)_FINAL)/meadowlark_sync.png \
-	    $$(OPENROAD_SCRIPT) flow/picture.tcl > $$($(1)_FINAL)/picture.log 2>&1 \
-	    || (tail -20 $$($(1)_FINAL)/picture.log; exit 1)
-
-# checks of the ECO's database: the patched copy's own tests on its RTL and
-# final netlist, and the project's layout checks on its final layout
-$(1)-signoff-run:
-	signoff run -j $$(SIGNOFF_THREADS) $(5)
-
-$(1)-record:
-	signoff run -j $$(SIGNOFF_THREADS) $(5) --record
-
-$(1)-function: build/$(2)/design.json
-	signoff run -j 4 $(5) --only lock,design,bench --out build/signoff/$(2)_function
-
-$(1)-scan-shift: $$($(1)_FINAL)/meadowlark_sync.gds
-	$$($(1)_TEST_RUN) NETLIST=$$(CURDIR)/$$($(1)_FINAL)/meadowlark_sync.v tests/run_scan_shift.sh
-
-$(1)-xcheck: build/$(2)/design.json
-	$$($(1)_TEST_RUN) tests/run_xcheck.sh
-
-$(1)-arbitration: build/$(2)/design.json
-	$$($(1)_TEST_RUN) tests/run_arbitration.sh
-
-# The clock controllers are the release's, so the pulse test runs from the
-# project's root on the ECO's final netlist.
-$(1)-pulse-netlist: $$($(1)_FINAL)/meadowlark_sync.gds
-	$$(MAKE) --no-print-directory pulse-netlist PULSE_NETLIST=$$($(1)_FINAL)/meadowlark_sync.v \
-	    PULSE_RESULT=tests/pulse/result_$(2).rst PULSE_BUILD=build/$(2)/tests
-
-$(1)-capture-mask: build/$(2)/capture/mask_list.txt
-
-$$(STAMPS)/$(1)-capture-mask: $$($(1)_FINAL)/meadowlark_sync.gds scripts/capture_mask_list.py $(5) FORCE
-	$$(checksum)
-
-build/$(2)/capture/mask_list.txt: $$(STAMPS)/$(1)-capture-mask
-	rm -f $$@
-	-signoff run -j 4 $(5) --only crossings --out $$($(1)_CROSSINGS_OUT)
-	mkdir -p build/$(2)/capture
-	python3 scripts/capture_mask_list.py --report $$($(1)_CROSSINGS_OUT)/crossings/crossings.tsv \
-	    --signoff-report $$($(1)_CROSSINGS_OUT)/report.json --netlist $$($(1)_CROSSINGS_OUT)/layout/final.v \
-	    --lef $$(CELL_LEFS) --out $$@
-
-$(1)-capture: build/$(2)/capture/mask_list.txt
-	$$($(1)_TEST_RUN) NETLIST=$$(CURDIR)/$$($(1)_FINAL)/meadowlark_sync.v MASK_LIST=$$(CURDIR)/$$< tests/run_capture.sh
-
-$(1)-check-clocks: $$($(1)_FINAL)/meadowlark_sync.gds
-	LAYOUT_DEF=$$($(1)_FINAL)/meadowlark_sync.def LAYOUT_SPEF=$$($(1)_FINAL)/meadowlark_sync.spef \
-	    CLOCK_WORK=$$($(1)_FINAL)/clocks \
-	    $$(OPENROAD_SCRIPT) scripts/check_clocks.tcl > $$($(1)_FINAL)/check_clocks.log 2>&1; status=$$$$?; \
-	    grep -v '^\[INFO' $$($(1)_FINAL)/check_clocks.log; exit $$$$status
-
-# views of the ECO's final layout, with the same checks as the release's
-$(1)-views: $$($(1)_VIEWS)/meadowlark_sync_fast.lib
-	$$(MAKE) --no-print-directory check-arcs ARC_FLAT=$$($(1)_VIEWS)
-	$$(MAKE) --no-print-directory check-lef LEF_VIEW=$$($(1)_VIEWS)/meadowlark_sync.lef \
-	    LEF_DEF=$$($(1)_FINAL)/meadowlark_sync.def
-
-$$(STAMPS)/$(1)-views: $$($(1)_FINAL)/meadowlark_sync.gds flow/views.tcl scripts/abstract_supply_pins.py $$(CONSTRAINTS) FORCE
-	$$(checksum)
-
-$$($(1)_VIEWS)/meadowlark_sync_fast.lib: $$(STAMPS)/$(1)-views
-	$$(call write_views,$$($(1)_FINAL),$$($(1)_VIEWS))
-
-$$($(1)_VIEWS)/meadowlark_sync_slow.lib $$($(1)_VIEWS)/meadowlark_sync.lef: $$($(1)_VIEWS)/meadowlark_sync_fast.lib ;
-
-$(1)-check-cells: $$($(1)_FINAL)/meadowlark_sync.gds build/floorplan/meadowlark_sync.odb
-	LAYOUT_DEF=$$($(1)_FINAL)/meadowlark_sync.def SYNTH_NETLIST=$$($(1)_NETLIST) \
-	    $$(OPENROAD_SCRIPT) scripts/check_cells.tcl > $$($(1)_FINAL)/check_cells.log 2>&1; status=$$$$?; \
-	    grep -v '^\[INFO' $$($(1)_FINAL)/check_cells.log; exit $$$$status
-endef
-
-# Release 1.1: the LAST_MARKER register, on the release 1.0 database
-$(eval $(call eco_rules,eco,last_marker,eco/last_marker,build/final,signoff/meadowlark_sync_last_marker.toml))
-
-# Release 1.2: kept passes held from the marker to the select, on the
-# release 1.1 database. Its new cones lie on the paths of the pass selection,
-# so their cells are sized and buffered in the ECO.
-$(eval $(call eco_rules,pass-hold,pass_hold,eco/last_marker eco/pass_hold,build/last_marker/final,signoff/meadowlark_sync_pass_hold.toml,$(ECO_REPAIR_FILES)))
 
 # Model, simulations and the function checks of the sign-off command
 
@@ -651,13 +443,12 @@ function:
 	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Everything CI runs, in three lanes side by side: the flow through
-# placement, the release's function checks, and the short tests with the
-# function checks of both ECOs. The lanes take 4 to 8 cores each. Every step is run,
+# placement, the release's function checks, and the short tests. The lanes take 4 to 8 cores each. Every step is run,
 # its log is shown once all lanes are done, and the last line counts them. A
 # step that leaves no exit status counts as failed.
 CI_FLOW_LANE = ci-flow
 CI_FUNCTION_LANE = function
-CI_TEST_LANE = model-test pulse xcheck arbitration eco-function pass-hold-function
+CI_TEST_LANE = model-test pulse xcheck arbitration
 CI_STEPS = $(CI_TEST_LANE) $(CI_FUNCTION_LANE) $(CI_FLOW_LANE)
 CI_LOGS = build/ci
 

@@ -33,7 +33,7 @@ module apb_regs (
     output reg [15:0] cfg_weight_one1,
 
     input             running_async,
-    input      [50:0] status_snapshot,
+    input      [69:0] status_snapshot,
     input             status_request_async,
     output reg        status_acknowledge
 );
@@ -49,6 +49,7 @@ module apb_regs (
     localparam [9:0] ADDRESS_WEIGHT_BOTH = 10'h008;
     localparam [9:0] ADDRESS_WEIGHT_ONE  = 10'h009;
     localparam [9:0] ADDRESS_LAST_OFFSET = 10'h00A;
+    localparam [9:0] ADDRESS_LAST_MARKER = 10'h00B;
 
     localparam [31:0] IDENTIFIER = 32'h4D4C5359;
 
@@ -57,12 +58,13 @@ module apb_regs (
     wire       write_taken;
     wire       running;
     wire       request_synced;
+    wire [7:0] last_sequence;
 
     reg        address_listed;
     reg        address_read_only;
     reg        address_configuration;
 
-    reg [50:0] snapshot;
+    reg [69:0] snapshot;
 
     // crossings from the core
     sync_2ff #(.WIDTH(1)) u_running_sync (
@@ -80,6 +82,12 @@ module apb_regs (
     // The pin is taken as well as the synchronized reset, so that pready falls as soon as presetn is
     // asserted. The pin reaches no register, because it is asynchronous.
     assign pready = presetn & rst_n;
+
+    // sequence of the last packet
+    // RESULTS has already counted that packet, so SEQUENCE is RESULTS less one. Every packet has
+    // OFFSET_VALID set, so its copy in the snapshot tells whether there has been a packet since
+    // the core-domain reset, and SEQUENCE reads 0 until then.
+    assign last_sequence = snapshot[50] ? snapshot[17:10] - 8'd1 : 8'd0;
 
     // address decode
     always @* begin
@@ -140,7 +148,14 @@ module apb_regs (
             end
             ADDRESS_LAST_OFFSET: begin
                 prdata[23:0] = snapshot[49:26];
-                prdata[24] = snapshot[50];
+                prdata[31:24] = last_sequence;
+                address_read_only = 1'b1;
+            end
+            ADDRESS_LAST_MARKER: begin
+                prdata[15:0] = snapshot[66:51];
+                prdata[17:16] = snapshot[68:67];
+                prdata[18] = snapshot[69];
+                prdata[31:24] = last_sequence;
                 address_read_only = 1'b1;
             end
             default: begin
@@ -241,7 +256,7 @@ module apb_regs (
     // status snapshot copy
     always @(posedge pclk) begin
         if (!rst_n) begin
-            snapshot <= 51'd0;
+            snapshot <= 70'd0;
             status_acknowledge <= 1'b0;
         end else if (request_synced != status_acknowledge) begin
             snapshot <= status_snapshot;

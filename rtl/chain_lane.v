@@ -26,6 +26,8 @@ module chain_lane #(
     input  [6:0]   shift1,
     input          freeze,
     input          rearm,
+    input          marker_pending,
+    input  [1:0]   marker_segment,
     input          select,
     input  [15:0]  select_time,
 
@@ -86,7 +88,11 @@ module chain_lane #(
     wire [6:0]  window_start1;
     wire [3:0]  operand_shift;
     wire        timing_disarm;
-    wire        estimator_rearm;
+    wire        restart_beat;
+    wire        pass_cancel;
+    wire        pass_drop;
+    wire        pass_discard;
+    wire        passes_kept;
 
     wire        estimator_valid;
     wire [1:0]  estimator_streams;
@@ -210,14 +216,68 @@ module chain_lane #(
         .operand_shift (operand_shift)
     );
 
-    // kept passes are cleared on a rearm and when the lane disarms by itself
-    assign estimator_rearm = rearm | timing_disarm;
+    // held disarm
+    // Passes are fixed at the marker, so a lane that disarms at the end of the marker's segment, or
+    // while a marker waits for its select, keeps its passes until the select. A disarm with no
+    // marker pending clears them once a marker of the same beat in a lane up to one beat behind would
+    // have reached the sequencer. A restart or a rearm clears them at once, held or not, and the
+    // disarm pulse that follows the restart of an armed lane then holds nothing.
+    localparam [2:0] HOLD_CYCLES = 3'd7;
+
+    reg       held;
+    reg [2:0] held_wait;
+    reg [1:0] ended_segment;
+    wire      released = held & (select | (~marker_pending & held_wait == 3'd0));
+
+    assign restart_beat = accumulator_valid & accumulator_start;
+
+    always @(posedge clk_core) begin
+        if (!core_reset_n || stop || rearm || restart_beat || released) begin
+            held <= 1'b0;
+        end else if (timing_disarm) begin
+            held <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (!core_reset_n) begin
+            held_wait <= 3'd0;
+        end else if (timing_disarm) begin
+            held_wait <= HOLD_CYCLES;
+        end else if (held_wait != 3'd0) begin
+            held_wait <= held_wait - 3'd1;
+        end
+    end
+
+    // Lanes disarm only at a segment end, so this holds the segment of a held disarm.
+    always @(posedge clk_core) begin
+        if (accumulator_valid && accumulator_pair == 6'd63) begin
+            ended_segment <= accumulator_time[8:7];
+        end
+    end
+
+    // A marker lies within one segment of a held disarm, so the low two bits of their segments
+    // order them. A marker in the segment after the disarm takes no pass of this lane: its select is
+    // held back, and it gives neither sums nor their flag. The marker's own lane is never held back,
+    // so its flag still starts the estimator.
+    assign pass_discard = held & (ended_segment - marker_segment == 2'b11);
+    // A running pass stops on every disarm, because the marker cannot take it.
+    assign pass_cancel = rearm | timing_disarm;
+    assign pass_drop = rearm | restart_beat | released;
+
+    // no kept pass in a disarmed lane but while its disarm is held
+    always @(posedge clk_core) begin
+        if (core_reset_n && run) begin
+            assert (!(passes_kept && !armed && !held && !timing_disarm));
+        end
+    end
 
     estimator_lane #(.WINDOW(WINDOW)) u_estim (
         .clk             (clk_core),
         .rst_n           (core_reset_n),
         .stop            (stop),
-        .rearm           (estimator_rearm),
+        .cancel          (pass_cancel),
+        .drop            (pass_drop),
         .pass_start      (pass_start),
         .pass_tag0       (pass_tag0),
         .pass_tag1       (pass_tag1),
@@ -233,8 +293,9 @@ module chain_lane #(
         .hist_odd_raddr  (hist_odd_raddr),
         .hist_odd_rdata  (hist_odd_rdata),
         .freeze          (freeze),
-        .select          (select),
+        .select          (select & ~pass_discard),
         .select_time     (select_time),
+        .kept            (passes_kept),
         .sums_valid      (estimator_valid),
         .streams_used    (estimator_streams),
         .sums            (estimator_sums)

@@ -14,7 +14,8 @@ module estimator_lane #(
   input clk,
   input rst_n,
   input stop,
-  input rearm,
+  input cancel,
+  input drop,
   input [1:0] pass_start,
   input [15:0] pass_tag0,
   input [15:0] pass_tag1,
@@ -32,6 +33,7 @@ module estimator_lane #(
   input freeze,
   input select,
   input [15:0] select_time,
+  output kept,
   output sums_valid,
   output [1:0] streams_used,
   output [191:0] sums
@@ -56,8 +58,7 @@ module estimator_lane #(
   localparam SUM3_BITS = $clog2(WINDOW * PRODUCT_LIMIT + 1) + 1;
   localparam SUMS_BITS = 2 * (SUM1_BITS + SUM2_BITS + SUM3_BITS);
 
-  wire clear = stop | rearm;
-  wire abort = clear | freeze;
+  wire abort = stop | cancel | freeze;
 
   // operand rounding to 10 bits, with the rounding bit of the shift
   function automatic [9:0] round_operand;
@@ -507,13 +508,14 @@ module estimator_lane #(
   ) u_store (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(clear),
+    .clear(stop | drop),
     .write(store_write && !abort),
     .write_stream(accumulate_stream),
     .write_tag(accumulate_tag),
     .write_sums(pass_sums),
     .select(select),
     .select_time(select_time),
+    .kept(kept),
     .sums_valid(sums_valid),
     .streams_used(streams_used),
     .sums(sums)

@@ -84,6 +84,8 @@ module meadowlark_sync #(
     wire         select;
     wire [15:0]  select_time;
     wire         rearm;
+    wire         marker_pending;
+    wire [1:0]   marker_segment;
 
     wire [3:0]   lane_restart;
     wire [3:0]   lane_overflow;
@@ -109,7 +111,7 @@ module meadowlark_sync #(
     wire         result_busy;
 
     wire         running;
-    wire [50:0]  status_snapshot;
+    wire [69:0]  status_snapshot;
     wire         status_request;
     wire         status_acknowledge;
 
@@ -199,6 +201,8 @@ module meadowlark_sync #(
         .shift1           (shift1),
         .freeze           (freeze),
         .rearm            (rearm),
+        .marker_pending   (marker_pending),
+        .marker_segment   (marker_segment),
         .select           (select),
         .select_time      (select_time),
         .beat_valid       (lane0_valid),
@@ -235,6 +239,8 @@ module meadowlark_sync #(
         .shift1           (shift1),
         .freeze           (freeze),
         .rearm            (rearm),
+        .marker_pending   (marker_pending),
+        .marker_segment   (marker_segment),
         .select           (select),
         .select_time      (select_time),
         .beat_valid       (),
@@ -271,6 +277,8 @@ module meadowlark_sync #(
         .shift1           (shift1),
         .freeze           (freeze),
         .rearm            (rearm),
+        .marker_pending   (marker_pending),
+        .marker_segment   (marker_segment),
         .select           (select),
         .select_time      (select_time),
         .beat_valid       (),
@@ -307,6 +315,8 @@ module meadowlark_sync #(
         .shift1           (shift1),
         .freeze           (freeze),
         .rearm            (rearm),
+        .marker_pending   (marker_pending),
+        .marker_segment   (marker_segment),
         .select           (select),
         .select_time      (select_time),
         .beat_valid       (),
@@ -394,6 +404,8 @@ module meadowlark_sync #(
         .select                   (select),
         .select_time              (select_time),
         .rearm                    (rearm),
+        .marker_pending           (marker_pending),
+        .marker_segment           (marker_segment),
         .lane_used                (lanes_taken),
         .offset_done              (offset_done),
         .offset                   (offset),

@@ -17,6 +17,7 @@ module pass_store #(
   input [2 * ($clog2(3 * WINDOW * 522242 + 1) + $clog2(2 * WINDOW * 522242 + 1) + $clog2(WINDOW * 522242 + 1)) + 5:0] write_sums,
   input select,
   input [15:0] select_time,
+  output kept,
   output reg sums_valid,
   output reg [1:0] streams_used,
   output reg [191:0] sums
@@ -105,6 +106,8 @@ module pass_store #(
       taken_valid <= select;
     end
   end
+
+  assign kept = |entry_valid;
 
   // taken sums
   generate

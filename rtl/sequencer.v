@@ -48,6 +48,8 @@ module sequencer (
     output         select,
     output [15:0]  select_time,
     output         rearm,
+    output         marker_pending,
+    output [1:0]   marker_segment,
     input  [3:0]   lane_used,
     input          offset_done,
     input  [23:0]  offset,
@@ -57,7 +59,7 @@ module sequencer (
     output [127:0] packet,
     input          result_busy,
     output         running,
-    output [50:0]  status_snapshot,
+    output [69:0]  status_snapshot,
     output         status_request,
     input          status_acknowledge_async
 );
@@ -312,6 +314,8 @@ module sequencer (
     assign select = select_pulse;
     assign select_time = best_boundary;
     assign rearm = rearm_pulse;
+    assign marker_pending = phase == REPORT && !selected;
+    assign marker_segment = best_time[8:7];
 
     // timing of every lane before the first marker
     reg [63:0] timing;
@@ -328,6 +332,9 @@ module sequencer (
     reg [3:0]  overflow;
     reg [23:0] last_offset;
     reg        last_offset_valid;
+    reg [15:0] last_marker_time;
+    reg [1:0]  last_marker_lane;
+    reg        last_marker_stream;
 
     reg enable_before;
 
@@ -369,9 +376,15 @@ module sequencer (
         if (!rst_n) begin
             last_offset <= 24'd0;
             last_offset_valid <= 1'b0;
+            last_marker_time <= 16'd0;
+            last_marker_lane <= 2'd0;
+            last_marker_stream <= 1'b0;
         end else if (handed) begin
             last_offset <= offset;
             last_offset_valid <= offset_valid;
+            last_marker_time <= best_time;
+            last_marker_lane <= best_lane;
+            last_marker_stream <= best_stream;
         end
     end
 
@@ -386,15 +399,15 @@ module sequencer (
     // status snapshot
     // A new snapshot is taken only when the pclk side has acknowledged the last one, so it stays
     // still from the toggle of the request until the copy in pclk is made.
-    reg [50:0] snapshot;
+    reg [69:0] snapshot;
     reg        request;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            snapshot <= 51'd0;
+            snapshot <= 70'd0;
             request <= 1'b0;
         end else if (request == acknowledge) begin
-            snapshot <= {last_offset_valid, last_offset, dropped, results, overflow, lane_armed, phase};
+            snapshot <= {last_marker_stream, last_marker_lane, last_marker_time, last_offset_valid, last_offset, dropped, results, overflow, lane_armed, phase};
             request <= ~request;
         end
     end
