@@ -398,7 +398,8 @@ release 1.2 RTL without the safeguard in question, where the case fails.
        releases the hold at the rearm.
    * - D
      - A lane that disarms at the end of segment ``n + 1`` with no marker
-       pending arms again at the end of ``n + 2``. A hold that lasts to the
+       pending arms again at the end of ``n + 2`` with ``ARM.SEGMENTS`` at 1. A
+       hold that lasts to the
        next select lets the old passes meet the new packet's marker.
      - serious
      - As B: only a pending marker holds a disarm past its wait.

@@ -222,6 +222,8 @@ to give whole pulses:
   ``pclk``.
 * In capture, each fall of ``scan_en`` gives exactly two pulses of ``clk_smp``
   and two of ``clk_core``, at unrelated phases.
+* While ``scan_mode`` is 1, change a reset pin only while ``scan_en`` is 1 and
+  ``scan_clk`` is low. The resets bypass their synchronizers in test mode.
 
 Crossings between the clocks that pulse in capture are not captured. The test
 program masks every register that a path from another such clock reaches

@@ -227,10 +227,12 @@ next cycle. With ``res_tready`` high the two beats leave on consecutive edges.
      - Timing lag of stream ``s`` in lane ``c``
    * - ``16c+8s+7``
      - ``TIMING_VALID``
-     - The lane was armed and stream ``s`` is enabled
+     - The lane was armed, stream ``s`` is enabled and a window of stream ``s``
+       had ended since the lane armed
 
 The timing lag is the lag of the stream's window maximum latched before the
-marker beat, and it is 0 when not valid. Lane time counts samples modulo 2^16
+marker beat, and it is 0 when not valid. For a window that ends in the marker
+beat, ``TIMING`` comes from that window or from the one before. Lane time counts samples modulo 2^16
 from the first sample that the lanes took after the last restart, which is the
 129th sample after a gap or a sample-domain reset. ``MARKER_TIME`` is the lane
 time of the Gb sample that passed the marker test. Its place relative to the
@@ -279,7 +281,9 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x010
      - ``ARM``
      - RW, configuration
-     - 3:0 ``SEGMENTS`` (4), 15:8 ``RATIO`` (32)
+     - 3:0 ``SEGMENTS`` (4), 15:8 ``RATIO`` (32). ``SEGMENTS`` is 2 to 15 in
+       use. With 0 or 1 a lane arms on sums that have not settled, and the
+       offset is not specified
    * - 0x014
      - ``MARKER``
      - RW, configuration
@@ -287,7 +291,9 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x018
      - ``STREAMS``
      - RW, configuration
-     - 6:0 ``SHIFT0`` (0), 14:8 ``SHIFT1`` (96), 16 ``TWO`` (1)
+     - 6:0 ``SHIFT0`` (0), 14:8 ``SHIFT1`` (96), 16 ``TWO`` (1). With ``TWO``
+       set, ``SHIFT1 - SHIFT0`` modulo 128 must lie from 6 to 122 and must not
+       be 64, so that each stream's timing is its own
    * - 0x01C
      - ``HOLDOFF``
      - RW, configuration
@@ -295,11 +301,11 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x020
      - ``WEIGHT_BOTH``
      - RW, configuration
-     - 15:0 ``W0`` (8023), 31:16 ``W1`` (8309)
+     - 15:0 ``W0`` (8023), 31:16 ``W1`` (8309), both unsigned
    * - 0x024
      - ``WEIGHT_ONE``
      - RW, configuration
-     - 15:0 ``W0`` (16629), 31:16 ``W1`` (16055)
+     - 15:0 ``W0`` (16629), 31:16 ``W1`` (16055), both unsigned
    * - 0x028
      - ``LAST_OFFSET``
      - RO
@@ -344,7 +350,10 @@ update or the one after it, never a mix of the two. A snapshot is at most about
 
 Two reads can fall on either side of an update. Software that pairs
 ``LAST_OFFSET`` with ``LAST_MARKER`` compares their ``SEQUENCE`` fields and reads
-again when they differ.
+again when they differ. Both registers read 0 before the first packet, so
+``SEQUENCE`` 0 also names the empty registers. Software therefore reads
+``STATUS`` first and takes a pair with ``SEQUENCE`` 0 only if that read showed
+``RESULTS`` above 0.
 
 Requests that meet
 ------------------
@@ -465,7 +474,11 @@ functional rate after every fall of ``scan_en``. The tester must keep
 clock after any change of ``scan_mode`` before changing ``scan_en``, and keep
 ``pclk`` low around every change of ``scan_mode`` and ``scan_en``, giving it a
 fixed number of pulses in capture. Resets are taken straight from the ports
-while ``scan_mode`` is 1.
+while ``scan_mode`` is 1, and a reset pin may change then only while
+``scan_en`` is 1 and ``scan_clk`` is low, because ``clk_smp`` and ``clk_core``
+keep running up to the controllers and a reset edge between a fall of
+``scan_en`` and the second capture pulse would reach registers at different
+levels.
 
 After each change of ``scan_en`` the tester must wait at least 10 ns, one
 ``scan_clk`` period, before the next rising edge of ``scan_clk`` or ``pclk``.

@@ -214,8 +214,9 @@ as well (39-bit).
 
 *Arming.* The arming test of a segment passes when all of these hold:
 
-* the sequencer is in Search at the end of the segment, and the history is
-  full,
+* the sequencer is in Search at the end of the segment, taken when the lane
+  ends the segment, so a marker in the segment's last four beats may leave it
+  in Search, and the history is full,
 * the coarse peak is not 0,
 * the coarse lag has stayed within one lag (modulo 128) of the previous
   segment's coarse lag for ``ARM.SEGMENTS`` segments in a row (the count
@@ -266,8 +267,9 @@ segment ``n + 1``, with its windows, passes and marker tests, and disarms at the
 end of that segment. Its windows, fine timing and stability count are then
 cleared, as at the end of hold-off and on a restart, its kept passes as the
 pass selection below says, and the test of
-segment ``n + 1`` is made for a lane that is not armed, so that it can arm again
-at the end of segment ``n + 2``. A
+segment ``n + 1`` is made for a lane that is not armed. Its stability count
+starts again with that test, so it can arm again at the end of segment
+``n + 1 + max(1, ARM.SEGMENTS)`` at the earliest. A
 lane that armed on a preamble whose CEF never gave a marker therefore returns to
 the search instead of waiting on a stale lag.
 
@@ -281,6 +283,10 @@ restart.
 *Stream positions.* A coarse peak belongs to the stronger stream, which can be
 either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128),
 which must not be 0 or 64, because then ``P + d`` and ``P - d`` are one lag.
+For each stream's timing to be its own, ``d`` must also lie from ``3W / 4`` to
+``128 - 3W / 4`` (6 to 122 at ``W = 8``). A window runs from ``pos - W / 4`` to
+``pos + 3W / 4 - 1``, so a closer distance puts the other stream's main path
+inside it, and a weaker stream then takes the stronger one's lag.
 During every segment the lane captures the sums at lags ``P - d`` and ``P + d``,
 where ``P`` is the previous segment's coarse lag. When it arms, stream 0 is
 placed at ``P`` and stream 1 at ``P + d`` if the sum at ``P + d`` is at least the
@@ -464,7 +470,8 @@ and three segments:
 
 ``U / 14`` is the channel's least-squares turn per segment. With both channels
 valid the offset is ``(WEIGHT_BOTH.W0 * U0 + WEIGHT_BOTH.W1 * U1) >>> 16``, and
-with one valid channel ``c`` it is ``(WEIGHT_ONE.Wc * Uc) >>> 16``. The offset is
+with one valid channel ``c`` it is ``(WEIGHT_ONE.Wc * Uc) >>> 16``. The weights
+are unsigned 16-bit values. The offset is
 a 24-bit value in units of 2^-10 ppm, saturated, and positive when the received
 carrier lies above the local one. The weights are
 ``Wc = round(2^26 * k_c * u / (14 * (k_0^2 + k_1^2)))`` for two channels and
@@ -696,7 +703,7 @@ gives with the scan flops counted: a core of 424.4 by 105.8 um and a die of
 
 Against ``W = 16``, the model's rms offset error with two streams of equal power
 at 20 ppm rose from 0.236 to 0.251 ppm at 5 dB and from 0.124 to 0.129 ppm at
-10 dB. The timing and the marker times of the shift sweep did not change.
+10 dB. The SNR here is the power of one stream over the noise power, per chain. The timing and the marker times of the shift sweep did not change.
 
 Clocks, resets and modes
 ------------------------
