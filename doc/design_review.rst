@@ -399,8 +399,8 @@ release 1.2 RTL without the safeguard in question, where the case fails.
    * - D
      - A lane that disarms at the end of segment ``n + 1`` with no marker
        pending arms again at the end of ``n + 2`` with ``ARM.SEGMENTS`` at 1. A
-       hold that lasts to the
-       next select lets the old passes meet the new packet's marker.
+       hold that lasts to the next select lets the old passes meet the new
+       packet's marker.
      - serious
      - As B: only a pending marker holds a disarm past its wait.
      - Bench case ``rearm_after_disarm`` (run ``gap``, ``ARM.SEGMENTS`` 1),

@@ -96,7 +96,7 @@ reason = "FIFO words are read only at entries that the synchronized write pointe
 scheme = "qualified"
 from = ["u_regs.cfg_*"]
 to = ["u_seq.*_copy"]
-reason = "configuration is held while the sequencer is stopped, and copied on the synchronized enable"
+reason = "the copies follow the registers while the synchronized ENABLE is 0 and hold from its rise, and the registers change only while ENABLE is 0, so every copy has settled before the core uses it"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,7 +114,7 @@ reason = "each reset enters every domain that it clears through a reset synchron
 scheme = "other"
 modes = ["shift", "capture"]
 from = ["smp_rst_n", "core_rst_n", "presetn"]
-reason = "scan mode bypasses the reset synchronizers, and the tester changes the resets only while every clock is stopped"
+reason = "scan mode bypasses the reset synchronizers, and while scan_mode is 1 the tester changes a reset pin only while scan_en is 1 and scan_clk is low, so no register is clocked while a reset changes"
 
 # The last flop of each scan chain drives its scan_out pin, which the tester
 # strobes on scan_clk in shift mode alone. Which flop ends a chain follows
