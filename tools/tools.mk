@@ -18,14 +18,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYPNR) CTS_ARGS="$(CLOCK_TREE_ARGS)" \
     -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
 
-# The same flow in an ECO's own folder, build/NAME, which starts from the
-# final database of the release before it
-eco_orfs_results = build/$(1)/orfs/results/asap7/meadowlark_sync/base
-eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
-    OPENROAD_EXE=$(LAYPNR) CTS_ARGS="$(CLOCK_TREE_ARGS)" \
-    -o $(CURDIR)/$(call eco_orfs_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call eco_orfs_results,$(1))/1_2_yosys.sdc
-
 # laypnr's tree builder trades skew for data-path slack unless -max_skew
 # bounds it. The bound covers the tree and a reserve for routing, and
 # leaves room under the 80 ps limit on skew within a domain.
