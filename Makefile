@@ -368,7 +368,7 @@ scan-shift-placed:
 
 # Sign-off: every result from the RTL to the GDS and the views, the whole run
 # of the sign-off command, and the project's own checks. Once the database is
-# built, the whole run takes one lane on SIGNOFF_LATE_THREADS cores and the
+# built, the whole run takes one lane on SIGNOFF_RUN_THREADS cores and the
 # project's checks another beside it. Every step is run, its log is shown once
 # both lanes are done, and the last line counts them. A step that leaves no
 # exit status counts as failed.
@@ -388,7 +388,7 @@ record:
 
 SIGNOFF_RUN_LANE = signoff-run
 SIGNOFF_CHECK_LANE = views capture-mask $(filter-out signoff-run,$(SIGNOFF_STEPS))
-SIGNOFF_LATE_THREADS = 12
+SIGNOFF_RUN_THREADS = 12
 
 signoff:
 	@start=$$(date +%s); rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
@@ -398,7 +398,7 @@ signoff:
 	    lane final; \
 	    echo "signoff: database built after $$(( $$(date +%s) - start )) s"; \
 	    lane $(SIGNOFF_CHECK_LANE) & \
-	    { $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LATE_THREADS) $(SIGNOFF_RUN_LANE) \
+	    { $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_RUN_THREADS) $(SIGNOFF_RUN_LANE) \
 	        > $(SIGNOFF_LOGS)/$(SIGNOFF_RUN_LANE).log 2>&1; \
 	        echo $$? > $(SIGNOFF_LOGS)/$(SIGNOFF_RUN_LANE).status; } & wait; \
 	    passed=0; failed=0; \
