@@ -232,7 +232,15 @@ next cycle. With ``res_tready`` high the two beats leave on consecutive edges.
 The timing lag is the lag of the stream's window maximum latched before the
 marker beat, and it is 0 when not valid. Lane time counts samples modulo 2^16
 from the first sample that the lanes took after the last restart, which is the
-129th sample after a gap or a sample-domain reset. ``MARKER_TIME`` is the lane
+129th sample after a gap or a sample-domain reset. The lanes take that sample
+whenever ``ENABLE`` is already high and the core domain is out of reset when
+it reaches them, also when ``ENABLE`` was written while ``smp_tvalid`` was low
+and after a core-domain reset. Lanes that miss it, because ``ENABLE`` rises or
+a core-domain reset ends later, start at the first lag 0 after lane 0 has
+presented lag 64, so lane time 0 then lies a whole number of segments after the
+129th sample. A synchronized ``ENABLE`` rise that comes fewer than 7
+``clk_core`` cycles before that sample reaches the lanes counts as a rise after
+it. ``MARKER_TIME`` is the lane
 time of the Gb sample that passed the marker test. Its place relative to the
 CEF depends on the marking stream's cyclic shift, as the specification's
 section on the end marker shows, so the demodulator takes the CEF start from the
@@ -395,9 +403,10 @@ cycle.
        the reset is taken as lag pair 0.
    * - ``core_rst_n``
      - All core-domain state is cleared and the sample domain flushes the FIFOs'
-       write sides. ``res_tvalid`` is low and any packet is abandoned. Lanes
-       restart from the FIFO's next word, with every lag sum written fresh on its
-       first visit. The snapshot behind ``STATUS``, ``LAST_OFFSET`` and
+       write sides. ``res_tvalid`` is low and any packet is abandoned. The lanes
+       start at the next restart word, or without one at the lag pair 0 after
+       lane 0's next lag pair 32, with every lag sum written fresh on its first
+       visit. The snapshot behind ``STATUS``, ``LAST_OFFSET`` and
        ``LAST_MARKER`` returns to zero.
    * - ``presetn``
      - Registers return to their reset values, so ``ENABLE`` is 0 and the core

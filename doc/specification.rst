@@ -513,13 +513,17 @@ The sequencer has four phases:
    * - Phase
      - Work
    * - Stopped
-     - ``CTRL.ENABLE`` is low, or the core domain has just left reset. Lanes are
-       held in restart and configuration may change. With the synchronized
-       ``ENABLE`` high, the sequencer raises ``run`` in a cycle in which lane 0
-       presents lag pair 32 and moves to Search.
+     - ``CTRL.ENABLE`` is low, or the core domain has just left reset. While
+       the synchronized ``ENABLE`` is low the lanes are held in restart and
+       configuration may change. Once it is high the lanes start at the next
+       restart word, and the sequencer moves to Search when their restart
+       reaches it. Where no restart word comes, because the samples already
+       flow, the sequencer raises ``run`` in a cycle in which lane 0 presents
+       lag pair 32 and moves to Search.
    * - Search
-     - Lanes start at the next lag pair 0, then accumulate, arm and run passes.
-       The first marker of any lane moves to Report.
+     - Lanes that have not started do so at the next lag pair 0. Lanes
+       accumulate, arm and run passes. The first marker of any lane moves to
+       Report.
    * - Report
      - Lanes stop their passes and select, the offset is computed, and the
        packet is handed to the result stream. Then Hold-off. If no lane had a
@@ -974,15 +978,28 @@ Within a lane, the units meet at these points:
 * The correlator output and the FIFO word share the format of the FIFO word
   table. ``u_fifo`` presents a word for one cycle with its valid flag, and
   ``u_accum`` always takes it.
-* A lane starts after every restart event (a restart word, a flush by either
-  domain's reset, a FIFO overflow, or the sequencer stopping it) at the next word
-  with lag pair 0 while ``run`` is high, and discards the words before it.
-  After a core-domain reset, or when the synchronized ``ENABLE`` rises, the
-  sequencer raises ``run`` only in a cycle in which lane 0 presents lag pair 32
-  (``lane0_valid`` and ``lane0_pair`` from the accumulator input of
-  ``u_lane0``). The lanes then start at the first lag pair 0 after that cycle.
-  The FIFOs deliver one beat at most one cycle apart, so every lane starts on
-  the same sample beat and lane times agree.
+* The sequencer gives the lanes ``ready``, the synchronized ``ENABLE``
+  registered once, and ``run``, which is high outside Stopped. A lane with
+  ``ready`` low is stopped and discards every word. With ``ready`` high a lane
+  starts at every restart word. A lane that has not started, after a flush by
+  either domain's reset, a FIFO overflow or a stop, also starts at the next
+  word with lag pair 0 while ``run`` is high. A restart word reaches every lane
+  on the same sample beat, so lanes that start at it agree in lane time. This
+  covers the start after ``ENABLE`` rises before the samples flow, and a
+  restart after a core-domain reset.
+* Without a restart word, after a core-domain reset or an ``ENABLE`` rise in
+  mid-stream, the sequencer raises ``run`` only in a cycle in which lane 0
+  presents lag pair 32 (``lane0_valid`` and ``lane0_pair`` from the
+  accumulator input of ``u_lane0``). The lanes then start at the first lag
+  pair 0 after that cycle. The FIFOs deliver one beat at most one cycle apart,
+  so every lane starts on the same sample beat and lane times agree.
+* ``ready`` could rise between the cycles in which two lanes present the same
+  restart word, and only some lanes would start. The sequencer therefore takes
+  a restart in Stopped only when ``ready`` has been high for 7 cycles, which
+  covers the 3 cycles from the FIFO word to the lane's restart flag and a lane
+  skew of up to 4 cycles. A core-domain reset releases every lane in the same
+  cycle, so its end counts as 7 cycles. An earlier restart stops the lanes for
+  one cycle (``ready`` low), and they start after lag pair 32 as above.
 * ``u_accum`` gives, for each beat, the two new sums, the two Ga magnitudes
   (``out_mag_even`` and ``out_mag_odd``) from which they were formed, the two Gb
   magnitudes, the lag pair, the history slot and the lane time of the even
@@ -1182,7 +1199,7 @@ reached by any run.
    * - ``cdc_fifo.v:44``
      - The core side reads a word in every cycle, faster than ``clk_smp``
        writes one, so the FIFO never fills at the specified clocks.
-   * - ``segment_accumulator.v:67``
+   * - ``segment_accumulator.v:68``
      - A restart word at a lag pair other than 0 comes only after a FIFO
        overflow.
    * - ``estimator_lane.v:89``, ``91``, ``93``

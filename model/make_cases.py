@@ -325,7 +325,7 @@ def cases():
         if shift == 0:
             first_config = config
         else:
-            changes.append({"kind": "configure", "beat": line - 160, "length": 0, "config": config})
+            changes.append({"kind": "configure", "beat": line - 96, "length": 0, "config": config})
         sweep.append(Packet(line, streams, 150))
         line += PREAMBLE_SAMPLES // 2 + 150 + 160
     found.append(Case("shifts_sweep", line, sweep, config=first_config, disturbances=changes, seed=22))

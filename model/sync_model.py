@@ -36,8 +36,9 @@ SMP_RELEASE_BEATS = 2
 # the reset is therefore that of the line presented about this many beats
 # before core_rst_n rises.
 CORE_FIRST_WORD_BEATS = 5
-# The sequencer raises run when lane 0 presents this lag pair, and the lanes
-# start at the next lag pair 0.
+# Lanes that missed the restart word, because a core-domain reset held them
+# through it, wait until lane 0 presents this lag pair and start at the next
+# lag pair 0.
 RUN_PAIR = 32
 # Core cycles from the stage-1 cycle of the beat that last changed a segment's
 # running maximum until its coarse marker threshold is ready, and the least
@@ -225,37 +226,44 @@ class Model:
     # restarts
 
     def restarts(self, lines, disturbances):
-        """Sample runs and the lane runs inside them, as lists of line ranges."""
+        """Sample runs and the lane runs inside them, as lists of line ranges.
+
+        ENABLE is high before the samples of every run flow, so the lanes take
+        the restart word 64 lines into the run, unless a core-domain reset holds
+        them through it.
+        """
         sample_runs = []
         start = 0
-        enabled = {0}
         for kind, beat, length, _ in sorted(disturbances, key=lambda d: d[1]):
             if kind in ("gap", "configure", "register_reset"):
                 sample_runs.append((start, beat))
                 start = beat
-                if kind == "configure":
-                    enabled.add(beat)
             elif kind == "smp_reset":
                 sample_runs.append((start, max(start, beat - SMP_RESET_LOST_BEATS)))
                 start = beat + length + SMP_RELEASE_BEATS
         sample_runs.append((start, lines))
-        lane_runs = []
+        core_resets = sorted((beat, beat + math.ceil(length * BEATS_PER_CORE_CYCLE))
+                             for kind, beat, length, _ in disturbances if kind == "core_reset")
+        spans = []
         for run_start, run_end in sample_runs:
             first = run_start + 64
-            cuts = []
-            for kind, beat, length, _ in disturbances:
-                if kind == "core_reset" and run_start <= beat < run_end:
-                    rise = beat + math.ceil(length * BEATS_PER_CORE_CYCLE)
-                    cuts.append((beat, self.run_start(run_start, rise - CORE_FIRST_WORD_BEATS)))
-            begin = self.run_start(run_start, first) if run_start in enabled else first
-            after_core_reset = False
-            for beat, restart in sorted(cuts):
+            begin = first
+            for beat, rise in core_resets:
+                if beat >= run_end or rise <= run_start:
+                    continue
                 if begin < beat:
-                    lane_runs.append((run_start, begin, beat, after_core_reset))
-                begin = restart
-                after_core_reset = True
+                    spans.append((run_start, begin, beat))
+                resume = rise - CORE_FIRST_WORD_BEATS
+                begin = first if resume <= first else self.run_start(run_start, resume)
             if begin < run_end:
-                lane_runs.append((run_start, begin, run_end, after_core_reset))
+                spans.append((run_start, begin, run_end))
+        # A lane run follows a core-domain reset when one began since the last lane run began
+        lane_runs = []
+        previous = -1
+        for run_start, begin, end in spans:
+            after_core_reset = any(previous <= beat < begin for beat, _ in core_resets)
+            lane_runs.append((run_start, begin, end, after_core_reset))
+            previous = begin
         return sample_runs, lane_runs
 
     @staticmethod

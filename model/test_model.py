@@ -388,17 +388,23 @@ def sample_reset_loses_the_beats_in_flight(lost=8, released=2):
     sample_runs, lane_runs = Model(CASE_CONFIG).restarts(2000, [("smp_reset", 500, 20, None)])
     restart = 520 + released
     assert sample_runs == [(0, 500 - lost), (restart, 2000)], "sample runs %s" % sample_runs
-    assert lane_runs == [(0, 128, 500 - lost, False), (restart, restart + 64, 2000, False)], \
+    assert lane_runs == [(0, 64, 500 - lost, False), (restart, restart + 64, 2000, False)], \
         "lane runs %s" % lane_runs
 
 
 @check
-def lanes_start_at_lag_pair_0_after_run_rises(expected=(128, 1128, 1088)):
+def lanes_start_at_the_restart_word_unless_a_core_reset_hides_it(expected=(64, 1064, 1088, 64, 1064)):
+    """Lane time 0 after the samples start, a configure gap, a core-domain reset in mid-run,
+    a core-domain reset that ends before the restart word, and one that ends just before a gap."""
     model = Model(CASE_CONFIG)
     starts = []
-    for disturbance in (None, ("configure", 1000, 0, CASE_CONFIG), ("core_reset", 1000, 20, None)):
-        _, lane_runs = model.restarts(3000, [disturbance] if disturbance else [])
+    cases = ([], [("configure", 1000, 0, CASE_CONFIG)], [("core_reset", 1000, 20, None)],
+             [("core_reset", 20, 20, None)], [("core_reset", 990, 8, None), ("gap", 1000, 1, None)])
+    for disturbances in cases:
+        _, lane_runs = model.restarts(3000, disturbances)
         starts.append(lane_runs[-1][1])
+        if any(kind == "core_reset" for kind, *_ in disturbances):
+            assert lane_runs[-1][3], "the lane run from line %d does not follow the core reset" % starts[-1]
     assert tuple(starts) == expected, "lane time 0 at lines %s" % (starts,)
 
 

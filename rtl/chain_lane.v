@@ -15,6 +15,7 @@ module chain_lane #(
     input          core_reset_n,
     input          smp_reset_core_n,
 
+    input          ready,
     input          run,
     input  [3:0]   leak_shift,
     input  [3:0]   arm_segments,
@@ -138,7 +139,7 @@ module chain_lane #(
     );
 
     // core-domain lane
-    assign stop = ~run;
+    assign stop = ~ready;
 
     // beat seen by the sequencer when it starts the lanes
     assign beat_valid = fifo_valid;
@@ -148,6 +149,7 @@ module chain_lane #(
         .clk             (clk_core),
         .rst_n           (core_reset_n),
         .stop            (stop),
+        .run             (run),
         .in_valid        (fifo_valid),
         .in_word         (fifo_word),
         .leak_shift      (leak_shift),

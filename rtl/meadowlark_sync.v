@@ -79,6 +79,7 @@ module meadowlark_sync #(
     wire [15:0]  weight_one0;
     wire [15:0]  weight_one1;
 
+    wire         ready;
     wire         run;
     wire         freeze;
     wire         select;
@@ -190,6 +191,7 @@ module meadowlark_sync #(
         .clk_core         (core_clock),
         .core_reset_n     (core_reset_n),
         .smp_reset_core_n (smp_reset_core_n),
+        .ready            (ready),
         .run              (run),
         .leak_shift       (leak_shift),
         .arm_segments     (arm_segments),
@@ -228,6 +230,7 @@ module meadowlark_sync #(
         .clk_core         (core_clock),
         .core_reset_n     (core_reset_n),
         .smp_reset_core_n (smp_reset_core_n),
+        .ready            (ready),
         .run              (run),
         .leak_shift       (leak_shift),
         .arm_segments     (arm_segments),
@@ -266,6 +269,7 @@ module meadowlark_sync #(
         .clk_core         (core_clock),
         .core_reset_n     (core_reset_n),
         .smp_reset_core_n (smp_reset_core_n),
+        .ready            (ready),
         .run              (run),
         .leak_shift       (leak_shift),
         .arm_segments     (arm_segments),
@@ -304,6 +308,7 @@ module meadowlark_sync #(
         .clk_core         (core_clock),
         .core_reset_n     (core_reset_n),
         .smp_reset_core_n (smp_reset_core_n),
+        .ready            (ready),
         .run              (run),
         .leak_shift       (leak_shift),
         .arm_segments     (arm_segments),
@@ -399,6 +404,7 @@ module meadowlark_sync #(
         .lane_marker_stream       (lane_marker_stream),
         .lane_marker_time         (lane_marker_time),
         .lane_timing              (lane_timing),
+        .ready                    (ready),
         .run                      (run),
         .freeze                   (freeze),
         .select                   (select),

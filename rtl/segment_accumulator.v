@@ -2,13 +2,14 @@
 // Each accepted correlator word writes its two Ga values into the history files and
 // adds their magnitudes into the leaky sums of its lag pair. The sum word is read as
 // the correlator word arrives, leaked and added two cycles later, and written back
-// with the output beat, which also carries both magnitudes. A lane starts at the first
-// word with lag pair 0 after a restart word, a stop or a reset, and the first segment
-// overwrites every sum.
+// with the output beat, which also carries both magnitudes. A lane starts at a restart
+// word, or with run at the first word with lag pair 0 after a stop or a reset, and the
+// first segment overwrites every sum.
 module segment_accumulator (
     input          clk,
     input          rst_n,
     input          stop,
+    input          run,
     input          in_valid,
     input  [103:0] in_word,
     input  [3:0]   leak_shift,
@@ -49,7 +50,7 @@ module segment_accumulator (
 
     wire pair_first = (word_pair == 6'd0);
     wire pair_last = (word_pair == 6'd63);
-    wire lane_start = in_valid & ~stop & pair_first & (word_restart | ~running);
+    wire lane_start = in_valid & ~stop & pair_first & (word_restart | (run & ~running));
     wire accept = lane_start | (in_valid & ~stop & running & ~word_restart);
 
     wire [8:0] next_segment = pair_first ? segment + 9'd1 : segment;

@@ -43,6 +43,7 @@ module sequencer (
     input  [3:0]   lane_marker_stream,
     input  [63:0]  lane_marker_time,
     input  [63:0]  lane_timing,
+    output         ready,
     output         run,
     output         freeze,
     output         select,
@@ -163,6 +164,9 @@ module sequencer (
     reg        pending;
     reg [15:0] hold_count;
 
+    reg        ready_state;
+    reg [2:0]  ready_cycles;
+
     wire restart = |lane_restart;
     wire active = enable && phase != STOPPED && !restart;
     wire taking = active && (phase == SEARCH || (phase == REPORT && window != 4'd0));
@@ -230,9 +234,33 @@ module sequencer (
         end
     end
 
-    // phase control
+    // lane start
     // Run rises only while lane 0 is half a segment from lag pair 0, so every lane, whose FIFO is
-    // at most one beat apart, starts on the same beat.
+    // at most one beat apart, starts on the same beat. A restart word starts the lanes as soon as
+    // ready is high, but one that comes fewer than READY_SETTLED cycles after ready rose may have
+    // found some lanes still stopped, so the lanes are stopped for a cycle and wait for lag pair 32.
+    localparam [2:0] READY_SETTLED = 3'd7;
+
+    wire restart_settled = ready_cycles == READY_SETTLED;
+    wire restart_early = phase == STOPPED && restart && !restart_settled;
+    wire start_search = lane0_middle || (restart && restart_settled);
+
+    always @(posedge clk) begin
+        ready_state <= enable && !restart_early;
+    end
+
+    // Every lane leaves a core-domain reset in the same cycle, so ready counts as settled then.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_cycles <= READY_SETTLED;
+        end else if (!ready_state) begin
+            ready_cycles <= 3'd0;
+        end else if (!restart_settled) begin
+            ready_cycles <= ready_cycles + 3'd1;
+        end
+    end
+
+    // phase control
     wire select_next = active && phase == REPORT && !selected && !pending && window <= 4'd1;
     wire reported = active && phase == REPORT && selected && offset_done;
     wire hold_over = active && phase == HOLDOFF && hold_count <= 16'd1;
@@ -241,7 +269,7 @@ module sequencer (
         if (!rst_n || !enable) begin
             phase <= STOPPED;
         end else if (phase == STOPPED) begin
-            if (lane0_middle) begin
+            if (start_search) begin
                 phase <= SEARCH;
             end
         end else if (restart) begin
@@ -309,6 +337,7 @@ module sequencer (
         end
     end
 
+    assign ready = ready_state;
     assign run = phase != STOPPED;
     assign freeze = phase[1];
     assign select = select_pulse;

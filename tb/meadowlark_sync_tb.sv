@@ -22,9 +22,9 @@ module meadowlark_sync_tb;
   // A domain leaves reset at the second edge of its clock that sees its pin high
   localparam int RELEASE_EDGES = 2;
 
-  // After a gap the correlator holds its words back for 64 beats, so line 96 of a
-  // case gives the first word of lag pair 32, at which run can rise
-  localparam int FIRST_RUN_LINE = 96;
+  // After a gap the correlator holds its words back for 64 beats, so line 64 of a
+  // case gives the restart word, at which the lanes start
+  localparam int RESTART_WORD_LINE = 64;
 
   // The correlator word of a beat is written into its FIFO at the seventh
   // clk_smp edge after the one that takes the beat at the pins
@@ -1305,7 +1305,7 @@ module meadowlark_sync_tb;
     if (status_field(status, 3, 2) !== 32'd0)
       fail($sformatf("STATUS %08h: PHASE is not Stopped after ENABLE with no samples", status));
 
-    // Search starts once lane 0 presents lag pair 32, the 97th beat after a gap
+    // Search starts once the lanes take the restart word, the 65th beat after a gap
     drive_noise(160);
     repeat (20)
       @(negedge pclk);
@@ -1858,10 +1858,10 @@ module meadowlark_sync_tb;
 
   // The sample domain takes core_rst_n through its own synchronizer, so the
   // FIFO write sides stay in reset through the second clk_smp edge that sees
-  // the pin high. A release as line FIRST_RUN_LINE + FIFO_WRITE_EDGES is
-  // presented drops the word of line FIRST_RUN_LINE, which the first of those
-  // edges would write. Run then rises at the next lag pair 32, and lane time 0
-  // comes one segment later.
+  // the pin high. A release as line RESTART_WORD_LINE + FIFO_WRITE_EDGES is
+  // presented drops the restart word, which the first of those edges would
+  // write. The lanes then wait for lane 0 to present lag pair 32 and start at
+  // the next lag pair 0, so lane time 0 comes one segment later.
   task automatic test_core_release(string name);
     start_case(name);
     if (line_count == 0)
@@ -1872,7 +1872,7 @@ module meadowlark_sync_tb;
     fork
       stream_case();
       begin
-        wait (driven_line == FIRST_RUN_LINE + FIFO_WRITE_EDGES);
+        wait (driven_line == RESTART_WORD_LINE + FIFO_WRITE_EDGES);
         core_rst_n = 1'b1;
         repeat (RELEASE_EDGES)
           @(posedge clk_core);
