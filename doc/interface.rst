@@ -402,12 +402,16 @@ cycle.
        already started on the result stream is finished. The first beat after
        the reset is taken as lag pair 0.
    * - ``core_rst_n``
-     - All core-domain state is cleared and the sample domain flushes the FIFOs'
-       write sides. ``res_tvalid`` is low and any packet is abandoned. The lanes
-       start at the next restart word, or without one at the lag pair 0 after
-       lane 0's next lag pair 32, with every lag sum written fresh on its first
-       visit. The snapshot behind ``STATUS``, ``LAST_OFFSET`` and
-       ``LAST_MARKER`` returns to zero.
+     - All core-domain state but the status snapshot is cleared, and the sample
+       domain flushes the FIFOs' write sides. ``res_tvalid`` is low and any
+       packet is abandoned. The lanes start at the next restart word, or
+       without one at the lag pair 0 after lane 0's next lag pair 32, with
+       every lag sum written fresh on its first visit. ``STATUS``,
+       ``LAST_OFFSET`` and ``LAST_MARKER`` keep the last snapshot, whole, until
+       one taken after the reset has crossed, within about 10 ``pclk`` cycles
+       of the reset's action. From then on they show the state after the
+       reset, in which ``RESULTS``, ``DROPPED``, ``OVERFLOW``, ``ARMED`` and
+       both registers start at 0.
    * - ``presetn``
      - Registers return to their reset values, so ``ENABLE`` is 0 and the core
        domain stops. ``pready`` is low during the reset. A packet already handed

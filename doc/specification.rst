@@ -572,6 +572,16 @@ and the count then steps, so the register side reads it as ``RESULTS`` less one.
 used lane and so a valid offset, and it holds ``SEQUENCE`` at 0 before that
 packet.
 
+A core-domain reset clears the counters, flags and last-packet registers but
+not the snapshot. The handshake runs on through the reset. During the reset
+the request is set to the inverse of the synchronized acknowledge, which keeps
+a pending request as it is and raises a new one otherwise, so the snapshot
+never changes while the register side may copy it. Every snapshot taken after
+the edge that clears the registers shows the cleared state. The register side
+acknowledges the first request after its own reset without a copy, because at
+power-up that request stands on a snapshot that was never loaded. An assertion
+in ``u_seq`` checks that the snapshot does not change while a copy is pending.
+
 .. list-table::
    :header-rows: 1
 

@@ -254,13 +254,21 @@ module apb_regs (
     end
 
     // status snapshot copy
+    // The first request after our reset is acknowledged without a copy. At power-up the core
+    // raises a request while its reset holds, on a snapshot that has never been loaded.
+    reg copy_allowed;
+
     always @(posedge pclk) begin
         if (!rst_n) begin
             snapshot <= 70'd0;
             status_acknowledge <= 1'b0;
+            copy_allowed <= 1'b0;
         end else if (request_synced != status_acknowledge) begin
-            snapshot <= status_snapshot;
+            if (copy_allowed) begin
+                snapshot <= status_snapshot;
+            end
             status_acknowledge <= ~status_acknowledge;
+            copy_allowed <= 1'b1;
         end
     end
 

@@ -427,19 +427,42 @@ module sequencer (
 
     // status snapshot
     // A new snapshot is taken only when the pclk side has acknowledged the last one, so it stays
-    // still from the toggle of the request until the copy in pclk is made.
+    // still from the toggle of the request until the copy in pclk is made. A core-domain reset
+    // keeps to the handshake, because the pclk side may be copying when it comes. It sets the
+    // request to the inverse of the acknowledge, which leaves a pending request standing and
+    // gives the request a value at power-up.
     reg [69:0] snapshot;
     reg        request;
 
+    wire copy_pending = request != acknowledge;
+
+    always @(posedge clk) begin
+        if (!copy_pending) begin
+            snapshot <= {last_marker_stream, last_marker_lane, last_marker_time, last_offset_valid, last_offset, dropped, results, overflow, lane_armed, phase};
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            snapshot <= 70'd0;
-            request <= 1'b0;
-        end else if (request == acknowledge) begin
-            snapshot <= {last_marker_stream, last_marker_lane, last_marker_time, last_offset_valid, last_offset, dropped, results, overflow, lane_armed, phase};
+            request <= ~acknowledge;
+        end else if (!copy_pending) begin
             request <= ~request;
         end
     end
+
+`ifndef SYNTHESIS
+    // snapshot still while a copy is pending
+    reg [69:0] snapshot_before;
+    reg        pending_before;
+
+    always @(posedge clk) begin
+        snapshot_before <= snapshot;
+        pending_before <= copy_pending;
+        if (pending_before) begin
+            assert (snapshot === snapshot_before);
+        end
+    end
+`endif
 
     assign running = enable;
     assign status_snapshot = snapshot;
