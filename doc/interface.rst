@@ -238,9 +238,9 @@ it reaches them, also when ``ENABLE`` was written while ``smp_tvalid`` was low
 and after a core-domain reset. Lanes that miss it, because ``ENABLE`` rises or
 a core-domain reset ends later, start at the first lag 0 after lane 0 has
 presented lag 64, so lane time 0 then lies a whole number of segments after the
-129th sample. A synchronized ``ENABLE`` rise that comes fewer than 7
-``clk_core`` cycles before that sample reaches the lanes counts as a rise after
-it. ``MARKER_TIME`` is the lane
+129th sample. A synchronized ``ENABLE`` rise that comes fewer than 5
+``clk_core`` cycles before the word of that sample leaves the lanes' FIFOs
+counts as a rise after it. ``MARKER_TIME`` is the lane
 time of the Gb sample that passed the marker test. Its place relative to the
 CEF depends on the marking stream's cyclic shift, as the specification's
 section on the end marker shows, so the demodulator takes the CEF start from the
