@@ -531,6 +531,27 @@ def cases():
                       config=replace(CASE_CONFIG, two=0, shift0=103, marker_own=100, marker_coarse=106),
                       snr_db=15.0, seed=2175))
 
+    # Lane time 0 after a restart in Stopped. The testbench sets ENABLE while
+    # smp_tvalid is low and starts the samples up to 2,200 ns later, or resets
+    # the core domain just before the gap or the sample-domain reset. One
+    # stream, noise before it.
+    found.append(Case("enable_before_samples", 3000 + PREAMBLE_SAMPLES // 2 + 200,
+                      [Packet(3000, [(0, 0.0), None], 200)], config=replace(CASE_CONFIG, two=0), seed=31))
+
+    # Lane 0 presents lag pair 32 six beats before the gap, so a core domain
+    # that leaves reset a few beats earlier still sees it.
+    gap = 422
+    found.append(Case("core_reset_gap", gap + 200 + PREAMBLE_SAMPLES // 2 + 200,
+                      [Packet(gap + 200, [(0, 0.0), None], 200)], config=replace(CASE_CONFIG, two=0), seed=32,
+                      disturbances=[{"kind": "gap", "beat": gap, "length": 4}]))
+
+    # The sample-domain reset is long enough for the testbench's reads after the
+    # core-domain reset to end before it does.
+    reset = 404
+    found.append(Case("core_reset_smp_reset", reset + 322 + PREAMBLE_SAMPLES // 2 + 200,
+                      [Packet(reset + 322, [(0, 0.0), None], 200)], config=replace(CASE_CONFIG, two=0), seed=33,
+                      disturbances=[{"kind": "smp_reset", "beat": reset, "length": 120}]))
+
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.
     found.append(Case("reset_apb_held", 2600, [Packet(400, [(0, 0.0), (96, -3.0)], 500)],
