@@ -538,9 +538,10 @@ def cases():
     found.append(Case("enable_before_samples", 3000 + PREAMBLE_SAMPLES // 2 + 200,
                       [Packet(3000, [(0, 0.0), None], 200)], config=replace(CASE_CONFIG, two=0), seed=31))
 
-    # Lane 0 presents lag pair 32 six beats before the gap, so a core domain
-    # that leaves reset a few beats earlier still sees it.
-    gap = 422
+    # Lane 0 presents lag pair 32 fourteen beats before the gap. A core-domain
+    # reset that ends 8 ns before the gap loses that word in the flush of the
+    # FIFOs, and one that ends 11 ns or more before the gap keeps it.
+    gap = 430
     found.append(Case("core_reset_gap", gap + 200 + PREAMBLE_SAMPLES // 2 + 200,
                       [Packet(gap + 200, [(0, 0.0), None], 200)], config=replace(CASE_CONFIG, two=0), seed=32,
                       disturbances=[{"kind": "gap", "beat": gap, "length": 4}]))
