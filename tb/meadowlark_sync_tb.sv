@@ -1883,6 +1883,202 @@ module meadowlark_sync_tb;
     origin_moved = 0;
   endtask
 
+  // Lane time 0 after a restart is the 65th beat taken after the last gap or
+  // sample-domain reset, whatever the sequencer was doing then
+  localparam int LANE_START_BEATS = 64;
+
+  // The lane time of the case's one packet counted from the given line. The
+  // case gives the CEF start and the marker's place relative to it, and
+  // neither depends on where the model starts its lanes.
+  task automatic check_marker_time(string label, int origin_line);
+    longint cef_sample;
+    longint placement;
+    logic [15:0] expected;
+
+    cef_sample = field_number("packet0.cef_start_lane_time") + 2 * field_number("packet0.lane_time_origin_line");
+    placement = field_number("packet0.marker_time") - field_number("packet0.cef_start_lane_time");
+    expected = 16'(cef_sample - 2 * origin_line + placement);
+    if (received_count != 1)
+      fail($sformatf("%s: %0d packets, so MARKER_TIME cannot be judged", label, received_count));
+    else if (last_beat0[55:40] !== expected)
+      fail($sformatf("%s: MARKER_TIME %0d, expected %0d with lane time 0 at line %0d (CEF start at %0d)", label,
+                     last_beat0[55:40], expected, origin_line, 16'(cef_sample - 2 * origin_line)));
+    else
+      $display("%s: MARKER_TIME %0d with lane time 0 at line %0d", label, expected, origin_line);
+  endtask
+
+  // ENABLE is written while smp_tvalid is low, and the first beat of the case
+  // is taken the given time after the pclk edge that completes the write
+  task automatic test_enable_before_samples(string name, real delay);
+    real written;
+    string label;
+
+    load_case(name);
+    if (line_count == 0)
+      return;
+    deadline = $realtime + 3.0 * line_count * smp_period + delay + 40000.0;
+    reset_all();
+    case_configuration("");
+    two_streams = configuration[6][16];
+    program_configuration();
+    write_register(ADDRESS_CTRL, 32'd1);
+    written = $realtime - APB_PERIOD / 2.0;
+    load_expected();
+    origin_moved = LANE_START_BEATS - int'(field_number("packet0.lane_time_origin_line"));
+    label = $sformatf("%s, first beat %0.0f ns after ENABLE", name, delay);
+
+    #(written + delay - smp_period - $realtime);
+    fork
+      stream_case();
+      begin
+        @(posedge clk_smp iff smp_tvalid === 1'b1);
+        $display("%s: ENABLE written %0.1f ns before the first beat", name, $realtime - written);
+      end
+    join
+    finish_case();
+    check_marker_time(label, LANE_START_BEATS);
+    origin_moved = 0;
+  endtask
+
+  // The core domain is reset for CORE_RESET_TIME and released the given time
+  // before the case's restart, a gap or a sample-domain reset. The release
+  // leaves the sequencer in Stopped as the restart arrives.
+  localparam real CORE_RESET_TIME = 8.0;
+  localparam int RESTART_LEAD_LINES = 40;
+
+  task automatic test_core_reset_before_restart(string name, real release_before);
+    string kind;
+    int restart_beat;
+    int first_line;
+    real restart_edge;
+    string label;
+
+    start_case(name);
+    if (line_count == 0)
+      return;
+    kind = fields["disturbance0.kind"];
+    restart_beat = int'(field_number("disturbance0.beat"));
+
+    // The sample domain leaves reset at the second edge that sees the pin high,
+    // and the bench raises the pin as line beat + length is presented
+    if (kind == "smp_reset")
+      first_line = restart_beat + int'(field_number("disturbance0.length")) + RELEASE_EDGES;
+    else
+      first_line = restart_beat;
+    origin_moved = first_line + LANE_START_BEATS - int'(field_number("packet0.lane_time_origin_line"));
+    label = $sformatf("%s, core release %0.0f ns before the %s", name, release_before, kind);
+
+    fork
+      stream_case();
+      begin
+        wait (driven_line == restart_beat - RESTART_LEAD_LINES);
+
+        // a gap is taken half a cycle after its idle beat is presented
+        restart_edge = $realtime + RESTART_LEAD_LINES * smp_period + (kind == "gap" ? smp_period / 2.0 : 0.0);
+        #(restart_edge - release_before - CORE_RESET_TIME - $realtime);
+        core_rst_n = 1'b0;
+        #(CORE_RESET_TIME);
+        core_rst_n = 1'b1;
+        repeat (RELEASE_EDGES)
+          @(posedge clk_core);
+        read_id_after($realtime);
+      end
+    join
+    finish_case();
+    check_marker_time(label, first_line + LANE_START_BEATS);
+    origin_moved = 0;
+  endtask
+
+  // Core-domain resets of SNAPSHOT_RESET_TIME stepped over the phases of the
+  // status handshake, with samples flowing after a case that leaves a packet
+  // in the snapshot. After each reset STATUS, LAST_OFFSET and LAST_MARKER must
+  // each read as the snapshot before it or as one taken after it, whole.
+  localparam int SNAPSHOT_RESET_PHASES = 80;
+  localparam real SNAPSHOT_RESET_STEP = 0.375;
+  localparam real SNAPSHOT_RESET_TIME = 20.0;
+  localparam logic [31:0] STATUS_RUNNING = 32'h0000_0001;
+
+  // After a core-domain reset, with noise only, the snapshot is zero but for
+  // PHASE, which goes from Stopped to Search
+  function automatic bit status_after_core_reset(logic [31:0] status);
+    return status[31:4] == '0 && status_field(status, 3, 2) <= 32'd1;
+  endfunction
+
+  task automatic test_snapshot_resets(string name);
+    bit streaming;
+    logic [31:0] status;
+    logic [31:0] status_before;
+    logic [31:0] offset;
+    logic [31:0] offset_before;
+    logic [31:0] marker;
+    logic [31:0] marker_before;
+    int index;
+    int reads;
+
+    run_case(name);
+    if (line_count == 0)
+      return;
+    if (handed_since_core_reset == 0) begin
+      fail({name, " left no packet in the snapshot"});
+      return;
+    end
+    deadline = $realtime + SNAPSHOT_RESET_PHASES * 1000.0 + 40000.0;
+    offset_before = offset_word(last_beat0);
+    marker_before = marker_word(last_beat0);
+    streaming = 1'b1;
+    fork
+      while (streaming) begin
+        @(negedge clk_smp);
+        smp_tvalid = 1'b1;
+        smp_tdata = filler();
+        driven_line = -1;
+      end
+      begin
+        // hold-off ends before the first reset, so the snapshot stands still
+        reads = 0;
+        do begin
+          repeat (20)
+            @(negedge pclk);
+          read_register(ADDRESS_STATUS, status_before);
+          reads++;
+        end while (status_field(status_before, 3, 2) != 32'd1 && reads < 40);
+        if (status_field(status_before, 3, 2) != 32'd1)
+          fail($sformatf("%s: STATUS %08h, not back in Search after the packet", name, status_before));
+
+        for (int phase = 0; phase < SNAPSHOT_RESET_PHASES; phase++) begin
+          @(posedge pclk);
+          #(phase * SNAPSHOT_RESET_STEP);
+          core_rst_n = 1'b0;
+          #(SNAPSHOT_RESET_TIME);
+          core_rst_n = 1'b1;
+          repeat (RELEASE_EDGES)
+            @(posedge clk_core);
+
+          read_register(ADDRESS_STATUS, status);
+          if ((status | STATUS_RUNNING) !== (status_before | STATUS_RUNNING) && !status_after_core_reset(status))
+            fail($sformatf("STATUS %08h after a core-domain reset %0.3f ns after a pclk edge, %08h before it",
+                           status, phase * SNAPSHOT_RESET_STEP, status_before));
+          read_snapshot_word(1'b0, offset, index);
+          if (offset !== offset_before && offset !== '0)
+            fail($sformatf("LAST_OFFSET %08h after a core-domain reset %0.3f ns after a pclk edge, %08h before it",
+                           offset, phase * SNAPSHOT_RESET_STEP, offset_before));
+          read_snapshot_word(1'b1, marker, index);
+          if (marker !== marker_before && marker !== '0)
+            fail($sformatf("LAST_MARKER %08h after a core-domain reset %0.3f ns after a pclk edge, %08h before it",
+                           marker, phase * SNAPSHOT_RESET_STEP, marker_before));
+          wait_snapshot_checks();
+          status_before = status;
+          offset_before = '0;
+          marker_before = '0;
+        end
+        streaming = 1'b0;
+      end
+    join
+    drive_idle(1);
+    $display("%s: %0d core-domain resets stepped by %0.3f ns over the status handshake", name,
+             SNAPSHOT_RESET_PHASES, SNAPSHOT_RESET_STEP);
+  endtask
+
   // Test-mode pins change while pclk and scan_clk are held low
   task automatic change_test_pins(input logic mode, input logic shift);
     pclk_held = 1'b1;
@@ -2015,6 +2211,10 @@ module meadowlark_sync_tb;
         run_case("disarm_then_gap");
         run_case("holdoff_gap");
         run_case("rearm_after_disarm");
+        test_enable_before_samples("enable_before_samples", 200.0);
+        test_enable_before_samples("enable_before_samples", 800.0);
+        test_enable_before_samples("enable_before_samples", 1500.0);
+        test_enable_before_samples("enable_before_samples", 2200.0);
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
@@ -2028,6 +2228,12 @@ module meadowlark_sync_tb;
         test_capture("two_streams_0_96");
         test_core_reset_waiting("reset_core_waiting");
         test_core_reset_report("reset_core_report");
+        test_core_reset_before_restart("core_reset_gap", 8.0);
+        test_core_reset_before_restart("core_reset_gap", 11.0);
+        test_core_reset_before_restart("core_reset_gap", 14.0);
+        test_core_reset_before_restart("core_reset_gap", 20.0);
+        test_core_reset_before_restart("core_reset_smp_reset", 12.0);
+        test_snapshot_resets("single_stream");
       end
       "shifts": begin
         ready_pattern = 1'b1;
