@@ -30,7 +30,7 @@ checksum = @mkdir -p $(STAMPS); sha1sum $(filter-out FORCE,$^) > $@.$$$$; \
 
 FORCE:
 
-.PHONY: FORCE record synth floorplan place floorplan-picture cts global-route route eco final views check-arcs check-lef capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration function ci clean
+.PHONY: FORCE record synth floorplan place floorplan-picture cts global-route route eco final views check-arcs check-lef capture-mask capture check-clocks check-cells signoff-run signoff scan-shift scan-shift-placed check-floorplan equiv early ci-flow model-test cases pulse pulse-netlist xcheck arbitration status-copy function ci clean
 
 # Synthesis
 
@@ -372,7 +372,7 @@ scan-shift-placed:
 # project's checks another beside it. Every step is run, its log is shown once
 # both lanes are done, and the last line counts them. A step that leaves no
 # exit status counts as failed.
-SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration pulse-netlist capture check-clocks check-cells
+SIGNOFF_STEPS = signoff-run scan-shift xcheck arbitration status-copy pulse-netlist capture check-clocks check-cells
 SIGNOFF_LOGS = build/signoff_steps
 
 # The run's main figures are held to runs/signoff.csv. After a change that
@@ -439,6 +439,9 @@ xcheck:
 arbitration:
 	BUILD_DIR=build/tests tests/run_arbitration.sh
 
+status-copy:
+	BUILD_DIR=build/tests tests/run_status_copy.sh
+
 function:
 	signoff run -j 4 signoff/meadowlark_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
@@ -448,7 +451,7 @@ function:
 # step that leaves no exit status counts as failed.
 CI_FLOW_LANE = ci-flow
 CI_FUNCTION_LANE = function
-CI_TEST_LANE = model-test pulse xcheck arbitration
+CI_TEST_LANE = model-test pulse xcheck arbitration status-copy
 CI_STEPS = $(CI_TEST_LANE) $(CI_FUNCTION_LANE) $(CI_FLOW_LANE)
 CI_LOGS = build/ci
 
