@@ -1068,6 +1068,19 @@ the first cycle after the domain leaves reset.
      - ``core_reset``, ``reset_core_waiting``
      - First beat, then second beat, waiting on ``res_tready`` low
      - ``res_tready`` high and APB read
+   * - ``core_rst_n``
+     - ``core_reset``, ``core_reset_gap``
+     - Noise, 8 ns long and released 8, 11, 14 or 20 ns before a gap of 4
+       cycles
+     - APB read
+   * - ``core_rst_n``
+     - ``core_reset``, ``core_reset_smp_reset``
+     - Noise, 8 ns long and released 12 ns before ``smp_rst_n`` falls
+     - APB read
+   * - ``core_rst_n``
+     - ``core_reset``, ``single_stream``
+     - Noise after the packet, 20 ns long, 80 times at phases 0.375 ns apart
+     - Reads of ``STATUS``, ``LAST_OFFSET`` and ``LAST_MARKER``
    * - ``presetn``
      - ``registers``, ``single_stream``
      - Packet waiting on ``res_tready`` low
@@ -1076,6 +1089,25 @@ the first cycle after the domain leaves reset.
      - ``registers``, ``reset_apb_held``
      - Before a preamble, with both fast clocks held in test mode
      - APB read of ``LEAK``
+
+A core-domain reset that ends shortly before a gap or a sample-domain reset
+leaves the sequencer in Stopped when the lanes restart. The packet of the
+preamble that follows must still give a ``MARKER_TIME`` that places the case's
+true CEF start with lane time 0 at the 65th beat after the gap or after the end
+of the sample-domain reset. The gap run checks the same rule with ``ENABLE``
+written while ``smp_tvalid`` is low and the case ``enable_before_samples``
+starting 200, 800, 1,500 or 2,200 ns later, where lane time 0 is its 65th beat.
+
+After each of the 80 resets over the status handshake, ``STATUS``,
+``LAST_OFFSET`` and ``LAST_MARKER`` must each read as the snapshot before the
+reset or a later one, whole. The simulation has no delays, so a copy in
+``pclk`` always takes the word whole, even at an edge just after the word
+changed. ``make status-copy`` therefore watches the copy inside the block. It
+resets the core domain for 20 ns at 400 phases, 0.075 ns apart, after a toggle
+of the status request, with noise flowing. Every copy edge must come at least
+1,000 ps, the bound of the crossing from ``clk_core`` to ``pclk``, after the
+last change of the snapshot word, and at least a quarter of the resets must
+fall while a copy is pending.
 
 Mutants
 ~~~~~~~
