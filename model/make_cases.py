@@ -26,6 +26,8 @@ class Packet:
     data_lines: int = 300
     channel_gain_db: tuple = (0.0, 0.0)
     lost_after: int = None
+    delays: tuple = (0, 0)
+    offset_ppm: float = None
 
 
 @dataclass
@@ -48,7 +50,7 @@ def build(case):
     for packet in case.packets:
         data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
         scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
-                         lost_after=packet.lost_after)
+                         lost_after=packet.lost_after, delays=packet.delays, offset_ppm=packet.offset_ppm)
     i, q = scene.finish(case.offset_ppm, case.snr_db)
     return scene, i, q
 
@@ -122,7 +124,7 @@ def true_values(case, scene, packet_index, origin_line):
             if spec is None:
                 continue
             values["true_timing_lane%d_stream%d" % (lane, stream)] = \
-                (cef - 1 + spec[0] - 2 * origin_line) % SEGMENT
+                (cef - 1 + spec[0] + record["delays"][stream] - 2 * origin_line) % SEGMENT
     return values
 
 
@@ -206,6 +208,10 @@ def write_case(case, directory, check_slip=True):
             if spec is not None:
                 out.append(prefix + "stream%d_shift = %d" % (stream, spec[0]))
                 out.append(prefix + "stream%d_power_db = %.1f" % (stream, spec[1]))
+                if packet.delays[stream]:
+                    out.append(prefix + "stream%d_delay = %d" % (stream, packet.delays[stream]))
+        if packet.offset_ppm is not None:
+            out.append(prefix + "offset_ppm = %.3f" % packet.offset_ppm)
         out.append(prefix + "channel1_gain_db = %.1f" % packet.channel_gain_db[1])
     out.append("disturbances = %d" % len(case.disturbances))
     for index, disturbance in enumerate(case.disturbances):
@@ -255,7 +261,10 @@ def write_case(case, directory, check_slip=True):
         truth = true_values(case, scene, source, origin)
         for key, value in truth.items():
             out.append(prefix + "%s = %d" % (key, value))
-        error = packet["offset_ppm"] - case.offset_ppm if packet["offset_valid"] else float("nan")
+        sent_ppm = case.offset_ppm
+        if source < len(case.packets) and case.packets[source].offset_ppm is not None:
+            sent_ppm = case.packets[source].offset_ppm
+        error = packet["offset_ppm"] - sent_ppm if packet["offset_valid"] else float("nan")
         if packet["offset_valid"]:
             out.append(prefix + "offset_error_ppm = %.4f" % error)
         summary.append((index, max(model_spreads), packet["offset_ppm"], error,
