@@ -251,9 +251,10 @@ The ratio product is formed over several cycles of the next segment, so every
 decision takes effect one segment late. When the test of segment ``n`` passes in
 a lane that is not armed, the lane arms at the end of segment ``n + 1``. Its
 stream positions, windows and operand shift are those of segment ``n`` (``P`` is
-the coarse lag of segment ``n - 1``, and the captures are made during segment
-``n``), and its highest coarse peak starts at the coarse peak of segment ``n``.
-The test of segment ``n + 1`` is then made for an armed lane.
+the coarse lag of segment ``n - 1``, and the window maxima of the stream
+positions are taken during segment ``n``), and its highest coarse peak starts at
+the coarse peak of segment ``n``. The test of segment ``n + 1`` is then made for
+an armed lane.
 
 Arming is the block's packet detection. Idle noise gives a peak of at most
 about 2.1 times the mean, so it never arms with the reset ratio of 4.
@@ -281,16 +282,31 @@ restart.
 *Stream positions.* A coarse peak belongs to the stronger stream, which can be
 either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128),
 which must not be 0 or 64, because then ``P + d`` and ``P - d`` are one lag.
-During every segment the lane captures the sums at lags ``P - d`` and ``P + d``,
-where ``P`` is the previous segment's coarse lag. When it arms, stream 0 is
-placed at ``P`` and stream 1 at ``P + d`` if the sum at ``P + d`` is at least the
-one at ``P - d``. Otherwise stream 1 is placed at ``P``
-and stream 0 at ``P - d``. With one stream, stream 0 is placed at ``P``. The rule
-holds whichever stream is the stronger, because the weaker stream's peak stands
-above the sidelobes at the other position. With ``TWO`` set and one stream
-absent, the rule compares two noise sums and may give the present stream the
-other stream's label. Timing and offset are still right, but ``TWO`` should be
-cleared when one stream is sent.
+During every segment the lane keeps two more one-cycle running maxima, where
+``P`` is the previous segment's coarse lag. One covers the window that stream 1
+would search with stream 0 at ``P`` (lags ``P + d - W / 4`` to
+``P + d + 3W / 4 - 1``), and the other the window that stream 0 would search
+with stream 1 at ``P`` (lags ``P - d - W / 4`` to ``P - d + 3W / 4 - 1``). When
+the lane arms, stream 0 is placed at ``P`` and stream 1 at ``P + d`` if the
+first maximum is at least the second. Otherwise stream 1 is placed at ``P`` and
+stream 0 at ``P - d``. With one stream, stream 0 is placed at ``P``. The window
+of the true placement holds the weaker stream's main path whenever that stream's
+own window would, so the rule holds whichever stream is the stronger, also when
+the two streams reach a chain with different delays. In the model, two streams
+of equal power whose paths lay ``d + 1`` apart got their own timings in every
+lane of 80 packets at ``W`` of 8, and again at 24, where a comparison of the
+single sums at ``P + d`` and ``P - d`` placed 56 of the 320 lanes right at
+either width.
+
+Each stream's timing is its own only when neither window holds the other
+stream's main path, so ``d`` must lie from ``3W / 4`` to ``128 - 3W / 4``. The
+two windows compared lie ``2d`` apart, and for a ``d`` within ``W / 2`` of 64
+they share lags. A path in the shared lags fits both placements, and the tie
+places stream 1 at ``P + d``. At ``W`` of 8 this swapped the labels in about
+half the lanes of the model's runs with ``d`` of 62, 63 and 65. With ``TWO`` set
+and one stream absent, the rule compares two noise maxima and may give the
+present stream the other stream's label. Timing and offset are still right, but
+``TWO`` should be cleared when one stream is sent.
 
 *Windows.* Stream ``s`` searches the window of ``W`` lags starting at
 ``w_s = pos_s - W / 4``, so a quarter of the window lies before the main path and

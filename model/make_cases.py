@@ -2,6 +2,7 @@
 """Writes the top-level test cases into tests/cases/ from the model."""
 
 import argparse
+import math
 import os
 import sys
 from dataclasses import dataclass, field, replace
@@ -17,6 +18,9 @@ from sync_model import ARBITRATION_CYCLES, Config, Model  # noqa: E402
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 CASE_CONFIG = Config()
+
+# Scene level 24 over complex noise of sigma 2 per part
+NOISE_SIGMA_2_DB = 20.0 * math.log10(24.0 / (2.0 * math.sqrt(2.0)))
 
 
 @dataclass
@@ -422,6 +426,17 @@ def cases():
     found.append(Case("ratio_remainder", 2600,
                       [Packet(300, [(0, -14.0), None], 500, channel_gain_db=(-6.0, 0.0))],
                       config=replace(CASE_CONFIG, two=0, arm_ratio=69), snr_db=20.0, seed=100))
+
+    # Both streams at equal power, stream 0 one sample and stream 1 two samples
+    # late, so the paths lie d + 1 apart. Every lane must report each stream at
+    # its own peak lag, whichever stream gives the coarse peak, in any seed.
+    first = 300
+    second = first + 7000
+    level_db = 20.0 * math.log10(30.0 / 24.0)
+    found.append(Case("path_delays", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, level_db), (96, level_db)], 900, delays=(1, 2)),
+                       Packet(second, [(0, level_db), (96, level_db)], 400, delays=(1, 2))],
+                      offset_ppm=5.0, snr_db=NOISE_SIGMA_2_DB, seed=28))
 
     # A preamble whose CEF is lost, with its coarse peak at lag 126, and four
     # segments later one 6 dB stronger at the same lag. The falling peak

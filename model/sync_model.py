@@ -534,13 +534,16 @@ class Model:
         previous = int(lane.coarse_lag[n - 1])
         positions = {0: previous}
         if config.two:
-            later = int(lane.sums[n, (previous + d) % SEGMENT])
-            earlier = int(lane.sums[n, (previous - d) % SEGMENT])
+            # the highest sum in the window that stream 1 would search with
+            # stream 0 at P, and in the one that stream 0 would search with
+            # stream 1 at P
+            later = self.window_peak(lane, n, previous + d)
+            earlier = self.window_peak(lane, n, previous - d)
             if later >= earlier:
                 positions = {0: previous, 1: (previous + d) % SEGMENT}
             else:
                 positions = {0: (previous - d) % SEGMENT, 1: previous}
-            self.trace("segment %d lane %d: sums at P+d %d, at P-d %d" % (n, index, later, earlier))
+            self.trace("segment %d lane %d: window peaks around P+d %d, around P-d %d" % (n, index, later, earlier))
         estimate = peak >> config.leak_shift
         shift = max(0, leading_one(estimate) - 7 + config.operand_margin)
         windows = {}
@@ -553,6 +556,11 @@ class Model:
             self.on_arm((index, n))
         self.trace("segment %d lane %d arms: P %d positions %s windows %s operand shift %d"
                    % (n, index, previous, positions, windows, shift))
+
+    def window_peak(self, lane, n, position):
+        """Highest sum of segment n over the window of a stream placed at position."""
+        start = position - self.config.window // 4
+        return max(int(lane.sums[n, (start + j) % SEGMENT]) for j in range(self.config.window))
 
     def apply(self, index, lane, n):
         """The decision of the segment before n takes effect at the end of segment n."""

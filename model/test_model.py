@@ -155,12 +155,12 @@ def beat_packing_round_trip(corrupt=False):
     assert lines[0][-4:] == "%02x%02x" % (q[0, 0] & 255, i[0, 0] & 255), "lane 0 is not last"
 
 
-def clean_run(config, streams, offset_ppm, seed, snr_db=None, true_offset=None):
+def clean_run(config, streams, offset_ppm, seed, snr_db=None, true_offset=None, delays=(0, 0)):
     rng = np.random.default_rng(seed)
     lines = 2600
     scene = Scene(2 * lines, rng)
     start = 2 * 300 + 1
-    scene.add_packet(start, streams, 2 * lines - start - PREAMBLE_SAMPLES)
+    scene.add_packet(start, streams, 2 * lines - start - PREAMBLE_SAMPLES, delays=delays)
     i, q = scene.finish(offset_ppm, snr_db)
     model = Model(config)
     packets = model.run(i, q)
@@ -172,7 +172,7 @@ def clean_run(config, streams, offset_ppm, seed, snr_db=None, true_offset=None):
             if spec is None:
                 continue
             lag, valid = packet["timing"][(lane, stream)]
-            assert valid and lag == (cef - 1 + spec[0]) % SEGMENT, \
+            assert valid and lag == (cef - 1 + spec[0] + delays[stream]) % SEGMENT, \
                 "lane %d stream %d timing %d" % (lane, stream, lag)
     expected = offset_ppm if true_offset is None else true_offset
     assert packet["offset_valid"] and packet["lanes_used"] == 15, "lanes used %d" % packet["lanes_used"]
@@ -194,6 +194,12 @@ def chain_recovers_two_streams(true_offset=None):
     for seed, (shift, ppm) in enumerate(((96, 20.0), (32, -40.0), (112, 35.0))):
         config = replace(CASE_CONFIG, shift1=shift)
         clean_run(config, [(0, 0.0), (shift, -1.0)], ppm, 10 + seed, true_offset=true_offset)
+
+
+@check
+def stream_labels_follow_paths_of_unequal_delay(delays=(1, 2)):
+    for seed, ppm in ((30, 5.0), (31, -20.0), (32, 35.0)):
+        clean_run(CASE_CONFIG, [(0, 0.0), (96, 0.0)], ppm, seed, delays=delays)
 
 
 @check

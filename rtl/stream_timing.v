@@ -457,44 +457,75 @@ module stream_timing #(
         end
     end
 
-    // The captures sit at P - d and P + d, with P the previous segment's coarse lag. The
-    // two lags differ by 2d, so they share a parity and meet in one beat only when equal.
-    wire [6:0]  previous_lag = segment_begin ? coarse_run_lag : coarse_lag;
-    wire [6:0]  minus_lag = previous_lag - distance;
-    wire [5:0]  plus_pair = minus_lag[6:1] + distance[5:0];
-    wire        minus_hit = valid_1 & (minus_lag[6:1] == pair_1);
-    wire        plus_hit = valid_1 & (plus_pair == pair_1);
-    wire [31:0] target_sum = minus_lag[0] ? sum_odd_1 : sum_even_1;
-
-    reg        captured;
-    reg        captured_plus;
-    reg [31:0] captured_sum;
-    reg        plus_wins;
-
-    // For a held plus sum held_wins means captured >= target, for a held minus sum captured > target.
-    wire holding = captured & ~segment_begin;
-    wire held_wins = {captured_sum, captured_plus} > {target_sum, 1'b0};
+    // Stream positions are chosen from the highest sum in the window that stream 1 would search with
+    // stream 0 at P, against the highest in the one that stream 0 would search with stream 1 at P,
+    // where P is the previous segment's coarse lag. Window membership is found here and the running
+    // maxima follow a stage later, so each keeps one compare and select a cycle.
+    reg [6:0] plus_back;
+    reg [6:0] minus_back;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            captured <= 1'b0;
-        end else if (valid_1) begin
-            captured <= holding | minus_hit | plus_hit;
+        plus_back <= QUARTER - distance;
+        minus_back <= QUARTER + distance;
+    end
+
+    wire [6:0] previous_lag = segment_begin ? coarse_run_lag : coarse_lag;
+    wire [6:0] even_lag = {pair_1, 1'b0};
+    wire [6:0] plus_offset = even_lag - previous_lag + plus_back;
+    wire [6:0] minus_offset = even_lag - previous_lag + minus_back;
+    wire [6:0] last_offset = WINDOW[6:0] - 7'd1;
+
+    reg        valid_2;
+    reg        begin_2;
+    reg        odd_larger_2;
+    reg [31:0] larger_2;
+    reg [31:0] smaller_2;
+    reg [1:0]  label_even_2;
+    reg [1:0]  label_odd_2;
+
+    always @(posedge clk) begin
+        if (!rst_n || stop) begin
+            valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+        end
+    end
+
+    // bit 0 the window around P + d, bit 1 the one around P - d
+    always @(posedge clk) begin
+        begin_2 <= segment_begin;
+        odd_larger_2 <= odd_larger_1;
+        larger_2 <= larger_1;
+        smaller_2 <= smaller_1;
+        label_even_2 <= {minus_offset < WINDOW[6:0], plus_offset < WINDOW[6:0]};
+        label_odd_2 <= {(minus_offset < last_offset) | (minus_offset == 7'd127),
+                        (plus_offset < last_offset) | (plus_offset == 7'd127)};
+    end
+
+    reg [31:0] label_peak [0:1];
+    reg [31:0] label_candidate [0:1];
+    reg [1:0]  label_inside;
+
+    always @(*) begin
+        for (s = 0; s < 2; s = s + 1) begin
+            label_inside[s] = label_even_2[s] | label_odd_2[s];
+            if (label_even_2[s] && label_odd_2[s]) begin
+                label_candidate[s] = larger_2;
+            end else if (label_even_2[s]) begin
+                label_candidate[s] = odd_larger_2 ? smaller_2 : larger_2;
+            end else begin
+                label_candidate[s] = odd_larger_2 ? larger_2 : smaller_2;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (minus_hit && plus_hit) begin
-            plus_wins <= 1'b1;
-        end else if ((minus_hit || plus_hit) && holding) begin
-            plus_wins <= held_wins ~^ captured_plus;
-        end
-    end
-
-    always @(posedge clk) begin
-        if ((minus_hit || plus_hit) && !holding) begin
-            captured_plus <= plus_hit;
-            captured_sum <= target_sum;
+        for (s = 0; s < 2; s = s + 1) begin
+            if (valid_2 && begin_2) begin
+                label_peak[s] <= label_inside[s] ? label_candidate[s] : 32'd0;
+            end else if (valid_2 && label_inside[s] && label_candidate[s] > label_peak[s]) begin
+                label_peak[s] <= label_candidate[s];
+            end
         end
     end
 
@@ -1041,15 +1072,16 @@ module stream_timing #(
         end
     end
 
-    // Streams are placed around the same P as the captures.
+    // The last pair of a segment reaches the window maxima in the cycle of segment_end, so they
+    // are compared one cycle later. Ties place stream 1 at P + d.
     reg        plus_wins_hold;
     wire [6:0] position0 = (two_streams & ~plus_wins_hold) ? earlier_lag - distance : earlier_lag;
     wire [6:0] position1 = plus_wins_hold ? earlier_lag + distance : earlier_lag;
     reg  [3:0] shift_state;
 
     always @(posedge clk) begin
-        if (segment_end) begin
-            plus_wins_hold <= plus_wins;
+        if (settling[0]) begin
+            plus_wins_hold <= label_peak[0] >= label_peak[1];
         end
     end
 

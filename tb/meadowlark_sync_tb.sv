@@ -563,15 +563,17 @@ module meadowlark_sync_tb;
   endfunction
 
   // The case files also give the true timing of every stream that was sent and
-  // the lane time C of the CEF start. A stream with shift cs shows Gb responses at
-  // its own lag only at C - 129 + cs, C - 1 + cs and C + 127 + cs, so the marker
-  // must lie on one of them for a stream that is present. With one stream sent
-  // and TWO set, the specification allows that stream to carry either label.
+  // the lane time C of the CEF start. A stream with shift cs and path delay p
+  // shows Gb responses at its own lag only at C - 129 + cs + p, C - 1 + cs + p
+  // and C + 127 + cs + p, so the marker must lie on one of them for a stream that
+  // is present. With one stream sent and TWO set, the specification allows that
+  // stream to carry either label.
   function automatic void check_against_truth(int p, logic [63:0] beat0, logic [63:0] beat1);
     string prefix;
     int source;
     bit present [2];
     int shift [2];
+    int delay [2];
     int truth [2];
     bit found;
     logic [15:0] distance;
@@ -583,6 +585,7 @@ module meadowlark_sync_tb;
     for (int s = 0; s < 2; s++) begin
       present[s] = has_field($sformatf("preamble%0d.stream%0d_shift", source, s));
       shift[s] = present[s] ? int'(field_number($sformatf("preamble%0d.stream%0d_shift", source, s))) : 0;
+      delay[s] = int'(field_or($sformatf("preamble%0d.stream%0d_delay", source, s), 0));
     end
 
     for (int lane = 0; lane < 4; lane++) begin
@@ -609,7 +612,7 @@ module meadowlark_sync_tb;
     found = 1'b0;
     for (int s = 0; s < 2; s++) begin
       distance = beat0[55:40] - 16'(field_number({prefix, "cef_start_lane_time"}) - 2 * origin_moved)
-                 - 16'(shift[s]);
+                 - 16'(shift[s] + delay[s]);
       if (present[s] && ($signed(distance) == -129 || $signed(distance) == -1 || $signed(distance) == 127))
         found = 1'b1;
     end
@@ -1981,6 +1984,7 @@ module meadowlark_sync_tb;
       end
       "two_streams": begin
         run_case("two_streams_0_96");
+        run_case("path_delays");
         report_latency();
       end
       "latency": begin
