@@ -260,17 +260,37 @@ Arming is the block's packet detection. Idle noise gives a peak of at most
 about 2.1 times the mean, so it never arms with the reset ratio of 4.
 
 *Disarming.* An armed lane decides to disarm at the end of segment ``n`` when
-its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, or
-when the coarse peak of segment ``n`` has fallen below half of the highest coarse
-peak since it armed (``2 * coarse_peak < highest``). It stays armed through
-segment ``n + 1``, with its windows, passes and marker tests, and disarms at the
-end of that segment. Its windows, fine timing and stability count are then
-cleared, as at the end of hold-off and on a restart, its kept passes as the
-pass selection below says, and the test of
-segment ``n + 1`` is made for a lane that is not armed, so that it can arm again
-at the end of segment ``n + 2``. A
-lane that armed on a preamble whose CEF never gave a marker therefore returns to
-the search instead of waiting on a stale lag.
+its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, when
+the coarse peak of segment ``n`` has fallen below half of the highest coarse
+peak since it armed (``2 * coarse_peak < highest``), or when its STF has faded.
+The STF has faded when the Ga magnitude of segment ``n``'s own sample at the
+coarse lag is below a quarter of what the coarse peak gives for a settled sum
+(``mag * 2^(k + 2) < coarse_peak``). The lane stays armed through segment
+``n + 1``, with its windows and passes, and disarms at the end of that segment.
+Its marker tests also go on through segment ``n + 1``, except after a faded STF,
+which stops them from the end of segment ``n``. Its windows, fine timing and
+stability count are then cleared, as at the end of hold-off and on a restart,
+its kept passes as the pass selection below says, and the test of segment
+``n + 1`` is made for a lane that is not armed, so that it can arm again at the
+end of segment ``n + 2``. A lane that armed on a preamble whose CEF never gave a
+marker therefore returns to the search instead of waiting on a stale lag.
+
+The fade test is what ends a lost STF in time. The leaky sums take several
+segments to fall, and while they fall, the window peak latched at the old lag
+and the previous segment's coarse peak fall with them, so the Gb response of a
+new and stronger preamble at the stale lag can pass both marker tests. The
+magnitude of one segment drops as soon as the STF ends. A whole preamble can
+reach a faded segment at its -Ga128 block for a shift near 64 and in its CEF. In
+the model, a lone stream at any shift, and two streams with one at shift 0 and
+the other at any shift but 64, gave the same packets with the fade test as
+without it, at 5 and 30 dB and at 40 and -40 ppm. After twelve STF segments of a
+lost preamble, 64 to 191 beats of noise and a preamble 14 dB stronger at another
+lag, the new preamble got its own packet in all 2,048 runs at ``ARM.SEGMENTS`` 3
+and 4, where 817 were marked at the stale lag without the test. A preamble that
+begins less than one segment after the lost STF ends can still be marked at the
+stale lag, because the fade shows only in the segment whose sample at the old
+lag is noise. With 0 to 63 beats of noise that happened in 80 of 1,024 runs,
+against 202 without the test.
 
 The sums of the lost preamble decay for several segments after this rule
 disarms a lane, and they can still pass the arming test. Such a lane therefore
@@ -319,10 +339,10 @@ the stream's timing (lag) and its window peak (sum). On equal sums the earlier
 lag in window order wins. Timing is valid from the end of the first window after
 arming.
 
-*End marker.* While armed with valid fine timing, the Gb magnitude of each
-enabled stream is tested at the sample whose lag is the stream's timing, using
-the timing and window peak latched at the end of its last whole window and the
-coarse peak of the last whole segment. Stream ``s`` passes
+*End marker.* While armed with valid fine timing and no faded STF, the Gb
+magnitude of each enabled stream is tested at the sample whose lag is the
+stream's timing, using the timing and window peak latched at the end of its last
+whole window and the coarse peak of the last whole segment. Stream ``s`` passes
 when both hold:
 
 .. code-block:: text

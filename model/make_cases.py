@@ -506,6 +506,27 @@ def cases():
                        Packet(second, [(0, 6.0), None], 200)],
                       config=replace(CASE_CONFIG, two=0, arm_segments=1), snr_db=15.0, seed=42))
 
+    # Twelve STF segments of a weak preamble at -16.1 ppm, with no closing
+    # block, CEF or data, then noise and a whole preamble 14 dB stronger at
+    # +10.2 ppm. The noise lasts one segment and 44 samples in the first pair
+    # and two segments and 40 samples in the second, which puts the new
+    # preamble 44 and 40 lags from the lost one. Every lane armed on the lost
+    # STF must return to the search before the new STF's Gb response at the
+    # old lag reaches its marker tests, so each new preamble gets its own
+    # packet with its marker on its CEF and its offset, in any seed.
+    for arm_segments in (3, 4):
+        lost = 300
+        found_at = lost + 12 * SEGMENT // 2 + SEGMENT // 2 + 22
+        second_lost = found_at + PREAMBLE_SAMPLES // 2 + 4000
+        second_found = second_lost + 12 * SEGMENT // 2 + SEGMENT + 20
+        found.append(Case("lost_stf_arm%d" % arm_segments, second_found + PREAMBLE_SAMPLES // 2 + 400,
+                          [Packet(lost, [(0, -8.0), None], 0, lost_after=12 * SEGMENT, offset_ppm=-16.1),
+                           Packet(found_at, [(0, 6.0), None], 900),
+                           Packet(second_lost, [(0, -8.0), None], 0, lost_after=12 * SEGMENT, offset_ppm=-16.1),
+                           Packet(second_found, [(0, 6.0), None], 400)],
+                          config=replace(CASE_CONFIG, two=0, arm_segments=arm_segments),
+                          offset_ppm=10.2, snr_db=15.0, seed=47))
+
     # The two preambles of lost_cef_last_beat, then a whole one. Each reset
     # alone falls between the marker at line 1727 and its select, while the
     # disarms of lanes 1 to 3 are held. The sample-domain reset leaves the

@@ -195,6 +195,7 @@ class LaneRun:
         self.highest = 0
         self.armed = False
         self.lost_preamble = False
+        self.faded = False
         self.pending = None
         self.shift = 0
         self.streams = {}
@@ -369,6 +370,7 @@ class Model:
         lane.stable = 0
         lane.highest = 0
         lane.lost_preamble = False
+        lane.faded = False
         lane.streams = {}
 
     def marker_tests(self, lanes, n, m, tracing=True):
@@ -377,7 +379,7 @@ class Model:
         k = config.leak_shift
         passed = []
         for index, lane in enumerate(lanes):
-            if not lane.armed or n < 1:
+            if not lane.armed or n < 1 or lane.faded:
                 continue
             coarse = int(lane.coarse_peak[n - 1])
             for stream in config.streams():
@@ -524,7 +526,12 @@ class Model:
         if lane.armed:
             lane.highest = max(lane.highest, peak)
             lane.failures = 0 if arming_ok else lane.failures + 1
-            if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest:
+            # The STF has ended when the magnitude at the coarse lag falls below
+            # a quarter of the sums' estimate of it. The leaky sums take several
+            # segments to fall, so the lane's marker tests stop at once.
+            if int(lane.peak_mag[n]) << (config.leak_shift + 2) < peak:
+                lane.faded = True
+            if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest or lane.faded:
                 lane.pending = ("disarm",)
                 self.trace("segment %d lane %d disarms" % (n, index))
             return

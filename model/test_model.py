@@ -480,6 +480,28 @@ def lane_without_a_marker_disarms(cut_cef=True):
 
 
 @check
+def lane_armed_on_a_lost_stf_returns_to_the_search(noise_segments=(1, 2), arm_segments=(3, 4)):
+    """Twelve STF segments without an end, noise, then a stronger preamble 44 lags away."""
+    for segments in noise_segments:
+        for arm in arm_segments:
+            rng = np.random.default_rng(47)
+            lines = 4000
+            scene = Scene(2 * lines, rng)
+            lost = 2 * 300 + 1
+            found = lost + (12 + segments) * SEGMENT + 44
+            scene.add_packet(lost, [(0, -8.0), None], 0, lost_after=12 * SEGMENT, offset_ppm=-16.1)
+            scene.add_packet(found, [(0, 6.0), None], 600)
+            i, q = scene.finish(10.2, 15.0)
+            packets = Model(replace(CASE_CONFIG, two=0, arm_segments=arm)).run(i, q)
+            assert len(packets) == 1, "%d packets after %d noise segments at ARM.SEGMENTS %d" \
+                % (len(packets), segments, arm)
+            packet = packets[0]
+            cef = found + CEF_START - 2 * packet["origin_line"]
+            assert packet["marker_time"] == cef + 127, "marker %d, CEF at %d" % (packet["marker_time"], cef)
+            assert abs(packet["offset_ppm"] - 10.2) < 0.5, "offset %.4f ppm" % packet["offset_ppm"]
+
+
+@check
 def marker_without_a_pass_still_holds_off(holdoffs=((1536, 1), (4096, 0)), cut_line=724):
     rng = np.random.default_rng(19)
     lines = 4828

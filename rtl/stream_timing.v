@@ -104,6 +104,7 @@ module stream_timing #(
     reg [16:0] own_threshold [0:1];
     reg [16:0] coarse_threshold;
     reg        coarse_ready;
+    reg        faded;
 
     wire leaving = switching & armed_state & ~armed_next;
 
@@ -112,6 +113,16 @@ module stream_timing #(
     wire [31:0] beat_larger = odd_larger ? in_sum_odd : in_sum_even;
     wire [31:0] beat_smaller = odd_larger ? in_sum_even : in_sum_odd;
     wire [15:0] beat_magnitude = odd_larger ? in_mag_odd : in_mag_even;
+
+    // magnitudes scaled as settled sums, for the fade test
+    reg  [4:0]  fade_shift;
+    wire [32:0] scaled_even = {17'd0, in_mag_even} << fade_shift;
+    wire [32:0] scaled_odd = {17'd0, in_mag_odd} << fade_shift;
+    wire [32:0] beat_scaled = odd_larger ? scaled_odd : scaled_even;
+
+    always @(posedge clk) begin
+        fade_shift <= {1'b0, leak_shift} + 5'd2;
+    end
 
     // window position of the beat, per stream
     reg [1:0] span;
@@ -153,7 +164,7 @@ module stream_timing #(
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
             tested[s] = in_valid & ~lane_clear & armed_state & timing_valid[s] & enabled[s]
-                        & pair_match[s] & ~freeze & ~marked;
+                        & pair_match[s] & ~freeze & ~marked & ~faded;
             tested_gb[s] = timing_lag[s][0] ? in_gb_odd : in_gb_even;
             if (timing_lag[s][0]) begin
                 own_passed[s] = {in_gb_odd, 1'b1} > own_threshold[s];
@@ -177,7 +188,7 @@ module stream_timing #(
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
-            waiting_passed[s] = waiting[s] & coarse_ready & ({waiting_gb[s], 1'b1} > coarse_threshold);
+            waiting_passed[s] = waiting[s] & coarse_ready & ~faded & ({waiting_gb[s], 1'b1} > coarse_threshold);
         end
         if (|waiting_passed) begin
             passed = waiting_passed;
@@ -308,6 +319,7 @@ module stream_timing #(
     wire       test_passed;
     wire       test_failed;
     wire       falling;
+    wire       fading;
     reg [3:0]  failures;
     wire [3:0] failures_next = failures + {3'd0, failures != 4'd15};
 
@@ -321,7 +333,7 @@ module stream_timing #(
             end
             if (test_passed && !armed_state) begin
                 armed_next <= 1'b1;
-            end else if (falling || (test_failed && armed_state && failures_next >= arm_segments)) begin
+            end else if (falling || fading || (test_failed && armed_state && failures_next >= arm_segments)) begin
                 armed_next <= 1'b0;
             end
         end
@@ -368,6 +380,7 @@ module stream_timing #(
     reg [31:0] larger_1;
     reg [31:0] smaller_1;
     reg [15:0] magnitude_1;
+    reg [32:0] scaled_1;
     reg [1:0]  even_inside_1;
     reg [1:0]  odd_inside_1;
     reg [1:0]  first_1;
@@ -395,6 +408,7 @@ module stream_timing #(
         larger_1 <= beat_larger;
         smaller_1 <= beat_smaller;
         magnitude_1 <= beat_magnitude;
+        scaled_1 <= beat_scaled;
         even_inside_1 <= even_inside;
         odd_inside_1 <= odd_inside;
         first_1 <= span_first;
@@ -409,6 +423,7 @@ module stream_timing #(
     reg [31:0] coarse_run;
     reg [6:0]  coarse_run_lag;
     reg [15:0] coarse_run_magnitude;
+    reg        coarse_run_fading;
     reg [31:0] coarse_peak;
     reg [6:0]  coarse_lag;
     reg [6:0]  earlier_lag;
@@ -420,6 +435,7 @@ module stream_timing #(
             coarse_run <= larger_1;
             coarse_run_lag <= beat_lag;
             coarse_run_magnitude <= magnitude_1;
+            coarse_run_fading <= scaled_1 < {1'b0, larger_1};
         end
     end
 
@@ -697,6 +713,19 @@ module stream_timing #(
     always @(posedge clk) begin
         if (settling[0]) begin
             held_growing <= growing;
+        end
+    end
+
+    // An armed lane whose magnitude at the coarse lag falls below a quarter of the sums' estimate
+    // has lost its STF. Its marker tests stop at once, because the leaky sums keep its thresholds
+    // low for several segments, and it disarms at the end of the next segment as usual.
+    assign fading = segment_end & armed_state & coarse_run_fading;
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing || leaving) begin
+            faded <= 1'b0;
+        end else if (fading) begin
+            faded <= 1'b1;
         end
     end
 

@@ -2019,6 +2019,8 @@ module meadowlark_sync_tb;
         run_case("disarm_then_gap");
         run_case("holdoff_gap");
         run_case("rearm_after_disarm");
+        run_case("lost_stf_arm3");
+        run_case("lost_stf_arm4");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
