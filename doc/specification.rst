@@ -252,26 +252,47 @@ The ratio product is formed over several cycles of the next segment, so every
 decision takes effect one segment late. When the test of segment ``n`` passes in
 a lane that is not armed, the lane arms at the end of segment ``n + 1``. Its
 stream positions, windows and operand shift are those of segment ``n`` (``P`` is
-the coarse lag of segment ``n - 1``, and the captures are made during segment
-``n``), and its highest coarse peak starts at the coarse peak of segment ``n``.
-The test of segment ``n + 1`` is then made for an armed lane.
+the coarse lag of segment ``n - 1``, and the window maxima of the stream
+positions are taken during segment ``n``), and its highest coarse peak starts at
+the coarse peak of segment ``n``. The test of segment ``n + 1`` is then made for
+an armed lane.
 
 Arming is the block's packet detection. Idle noise gives a peak of at most
 about 2.1 times the mean, so it never arms with the reset ratio of 4.
 
 *Disarming.* An armed lane decides to disarm at the end of segment ``n`` when
-its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, or
-when the coarse peak of segment ``n`` has fallen below half of the highest coarse
-peak since it armed (``2 * coarse_peak < highest``). It stays armed through
-segment ``n + 1``, with its windows, passes and marker tests, and disarms at the
-end of that segment. Its windows, fine timing and stability count are then
-cleared, as at the end of hold-off and on a restart, its kept passes as the
-pass selection below says, and the test of
-segment ``n + 1`` is made for a lane that is not armed. Its stability count
-starts again with that test, so it can arm again at the end of segment
-``n + 1 + max(1, ARM.SEGMENTS)`` at the earliest. A
-lane that armed on a preamble whose CEF never gave a marker therefore returns to
-the search instead of waiting on a stale lag.
+its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, when
+the coarse peak of segment ``n`` has fallen below half of the highest coarse
+peak since it armed (``2 * coarse_peak < highest``), or when its STF has faded.
+The STF has faded when the Ga magnitude of segment ``n``'s own sample at the
+coarse lag is below a quarter of what the coarse peak gives for a settled sum
+(``mag * 2^(k + 2) < coarse_peak``). The lane stays armed through segment
+``n + 1``, with its windows and passes, and disarms at the end of that segment.
+Its marker tests also go on through segment ``n + 1``, except after a faded STF,
+which stops them from the end of segment ``n``. Its windows, fine timing and
+stability count are then cleared, as at the end of hold-off and on a restart,
+its kept passes as the pass selection below says, and the test of segment
+``n + 1`` is made for a lane that is not armed. Its stability count starts again
+with that test, so it can arm again at the end of segment
+``n + 1 + max(1, ARM.SEGMENTS)`` at the earliest. A lane that armed on a preamble whose CEF never gave a
+marker therefore returns to the search instead of waiting on a stale lag.
+
+The fade test is what ends a lost STF in time. The leaky sums take several
+segments to fall, and while they fall, the window peak latched at the old lag
+and the previous segment's coarse peak fall with them, so the Gb response of a
+new and stronger preamble at the stale lag can pass both marker tests. The
+magnitude of one segment drops as soon as the STF ends. A whole preamble can
+reach a faded segment at its -Ga128 block for a shift near 64 and in its CEF. In
+the model, a lone stream at any shift, and two streams with one at shift 0 and
+the other at any shift but 64, gave the same packets with the fade test as
+without it, at 5 and 30 dB and at 40 and -40 ppm. After twelve STF segments of a
+lost preamble, 64 to 191 beats of noise and a preamble 14 dB stronger at another
+lag, the new preamble got its own packet in all 2,048 runs at ``ARM.SEGMENTS`` 3
+and 4, where 817 were marked at the stale lag without the test. A preamble that
+begins less than one segment after the lost STF ends can still be marked at the
+stale lag, because the fade shows only in the segment whose sample at the old
+lag is noise. With 0 to 63 beats of noise that happened in 80 of 1,024 runs,
+against 202 without the test.
 
 The sums of the lost preamble decay for several segments after this rule
 disarms a lane, and they can still pass the arming test. Such a lane therefore
@@ -283,20 +304,32 @@ restart.
 *Stream positions.* A coarse peak belongs to the stronger stream, which can be
 either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128),
 which must not be 0 or 64, because then ``P + d`` and ``P - d`` are one lag.
-For each stream's timing to be its own, ``d`` must also lie from ``3W / 4`` to
-``128 - 3W / 4`` (6 to 122 at ``W = 8``). A window runs from ``pos - W / 4`` to
-``pos + 3W / 4 - 1``, so a closer distance puts the other stream's main path
-inside it, and a weaker stream then takes the stronger one's lag.
-During every segment the lane captures the sums at lags ``P - d`` and ``P + d``,
-where ``P`` is the previous segment's coarse lag. When it arms, stream 0 is
-placed at ``P`` and stream 1 at ``P + d`` if the sum at ``P + d`` is at least the
-one at ``P - d``. Otherwise stream 1 is placed at ``P``
-and stream 0 at ``P - d``. With one stream, stream 0 is placed at ``P``. The rule
-holds whichever stream is the stronger, because the weaker stream's peak stands
-above the sidelobes at the other position. With ``TWO`` set and one stream
-absent, the rule compares two noise sums and may give the present stream the
-other stream's label. Timing and offset are still right, but ``TWO`` should be
-cleared when one stream is sent.
+During every segment the lane keeps two more one-cycle running maxima, where
+``P`` is the previous segment's coarse lag. One covers the window that stream 1
+would search with stream 0 at ``P`` (lags ``P + d - W / 4`` to
+``P + d + 3W / 4 - 1``), and the other the window that stream 0 would search
+with stream 1 at ``P`` (lags ``P - d - W / 4`` to ``P - d + 3W / 4 - 1``). When
+the lane arms, stream 0 is placed at ``P`` and stream 1 at ``P + d`` if the
+first maximum is at least the second. Otherwise stream 1 is placed at ``P`` and
+stream 0 at ``P - d``. With one stream, stream 0 is placed at ``P``. The window
+of the true placement holds the weaker stream's main path whenever that stream's
+own window would, so the rule holds whichever stream is the stronger, also when
+the two streams reach a chain with different delays. In the model, two streams
+of equal power whose paths lay ``d + 1`` apart got their own timings in every
+lane of 80 packets at ``W`` of 8, and again at 24, where a comparison of the
+single sums at ``P + d`` and ``P - d`` placed 56 of the 320 lanes right at
+either width.
+
+Each stream's timing is its own only when neither window holds the other
+stream's main path, so ``d`` must lie from ``3W / 4`` to ``128 - 3W / 4`` (6 to
+122 at ``W = 8``). The
+two windows compared lie ``2d`` apart, and for a ``d`` within ``W / 2`` of 64
+they share lags. A path in the shared lags fits both placements, and the tie
+places stream 1 at ``P + d``. At ``W`` of 8 this swapped the labels in about
+half the lanes of the model's runs with ``d`` of 62, 63 and 65. With ``TWO`` set
+and one stream absent, the rule compares two noise maxima and may give the
+present stream the other stream's label. Timing and offset are still right, but
+``TWO`` should be cleared when one stream is sent.
 
 *Windows.* Stream ``s`` searches the window of ``W`` lags starting at
 ``w_s = pos_s - W / 4``, so a quarter of the window lies before the main path and
@@ -309,10 +342,10 @@ the stream's timing (lag) and its window peak (sum). On equal sums the earlier
 lag in window order wins. Timing is valid from the end of the first window after
 arming.
 
-*End marker.* While armed with valid fine timing, the Gb magnitude of each
-enabled stream is tested at the sample whose lag is the stream's timing, using
-the timing and window peak latched at the end of its last whole window and the
-coarse peak of the last whole segment. Stream ``s`` passes
+*End marker.* While armed with valid fine timing and no faded STF, the Gb
+magnitude of each enabled stream is tested at the sample whose lag is the
+stream's timing, using the timing and window peak latched at the end of its last
+whole window and the coarse peak of the last whole segment. Stream ``s`` passes
 when both hold:
 
 .. code-block:: text

@@ -2,6 +2,7 @@
 """Writes the top-level test cases into tests/cases/ from the model."""
 
 import argparse
+import math
 import os
 import sys
 from dataclasses import dataclass, field, replace
@@ -18,6 +19,9 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests
 
 CASE_CONFIG = Config()
 
+# Scene level 24 over complex noise of sigma 2 per part
+NOISE_SIGMA_2_DB = 20.0 * math.log10(24.0 / (2.0 * math.sqrt(2.0)))
+
 
 @dataclass
 class Packet:
@@ -26,6 +30,8 @@ class Packet:
     data_lines: int = 300
     channel_gain_db: tuple = (0.0, 0.0)
     lost_after: int = None
+    delays: tuple = (0, 0)
+    offset_ppm: float = None
 
 
 @dataclass
@@ -48,7 +54,7 @@ def build(case):
     for packet in case.packets:
         data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
         scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
-                         lost_after=packet.lost_after)
+                         lost_after=packet.lost_after, delays=packet.delays, offset_ppm=packet.offset_ppm)
     i, q = scene.finish(case.offset_ppm, case.snr_db)
     return scene, i, q
 
@@ -122,7 +128,7 @@ def true_values(case, scene, packet_index, origin_line):
             if spec is None:
                 continue
             values["true_timing_lane%d_stream%d" % (lane, stream)] = \
-                (cef - 1 + spec[0] - 2 * origin_line) % SEGMENT
+                (cef - 1 + spec[0] + record["delays"][stream] - 2 * origin_line) % SEGMENT
     return values
 
 
@@ -206,6 +212,10 @@ def write_case(case, directory, check_slip=True):
             if spec is not None:
                 out.append(prefix + "stream%d_shift = %d" % (stream, spec[0]))
                 out.append(prefix + "stream%d_power_db = %.1f" % (stream, spec[1]))
+                if packet.delays[stream]:
+                    out.append(prefix + "stream%d_delay = %d" % (stream, packet.delays[stream]))
+        if packet.offset_ppm is not None:
+            out.append(prefix + "offset_ppm = %.3f" % packet.offset_ppm)
         out.append(prefix + "channel1_gain_db = %.1f" % packet.channel_gain_db[1])
     out.append("disturbances = %d" % len(case.disturbances))
     for index, disturbance in enumerate(case.disturbances):
@@ -255,7 +265,10 @@ def write_case(case, directory, check_slip=True):
         truth = true_values(case, scene, source, origin)
         for key, value in truth.items():
             out.append(prefix + "%s = %d" % (key, value))
-        error = packet["offset_ppm"] - case.offset_ppm if packet["offset_valid"] else float("nan")
+        sent_ppm = case.offset_ppm
+        if source < len(case.packets) and case.packets[source].offset_ppm is not None:
+            sent_ppm = case.packets[source].offset_ppm
+        error = packet["offset_ppm"] - sent_ppm if packet["offset_valid"] else float("nan")
         if packet["offset_valid"]:
             out.append(prefix + "offset_error_ppm = %.4f" % error)
         summary.append((index, max(model_spreads), packet["offset_ppm"], error,
@@ -414,6 +427,17 @@ def cases():
                       [Packet(300, [(0, -14.0), None], 500, channel_gain_db=(-6.0, 0.0))],
                       config=replace(CASE_CONFIG, two=0, arm_ratio=69), snr_db=20.0, seed=100))
 
+    # Both streams at equal power, stream 0 one sample and stream 1 two samples
+    # late, so the paths lie d + 1 apart. Every lane must report each stream at
+    # its own peak lag, whichever stream gives the coarse peak, in any seed.
+    first = 300
+    second = first + 7000
+    level_db = 20.0 * math.log10(30.0 / 24.0)
+    found.append(Case("path_delays", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, level_db), (96, level_db)], 900, delays=(1, 2)),
+                       Packet(second, [(0, level_db), (96, level_db)], 400, delays=(1, 2))],
+                      offset_ppm=5.0, snr_db=NOISE_SIGMA_2_DB, seed=28))
+
     # A preamble whose CEF is lost, with its coarse peak at lag 126, and four
     # segments later one 6 dB stronger at the same lag. The falling peak
     # disarms every lane at the end of the fourth segment, so none takes the
@@ -481,6 +505,27 @@ def cases():
                       [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(0, 6.0), None], 200)],
                       config=replace(CASE_CONFIG, two=0, arm_segments=1), snr_db=15.0, seed=42))
+
+    # Twelve STF segments of a weak preamble at -16.1 ppm, with no closing
+    # block, CEF or data, then noise and a whole preamble 14 dB stronger at
+    # +10.2 ppm. The noise lasts one segment and 44 samples in the first pair
+    # and two segments and 40 samples in the second, which puts the new
+    # preamble 44 and 40 lags from the lost one. Every lane armed on the lost
+    # STF must return to the search before the new STF's Gb response at the
+    # old lag reaches its marker tests, so each new preamble gets its own
+    # packet with its marker on its CEF and its offset, in any seed.
+    for arm_segments in (3, 4):
+        lost = 300
+        found_at = lost + 12 * SEGMENT // 2 + SEGMENT // 2 + 22
+        second_lost = found_at + PREAMBLE_SAMPLES // 2 + 4000
+        second_found = second_lost + 12 * SEGMENT // 2 + SEGMENT + 20
+        found.append(Case("lost_stf_arm%d" % arm_segments, second_found + PREAMBLE_SAMPLES // 2 + 400,
+                          [Packet(lost, [(0, -8.0), None], 0, lost_after=12 * SEGMENT, offset_ppm=-16.1),
+                           Packet(found_at, [(0, 6.0), None], 900),
+                           Packet(second_lost, [(0, -8.0), None], 0, lost_after=12 * SEGMENT, offset_ppm=-16.1),
+                           Packet(second_found, [(0, 6.0), None], 400)],
+                          config=replace(CASE_CONFIG, two=0, arm_segments=arm_segments),
+                          offset_ppm=10.2, snr_db=15.0, seed=47))
 
     # The two preambles of lost_cef_last_beat, then a whole one. Each reset
     # alone falls between the marker at line 1727 and its select, while the

@@ -196,6 +196,7 @@ class LaneRun:
         self.highest = 0
         self.armed = False
         self.lost_preamble = False
+        self.faded = False
         self.pending = None
         self.shift = 0
         self.streams = {}
@@ -377,6 +378,7 @@ class Model:
         lane.stable = 0
         lane.highest = 0
         lane.lost_preamble = False
+        lane.faded = False
         lane.streams = {}
 
     def marker_tests(self, lanes, n, m, tracing=True):
@@ -385,7 +387,7 @@ class Model:
         k = config.leak_shift
         passed = []
         for index, lane in enumerate(lanes):
-            if not lane.armed or n < 1:
+            if not lane.armed or n < 1 or lane.faded:
                 continue
             coarse = int(lane.coarse_peak[n - 1])
             for stream in config.streams():
@@ -532,7 +534,12 @@ class Model:
         if lane.armed:
             lane.highest = max(lane.highest, peak)
             lane.failures = 0 if arming_ok else lane.failures + 1
-            if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest:
+            # The STF has ended when the magnitude at the coarse lag falls below
+            # a quarter of the sums' estimate of it. The leaky sums take several
+            # segments to fall, so the lane's marker tests stop at once.
+            if int(lane.peak_mag[n]) << (config.leak_shift + 2) < peak:
+                lane.faded = True
+            if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest or lane.faded:
                 lane.pending = ("disarm",)
                 self.trace("segment %d lane %d disarms" % (n, index))
             return
@@ -542,13 +549,16 @@ class Model:
         previous = int(lane.coarse_lag[n - 1])
         positions = {0: previous}
         if config.two:
-            later = int(lane.sums[n, (previous + d) % SEGMENT])
-            earlier = int(lane.sums[n, (previous - d) % SEGMENT])
+            # the highest sum in the window that stream 1 would search with
+            # stream 0 at P, and in the one that stream 0 would search with
+            # stream 1 at P
+            later = self.window_peak(lane, n, previous + d)
+            earlier = self.window_peak(lane, n, previous - d)
             if later >= earlier:
                 positions = {0: previous, 1: (previous + d) % SEGMENT}
             else:
                 positions = {0: (previous - d) % SEGMENT, 1: previous}
-            self.trace("segment %d lane %d: sums at P+d %d, at P-d %d" % (n, index, later, earlier))
+            self.trace("segment %d lane %d: window peaks around P+d %d, around P-d %d" % (n, index, later, earlier))
         estimate = peak >> config.leak_shift
         shift = max(0, leading_one(estimate) - 7 + config.operand_margin)
         windows = {}
@@ -561,6 +571,11 @@ class Model:
             self.on_arm((index, n))
         self.trace("segment %d lane %d arms: P %d positions %s windows %s operand shift %d"
                    % (n, index, previous, positions, windows, shift))
+
+    def window_peak(self, lane, n, position):
+        """Highest sum of segment n over the window of a stream placed at position."""
+        start = position - self.config.window // 4
+        return max(int(lane.sums[n, (start + j) % SEGMENT]) for j in range(self.config.window))
 
     def apply(self, index, lane, n):
         """The decision of the segment before n takes effect at the end of segment n."""

@@ -155,12 +155,12 @@ def beat_packing_round_trip(corrupt=False):
     assert lines[0][-4:] == "%02x%02x" % (q[0, 0] & 255, i[0, 0] & 255), "lane 0 is not last"
 
 
-def clean_run(config, streams, offset_ppm, seed, snr_db=None, true_offset=None):
+def clean_run(config, streams, offset_ppm, seed, snr_db=None, true_offset=None, delays=(0, 0)):
     rng = np.random.default_rng(seed)
     lines = 2600
     scene = Scene(2 * lines, rng)
     start = 2 * 300 + 1
-    scene.add_packet(start, streams, 2 * lines - start - PREAMBLE_SAMPLES)
+    scene.add_packet(start, streams, 2 * lines - start - PREAMBLE_SAMPLES, delays=delays)
     i, q = scene.finish(offset_ppm, snr_db)
     model = Model(config)
     packets = model.run(i, q)
@@ -172,7 +172,7 @@ def clean_run(config, streams, offset_ppm, seed, snr_db=None, true_offset=None):
             if spec is None:
                 continue
             lag, valid = packet["timing"][(lane, stream)]
-            assert valid and lag == (cef - 1 + spec[0]) % SEGMENT, \
+            assert valid and lag == (cef - 1 + spec[0] + delays[stream]) % SEGMENT, \
                 "lane %d stream %d timing %d" % (lane, stream, lag)
     expected = offset_ppm if true_offset is None else true_offset
     assert packet["offset_valid"] and packet["lanes_used"] == 15, "lanes used %d" % packet["lanes_used"]
@@ -194,6 +194,12 @@ def chain_recovers_two_streams(true_offset=None):
     for seed, (shift, ppm) in enumerate(((96, 20.0), (32, -40.0), (112, 35.0))):
         config = replace(CASE_CONFIG, shift1=shift)
         clean_run(config, [(0, 0.0), (shift, -1.0)], ppm, 10 + seed, true_offset=true_offset)
+
+
+@check
+def stream_labels_follow_paths_of_unequal_delay(delays=(1, 2)):
+    for seed, ppm in ((30, 5.0), (31, -20.0), (32, 35.0)):
+        clean_run(CASE_CONFIG, [(0, 0.0), (96, 0.0)], ppm, seed, delays=delays)
 
 
 @check
@@ -477,6 +483,28 @@ def lane_without_a_marker_disarms(cut_cef=True):
     cef = second + CEF_START - 2 * packet["origin_line"]
     assert packet["marker_time"] == cef + 127, "marker %d, CEF at %d" % (packet["marker_time"], cef)
     assert abs(packet["offset_ppm"] - 20.0) < 0.5, "offset %.4f ppm" % packet["offset_ppm"]
+
+
+@check
+def lane_armed_on_a_lost_stf_returns_to_the_search(noise_segments=(1, 2), arm_segments=(3, 4)):
+    """Twelve STF segments without an end, noise, then a stronger preamble 44 lags away."""
+    for segments in noise_segments:
+        for arm in arm_segments:
+            rng = np.random.default_rng(47)
+            lines = 4000
+            scene = Scene(2 * lines, rng)
+            lost = 2 * 300 + 1
+            found = lost + (12 + segments) * SEGMENT + 44
+            scene.add_packet(lost, [(0, -8.0), None], 0, lost_after=12 * SEGMENT, offset_ppm=-16.1)
+            scene.add_packet(found, [(0, 6.0), None], 600)
+            i, q = scene.finish(10.2, 15.0)
+            packets = Model(replace(CASE_CONFIG, two=0, arm_segments=arm)).run(i, q)
+            assert len(packets) == 1, "%d packets after %d noise segments at ARM.SEGMENTS %d" \
+                % (len(packets), segments, arm)
+            packet = packets[0]
+            cef = found + CEF_START - 2 * packet["origin_line"]
+            assert packet["marker_time"] == cef + 127, "marker %d, CEF at %d" % (packet["marker_time"], cef)
+            assert abs(packet["offset_ppm"] - 10.2) < 0.5, "offset %.4f ppm" % packet["offset_ppm"]
 
 
 @check

@@ -104,6 +104,7 @@ module stream_timing #(
     reg [16:0] own_threshold [0:1];
     reg [16:0] coarse_threshold;
     reg        coarse_ready;
+    reg        faded;
 
     wire leaving = switching & armed_state & ~armed_next;
 
@@ -112,6 +113,16 @@ module stream_timing #(
     wire [31:0] beat_larger = odd_larger ? in_sum_odd : in_sum_even;
     wire [31:0] beat_smaller = odd_larger ? in_sum_even : in_sum_odd;
     wire [15:0] beat_magnitude = odd_larger ? in_mag_odd : in_mag_even;
+
+    // magnitudes scaled as settled sums, for the fade test
+    reg  [4:0]  fade_shift;
+    wire [32:0] scaled_even = {17'd0, in_mag_even} << fade_shift;
+    wire [32:0] scaled_odd = {17'd0, in_mag_odd} << fade_shift;
+    wire [32:0] beat_scaled = odd_larger ? scaled_odd : scaled_even;
+
+    always @(posedge clk) begin
+        fade_shift <= {1'b0, leak_shift} + 5'd2;
+    end
 
     // window position of the beat, per stream
     reg [1:0] span;
@@ -153,7 +164,7 @@ module stream_timing #(
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
             tested[s] = in_valid & ~lane_clear & armed_state & timing_valid[s] & enabled[s]
-                        & pair_match[s] & ~freeze & ~marked;
+                        & pair_match[s] & ~freeze & ~marked & ~faded;
             tested_gb[s] = timing_lag[s][0] ? in_gb_odd : in_gb_even;
             if (timing_lag[s][0]) begin
                 own_passed[s] = {in_gb_odd, 1'b1} > own_threshold[s];
@@ -177,7 +188,7 @@ module stream_timing #(
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
-            waiting_passed[s] = waiting[s] & coarse_ready & ({waiting_gb[s], 1'b1} > coarse_threshold);
+            waiting_passed[s] = waiting[s] & coarse_ready & ~faded & ({waiting_gb[s], 1'b1} > coarse_threshold);
         end
         if (|waiting_passed) begin
             passed = waiting_passed;
@@ -308,6 +319,7 @@ module stream_timing #(
     wire       test_passed;
     wire       test_failed;
     wire       falling;
+    wire       fading;
     reg [3:0]  failures;
     wire [3:0] failures_next = failures + {3'd0, failures != 4'd15};
 
@@ -321,7 +333,7 @@ module stream_timing #(
             end
             if (test_passed && !armed_state) begin
                 armed_next <= 1'b1;
-            end else if (falling || (test_failed && armed_state && failures_next >= arm_segments)) begin
+            end else if (falling || fading || (test_failed && armed_state && failures_next >= arm_segments)) begin
                 armed_next <= 1'b0;
             end
         end
@@ -368,6 +380,7 @@ module stream_timing #(
     reg [31:0] larger_1;
     reg [31:0] smaller_1;
     reg [15:0] magnitude_1;
+    reg [32:0] scaled_1;
     reg [1:0]  even_inside_1;
     reg [1:0]  odd_inside_1;
     reg [1:0]  first_1;
@@ -395,6 +408,7 @@ module stream_timing #(
         larger_1 <= beat_larger;
         smaller_1 <= beat_smaller;
         magnitude_1 <= beat_magnitude;
+        scaled_1 <= beat_scaled;
         even_inside_1 <= even_inside;
         odd_inside_1 <= odd_inside;
         first_1 <= span_first;
@@ -409,6 +423,7 @@ module stream_timing #(
     reg [31:0] coarse_run;
     reg [6:0]  coarse_run_lag;
     reg [15:0] coarse_run_magnitude;
+    reg        coarse_run_fading;
     reg [31:0] coarse_peak;
     reg [6:0]  coarse_lag;
     reg [6:0]  earlier_lag;
@@ -420,6 +435,7 @@ module stream_timing #(
             coarse_run <= larger_1;
             coarse_run_lag <= beat_lag;
             coarse_run_magnitude <= magnitude_1;
+            coarse_run_fading <= scaled_1 < {1'b0, larger_1};
         end
     end
 
@@ -457,44 +473,75 @@ module stream_timing #(
         end
     end
 
-    // The captures sit at P - d and P + d, with P the previous segment's coarse lag. The
-    // two lags differ by 2d, so they share a parity and meet in one beat only when equal.
-    wire [6:0]  previous_lag = segment_begin ? coarse_run_lag : coarse_lag;
-    wire [6:0]  minus_lag = previous_lag - distance;
-    wire [5:0]  plus_pair = minus_lag[6:1] + distance[5:0];
-    wire        minus_hit = valid_1 & (minus_lag[6:1] == pair_1);
-    wire        plus_hit = valid_1 & (plus_pair == pair_1);
-    wire [31:0] target_sum = minus_lag[0] ? sum_odd_1 : sum_even_1;
-
-    reg        captured;
-    reg        captured_plus;
-    reg [31:0] captured_sum;
-    reg        plus_wins;
-
-    // For a held plus sum held_wins means captured >= target, for a held minus sum captured > target.
-    wire holding = captured & ~segment_begin;
-    wire held_wins = {captured_sum, captured_plus} > {target_sum, 1'b0};
+    // Stream positions are chosen from the highest sum in the window that stream 1 would search with
+    // stream 0 at P, against the highest in the one that stream 0 would search with stream 1 at P,
+    // where P is the previous segment's coarse lag. Window membership is found here and the running
+    // maxima follow a stage later, so each keeps one compare and select a cycle.
+    reg [6:0] plus_back;
+    reg [6:0] minus_back;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            captured <= 1'b0;
-        end else if (valid_1) begin
-            captured <= holding | minus_hit | plus_hit;
+        plus_back <= QUARTER - distance;
+        minus_back <= QUARTER + distance;
+    end
+
+    wire [6:0] previous_lag = segment_begin ? coarse_run_lag : coarse_lag;
+    wire [6:0] even_lag = {pair_1, 1'b0};
+    wire [6:0] plus_offset = even_lag - previous_lag + plus_back;
+    wire [6:0] minus_offset = even_lag - previous_lag + minus_back;
+    wire [6:0] last_offset = WINDOW[6:0] - 7'd1;
+
+    reg        valid_2;
+    reg        begin_2;
+    reg        odd_larger_2;
+    reg [31:0] larger_2;
+    reg [31:0] smaller_2;
+    reg [1:0]  label_even_2;
+    reg [1:0]  label_odd_2;
+
+    always @(posedge clk) begin
+        if (!rst_n || stop) begin
+            valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+        end
+    end
+
+    // bit 0 the window around P + d, bit 1 the one around P - d
+    always @(posedge clk) begin
+        begin_2 <= segment_begin;
+        odd_larger_2 <= odd_larger_1;
+        larger_2 <= larger_1;
+        smaller_2 <= smaller_1;
+        label_even_2 <= {minus_offset < WINDOW[6:0], plus_offset < WINDOW[6:0]};
+        label_odd_2 <= {(minus_offset < last_offset) | (minus_offset == 7'd127),
+                        (plus_offset < last_offset) | (plus_offset == 7'd127)};
+    end
+
+    reg [31:0] label_peak [0:1];
+    reg [31:0] label_candidate [0:1];
+    reg [1:0]  label_inside;
+
+    always @(*) begin
+        for (s = 0; s < 2; s = s + 1) begin
+            label_inside[s] = label_even_2[s] | label_odd_2[s];
+            if (label_even_2[s] && label_odd_2[s]) begin
+                label_candidate[s] = larger_2;
+            end else if (label_even_2[s]) begin
+                label_candidate[s] = odd_larger_2 ? smaller_2 : larger_2;
+            end else begin
+                label_candidate[s] = odd_larger_2 ? larger_2 : smaller_2;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (minus_hit && plus_hit) begin
-            plus_wins <= 1'b1;
-        end else if ((minus_hit || plus_hit) && holding) begin
-            plus_wins <= held_wins ~^ captured_plus;
-        end
-    end
-
-    always @(posedge clk) begin
-        if ((minus_hit || plus_hit) && !holding) begin
-            captured_plus <= plus_hit;
-            captured_sum <= target_sum;
+        for (s = 0; s < 2; s = s + 1) begin
+            if (valid_2 && begin_2) begin
+                label_peak[s] <= label_inside[s] ? label_candidate[s] : 32'd0;
+            end else if (valid_2 && label_inside[s] && label_candidate[s] > label_peak[s]) begin
+                label_peak[s] <= label_candidate[s];
+            end
         end
     end
 
@@ -666,6 +713,19 @@ module stream_timing #(
     always @(posedge clk) begin
         if (settling[0]) begin
             held_growing <= growing;
+        end
+    end
+
+    // An armed lane whose magnitude at the coarse lag falls below a quarter of the sums' estimate
+    // has lost its STF. Its marker tests stop at once, because the leaky sums keep its thresholds
+    // low for several segments, and it disarms at the end of the next segment as usual.
+    assign fading = segment_end & armed_state & coarse_run_fading;
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing || leaving) begin
+            faded <= 1'b0;
+        end else if (fading) begin
+            faded <= 1'b1;
         end
     end
 
@@ -1041,15 +1101,16 @@ module stream_timing #(
         end
     end
 
-    // Streams are placed around the same P as the captures.
+    // The last pair of a segment reaches the window maxima in the cycle of segment_end, so they
+    // are compared one cycle later. Ties place stream 1 at P + d.
     reg        plus_wins_hold;
     wire [6:0] position0 = (two_streams & ~plus_wins_hold) ? earlier_lag - distance : earlier_lag;
     wire [6:0] position1 = plus_wins_hold ? earlier_lag + distance : earlier_lag;
     reg  [3:0] shift_state;
 
     always @(posedge clk) begin
-        if (segment_end) begin
-            plus_wins_hold <= plus_wins;
+        if (settling[0]) begin
+            plus_wins_hold <= label_peak[0] >= label_peak[1];
         end
     end
 
