@@ -240,7 +240,8 @@ marker only together with the marking stream's shift. ``SEQUENCE`` is 0 for the
 first packet after a core-domain reset.
 
 A preamble that is cut by a gap or a reset gives no packet when no lane has a
-usable pass.
+usable pass. After a gap or a sample-domain reset inside the CEF, no lane arms
+on the CEF's blocks, so no packet is marked on what remains of the preamble.
 
 Registers
 ---------

@@ -228,24 +228,35 @@ as well (39-bit).
 * ``coarse_peak * 1024 >= ARM.RATIO * total``, so the peak stands at least
   ``ARM.RATIO / 8`` times above the mean of the 128 sums. ``ARM.RATIO`` is an
   8-bit value in eighths,
-* ``2 * mag >= mag_previous``, where ``mag`` is the Ga magnitude of the
-  segment's own sample at its coarse lag, not its sum, and ``mag_previous`` is
-  the same magnitude of the previous segment at that segment's coarse lag. The
-  coarse running maximum carries this magnitude along with its sum. The first
-  segment after a start has no previous segment and fails the test.
+* ``4 * mag >= 3 * mag_previous``, where ``mag`` is the Ga magnitude (not the
+  sum) of the segment's own sample at ``P``, the previous segment's coarse lag,
+  and ``mag_previous`` is the magnitude of the previous segment's sample at that
+  same lag. The coarse running maximum carries the magnitude along with its
+  sum, and the lane captures the magnitude at ``P`` together with the sums at
+  ``P - d`` and ``P + d``. The first segment after a start has no previous
+  segment and fails the test.
 
-The magnitude test keeps a lane that restarts inside a CEF from arming on the
-CEF's Ga128 blocks and then taking a data sample for the marker. The STF
-repeats Ga128 in every segment, so the magnitude at the coarse lag stays about
-the same from one segment to the next. The CEF alternates Gb128 and Ga128, and a
-Gb128 segment gives only the Ga-to-Gb cross-correlation at the coarse lag, which
-lies well below half of the Ga128 magnitude of the segment before. Such a
-segment fails and clears the stability count, so the lane never collects enough
-stable segments inside the CEF. In the model, a sample-domain reset at 49 points
-across the CEF, with four noise seeds, gave no packet after the reset in any of
-the 196 runs at 20 ppm or the 196 runs at -40 ppm. A threshold of
-``coarse_peak >> k`` in place of the previous segment's magnitude gave 3 and 12
-such packets, because a Gb128 segment passes it while the sums still grow.
+The magnitude test keeps a lane that restarts late in a preamble from arming
+on the CEF's blocks and then taking a CEF or data sample for the marker. The
+STF repeats Ga128 in every segment, so the magnitude at a stream's lag stays
+about the same from one segment to the next. In the CEF, the window that ends
+at a fixed lag holds parts of two blocks, and from one segment to the next it
+moves between Ga128 and Gb128. For a stream with shift ``cs`` the Ga magnitude
+at its lag takes the values ``2 cs / 128``, 1, 0, ``(128 - 2 cs) / 128``, 0, 1,
+``2 cs / 128`` and ``(128 - 2 cs) / 128`` of the full peak in the eight CEF
+segments (for ``cs`` up to 64). A segment that falls below three quarters of
+the one before clears the stability count, and this happens every two or three
+segments inside the CEF. The magnitude is taken at ``P`` and not at the new
+coarse lag, because with two streams the coarse lag moves to whichever stream
+has the larger magnitude in that segment, so the test could pass in every
+segment there.
+
+The model gave no packet with a wrong offset after a restart in any of these
+runs: a gap at every eighth beat of the CEF of two streams of equal power at
+15 dB (432 runs), and a sample-domain reset at every sixteenth beat from 320
+beats before the CEF to its end, with one stream at any shift, 5 to 20 dB and
+-40 to 40 ppm (2,240 runs with ``TWO`` 0, 2,240 with ``TWO`` 1, and 1,120 with
+``TWO`` 0 and ``ARM.SEGMENTS`` 1).
 
 The ratio product is formed over several cycles of the next segment, so every
 decision takes effect one segment late. When the test of segment ``n`` passes in
@@ -307,20 +318,42 @@ arming.
 enabled stream is tested at the sample whose lag is the stream's timing, using
 the timing and window peak latched at the end of its last whole window and the
 coarse peak of the last whole segment. Stream ``s`` passes
-when both hold:
+when all four hold:
 
 .. code-block:: text
 
    (gb << k) * 256 >= MARKER.OWN    * window_peak_s
+   4 * gb          >= 3 * mag
    (gb << k) * 256 >= MARKER.COARSE * coarse_peak
+   gb << (k + 1)   >= highest
 
-The first condition lets a weak stream mark the end on its own Gb. The second
+The first condition lets a weak stream mark the end on its own Gb. The third
 keeps noise in an empty window, and the Ga-to-Gb cross-correlation of a strong
 stream, from reaching the marker. The Gb response of the STF of a strong stream
 reaches up to 0.27 of its peak, and noise in an empty window stands about 1.2
 times the window's mean, so ``MARKER.COARSE`` is 0.5 at reset. A stream more than
 6 dB below the strongest then never sets the marker itself, and the strong
 stream sets it.
+
+In the second condition ``mag`` is the Ga magnitude of the same sample. Inside
+the STF the Ga response at a stream's own lag has its full height, while each
+end response in the table below has a lower one. With two streams at an odd
+distance and an offset near 40 ppm, the STF's Gb responses of both streams can
+add at one stream's lag to pass the first and third conditions while the sums
+still rise, and the model gave them 0.48 to 0.54 of the Ga magnitude there. The
+end responses that set markers in the model had at least 0.87 of it.
+
+In the fourth condition ``highest`` is the lane's highest coarse peak since it
+armed, as it stood at the end of the segment before the last whole one, so
+that it is ready together with the coarse threshold. This floor keeps the
+thresholds from following the sums down after an STF whose CEF is missing. The
+lane then stays armed in the data for up to four segments, until the disarm
+rule takes effect, while both other thresholds fall by a quarter in every
+segment. The floor is half of the highest peak taken as a magnitude
+(``highest >> k``), which stays below the end responses that set markers. In
+the model, 400 STFs of two streams of equal power with the closing -Ga128 but
+no CEF, at 15 dB and within 20 ppm, gave 39 packets. 38 had an offset within
+1 ppm, and one, marked in the data, had a wrong offset.
 
 The lag sums are not settled within a 16-segment STF. With ``LEAK.SHIFT`` 2 they
 reach about 95% of ``mag * 2^k`` after ten segments, while with 4 they reach only
@@ -336,12 +369,20 @@ around the CEF start ``C``:
 
    * - Lane time
      - Height
+     - Ga height at the same sample
    * - ``C - 129 + cs``, end of the -Ga128 block
      - ``2 min(cs, 128 - cs) / 128``
+     - ``|128 - 2 cs| / 128``
    * - ``C - 1 + cs``
      - 1 for ``cs`` of 64 or more
+     - 0 for ``cs`` of 64 or more
    * - ``C + 127 + cs``, end of the first -Gb128 block
      - ``(128 - 2 cs) / 128`` for ``cs`` up to 64
+     - ``2 cs / 128`` for ``cs`` up to 64
+
+The second condition of the marker test holds at the first response for
+``cs`` from 28 to 100, at the second for ``cs`` of 64 or more and at the third
+for ``cs`` up to 36, so every shift keeps a response that can mark.
 
 With ``MARKER.OWN`` at 150 (0.59), a lone stream marked between ``C - 98`` and
 ``C + 160`` at every shift in the model's runs. The latency limit allows up to
@@ -473,8 +514,9 @@ radians per ppm, ``T_seg = 72.727 ns`` and ``u = pi / 32768``. For channels at
 60.48 and 62.64 GHz (the reset values) they are 8023 and 8309 for two channels
 and 16629 and 16055 for one. The unwrapping holds up to about 110 ppm, but at
 large offsets the marker test lets the STF's own Gb response through before the
-CEF, which gives no packet or a wrong marker time. The model gave these early
-markers in 192 packets at 10 dB:
+CEF, which gives no packet or a wrong marker time. The model's study of markers
+at large offsets gave these markers before ``C - 129 + cs`` of the marking
+stream in 192 packets with multipath at 10 dB:
 
 .. list-table::
    :header-rows: 1
@@ -488,16 +530,16 @@ markers in 192 packets at 10 dB:
      - 0
      - 0
      - 0
-     - 21
+     - 0
    * - Two streams of equal power, shifts 0 and 96
      - 0
-     - 6
-     - 85
-     - 183
+     - 0
+     - 0
+     - 17
 
-Most of these markers came in the middle of the STF, before any pass was
-complete, so they gave no packet. The few others gave a packet with an early
-marker time and an offset within 1 ppm.
+Of the 17 markers at 60 ppm, 9 came before any pass was complete and gave no
+packet, and 8 gave a packet with an early marker time and an offset within
+1 ppm.
 
 The block is specified for offsets up to 40 ppm, which two 20 ppm oscillators
 can give.

@@ -429,7 +429,7 @@ def cases():
     # one at the same lag, 6 dB weaker. The first one's sums fall away under the
     # second, and lanes 0 and 1 disarm at the end of the segment whose last beat
     # holds the second one's marker at C + 127. Passes are fixed at the marker,
-    # so all four lanes are used.
+    # so both are used. Lanes 2 and 3 disarm one segment earlier and are not.
     first = 319
     second = first + 4 * SEGMENT // 2
     found.append(Case("lost_cef_last_beat", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -439,7 +439,8 @@ def cases():
 
     # The same with the first preamble 6 dB down in channel 0 and the marker at
     # lag 110, eight beats before the last beat of its segment. Lane 0 sets the
-    # marker and stays armed, while lane 3 disarms at the end of that segment.
+    # marker and stays armed, while lane 3 disarms at the end of that segment
+    # and is used. Lane 2 disarms one segment earlier.
     first = 311
     second = first + 4 * SEGMENT // 2
     found.append(Case("lost_cef_other_lane", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -509,8 +510,8 @@ def cases():
     # 7.9 dB stronger at lag 126. While both STFs run, each segment ends on two
     # rising beats, so the last two beats both raise the running maximum.
     # MARKER.COARSE has its low bits set, and lane 3's STF response at lane
-    # time 2046 lies just below its threshold. Lane 1 marks on the second
-    # preamble's CEF.
+    # time 2046 lies just below its threshold. Lane 0 marks at C + 151, the
+    # end of the second preamble's first -Gb128 block.
     first = 370
     second = first + 10 * SEGMENT // 2 + 1
     found.append(Case("stale_threshold", second + PREAMBLE_SAMPLES // 2 + 400,

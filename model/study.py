@@ -161,6 +161,33 @@ def early_markers(trials):
     print()
 
 
+def offset_markers(trials):
+    print("Markers in the STF at large offsets, 10 dB with multipath, %d packets per entry:" % trials)
+    print("markers at a lane time before C - 129 + cs of the marking stream")
+    for label, config, streams in (("one stream", replace(RESET, two=0), [(0, 0.0), None]),
+                                   ("two streams, 0 and 96", RESET, [(0, 0.0), (96, 0.0)])):
+        cells = []
+        for ppm in (30.0, 40.0, 50.0, 60.0):
+            early = 0
+            for seed in range(trials):
+                texts = []
+
+                def record(model, texts=texts):
+                    model.trace = texts.append
+
+                packets, cef = simulate(config, streams, ppm, 10.0, 10000 + seed, model_hook=record)
+                if not packets:
+                    cef -= 2 * int(next(t for t in texts if t.startswith("restart:")).split()[6].rstrip(","))
+                for text in texts:
+                    if " marker: lane " in text:
+                        t = int(text.split()[0][2:])
+                        stream = int(text.split("stream ")[1].split(",")[0])
+                        early += t < cef - 129 + config.shift_of(stream)
+            cells.append("%2.0f ppm: %3d" % (ppm, early))
+        print("  %-22s %s" % (label, "   ".join(cells)))
+    print()
+
+
 def idle_noise(segments):
     print("Idle noise over %d segments, reset registers: arming events and the largest coarse" % segments)
     print("peak over the mean of the 128 sums, from segment 3 on (when arming can start) and")
@@ -351,6 +378,7 @@ def main():
     lone_stream_markers(4)
     offset_range(6)
     early_markers(12)
+    offset_markers(192)
     idle_noise(200)
     holdoff_study(6)
     cut_preambles(32)

@@ -193,6 +193,7 @@ class LaneRun:
         self.stable = 0
         self.failures = 0
         self.highest = 0
+        self.floor_highest = 0
         self.armed = False
         self.lost_preamble = False
         self.pending = None
@@ -386,8 +387,14 @@ class Model:
                     continue
                 t = SEGMENT * n + state.timing
                 gb = int(lane.gb_mag[t])
-                own = (gb << k) * 256 >= config.marker_own * state.peak
-                cross = (gb << k) * 256 >= config.marker_coarse * coarse
+                # Inside the STF the Ga128 response at the stream's own lag is
+                # at its full height, while an end response has a lower one.
+                shape = 4 * gb >= 3 * int(lane.ga_mag[t])
+                own = (gb << k) * 256 >= config.marker_own * state.peak and shape
+                # The floor holds while the sums fall after a preamble without
+                # its CEF, so that data samples cannot reach the marker.
+                cross = (gb << k) * 256 >= config.marker_coarse * coarse \
+                    and (gb << (k + 1)) >= lane.floor_highest
                 if tracing and (own or cross):
                     self.trace("t=%d lane %d stream %d Gb test: gb %d window peak %d coarse %d own %d coarse %d"
                                % (t, index, stream, gb, state.peak, coarse, own, cross))
@@ -489,6 +496,7 @@ class Model:
         config = self.config
         if lane.pending is not None:
             self.apply(index, lane, n)
+        lane.floor_highest = lane.highest
         lag = int(lane.coarse_lag[n])
         peak = int(lane.coarse_peak[n])
         total = int(lane.total[n])
@@ -496,11 +504,12 @@ class Model:
         if config.two and d in (0, SEGMENT // 2):
             raise AssertionError("STREAMS.SHIFT1 - STREAMS.SHIFT0 is %d" % d)
         ratio_met = peak * 1024 >= config.arm_ratio * total
-        # After a restart inside the CEF the sums come from its Ga128 blocks
-        # alone, and a Gb128 segment shows only the Ga-to-Gb cross-correlation
-        # at the coarse lag, well below the Ga128 magnitude of the segment
-        # before. The first segment has nothing to compare with and fails.
-        magnitude_met = n > 0 and 2 * int(lane.peak_mag[n]) >= int(lane.peak_mag[n - 1])
+        # The magnitude is taken at the previous segment's coarse lag, so that
+        # the other stream's lag cannot stand in for it inside a CEF, where
+        # every lag changes between Ga128 and Gb128 blocks. The first segment
+        # has nothing to compare with and fails.
+        same_lag = int(lane.ga_mag[SEGMENT * n + int(lane.coarse_lag[n - 1])]) if n > 0 else 0
+        magnitude_met = n > 0 and 4 * same_lag >= 3 * int(lane.peak_mag[n - 1])
         segment_met = ratio_met and magnitude_met
         if n == 0:
             lane.stable = 0

@@ -314,8 +314,12 @@ def segment_states(lane, config):
 
 @check
 def stability_follows_a_peak_between_streams(two=1):
+    """Both streams stay present while the stronger one changes from segment to segment."""
     config = replace(CASE_CONFIG, two=two, shift1=96)
     lane = synthetic_lane([(20 + 96 * (n % 2), 2000) for n in range(8)], config)
+    for n in range(8):
+        lane.ga_mag[SEGMENT * n + 20 + 96 * (1 - n % 2)] = 1600
+    lane = LaneRun(lane.ga_mag, np.zeros_like(lane.ga_mag), np.zeros_like(lane.ga_mag), config)
     assert list(lane.coarse_lag[:4]) == [20, 116, 20, 116], "coarse lags %s" % list(lane.coarse_lag)
     states = segment_states(lane, config)
     assert states[4] == (False, 4) and states[5] == (True, 5), "states %s" % states
@@ -366,8 +370,17 @@ def alternating_ga_and_gb_blocks_never_arm(gb_share=0.1):
 
 
 @check
+def partial_cef_blocks_never_arm(share=0.64):
+    """Windows that straddle two CEF blocks give a lower magnitude in every other segment."""
+    config = replace(CASE_CONFIG, two=0)
+    peaks = [(30, 2000), (30, int(2000 * share))] * 8
+    states = segment_states(synthetic_lane(peaks, config), config)
+    assert not any(armed for armed, _ in states), "states %s" % states
+
+
+@check
 def magnitude_test_compares_with_the_previous_segment(drop=900):
-    """A raw magnitude below half of the previous segment's clears the count, the first segment fails."""
+    """A raw magnitude below three quarters of the previous segment's clears the count, the first segment fails."""
     config = replace(CASE_CONFIG, two=0)
     peaks = [(30, 2000)] * 7 + [(30, drop)] + [(30, 2000)] * 2
     lane = synthetic_lane(peaks, config)

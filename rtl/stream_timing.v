@@ -146,9 +146,14 @@ module stream_timing #(
     reg [1:0]  own_passed;
     reg [1:0]  coarse_passed;
     reg [15:0] tested_gb [0:1];
+    reg [16:0] floor_threshold;
     wire [5:0] next_pair = in_pair + 6'd1;
-    wire       coarse_even = {in_gb_even, 1'b1} > coarse_threshold;
-    wire       coarse_odd = {in_gb_odd, 1'b1} > coarse_threshold;
+    wire       coarse_even = ({in_gb_even, 1'b1} > coarse_threshold) & ({in_gb_even, 1'b1} > floor_threshold);
+    wire       coarse_odd = ({in_gb_odd, 1'b1} > coarse_threshold) & ({in_gb_odd, 1'b1} > floor_threshold);
+
+    // An end response has 4 gb >= 3 mag at its sample, while the STF has its full Ga peak there.
+    wire       shape_even = {in_gb_even, 2'd0} >= {2'd0, in_mag_even} + {1'b0, in_mag_even, 1'b0};
+    wire       shape_odd = {in_gb_odd, 2'd0} >= {2'd0, in_mag_odd} + {1'b0, in_mag_odd, 1'b0};
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
@@ -156,10 +161,10 @@ module stream_timing #(
                         & pair_match[s] & ~freeze & ~marked;
             tested_gb[s] = timing_lag[s][0] ? in_gb_odd : in_gb_even;
             if (timing_lag[s][0]) begin
-                own_passed[s] = {in_gb_odd, 1'b1} > own_threshold[s];
+                own_passed[s] = ({in_gb_odd, 1'b1} > own_threshold[s]) & shape_odd;
                 coarse_passed[s] = coarse_odd;
             end else begin
-                own_passed[s] = {in_gb_even, 1'b1} > own_threshold[s];
+                own_passed[s] = ({in_gb_even, 1'b1} > own_threshold[s]) & shape_even;
                 coarse_passed[s] = coarse_even;
             end
         end
@@ -177,7 +182,8 @@ module stream_timing #(
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
-            waiting_passed[s] = waiting[s] & coarse_ready & ({waiting_gb[s], 1'b1} > coarse_threshold);
+            waiting_passed[s] = waiting[s] & coarse_ready & ({waiting_gb[s], 1'b1} > coarse_threshold)
+                                & ({waiting_gb[s], 1'b1} > floor_threshold);
         end
         if (|waiting_passed) begin
             passed = waiting_passed;
@@ -368,6 +374,8 @@ module stream_timing #(
     reg [31:0] larger_1;
     reg [31:0] smaller_1;
     reg [15:0] magnitude_1;
+    reg [15:0] magnitude_even_1;
+    reg [15:0] magnitude_odd_1;
     reg [1:0]  even_inside_1;
     reg [1:0]  odd_inside_1;
     reg [1:0]  first_1;
@@ -395,6 +403,8 @@ module stream_timing #(
         larger_1 <= beat_larger;
         smaller_1 <= beat_smaller;
         magnitude_1 <= beat_magnitude;
+        magnitude_even_1 <= in_mag_even;
+        magnitude_odd_1 <= in_mag_odd;
         even_inside_1 <= even_inside;
         odd_inside_1 <= odd_inside;
         first_1 <= span_first;
@@ -465,6 +475,16 @@ module stream_timing #(
     wire        minus_hit = valid_1 & (minus_lag[6:1] == pair_1);
     wire        plus_hit = valid_1 & (plus_pair == pair_1);
     wire [31:0] target_sum = minus_lag[0] ? sum_odd_1 : sum_even_1;
+
+    // raw magnitude at P for the segment test
+    wire       same_hit = valid_1 & (previous_lag[6:1] == pair_1);
+    reg [15:0] same_magnitude;
+
+    always @(posedge clk) begin
+        if (same_hit) begin
+            same_magnitude <= previous_lag[0] ? magnitude_odd_1 : magnitude_even_1;
+        end
+    end
 
     reg        captured;
     reg        captured_plus;
@@ -617,9 +637,11 @@ module stream_timing #(
                         | (two_streams & ((lag_step_plus == 7'd0) | (lag_step_plus == 7'd1) | (lag_step_plus == 7'd127)))
                         | (two_streams & ((lag_step_minus == 7'd0) | (lag_step_minus == 7'd1) | (lag_step_minus == 7'd127)));
 
-    // raw-magnitude test against the previous segment, which the first segment fails
+    // Raw magnitude at P against that of the previous segment's peak, which the first segment fails.
+    // Inside a CEF every lag changes between Ga128 and Gb128 blocks, and the test must see that at P.
     reg  [15:0] peak_magnitude;
-    wire        magnitude_met = ~first_segment & ({coarse_run_magnitude, 1'b0} >= {1'b0, peak_magnitude});
+    wire        magnitude_met = ~first_segment
+                                & ({same_magnitude, 2'd0} >= {2'd0, peak_magnitude} + {1'b0, peak_magnitude, 1'b0});
 
     // The rest of the segment test waits for the ratio product of the shared multiplier.
     reg        held_first;
@@ -666,6 +688,14 @@ module stream_timing #(
     always @(posedge clk) begin
         if (settling[0]) begin
             held_growing <= growing;
+        end
+    end
+
+    // The floor of the coarse test is half the highest peak, taken before the segment just ended
+    // can raise it, so it is ready with the coarse threshold.
+    always @(posedge clk) begin
+        if (segment_end) begin
+            floor_threshold <= scaled({9'd0, highest[31:1]}, highest[0], leak_shift);
         end
     end
 
