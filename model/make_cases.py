@@ -26,6 +26,9 @@ class Packet:
     data_lines: int = 300
     channel_gain_db: tuple = (0.0, 0.0)
     lost_after: int = None
+    taps: int = 3
+    cef: bool = True
+    offset_ppm: float = None
 
 
 @dataclass
@@ -40,6 +43,9 @@ class Case:
     disturbances: list = field(default_factory=list)
     ready_low: tuple = None
     seed: int = 1
+    # the case's property, a function of the packets and the scene that gives
+    # the reason why it fails, or None
+    check: object = None
 
 
 def build(case):
@@ -48,7 +54,8 @@ def build(case):
     for packet in case.packets:
         data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
         scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
-                         lost_after=packet.lost_after)
+                         taps=packet.taps, lost_after=packet.lost_after, cef=packet.cef,
+                         offset_ppm=packet.offset_ppm)
     i, q = scene.finish(case.offset_ppm, case.snr_db)
     return scene, i, q
 
@@ -126,6 +133,12 @@ def true_values(case, scene, packet_index, origin_line):
     return values
 
 
+def true_offset(case, scene, index):
+    """Carrier offset of one preamble, in ppm."""
+    own = scene.packets[index].get("offset_ppm")
+    return case.offset_ppm + (own or 0.0)
+
+
 def nearest_packet(scene, marker_line):
     best = 0
     for index, record in enumerate(scene.packets):
@@ -173,6 +186,10 @@ def write_case(case, directory, check_slip=True):
     scene, i, q = build(case)
     model_spreads = []
     packets = run_model(case, i, q, spreads=model_spreads)
+    if case.check is not None:
+        reason = case.check(case, scene, packets)
+        if reason:
+            raise SystemExit("%s: %s" % (case.name, reason))
     if max(model_spreads, default=0) > ARBITRATION_CYCLES:
         raise SystemExit("%s: markers %.1f cycles apart" % (case.name, max(model_spreads)))
     if check_slip:
@@ -202,6 +219,10 @@ def write_case(case, directory, check_slip=True):
     for index, packet in enumerate(case.packets):
         prefix = "preamble%d." % index
         out.append(prefix + "start_line = %d" % (scene.packets[index]["start"] // 2))
+        if packet.offset_ppm is not None:
+            out.append(prefix + "offset_ppm = %.3f" % true_offset(case, scene, index))
+        if not packet.cef:
+            out.append(prefix + "cef = 0")
         for stream, spec in enumerate(packet.streams):
             if spec is not None:
                 out.append(prefix + "stream%d_shift = %d" % (stream, spec[0]))
@@ -255,7 +276,7 @@ def write_case(case, directory, check_slip=True):
         truth = true_values(case, scene, source, origin)
         for key, value in truth.items():
             out.append(prefix + "%s = %d" % (key, value))
-        error = packet["offset_ppm"] - case.offset_ppm if packet["offset_valid"] else float("nan")
+        error = packet["offset_ppm"] - true_offset(case, scene, source) if packet["offset_valid"] else float("nan")
         if packet["offset_valid"]:
             out.append(prefix + "offset_error_ppm = %.4f" % error)
         summary.append((index, max(model_spreads), packet["offset_ppm"], error,
@@ -264,6 +285,22 @@ def write_case(case, directory, check_slip=True):
     with open(os.path.join(directory, case.name + ".exp"), "w") as handle:
         handle.write("\n".join(out) + "\n")
     return summary
+
+
+def offsets_right(case, scene, packets):
+    """Every packet has a valid offset within 1 ppm of its preamble's."""
+    for index, packet in enumerate(packets):
+        truth = true_offset(case, scene, nearest_packet(scene, packet["marker_line"]))
+        if not packet["offset_valid"] or abs(packet["offset_ppm"] - truth) > 1.0:
+            return "packet %d has %.2f ppm where %.2f ppm was sent" % (index, packet["offset_ppm"], truth)
+    return None
+
+
+def restarted_without_packet(case, scene, packets):
+    """No packet is marked after the case's restart."""
+    restart = case.disturbances[0]["beat"]
+    late = [p["marker_line"] for p in packets if p["marker_line"] >= restart]
+    return "packets marked at lines %s, after the restart" % late if late else None
 
 
 def mid_segment_line(start, lag_pair):
@@ -531,6 +568,54 @@ def cases():
                        Packet(second, [(103, 3.7), None], 400)],
                       config=replace(CASE_CONFIG, two=0, shift0=103, marker_own=100, marker_coarse=106),
                       snr_db=15.0, seed=2175))
+
+    # A gap of two cycles 89 beats after the CEF start of two streams of equal
+    # power. The lanes start again inside the CEF, where every lag changes
+    # between Ga128 and Gb128 blocks, so no lane arms and no packet is marked
+    # after the gap. The preamble's own packet, marked before the gap at
+    # C - 33, stands.
+    first = 300
+    found.append(Case("restart_in_cef", first + PREAMBLE_SAMPLES // 2 + 3200,
+                      [Packet(first, [(0, 3.3), (96, 3.3)], 3000)], offset_ppm=18.2, snr_db=15.0, seed=10,
+                      disturbances=[{"kind": "gap", "beat": first + CEF_START // 2 + 89, "length": 2}],
+                      check=restarted_without_packet))
+
+    # One stream at shift 60 with ARM.SEGMENTS 4 and a sample-domain reset
+    # 151 beats before the CEF start. The lanes start again one segment before
+    # the CEF, so no packet is marked after the reset.
+    first = 300
+    found.append(Case("reset_before_cef", first + PREAMBLE_SAMPLES // 2 + 1200,
+                      [Packet(first, [(60, 0.0), None], 1000)],
+                      config=replace(CASE_CONFIG, two=0, shift0=60, arm_segments=4), offset_ppm=-22.5,
+                      snr_db=10.0, seed=1,
+                      disturbances=[{"kind": "smp_reset", "beat": first + CEF_START // 2 - 151, "length": 20}],
+                      check=restarted_without_packet))
+
+    # Two streams send an STF with its closing -Ga128 but no CEF, then data,
+    # and a whole preamble follows. The lanes stay armed while the sums fall
+    # in the data, and no data sample reaches the marker, so the only packet
+    # is the whole preamble's, with its offset.
+    first = 300
+    second = first + 4800
+    found.append(Case("stf_without_cef", second + PREAMBLE_SAMPLES // 2 + 300,
+                      [Packet(first, [(0, 3.3), (96, 3.3)], 3700, cef=False),
+                       Packet(second, [(0, 3.3), (96, 3.3)], 300)],
+                      offset_ppm=-9.5, snr_db=15.0, seed=2,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or (None if len(packets) == 1 else "%d packets" % len(packets))))
+
+    # Two streams of equal power at shifts 113 and 86, an odd distance of 101,
+    # without multipath and with noise 20 dB below each stream. 24 preambles
+    # 5,600 beats apart, at +40 and -40 ppm in turn. The STF's Gb responses of
+    # both streams at one stream's lag stand at half of the Ga128 peak there,
+    # and no lane marks on them, so at least 23 preambles give a packet
+    # within 1 ppm.
+    odd = [Packet(100 + 5600 * index, [(113, 0.35), (86, 0.35)], 3800, taps=1,
+                  offset_ppm=40.0 if index % 2 == 0 else -40.0) for index in range(24)]
+    found.append(Case("odd_distance", 100 + 5600 * 24, odd, config=replace(CASE_CONFIG, shift0=113, shift1=86),
+                      offset_ppm=0.0, snr_db=20.35, seed=7,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or (None if len(packets) >= 23 else "%d packets" % len(packets))))
 
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.

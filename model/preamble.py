@@ -25,10 +25,10 @@ CEF_START = len(STF_BLOCKS) * SEGMENT
 PREAMBLE_SAMPLES = len(PREAMBLE_BLOCKS) * SEGMENT
 
 
-def stream_symbols(shift, data_samples, rng):
+def stream_symbols(shift, data_samples, rng, fields=PREAMBLE_BLOCKS):
     """Real +1/-1 symbols of one stream: rotated preamble blocks, then random data."""
     blocks = []
-    for sign, name in PREAMBLE_BLOCKS:
+    for sign, name in fields:
         sequence = GA if name == "a" else GB
         blocks.append(sign * np.roll(sequence, shift))
     data = rng.choice(np.array([-1, 1]), size=data_samples)
@@ -74,20 +74,25 @@ class Scene:
         self.signal = np.zeros((LANES, samples), dtype=np.complex128)
         self.packets = []
 
-    def add_packet(self, start, streams, data_samples, channel_gain_db=(0.0, 0.0), taps=3, lost_after=None):
+    def add_packet(self, start, streams, data_samples, channel_gain_db=(0.0, 0.0), taps=3, lost_after=None,
+                   cef=True, offset_ppm=None):
         """Add one packet at sample start.
 
         streams is a list of (cyclic shift, power in dB) for stream 0 and stream 1,
         with None for a stream that is not sent. With lost_after, only that many
-        samples of the packet are received.
+        samples of the packet are received. Without cef, the data follows the
+        STF directly. With offset_ppm, the packet gets its own carrier offset,
+        which adds to the offset of the whole scene.
         """
-        length = PREAMBLE_SAMPLES + data_samples
-        record = {"start": start, "streams": streams, "taps": {}}
+        fields = PREAMBLE_BLOCKS if cef else STF_BLOCKS
+        length = len(fields) * SEGMENT + data_samples
+        record = {"start": start, "streams": streams, "taps": {}, "offset_ppm": offset_ppm}
+        own = self.signal if offset_ppm is None else np.zeros_like(self.signal)
         for index, stream in enumerate(streams):
             if stream is None:
                 continue
             shift, power_db = stream
-            field = pi2_bpsk(stream_symbols(shift, data_samples, self.rng))
+            field = pi2_bpsk(stream_symbols(shift, data_samples, self.rng, fields))
             for lane in range(LANES):
                 gain_db = power_db + channel_gain_db[lane // 2]
                 taps_lane = random_taps(self.rng, taps)
@@ -97,7 +102,15 @@ class Scene:
                     received[lost_after:] = 0.0
                 stop = min(self.samples, start + length)
                 amplitude = self.level * 10.0 ** (gain_db / 20.0)
-                self.signal[lane, start:stop] += amplitude * received[:stop - start]
+                own[lane, start:stop] += amplitude * received[:stop - start]
+        if offset_ppm is not None:
+            stop = min(self.samples, start + length)
+            n = np.arange(start, stop)
+            for lane in range(LANES):
+                turn = 2.0 * math.pi * offset_ppm * 1e-6 * self.carriers_ghz[lane // 2] * 1e9 / SAMPLE_RATE
+                start_phase = self.rng.uniform(0.0, 2.0 * math.pi)
+                own[lane, start:stop] *= np.exp(1j * (turn * n + start_phase))
+            self.signal += own
         self.packets.append(record)
         return record
 

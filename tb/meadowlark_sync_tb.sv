@@ -5,8 +5,8 @@ module meadowlark_sync_tb;
   localparam real CORE_PERIOD = 1.0;
   localparam real APB_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
-  localparam int MAX_LINES = 1 << 14;
-  localparam int MAX_PACKETS = 16;
+  localparam int MAX_LINES = 1 << 18;
+  localparam int MAX_PACKETS = 32;
   localparam int RESET_CYCLES = 16;
 
   // A reset pin reaches the registers through a two-flop synchronizer and then
@@ -2015,11 +2015,14 @@ module meadowlark_sync_tb;
         run_case("disarm_then_gap");
         run_case("holdoff_gap");
         run_case("rearm_after_disarm");
+        run_case("restart_in_cef");
+        run_case("stf_without_cef");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
         run_case("reset_smp_mid");
         run_case("reset_smp_report");
+        run_case("reset_before_cef");
       end
       "core_reset": begin
         ready_pattern = 1'b1;
@@ -2034,6 +2037,7 @@ module meadowlark_sync_tb;
         run_case("shifts_sweep");
         run_case("leak_four");
         run_case("two_streams_120_6");
+        run_case("odd_distance");
       end
       "single_stream": begin
         run_case("single_stream");
