@@ -81,6 +81,26 @@ module stream_timing #(
         end
     endfunction
 
+    // 4 * upper >= 3 * lower, as the sign of {upper, 2'b10} + ~(2 * lower) + ~lower. The three
+    // words meet in one carry-save step, so only one carry chain is left in the marker test.
+    function at_three_quarters;
+        input [15:0] upper;
+        input [15:0] lower;
+        reg   [18:0] first;
+        reg   [18:0] second;
+        reg   [18:0] third;
+        reg   [18:0] majority;
+        reg   [18:0] total;
+        begin
+            first = {1'b0, upper, 2'b10};
+            second = ~{2'b0, lower, 1'b0};
+            third = ~{3'b0, lower};
+            majority = (first & second) | (first & third) | (second & third);
+            total = (first ^ second ^ third) + {majority[17:0], 1'b0};
+            at_three_quarters = ~total[18];
+        end
+    endfunction
+
     wire       lane_clear = stop | (in_valid & in_start);
     wire       clearing = lane_clear | rearm;
     wire       beat_last = in_pair == 6'd63;
@@ -152,8 +172,8 @@ module stream_timing #(
     wire       coarse_odd = ({in_gb_odd, 1'b1} > coarse_threshold) & ({in_gb_odd, 1'b1} > floor_threshold);
 
     // An end response has 4 gb >= 3 mag at its sample, while the STF has its full Ga peak there.
-    wire       shape_even = {in_gb_even, 2'd0} >= {2'd0, in_mag_even} + {1'b0, in_mag_even, 1'b0};
-    wire       shape_odd = {in_gb_odd, 2'd0} >= {2'd0, in_mag_odd} + {1'b0, in_mag_odd, 1'b0};
+    wire       shape_even = at_three_quarters(in_gb_even, in_mag_even);
+    wire       shape_odd = at_three_quarters(in_gb_odd, in_mag_odd);
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
@@ -640,8 +660,7 @@ module stream_timing #(
     // Raw magnitude at P against that of the previous segment's peak, which the first segment fails.
     // Inside a CEF every lag changes between Ga128 and Gb128 blocks, and the test must see that at P.
     reg  [15:0] peak_magnitude;
-    wire        magnitude_met = ~first_segment
-                                & ({same_magnitude, 2'd0} >= {2'd0, peak_magnitude} + {1'b0, peak_magnitude, 1'b0});
+    wire        magnitude_met = ~first_segment & at_three_quarters(same_magnitude, peak_magnitude);
 
     // The rest of the segment test waits for the ratio product of the shared multiplier.
     reg        held_first;
