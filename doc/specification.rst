@@ -1133,7 +1133,8 @@ commit ``dcf4cb0`` the draw catches 27 of 30 mutants over the design and 16 of
 With the bench of commit ``08eda3e`` it catches 28 of 30 over the design and 19
 of 20 in control logic, and only the three survivors called equivalent below
 remain. The ``tracking_restart`` survivor of the first draw is caught by
-the release 1.2 bench.
+the release 1.2 bench on the release 1.2 RTL, but it survives the shape
+condition of the marker test, as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -1197,17 +1198,21 @@ the release 1.2 bench.
        stream 1 pass.
    * - ``stream_timing.v:775``, lane 3
      - ``tracking_restart`` inverted
-     - Caught by the release 1.2 bench in ``channels`` (cases
+     - Survives. On the release 1.2 RTL it was caught in ``channels`` (cases
        ``stale_threshold`` and ``stale_threshold_margin``). The threshold
        multiply then restarts in almost every cycle and takes a step only after
        a beat that raised the running maximum. Where the last two beats of a
        segment both raise it in consecutive cycles and ``MARKER.COARSE`` has a
        bit set in its low pair, the first step uses the smaller maximum, so
        lane 3's threshold comes out low (2,447 for 2,455 in segment 14 of
-       ``stale_threshold``, with ``MARKER.COARSE`` at 98). A lane 3 marker
-       test then passes that fails in the design, and the marker, its lane and
-       the offset move. The release 1.0 and 1.1 benches lack both cases, and
-       the mutant passes every run of them.
+       ``stale_threshold``, with ``MARKER.COARSE`` at 98). On the release 1.2
+       RTL a lane 3 marker test then passes on the STF response at lane time
+       2046, and the marker, its lane and the offset move. The release 1.0 and
+       1.1 benches lack both cases, and the mutant passes every run of them.
+       With the shape condition of the marker test, the STF response at 2046
+       and the -Ga128 response of ``stale_threshold_margin`` both fail the
+       test in every lane, and the mutant, simulated in lane 3, passes all
+       twelve runs. It survives, and no case that catches it is known.
 
 Coverage
 ~~~~~~~~
