@@ -31,6 +31,8 @@ class Packet:
     channel_gain_db: tuple = (0.0, 0.0)
     lost_after: int = None
     delays: tuple = (0, 0)
+    taps: int = 3
+    cef: bool = True
     offset_ppm: float = None
 
 
@@ -46,6 +48,9 @@ class Case:
     disturbances: list = field(default_factory=list)
     ready_low: tuple = None
     seed: int = 1
+    # the case's property, a function of the packets and the scene that gives
+    # the reason why it fails, or None
+    check: object = None
 
 
 def build(case):
@@ -54,7 +59,8 @@ def build(case):
     for packet in case.packets:
         data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
         scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
-                         lost_after=packet.lost_after, delays=packet.delays, offset_ppm=packet.offset_ppm)
+                         taps=packet.taps, lost_after=packet.lost_after, delays=packet.delays, cef=packet.cef,
+                         offset_ppm=packet.offset_ppm)
     i, q = scene.finish(case.offset_ppm, case.snr_db)
     return scene, i, q
 
@@ -132,6 +138,12 @@ def true_values(case, scene, packet_index, origin_line):
     return values
 
 
+def true_offset(case, scene, index):
+    """Carrier offset of one preamble, in ppm."""
+    own = scene.packets[index].get("offset_ppm")
+    return case.offset_ppm if own is None else own
+
+
 def nearest_packet(scene, marker_line):
     best = 0
     for index, record in enumerate(scene.packets):
@@ -179,6 +191,10 @@ def write_case(case, directory, check_slip=True):
     scene, i, q = build(case)
     model_spreads = []
     packets = run_model(case, i, q, spreads=model_spreads)
+    if case.check is not None:
+        reason = case.check(case, scene, packets)
+        if reason:
+            raise SystemExit("%s: %s" % (case.name, reason))
     if max(model_spreads, default=0) > ARBITRATION_CYCLES:
         raise SystemExit("%s: markers %.1f cycles apart" % (case.name, max(model_spreads)))
     if check_slip:
@@ -208,14 +224,16 @@ def write_case(case, directory, check_slip=True):
     for index, packet in enumerate(case.packets):
         prefix = "preamble%d." % index
         out.append(prefix + "start_line = %d" % (scene.packets[index]["start"] // 2))
+        if packet.offset_ppm is not None:
+            out.append(prefix + "offset_ppm = %.3f" % true_offset(case, scene, index))
+        if not packet.cef:
+            out.append(prefix + "cef = 0")
         for stream, spec in enumerate(packet.streams):
             if spec is not None:
                 out.append(prefix + "stream%d_shift = %d" % (stream, spec[0]))
                 out.append(prefix + "stream%d_power_db = %.1f" % (stream, spec[1]))
                 if packet.delays[stream]:
                     out.append(prefix + "stream%d_delay = %d" % (stream, packet.delays[stream]))
-        if packet.offset_ppm is not None:
-            out.append(prefix + "offset_ppm = %.3f" % packet.offset_ppm)
         out.append(prefix + "channel1_gain_db = %.1f" % packet.channel_gain_db[1])
     out.append("disturbances = %d" % len(case.disturbances))
     for index, disturbance in enumerate(case.disturbances):
@@ -265,10 +283,7 @@ def write_case(case, directory, check_slip=True):
         truth = true_values(case, scene, source, origin)
         for key, value in truth.items():
             out.append(prefix + "%s = %d" % (key, value))
-        sent_ppm = case.offset_ppm
-        if source < len(case.packets) and case.packets[source].offset_ppm is not None:
-            sent_ppm = case.packets[source].offset_ppm
-        error = packet["offset_ppm"] - sent_ppm if packet["offset_valid"] else float("nan")
+        error = packet["offset_ppm"] - true_offset(case, scene, source) if packet["offset_valid"] else float("nan")
         if packet["offset_valid"]:
             out.append(prefix + "offset_error_ppm = %.4f" % error)
         summary.append((index, max(model_spreads), packet["offset_ppm"], error,
@@ -277,6 +292,22 @@ def write_case(case, directory, check_slip=True):
     with open(os.path.join(directory, case.name + ".exp"), "w") as handle:
         handle.write("\n".join(out) + "\n")
     return summary
+
+
+def offsets_right(case, scene, packets):
+    """Every packet has a valid offset within 1 ppm of its preamble's."""
+    for index, packet in enumerate(packets):
+        truth = true_offset(case, scene, nearest_packet(scene, packet["marker_line"]))
+        if not packet["offset_valid"] or abs(packet["offset_ppm"] - truth) > 1.0:
+            return "packet %d has %.2f ppm where %.2f ppm was sent" % (index, packet["offset_ppm"], truth)
+    return None
+
+
+def restarted_without_packet(case, scene, packets):
+    """No packet is marked after the case's restart."""
+    restart = case.disturbances[0]["beat"]
+    late = [p["marker_line"] for p in packets if p["marker_line"] >= restart]
+    return "packets marked at lines %s, after the restart" % late if late else None
 
 
 def mid_segment_line(start, lag_pair):
@@ -453,7 +484,7 @@ def cases():
     # one at the same lag, 6 dB weaker. The first one's sums fall away under the
     # second, and lanes 0 and 1 disarm at the end of the segment whose last beat
     # holds the second one's marker at C + 127. Passes are fixed at the marker,
-    # so all four lanes are used.
+    # so both are used. Lanes 2 and 3 disarm one segment earlier and are not.
     first = 319
     second = first + 4 * SEGMENT // 2
     found.append(Case("lost_cef_last_beat", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -463,7 +494,8 @@ def cases():
 
     # The same with the first preamble 6 dB down in channel 0 and the marker at
     # lag 110, eight beats before the last beat of its segment. Lane 0 sets the
-    # marker and stays armed, while lane 3 disarms at the end of that segment.
+    # marker and stays armed, while lane 3 disarms at the end of that segment
+    # and is used. Lane 2 disarms one segment earlier.
     first = 311
     second = first + 4 * SEGMENT // 2
     found.append(Case("lost_cef_other_lane", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -554,8 +586,8 @@ def cases():
     # 7.9 dB stronger at lag 126. While both STFs run, each segment ends on two
     # rising beats, so the last two beats both raise the running maximum.
     # MARKER.COARSE has its low bits set, and lane 3's STF response at lane
-    # time 2046 lies just below its threshold. Lane 1 marks on the second
-    # preamble's CEF.
+    # time 2046 lies just below its threshold. Lane 0 marks at C + 151, the
+    # end of the second preamble's first -Gb128 block.
     first = 370
     second = first + 10 * SEGMENT // 2 + 1
     found.append(Case("stale_threshold", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -597,6 +629,54 @@ def cases():
     found.append(Case("core_reset_smp_reset", reset + 322 + PREAMBLE_SAMPLES // 2 + 200,
                       [Packet(reset + 322, [(0, 0.0), None], 200)], config=replace(CASE_CONFIG, two=0), seed=33,
                       disturbances=[{"kind": "smp_reset", "beat": reset, "length": 120}]))
+
+    # A gap of two cycles 89 beats after the CEF start of two streams of equal
+    # power. The lanes start again inside the CEF, where every lag changes
+    # between Ga128 and Gb128 blocks, so no lane arms and no packet is marked
+    # after the gap. The preamble's own packet, marked before the gap at
+    # C - 33, stands.
+    first = 300
+    found.append(Case("restart_in_cef", first + PREAMBLE_SAMPLES // 2 + 3200,
+                      [Packet(first, [(0, 3.3), (96, 3.3)], 3000)], offset_ppm=18.2, snr_db=15.0, seed=10,
+                      disturbances=[{"kind": "gap", "beat": first + CEF_START // 2 + 89, "length": 2}],
+                      check=restarted_without_packet))
+
+    # One stream at shift 60 with ARM.SEGMENTS 4 and a sample-domain reset
+    # 151 beats before the CEF start. The lanes start again one segment before
+    # the CEF, so no packet is marked after the reset.
+    first = 300
+    found.append(Case("reset_before_cef", first + PREAMBLE_SAMPLES // 2 + 1200,
+                      [Packet(first, [(60, 0.0), None], 1000)],
+                      config=replace(CASE_CONFIG, two=0, shift0=60, arm_segments=4), offset_ppm=-22.5,
+                      snr_db=10.0, seed=1,
+                      disturbances=[{"kind": "smp_reset", "beat": first + CEF_START // 2 - 151, "length": 20}],
+                      check=restarted_without_packet))
+
+    # Two streams send an STF with its closing -Ga128 but no CEF, then data,
+    # and a whole preamble follows. The lanes stay armed while the sums fall
+    # in the data, and no data sample reaches the marker, so the only packet
+    # is the whole preamble's, with its offset.
+    first = 300
+    second = first + 4800
+    found.append(Case("stf_without_cef", second + PREAMBLE_SAMPLES // 2 + 300,
+                      [Packet(first, [(0, 3.3), (96, 3.3)], 3700, cef=False),
+                       Packet(second, [(0, 3.3), (96, 3.3)], 300)],
+                      offset_ppm=-9.5, snr_db=15.0, seed=2,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or (None if len(packets) == 1 else "%d packets" % len(packets))))
+
+    # Two streams of equal power at shifts 113 and 86, an odd distance of 101,
+    # without multipath and with noise 20 dB below each stream. 24 preambles
+    # 5,600 beats apart, at +40 and -40 ppm in turn. The STF's Gb responses of
+    # both streams at one stream's lag stand at half of the Ga128 peak there,
+    # and no lane marks on them, so at least 23 preambles give a packet
+    # within 1 ppm.
+    odd = [Packet(100 + 5600 * index, [(113, 0.35), (86, 0.35)], 3800, taps=1,
+                  offset_ppm=40.0 if index % 2 == 0 else -40.0) for index in range(24)]
+    found.append(Case("odd_distance", 100 + 5600 * 24, odd, config=replace(CASE_CONFIG, shift0=113, shift1=86),
+                      offset_ppm=0.0, snr_db=20.35, seed=7,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or (None if len(packets) >= 23 else "%d packets" % len(packets))))
 
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.

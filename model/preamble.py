@@ -25,10 +25,10 @@ CEF_START = len(STF_BLOCKS) * SEGMENT
 PREAMBLE_SAMPLES = len(PREAMBLE_BLOCKS) * SEGMENT
 
 
-def stream_symbols(shift, data_samples, rng):
+def stream_symbols(shift, data_samples, rng, fields=PREAMBLE_BLOCKS):
     """Real +1/-1 symbols of one stream: rotated preamble blocks, then random data."""
     blocks = []
-    for sign, name in PREAMBLE_BLOCKS:
+    for sign, name in fields:
         sequence = GA if name == "a" else GB
         blocks.append(sign * np.roll(sequence, shift))
     data = rng.choice(np.array([-1, 1]), size=data_samples)
@@ -76,23 +76,26 @@ class Scene:
         self.packets = []
 
     def add_packet(self, start, streams, data_samples, channel_gain_db=(0.0, 0.0), taps=3, lost_after=None,
-                   delays=(0, 0), offset_ppm=None):
+                   delays=(0, 0), cef=True, offset_ppm=None):
         """Add one packet at sample start.
 
         streams is a list of (cyclic shift, power in dB) for stream 0 and stream 1,
         with None for a stream that is not sent. With lost_after, only that many
-        samples of the packet are received. Stream s reaches every lane delays[s]
-        samples late. A packet with its own offset_ppm is turned by that offset
-        here, and finish leaves it as it is.
+        samples of the packet are received. Without cef, the data follows the
+        STF directly. Stream s reaches every lane delays[s] samples late. A
+        packet with its own offset_ppm is turned by that offset here, and
+        finish leaves it as it is.
         """
-        length = PREAMBLE_SAMPLES + data_samples
-        record = {"start": start, "streams": streams, "taps": {}, "delays": tuple(delays)}
+        fields = PREAMBLE_BLOCKS if cef else STF_BLOCKS
+        length = len(fields) * SEGMENT + data_samples
+        record = {"start": start, "streams": streams, "taps": {}, "delays": tuple(delays),
+                  "offset_ppm": offset_ppm}
         target = self.signal if offset_ppm is None else np.zeros_like(self.signal)
         for index, stream in enumerate(streams):
             if stream is None:
                 continue
             shift, power_db = stream
-            field = pi2_bpsk(stream_symbols(shift, data_samples, self.rng))
+            field = pi2_bpsk(stream_symbols(shift, data_samples, self.rng, fields))
             field = np.concatenate([np.zeros(delays[index], dtype=field.dtype), field])
             for lane in range(LANES):
                 gain_db = power_db + channel_gain_db[lane // 2]

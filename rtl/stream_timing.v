@@ -81,6 +81,26 @@ module stream_timing #(
         end
     endfunction
 
+    // 4 * upper >= 3 * lower, as the sign of {upper, 2'b10} + ~(2 * lower) + ~lower. The three
+    // words meet in one carry-save step, so only one carry chain is left in the marker test.
+    function at_three_quarters;
+        input [15:0] upper;
+        input [15:0] lower;
+        reg   [18:0] first;
+        reg   [18:0] second;
+        reg   [18:0] third;
+        reg   [18:0] majority;
+        reg   [18:0] total;
+        begin
+            first = {1'b0, upper, 2'b10};
+            second = ~{2'b0, lower, 1'b0};
+            third = ~{3'b0, lower};
+            majority = (first & second) | (first & third) | (second & third);
+            total = (first ^ second ^ third) + {majority[17:0], 1'b0};
+            at_three_quarters = ~total[18];
+        end
+    endfunction
+
     wire       lane_clear = stop | (in_valid & in_start);
     wire       clearing = lane_clear | rearm;
     wire       beat_last = in_pair == 6'd63;
@@ -157,9 +177,14 @@ module stream_timing #(
     reg [1:0]  own_passed;
     reg [1:0]  coarse_passed;
     reg [15:0] tested_gb [0:1];
+    reg [16:0] floor_threshold;
     wire [5:0] next_pair = in_pair + 6'd1;
-    wire       coarse_even = {in_gb_even, 1'b1} > coarse_threshold;
-    wire       coarse_odd = {in_gb_odd, 1'b1} > coarse_threshold;
+    wire       coarse_even = ({in_gb_even, 1'b1} > coarse_threshold) & ({in_gb_even, 1'b1} > floor_threshold);
+    wire       coarse_odd = ({in_gb_odd, 1'b1} > coarse_threshold) & ({in_gb_odd, 1'b1} > floor_threshold);
+
+    // An end response has 4 gb >= 3 mag at its sample, while the STF has its full Ga peak there.
+    wire       shape_even = at_three_quarters(in_gb_even, in_mag_even);
+    wire       shape_odd = at_three_quarters(in_gb_odd, in_mag_odd);
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
@@ -167,10 +192,10 @@ module stream_timing #(
                         & pair_match[s] & ~freeze & ~marked & ~faded;
             tested_gb[s] = timing_lag[s][0] ? in_gb_odd : in_gb_even;
             if (timing_lag[s][0]) begin
-                own_passed[s] = {in_gb_odd, 1'b1} > own_threshold[s];
+                own_passed[s] = ({in_gb_odd, 1'b1} > own_threshold[s]) & shape_odd;
                 coarse_passed[s] = coarse_odd;
             end else begin
-                own_passed[s] = {in_gb_even, 1'b1} > own_threshold[s];
+                own_passed[s] = ({in_gb_even, 1'b1} > own_threshold[s]) & shape_even;
                 coarse_passed[s] = coarse_even;
             end
         end
@@ -188,7 +213,8 @@ module stream_timing #(
 
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
-            waiting_passed[s] = waiting[s] & coarse_ready & ~faded & ({waiting_gb[s], 1'b1} > coarse_threshold);
+            waiting_passed[s] = waiting[s] & coarse_ready & ~faded & ({waiting_gb[s], 1'b1} > coarse_threshold)
+                                & ({waiting_gb[s], 1'b1} > floor_threshold);
         end
         if (|waiting_passed) begin
             passed = waiting_passed;
@@ -381,6 +407,8 @@ module stream_timing #(
     reg [31:0] smaller_1;
     reg [15:0] magnitude_1;
     reg [32:0] scaled_1;
+    reg [15:0] magnitude_even_1;
+    reg [15:0] magnitude_odd_1;
     reg [1:0]  even_inside_1;
     reg [1:0]  odd_inside_1;
     reg [1:0]  first_1;
@@ -409,6 +437,8 @@ module stream_timing #(
         smaller_1 <= beat_smaller;
         magnitude_1 <= beat_magnitude;
         scaled_1 <= beat_scaled;
+        magnitude_even_1 <= in_mag_even;
+        magnitude_odd_1 <= in_mag_odd;
         even_inside_1 <= even_inside;
         odd_inside_1 <= odd_inside;
         first_1 <= span_first;
@@ -486,6 +516,16 @@ module stream_timing #(
     end
 
     wire [6:0] previous_lag = segment_begin ? coarse_run_lag : coarse_lag;
+
+    // raw magnitude at P for the segment test
+    wire       same_hit = valid_1 & (previous_lag[6:1] == pair_1);
+    reg [15:0] same_magnitude;
+
+    always @(posedge clk) begin
+        if (same_hit) begin
+            same_magnitude <= previous_lag[0] ? magnitude_odd_1 : magnitude_even_1;
+        end
+    end
     wire [6:0] even_lag = {pair_1, 1'b0};
     wire [6:0] plus_offset = even_lag - previous_lag + plus_back;
     wire [6:0] minus_offset = even_lag - previous_lag + minus_back;
@@ -664,9 +704,10 @@ module stream_timing #(
                         | (two_streams & ((lag_step_plus == 7'd0) | (lag_step_plus == 7'd1) | (lag_step_plus == 7'd127)))
                         | (two_streams & ((lag_step_minus == 7'd0) | (lag_step_minus == 7'd1) | (lag_step_minus == 7'd127)));
 
-    // raw-magnitude test against the previous segment, which the first segment fails
+    // Raw magnitude at P against that of the previous segment's peak, which the first segment fails.
+    // Inside a CEF every lag changes between Ga128 and Gb128 blocks, and the test must see that at P.
     reg  [15:0] peak_magnitude;
-    wire        magnitude_met = ~first_segment & ({coarse_run_magnitude, 1'b0} >= {1'b0, peak_magnitude});
+    wire        magnitude_met = ~first_segment & at_three_quarters(same_magnitude, peak_magnitude);
 
     // The rest of the segment test waits for the ratio product of the shared multiplier.
     reg        held_first;
@@ -726,6 +767,14 @@ module stream_timing #(
             faded <= 1'b0;
         end else if (fading) begin
             faded <= 1'b1;
+        end
+    end
+
+    // The floor of the coarse test is half the highest peak, taken before the segment just ended
+    // can raise it, so it is ready with the coarse threshold.
+    always @(posedge clk) begin
+        if (segment_end) begin
+            floor_threshold <= scaled({9'd0, highest[31:1]}, highest[0], leak_shift);
         end
     end
 
