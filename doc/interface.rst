@@ -275,7 +275,7 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x00C
      - ``LEAK``
      - RW, configuration
-     - 3:0 ``SHIFT`` (2)
+     - 3:0 ``SHIFT`` (1)
    * - 0x010
      - ``ARM``
      - RW, configuration
@@ -283,7 +283,7 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
    * - 0x014
      - ``MARKER``
      - RW, configuration
-     - 7:0 ``OWN`` (150), 15:8 ``COARSE`` (128)
+     - 7:0 ``OWN`` (144), 15:8 ``COARSE`` (128)
    * - 0x018
      - ``STREAMS``
      - RW, configuration

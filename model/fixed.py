@@ -21,7 +21,10 @@ CORDIC_ANGLES = cordic_table()
 
 
 def golay_pair():
-    """Ga128 and Gb128 as +1/-1 integer arrays, by the recursion of the preamble."""
+    """Ga128 and Gb128 as +1/-1 integer arrays, chip 1 first.
+
+    The standard reads the recursion's output A7 and B7 backwards.
+    """
     a = np.zeros(128, dtype=np.int64)
     b = np.zeros(128, dtype=np.int64)
     a[0] = 1
@@ -30,7 +33,7 @@ def golay_pair():
         b_delayed = np.zeros(128, dtype=np.int64)
         b_delayed[delay:] = b[:-delay]
         a, b = weight * a + b_delayed, weight * a - b_delayed
-    return a, b
+    return a[::-1].copy(), b[::-1].copy()
 
 
 def wrap(value, bits):

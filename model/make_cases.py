@@ -2,6 +2,7 @@
 """Writes the top-level test cases into tests/cases/ from the model."""
 
 import argparse
+import math
 import os
 import sys
 from dataclasses import dataclass, field, replace
@@ -26,6 +27,8 @@ class Packet:
     data_lines: int = 300
     channel_gain_db: tuple = (0.0, 0.0)
     lost_after: int = None
+    taps: int = 3
+    offset_ppm: float = None
 
 
 @dataclass
@@ -40,15 +43,16 @@ class Case:
     disturbances: list = field(default_factory=list)
     ready_low: tuple = None
     seed: int = 1
+    level: float = 24.0
 
 
 def build(case):
     rng = np.random.default_rng(case.seed)
-    scene = Scene(2 * case.lines, rng, carriers_ghz=case.carriers_ghz)
+    scene = Scene(2 * case.lines, rng, level=case.level, carriers_ghz=case.carriers_ghz)
     for packet in case.packets:
         data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
         scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
-                         lost_after=packet.lost_after)
+                         taps=packet.taps, lost_after=packet.lost_after, offset_ppm=packet.offset_ppm)
     i, q = scene.finish(case.offset_ppm, case.snr_db)
     return scene, i, q
 
@@ -207,6 +211,8 @@ def write_case(case, directory, check_slip=True):
                 out.append(prefix + "stream%d_shift = %d" % (stream, spec[0]))
                 out.append(prefix + "stream%d_power_db = %.1f" % (stream, spec[1]))
         out.append(prefix + "channel1_gain_db = %.1f" % packet.channel_gain_db[1])
+        if packet.offset_ppm is not None:
+            out.append(prefix + "offset_ppm = %.3f" % packet.offset_ppm)
     out.append("disturbances = %d" % len(case.disturbances))
     for index, disturbance in enumerate(case.disturbances):
         prefix = "disturbance%d." % index
@@ -255,7 +261,9 @@ def write_case(case, directory, check_slip=True):
         truth = true_values(case, scene, source, origin)
         for key, value in truth.items():
             out.append(prefix + "%s = %d" % (key, value))
-        error = packet["offset_ppm"] - case.offset_ppm if packet["offset_valid"] else float("nan")
+        true_offset = case.packets[source].offset_ppm if case.packets else None
+        true_offset = case.offset_ppm if true_offset is None else true_offset
+        error = packet["offset_ppm"] - true_offset if packet["offset_valid"] else float("nan")
         if packet["offset_valid"]:
             out.append(prefix + "offset_error_ppm = %.4f" % error)
         summary.append((index, max(model_spreads), packet["offset_ppm"], error,
@@ -530,6 +538,16 @@ def cases():
                        Packet(second, [(103, 3.7), None], 400)],
                       config=replace(CASE_CONFIG, two=0, shift0=103, marker_own=100, marker_coarse=106),
                       snr_db=15.0, seed=2175))
+
+    # One stream without multipath at amplitude 50 in noise of sigma 2 per part,
+    # once at 0 ppm and 7,000 beats later at 10 ppm.
+    first = 200
+    second = first + 7000
+    found.append(Case("standard_sequence", second + PREAMBLE_SAMPLES // 2 + 512 + 200,
+                      [Packet(first, [(0, 0.0), None], 512, taps=1, offset_ppm=0.0),
+                       Packet(second, [(0, 0.0), None], 512, taps=1, offset_ppm=10.0)],
+                      config=replace(CASE_CONFIG, two=0), offset_ppm=0.0,
+                      snr_db=20.0 * math.log10(50.0 / (2.0 * math.sqrt(2.0))), level=50.0, seed=61))
 
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.

@@ -72,17 +72,21 @@ class Scene:
         self.level = level
         self.carriers_ghz = tuple(carriers_ghz)
         self.signal = np.zeros((LANES, samples), dtype=np.complex128)
+        self.turned = np.zeros((LANES, samples), dtype=np.complex128)
         self.packets = []
 
-    def add_packet(self, start, streams, data_samples, channel_gain_db=(0.0, 0.0), taps=3, lost_after=None):
+    def add_packet(self, start, streams, data_samples, channel_gain_db=(0.0, 0.0), taps=3, lost_after=None,
+                   offset_ppm=None):
         """Add one packet at sample start.
 
         streams is a list of (cyclic shift, power in dB) for stream 0 and stream 1,
         with None for a stream that is not sent. With lost_after, only that many
-        samples of the packet are received.
+        samples of the packet are received. With offset_ppm, the packet has its
+        own carrier offset in place of the one given to finish.
         """
         length = PREAMBLE_SAMPLES + data_samples
-        record = {"start": start, "streams": streams, "taps": {}}
+        record = {"start": start, "streams": streams, "taps": {}, "offset_ppm": offset_ppm}
+        target = self.signal if offset_ppm is None else np.zeros_like(self.signal)
         for index, stream in enumerate(streams):
             if stream is None:
                 continue
@@ -97,22 +101,29 @@ class Scene:
                     received[lost_after:] = 0.0
                 stop = min(self.samples, start + length)
                 amplitude = self.level * 10.0 ** (gain_db / 20.0)
-                self.signal[lane, start:stop] += amplitude * received[:stop - start]
+                target[lane, start:stop] += amplitude * received[:stop - start]
+        if offset_ppm is not None:
+            self.turned += self.rotate(target, offset_ppm)
         self.packets.append(record)
         return record
+
+    def rotate(self, signal, offset_ppm):
+        """Carrier offset of each lane's channel, from a random start phase."""
+        n = np.arange(self.samples)
+        turned = signal.copy()
+        for lane in range(LANES):
+            carrier = self.carriers_ghz[lane // 2] * 1e9
+            turn = 2.0 * math.pi * offset_ppm * 1e-6 * carrier / SAMPLE_RATE
+            start_phase = self.rng.uniform(0.0, 2.0 * math.pi)
+            turned[lane] *= np.exp(1j * (turn * n + start_phase))
+        return turned
 
     def finish(self, offset_ppm, snr_db):
         """Carrier offset, noise at snr_db below a 0 dB stream, 8-bit quantization.
 
         Returns the samples as integer arrays I and Q of shape (4, samples).
         """
-        n = np.arange(self.samples)
-        received = self.signal.copy()
-        for lane in range(LANES):
-            carrier = self.carriers_ghz[lane // 2] * 1e9
-            turn = 2.0 * math.pi * offset_ppm * 1e-6 * carrier / SAMPLE_RATE
-            start_phase = self.rng.uniform(0.0, 2.0 * math.pi)
-            received[lane] *= np.exp(1j * (turn * n + start_phase))
+        received = self.rotate(self.signal, offset_ppm) + self.turned
         if snr_db is not None:
             sigma = self.level / 10.0 ** (snr_db / 20.0)
             noise = self.rng.standard_normal((2, LANES, self.samples))

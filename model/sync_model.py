@@ -60,10 +60,10 @@ LATEST_MARKER = 165
 @dataclass
 class Config:
     window: int = 8
-    leak_shift: int = 2
+    leak_shift: int = 1
     arm_segments: int = 4
     arm_ratio: int = 32
-    marker_own: int = 150
+    marker_own: int = 144
     marker_coarse: int = 128
     shift0: int = 0
     shift1: int = 96
@@ -126,19 +126,19 @@ def correlate(i, q, delay_rounding=True, probe=None):
     ai, aq, bi, bq = xi, xq, xi, xq
     for stage, (delay, weight) in enumerate(zip(GOLAY_DELAYS, GOLAY_WEIGHTS)):
         if stage == 6:
-            if np.max(np.abs(ai)) > 8192 or np.max(np.abs(aq)) > 8192:
-                raise AssertionError("a6 out of range")
+            if np.max(np.abs(bi)) > 8192 or np.max(np.abs(bq)) > 8192:
+                raise AssertionError("b6 out of range")
             if delay_rounding:
-                stored_i = (ai + 4) >> 3
-                stored_q = (aq + 8) >> 4
+                stored_i = (bi + 4) >> 3
+                stored_q = (bq + 8) >> 4
                 if probe is not None:
-                    probe["a6_stored_i"] = stored_i
-                    probe["a6_stored_q"] = stored_q
-                ai = stored_i << 3
-                aq = stored_q << 4
-        di = delayed(ai, delay)
-        dq = delayed(aq, delay)
-        ai, aq, bi, bq = di + weight * bi, dq + weight * bq, di - weight * bi, dq - weight * bq
+                    probe["b6_stored_i"] = stored_i
+                    probe["b6_stored_q"] = stored_q
+                bi = stored_i << 3
+                bq = stored_q << 4
+        di = delayed(bi, delay)
+        dq = delayed(bq, delay)
+        ai, aq, bi, bq = weight * ai + di, weight * aq + dq, weight * ai - di, weight * aq - dq
         if probe is not None:
             probe["a%d" % (stage + 1)] = (ai, aq)
             probe["b%d" % (stage + 1)] = (bi, bq)
@@ -318,10 +318,10 @@ class Model:
         correlate(i[self.dump_lane, segment], q[self.dump_lane, segment],
                   self.config.delay_rounding, probe)
         offset = 2 * (begin - run_start)
-        print("# line lane_time lag a6_stored_i a6_stored_q ga_i ga_q ga_mag gb_mag sum", file=self.out)
+        print("# line lane_time lag b6_stored_i b6_stored_q ga_i ga_q ga_mag gb_mag sum", file=self.out)
         for t in range(len(lane.ga_mag)):
-            stored_i = probe.get("a6_stored_i", [0] * (offset + t + 1))[offset + t]
-            stored_q = probe.get("a6_stored_q", [0] * (offset + t + 1))[offset + t]
+            stored_i = probe.get("b6_stored_i", [0] * (offset + t + 1))[offset + t]
+            stored_q = probe.get("b6_stored_q", [0] * (offset + t + 1))[offset + t]
             print("%d %d %d %d %d %d %d %d %d %d"
                   % (begin + t // 2, t & TIME_MASK, t % SEGMENT, stored_i, stored_q,
                      lane.ga_i[t], lane.ga_q[t], lane.ga_mag[t], lane.gb_mag[t], lane.sum_at(t)),

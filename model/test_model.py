@@ -52,6 +52,14 @@ def golay_pair_is_complementary(pair=None):
 
 
 @check
+def golay_pair_in_the_standard_order(first=(1, 1, -1, -1, -1, -1, -1, -1, -1, 1, -1, 1)):
+    ga, gb = golay_pair()
+    assert tuple(ga[:12]) == first, "Ga128 begins %s" % (tuple(ga[:12]),)
+    assert np.array_equal(ga[64:], gb[64:]) and np.array_equal(ga[:64], -gb[:64]), \
+        "Ga128 and Gb128 do not share their last 64 chips"
+
+
+@check
 def correlator_equals_direct_correlation(delay_rounding=False):
     ga, gb = golay_pair()
     i, q = random_samples(1)
@@ -221,7 +229,7 @@ def idle_noise_never_arms(config=None):
 
 
 @check
-def lone_stream_marks_within_the_latency_limit(own=None, shifts=range(31, 38), seeds=6):
+def lone_stream_marks_within_the_latency_limit(own=None, shifts=(*range(31, 40), *range(90, 102)), seeds=6):
     wrong = []
     for ppm in (0.0, 20.0):
         for shift in shifts:
@@ -248,7 +256,7 @@ def lone_stream_marks_within_the_latency_limit(own=None, shifts=range(31, 38), s
 @check
 def reset_values_match_the_register_table(config=None):
     config = config or Config()
-    table = {"leak_shift": 2, "arm_segments": 4, "arm_ratio": 32, "marker_own": 150,
+    table = {"leak_shift": 1, "arm_segments": 4, "arm_ratio": 32, "marker_own": 144,
              "marker_coarse": 128, "streams_shift0": 0, "streams_shift1": 96, "streams_two": 1,
              "holdoff": 4096, "weight_both_w0": 8023, "weight_both_w1": 8309,
              "weight_one_w0": 16629, "weight_one_w1": 16055}
@@ -327,7 +335,7 @@ def fading_peaks(rate=0.85, segments=14):
 
 
 @check
-def lane_disarms_below_half_its_highest_peak(expected=(16, 1)):
+def lane_disarms_below_half_its_highest_peak(expected=(13, 1)):
     config = replace(CASE_CONFIG, two=0)
     states = segment_states(synthetic_lane(fading_peaks(), config), config)
     assert states[5] == (True, 5), "states %s" % states

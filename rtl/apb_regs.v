@@ -187,7 +187,7 @@ module apb_regs (
     // configuration
     always @(posedge pclk) begin
         if (!rst_n) begin
-            cfg_leak_shift <= 4'd2;
+            cfg_leak_shift <= 4'd1;
         end else if (write_taken && paddr == ADDRESS_LEAK) begin
             cfg_leak_shift <= pwdata[3:0];
         end
@@ -205,7 +205,7 @@ module apb_regs (
 
     always @(posedge pclk) begin
         if (!rst_n) begin
-            cfg_marker_own <= 8'd150;
+            cfg_marker_own <= 8'd144;
             cfg_marker_coarse <= 8'd128;
         end else if (write_taken && paddr == ADDRESS_MARKER) begin
             cfg_marker_own <= pwdata[7:0];

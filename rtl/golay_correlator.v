@@ -1,8 +1,10 @@
 // Ga128 and Gb128 correlator of one lane, two samples a clock.
 // Each sample is derotated by (-j)^n and passes the seven stages of the efficient
 // Golay correlator, two stages a cycle, as four real paths (even I, even Q, odd I, odd Q).
-// The 64-sample delay of the last stage is the 32x46 register file, which holds a6
-// rounded to 23 bits a sample, and the last stage adds straight after its read register.
+// The delays sit on the b branch, so the impulse response is the recursion's own output
+// and the standard's Ga128 and Gb128, which read it backwards, are matched. The 64-sample
+// delay of the last stage is the 32x46 register file, which holds b6 rounded to 23 bits
+// a sample, and the last stage adds straight after its read register.
 // A gap or a reset restarts the lag count, and the words stay invalid for 64 valid beats.
 module golay_correlator (
     input          clk,
@@ -78,7 +80,7 @@ module golay_correlator (
     wire [39:0] earlier_x = {even_imag, even_real, previous_imag, previous_real};
     wire [39:0] current_x = {odd_imag, odd_real, even_imag, even_real};
 
-    // delay file of a6, read 31 words behind the write
+    // delay file of b6, read 31 words behind the write
     reg  [4:0]  write_address;
     wire [4:0]  read_address = write_address + 5'd1;
     wire [45:0] delay_wdata;
@@ -117,83 +119,87 @@ module golay_correlator (
             localparam ROUNDED = 15 - SHIFT;
             localparam OFFSET = (path / 2) * 23 + (path % 2) * 12;
 
+            // Each stage forms b(n - D) + a and b(n - D) - a. The branches are kept
+            // with the signs that make this hold at every stage, so b6 and a7 are
+            // true values and the last b is negated, which the magnitude ignores.
+
             // stages 1 and 2
             wire [9:0]  earlier = earlier_x[10 * path + 9:10 * path];
             wire [9:0]  current = current_x[10 * path + 9:10 * path];
             wire [9:0]  a1 = earlier - current;
             wire [9:0]  b1 = earlier + current;
-            reg  [39:0] a1_line;
-            wire [9:0]  a1_delayed = a1_line[39:30];
-            wire [10:0] a1_wide = {a1_delayed[9], a1_delayed};
-            wire [10:0] b1_wide = {b1[9], b1};
-            wire [10:0] a2 = a1_wide - b1_wide;
-            reg  [10:0] b2;
+            reg  [39:0] b1_line;
+            wire [9:0]  b1_delayed = b1_line[39:30];
+            wire [10:0] b1_wide = {b1_delayed[9], b1_delayed};
+            wire [10:0] a1_wide = {a1[9], a1};
+            wire [10:0] b2 = b1_wide - a1_wide;
+            reg  [10:0] a2;
 
             always @(posedge clk) begin
-                a1_line <= {~a1_line[29:0], ~a1};
-                b2 <= a1_wide + b1_wide;
+                b1_line <= {~b1_line[29:0], ~b1};
+                a2 <= b1_wide + a1_wide;
             end
 
             // stages 3 and 4
-            reg  [21:0] a2_line;
-            wire [10:0] a2_delayed = a2_line[21:11];
-            wire [11:0] a2_wide = {a2_delayed[10], a2_delayed};
-            wire [11:0] b2_wide = {b2[10], b2};
-            wire [11:0] a3 = a2_wide - b2_wide;
-            wire [11:0] b3 = a2_wide + b2_wide;
-            reg  [23:0] a3_line;
-            wire [11:0] a3_delayed = a3_line[23:12];
-            wire [12:0] a3_wide = {a3_delayed[11], a3_delayed};
-            wire [12:0] b3_wide = {b3[11], b3};
-            wire [12:0] a4 = a3_wide - b3_wide;
-            reg  [12:0] b4;
+            reg  [21:0] b2_line;
+            wire [10:0] b2_delayed = b2_line[21:11];
+            wire [11:0] b2_wide = {b2_delayed[10], b2_delayed};
+            wire [11:0] a2_wide = {a2[10], a2};
+            wire [11:0] b3 = b2_wide - a2_wide;
+            wire [11:0] a3 = b2_wide + a2_wide;
+            reg  [23:0] b3_line;
+            wire [11:0] b3_delayed = b3_line[23:12];
+            wire [12:0] b3_wide = {b3_delayed[11], b3_delayed};
+            wire [12:0] a3_wide = {a3[11], a3};
+            wire [12:0] b4 = b3_wide - a3_wide;
+            reg  [12:0] a4;
 
             always @(posedge clk) begin
-                a2_line <= {~a2_line[10:0], ~a2};
-                a3_line <= {~a3_line[11:0], ~a3};
-                b4 <= a3_wide + b3_wide;
+                b2_line <= {~b2_line[10:0], ~b2};
+                b3_line <= {~b3_line[11:0], ~b3};
+                a4 <= b3_wide + a3_wide;
             end
 
             // stages 5 and 6
-            reg  [116:0] a4_line;
-            wire [12:0]  a4_delayed = a4_line[116:104];
-            wire [13:0]  a4_wide = {a4_delayed[12], a4_delayed};
-            wire [13:0]  b4_wide = {b4[12], b4};
-            wire [13:0]  a5 = a4_wide + b4_wide;
-            wire [13:0]  b5 = a4_wide - b4_wide;
-            reg  [223:0] a5_line;
-            wire [13:0]  a5_delayed = a5_line[223:210];
-            wire [14:0]  a5_wide = {a5_delayed[13], a5_delayed};
-            wire [14:0]  b5_wide = {b5[13], b5};
+            reg  [116:0] b4_line;
+            wire [12:0]  b4_delayed = b4_line[116:104];
+            wire [13:0]  b4_wide = {b4_delayed[12], b4_delayed};
+            wire [13:0]  a4_wide = {a4[12], a4};
+            wire [13:0]  b5 = b4_wide + a4_wide;
+            wire [13:0]  a5 = b4_wide - a4_wide;
+            reg  [223:0] b5_line;
+            wire [13:0]  b5_delayed = b5_line[223:210];
+            wire [14:0]  b5_wide = {b5_delayed[13], b5_delayed};
+            wire [14:0]  a5_wide = {a5[13], a5};
             wire [14:0]  round_bias = 15'd1 << (SHIFT - 1);
-            wire [ROUNDED - 1:0] a6_round;
+            wire [ROUNDED - 1:0] b6_round;
             wire [SHIFT - 1:0]   fraction_unused;
-            reg  [ROUNDED - 1:0] a6_inverted;
-            reg  [14:0]  b6;
+            reg  [ROUNDED - 1:0] b6_inverted;
+            reg  [14:0]  a6;
 
-            assign {a6_round, fraction_unused} = a5_wide - b5_wide + round_bias;
+            assign {b6_round, fraction_unused} = b5_wide - a5_wide + round_bias;
 
             always @(posedge clk) begin
-                a4_line <= {~a4_line[103:0], a4};
-                a5_line <= {~a5_line[209:0], ~a5};
-                a6_inverted <= ~a6_round;
-                b6 <= a5_wide + b5_wide;
+                b4_line <= {~b4_line[103:0], b4};
+                b5_line <= {~b5_line[209:0], ~b5};
+                b6_inverted <= ~b6_round;
+                a6 <= b5_wide + a5_wide;
             end
 
-            // the file gives a6 of 32 beats before in the cycle that writes this beat's a6
-            assign delay_wdata[OFFSET + ROUNDED - 1:OFFSET] = ~a6_inverted;
+            // the file gives b6 of 32 beats before in the cycle that writes this beat's b6
+            assign delay_wdata[OFFSET + ROUNDED - 1:OFFSET] = ~b6_inverted;
 
-            wire [ROUNDED - 1:0] a6_stored = delay_rdata[OFFSET + ROUNDED - 1:OFFSET];
-            wire [15:0] a6_delayed = {a6_stored[ROUNDED - 1], a6_stored, {SHIFT{1'b0}}};
-            wire [15:0] b6_wide = {b6[14], b6};
+            wire [ROUNDED - 1:0] b6_stored = delay_rdata[OFFSET + ROUNDED - 1:OFFSET];
+            wire [15:0] b6_delayed = {b6_stored[ROUNDED - 1], b6_stored, {SHIFT{1'b0}}};
+            wire [15:0] a6_wide = {a6[14], a6};
 
             // stage 7
             reg  [15:0] a7_inverted;
             reg  [15:0] b7;
 
             always @(posedge clk) begin
-                a7_inverted <= ~(a6_delayed - b6_wide);
-                b7 <= a6_delayed + b6_wide;
+                a7_inverted <= ~(b6_delayed + a6_wide);
+                b7 <= b6_delayed - a6_wide;
             end
 
             // Ga held beside the magnitude

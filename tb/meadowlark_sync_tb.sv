@@ -51,7 +51,7 @@ module meadowlark_sync_tb;
   localparam logic [11:0] REGISTER_ADDRESS [REGISTERS] = '{
     12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C};
   localparam logic [31:0] REGISTER_RESET [REGISTERS] = '{
-    32'h4D4C_5359, 32'h0000_0000, 32'h0000_0000, 32'h0000_0002, 32'h0000_2004, 32'h0000_8096,
+    32'h4D4C_5359, 32'h0000_0000, 32'h0000_0000, 32'h0000_0001, 32'h0000_2004, 32'h0000_8090,
     32'h0001_6000, 32'h0000_1000, 32'h2075_1F57, 32'h3EB7_40F5, 32'h0000_0000, 32'h0000_0000};
   localparam logic [31:0] REGISTER_WRITABLE [REGISTERS] = '{
     32'h0000_0000, 32'h0000_0001, 32'h0000_0000, 32'h0000_000F, 32'h0000_FF0F, 32'h0000_FFFF,
@@ -2037,6 +2037,7 @@ module meadowlark_sync_tb;
       end
       "single_stream": begin
         run_case("single_stream");
+        run_case("standard_sequence");
         report_latency();
       end
       default:
