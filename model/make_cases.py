@@ -286,8 +286,9 @@ def cases():
     found = [
         Case("two_streams_0_96", 2600, [Packet(300, [(0, 0.0), (96, 0.0)], 500)], seed=11),
         Case("weak_stream0", 2600, [Packet(300, [(0, -10.0), (96, 0.0)], 500)], seed=12),
-        # A lone stream at shift 33 marks at C - 96, C + 32 or C + 160, and this
-        # seed gives C + 160, about the latest marker of a lone stream at any shift.
+        # A lone stream at shift 33 marks at C - 96 or C + 160, since its response
+        # at C + 32 is 0, and this seed gives C + 160, near the latest marker of a
+        # lone stream at any shift.
         Case("late_marker", 2600, [Packet(300, [None, (33, 0.0)], 500)],
              config=replace(CASE_CONFIG, shift1=33), seed=3),
         Case("channels_unequal", 2600,
@@ -305,9 +306,9 @@ def cases():
     # preamble through in every case.
     # The core-domain reset falls at lag pair 52, so the first word after it
     # comes half a segment away from the lag pair at which run rises.
-    disturbed = {"gap_mid_preamble": ("gap", 1, 20), "reset_smp_mid": ("smp_reset", 20, 20),
-                 "reset_core_mid": ("core_reset", 20, 52)}
-    for offset, (name, (kind, length, pair)) in enumerate(disturbed.items()):
+    disturbed = {"gap_mid_preamble": ("gap", 1, 20, 17), "reset_smp_mid": ("smp_reset", 20, 20, 19),
+                 "reset_core_mid": ("core_reset", 20, 52, 25)}
+    for name, (kind, length, pair, seed) in disturbed.items():
         first = 200
         cut = mid_segment_line(first + stf_line // 2 - 64, pair)
         second = first + PREAMBLE_SAMPLES // 2 + 900
@@ -316,7 +317,7 @@ def cases():
                           [Packet(first, [(0, 0.0), (96, -3.0)], 900),
                            Packet(second, [(0, 0.0), (96, -3.0)], 400)],
                           config=replace(CASE_CONFIG, holdoff=1536),
-                          disturbances=[disturbance], seed=17 + offset))
+                          disturbances=[disturbance], seed=seed))
 
     # A shift of 64 between two streams puts P + d and P - d on one lag, so the
     # 64 of the sweep is a lone stream 0 with that shift.
@@ -386,12 +387,12 @@ def cases():
     second = 2878
     found.append(Case("early_window", second + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(0, 0.0), None], 900), Packet(second, [(0, 0.0), None], 400)],
-                      config=replace(CASE_CONFIG, shift1=10, holdoff=1536), seed=27))
+                      config=replace(CASE_CONFIG, shift1=10, holdoff=1536), seed=257))
 
     # With LEAK.SHIFT at 4 the sums are still far from settled when a lane arms,
     # so its operand shift is small and the operands of its passes saturate.
     found.append(Case("leak_four", 2600, [Packet(300, [(0, 0.0), (96, -3.0)], 500)],
-                      config=replace(CASE_CONFIG, leak_shift=4), seed=39))
+                      config=replace(CASE_CONFIG, leak_shift=4), seed=48))
 
     # Markers set by lanes 1 and 3. One channel is 20 dB down in each preamble, and
     # the lower MARKER.OWN lets a lane pass the half-height Gb response at C - 33
@@ -402,12 +403,12 @@ def cases():
     found.append(Case("marker_lanes", second + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(0, 0.0), (96, 0.0)], 900, channel_gain_db=(0.0, -20.0)),
                        Packet(second, [(0, 0.0), (96, 0.0)], 400, channel_gain_db=(-20.0, 0.0))],
-                      config=replace(CASE_CONFIG, marker_own=128, marker_coarse=129, holdoff=1536), seed=605))
+                      config=replace(CASE_CONFIG, marker_own=128, marker_coarse=129, holdoff=1536), seed=603))
 
     # ARM.RATIO 93 with LEAK.SHIFT 1 puts lane 3's ratio test of one STF segment within
     # 16 of its coarse peak, so the coarse peak's bit 4 decides whether lane 3 arms.
     found.append(Case("ratio_margin", 2600, [Packet(300, [(0, -10.0), (96, 0.0)], 500)],
-                      config=replace(CASE_CONFIG, leak_shift=1, arm_ratio=93), seed=12))
+                      config=replace(CASE_CONFIG, leak_shift=1, arm_ratio=93), seed=41))
 
     # Stream 0 at shift 120 marks at C + 119, which takes stream 1's pass of
     # C - 374, the oldest of its four kept, because its three newer passes all
@@ -415,23 +416,24 @@ def cases():
     found.append(Case("two_streams_120_6", 2600, [Packet(300, [(120, 0.0), (6, 0.0)], 500)],
                       config=replace(CASE_CONFIG, shift0=120, shift1=6), seed=11))
 
-    # ARM.RATIO 69 puts lane 1's ratio product of segment 13 just 140 above
+    # ARM.RATIO 69 puts lane 1's ratio product of segment 13 just 150 above
     # 1024 times its coarse peak, so the test fails only on the remainder that
-    # the product's low byte holds, and lane 1 arms too late for a pass.
+    # the product's low byte holds. Lane 1 then fails four segments in a row
+    # and disarms before the marker.
     found.append(Case("ratio_remainder", 2600,
                       [Packet(300, [(0, -14.0), None], 500, channel_gain_db=(-6.0, 0.0))],
-                      config=replace(CASE_CONFIG, two=0, arm_ratio=69), snr_db=20.0, seed=100))
+                      config=replace(CASE_CONFIG, two=0, arm_ratio=69), snr_db=20.0, seed=299))
 
-    # A preamble whose CEF is lost, with its coarse peak at lag 126, and four
+    # A preamble whose CEF is lost, with its coarse peak at lag 126, and three
     # segments later one 6 dB stronger at the same lag. The falling peak
-    # disarms every lane at the end of the fourth segment, so none takes the
+    # disarms every lane at the end of the third segment, so none takes the
     # second STF for a marker on the first preamble's thresholds.
     first = 319
-    second = first + (CEF_START + 4 * SEGMENT) // 2
+    second = first + (CEF_START + 3 * SEGMENT) // 2
     found.append(Case("lost_cef", second + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(0, 6.0), None], 400)],
-                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42))
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=47))
 
     # A preamble whose CEF is lost, and four segments after its start a second
     # one at the same lag, 6 dB weaker. The first one's sums fall away under the
@@ -443,7 +445,7 @@ def cases():
     found.append(Case("lost_cef_last_beat", second + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(0, -6.0), None], 400)],
-                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42))
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=66))
 
     # The same with the first preamble 6 dB down in channel 0 and the marker at
     # lag 110, eight beats before the last beat of its segment. Lane 0 sets the
@@ -454,7 +456,7 @@ def cases():
                       [Packet(first, [(0, 0.0), None], 900, channel_gain_db=(-6.0, 0.0),
                               lost_after=CEF_START),
                        Packet(second, [(0, -6.0), None], 400)],
-                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=44))
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=66))
 
     # Every lane disarms on a preamble whose CEF is lost, with no marker pending,
     # and a gap follows before the next preamble. Its marker lies in the middle
@@ -488,7 +490,7 @@ def cases():
     found.append(Case("rearm_after_disarm", second + PREAMBLE_SAMPLES // 2 + 200,
                       [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(0, 6.0), None], 200)],
-                      config=replace(CASE_CONFIG, two=0, arm_segments=1), snr_db=15.0, seed=42))
+                      config=replace(CASE_CONFIG, two=0, arm_segments=1), snr_db=15.0, seed=59))
 
     # The two preambles of lost_cef_last_beat, then a whole one. Each reset
     # alone falls between the marker at line 1727 and its select, while the
@@ -510,15 +512,14 @@ def cases():
                           [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
                            Packet(second, [(0, -6.0), None], 400),
                            Packet(third, [(0, 0.0), None], 100)],
-                          config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=42,
+                          config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=55,
                           disturbances=[disturbance]))
 
     # A preamble whose CEF is lost, at lag 124, and ten segments later one
     # 7.9 dB stronger at lag 126. While both STFs run, each segment ends on two
     # rising beats, so the last two beats both raise the running maximum.
-    # MARKER.COARSE has its low bits set, and lane 3's STF response at lane
-    # time 2046 lies just below its threshold. Lane 1 marks on the second
-    # preamble's CEF.
+    # MARKER.COARSE has its low bits set, and lane 0 marks on the second
+    # preamble's -Ga128 response at C - 105.
     first = 370
     second = first + 10 * SEGMENT // 2 + 1
     found.append(Case("stale_threshold", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -529,7 +530,7 @@ def cases():
 
     # The same at lag 125 then 127, the second preamble two segments later and
     # 3.7 dB stronger. Lane 3's Gb sample of the -Ga128 response at C - 26
-    # lies 6 below its threshold with MARKER.COARSE at 106, and lane 0 marks
+    # lies 7 below its threshold with MARKER.COARSE at 106, and lane 0 marks
     # at C + 102.
     first = 331
     second = first + 2 * SEGMENT // 2 + 1
@@ -537,7 +538,7 @@ def cases():
                       [Packet(first, [(103, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(103, 3.7), None], 400)],
                       config=replace(CASE_CONFIG, two=0, shift0=103, marker_own=100, marker_coarse=106),
-                      snr_db=15.0, seed=2175))
+                      snr_db=15.0, seed=2207))
 
     # One stream without multipath at amplitude 50 in noise of sigma 2 per part,
     # once at 0 ppm and 7,000 beats later at 10 ppm.
@@ -553,7 +554,7 @@ def cases():
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.
     found.append(Case("reset_apb_held", 2600, [Packet(400, [(0, 0.0), (96, -3.0)], 500)],
                       config=replace(CASE_CONFIG, leak_shift=3),
-                      disturbances=[{"kind": "register_reset", "beat": 160, "length": 20}], seed=41))
+                      disturbances=[{"kind": "register_reset", "beat": 160, "length": 20}], seed=46))
     return found
 
 
