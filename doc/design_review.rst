@@ -197,7 +197,7 @@ not to occur, or stays open as listed.
        in a 16-segment STF, so the marker thresholds fell below the STF's own Gb
        response and every two-stream case marked inside the STF.
      - serious
-     - ``LEAK.SHIFT`` is 2 at reset, ``MARKER.OWN`` 150 and ``MARKER.COARSE``
+     - ``LEAK.SHIFT`` is 1 at reset, ``MARKER.OWN`` 144 and ``MARKER.COARSE``
        128.
      - Model study, every bench case.
    * - V2
@@ -225,8 +225,9 @@ not to occur, or stays open as listed.
        ``MARKER.OWN`` 165 and marked at the third Gb128 block, about 236 cycles
        after the STF.
      - serious
-     - ``MARKER.OWN`` is 150.
-     - Model check over shifts 31 to 37, bench case ``late_marker``.
+     - ``MARKER.OWN`` is 144, with ``LEAK.SHIFT`` at 1.
+     - Model check over shifts 31 to 39 and 90 to 101, bench case
+       ``late_marker``.
    * - V6
      - A marker that waits for a new segment's threshold can reach the sequencer
        11 cycles after its beat, one more than the arbitration window.

@@ -508,3 +508,10 @@ marker's lane time now takes its pass, also when it disarms before the select,
 as the specification's pass selection states. A packet whose marker falls in
 the last beats of a segment at whose end a lane disarms therefore has that
 lane in ``LANES_USED`` and in its offset, where release 1.1 left it out.
+
+Changes from release 1.2
+------------------------
+
+The block detects a preamble built from the standard's Ga128 and Gb128, which
+release 1.2 did not. Two reset values change: ``LEAK.SHIFT`` from 2 to 1 and
+``MARKER.OWN`` from 150 to 144. No port or register address changes.

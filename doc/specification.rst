@@ -48,7 +48,11 @@ the recursion
    Bk(n) = Wk * A(k-1)(n) - B(k-1)(n - Dk)
    D = (1, 8, 2, 4, 16, 32, 64),   W = (-1, -1, -1, -1, +1, -1, -1)
 
-with Ga128 = A7 and Gb128 = B7. The short training field (STF) is a run of
+read backwards, as IEEE 802.11-2020 clause 20.10 defines them:
+``Ga128(n) = A7(128 - n)`` and ``Gb128(n) = B7(128 - n)`` for ``n`` from 1 to
+128. Ga128 therefore begins +1 +1 -1 -1 -1 -1 -1 -1 -1 +1 -1 +1. The two
+sequences share their last 64 chips and are negated over the first 64. The
+short training field (STF) is a run of
 +Ga128 segments that ends with one -Ga128. The channel-estimation field (CEF)
 follows and starts with -Gb128, -Ga128, +Gb128, -Ga128. Samples are pi/2-BPSK,
 so sample ``n`` of the field is the sequence value times ``j^n``.
@@ -98,27 +102,33 @@ correlation by the same multiple of 90 degrees, which the magnitudes and the
 conjugate products ignore.
 
 An efficient Golay correlator then gives the Ga128 and Gb128 correlations of both
-samples of the beat. Its seven stages use the delays and weights of the
-recursion in the same order. With ``a0 = b0 = x`` (the derotated sample),
+samples of the beat. Its seven stages are the recursion itself, with the same
+delays and weights and the delay on the b branch. Its impulse response is A7,
+which is the matched filter of Ga128 because the standard sends A7 backwards.
+With ``a0 = b0 = x`` (the derotated sample),
 
 .. code-block:: text
 
-   ak(n) = a(k-1)(n - Dk) + Wk * b(k-1)(n)
-   bk(n) = a(k-1)(n - Dk) - Wk * b(k-1)(n)
+   ak(n) = Wk * a(k-1)(n) + b(k-1)(n - Dk)
+   bk(n) = Wk * a(k-1)(n) - b(k-1)(n - Dk)
 
 and ``a7`` and ``b7`` equal the direct correlations
-``sum over k of x(n - 127 + k) * Ga128(k)`` and the same with Gb128. Each stage
+``sum over k of x(n - 128 + k) * Ga128(k)`` (``k`` from 1 to 128) and the same
+with Gb128. Each stage
 adds one bit, so ``a6`` and ``b6`` have 15-bit I and Q and the outputs 16-bit.
 The delay of one sample crosses between the two samples of a beat, and the other
-delays are ``D / 2`` beats of flip-flops, except the last.
+delays are ``D / 2`` beats of flip-flops, except the last. The RTL keeps each
+branch with the sign that lets every stage form ``b(n - D) + a`` and
+``b(n - D) - a`` without a negation. With these signs ``b6`` and ``a7`` are the
+true values and ``b7`` is negated, which its magnitude ignores.
 
-The last stage delays ``a6`` by 64 samples in the lane's 32x46 register file. It
+The last stage delays ``b6`` by 64 samples in the lane's 32x46 register file. It
 is written in every valid beat and read 31 words behind the write, and the
 registered read gives the 32nd beat, so read and write addresses never meet.
 Each 46-bit word holds the two samples of the delayed branch, the earlier one in
 bits 22:0. A sample is rounded to 23 bits as 12-bit I (bits 11:0) and 11-bit Q
 (bits 22:12). I is rounded by ``(v + 4) >>> 3`` and Q by ``(v + 8) >>> 4``, and
-both always fit, since ``|a6|`` is at most 8192. After the read, I is shifted
+both always fit, since ``|b6|`` is at most 8192. After the read, I is shifted
 left by 3 and Q by 4 before the last stage adds it. The model gives the loss of
 this rounding.
 
@@ -256,7 +266,7 @@ the coarse lag of segment ``n - 1``, and the captures are made during segment
 The test of segment ``n + 1`` is then made for an armed lane.
 
 Arming is the block's packet detection. Idle noise gives a peak of at most
-about 2.1 times the mean, so it never arms with the reset ratio of 4.
+about 2.6 times the mean, so it never arms with the reset ratio of 4.
 
 *Disarming.* An armed lane decides to disarm at the end of segment ``n`` when
 its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, or
@@ -322,13 +332,16 @@ times the window's mean, so ``MARKER.COARSE`` is 0.5 at reset. A stream more tha
 6 dB below the strongest then never sets the marker itself, and the strong
 stream sets it.
 
-The lag sums are not settled within a 16-segment STF. With ``LEAK.SHIFT`` 2 they
-reach about 95% of ``mag * 2^k`` after ten segments, while with 4 they reach only
-27 to 66%, which lowers both thresholds until the STF's own Gb response passes
-them. ``LEAK.SHIFT`` is therefore 2 at reset.
+The lag sums settle within the STF only for a small ``k``. After six segments
+they reach about 98% of ``mag * 2^k`` with ``LEAK.SHIFT`` 1 and about 82% with 2,
+while with 4 they reach only 27 to 66% within the STF. An unsettled window peak
+lowers both thresholds until the STF's own Gb response passes them, most often
+with two streams at large offsets. A small ``k`` also lets the sums fall quickly
+once the CEF starts, so the window peak latched in a CEF segment is lower, which
+the late responses below need. ``LEAK.SHIFT`` is therefore 1 at reset.
 
-Ga128 and Gb128 share their first 64 chips and are negated over the last 64, so
-a stream with shift ``cs`` shows Gb responses at its own lag at three places
+Since Ga128 and Gb128 share their last 64 chips and are negated over the first
+64, a stream with shift ``cs`` shows Gb responses at its own lag at three places
 around the CEF start ``C``:
 
 .. list-table::
@@ -339,17 +352,22 @@ around the CEF start ``C``:
    * - ``C - 129 + cs``, end of the -Ga128 block
      - ``2 min(cs, 128 - cs) / 128``
    * - ``C - 1 + cs``
-     - 1 for ``cs`` of 64 or more
+     - 0 for ``cs`` below 64, ``(2 cs - 128) / 128`` from 64 on
    * - ``C + 127 + cs``, end of the first -Gb128 block
-     - ``(128 - 2 cs) / 128`` for ``cs`` up to 64
+     - 1 for ``cs`` up to 64, ``2 (128 - cs) / 128`` above
 
-With ``MARKER.OWN`` at 150 (0.59), a lone stream marked between ``C - 98`` and
-``C + 160`` at every shift in the model's runs. The latency limit allows up to
-``C + 165``, because the steps of the latency table after the marker take 65
-cycles. At 165, a lone stream with a shift of 32 to 35 sometimes passes none of the three
-responses and marks at the end of the +Gb128 block near ``C + 415``, which breaks
-the latency limit. A lower fraction lets the STF's own response through more
-often at large offsets.
+The latency limit allows markers up to ``C + 165``, because the steps of the
+latency table after the marker take 65 cycles. A lone stream with a shift near
+96 has no response above 0.5 before that, and a shift from 39 to 63 must pass
+its response at ``C - 129 + cs`` (0.61 or more), because its next one lies
+beyond ``C + 165``. ``MARKER.OWN`` is 144 (0.56) at reset, between the two. With
+it a lone stream marked between ``C - 95`` and ``C + 163`` at every shift in the
+model's runs at 10 dB and 20 ppm, four packets per shift, and no lone-stream
+marker came later than ``C + 163`` in further runs at 5 and 10 dB and at 0, 20
+and 40 ppm of either sign. With ``MARKER.OWN`` at 150 a shift of 38 reached
+``C + 165``, and with ``LEAK.SHIFT`` 2 as well, shifts of 91 to 95 passed none
+of their responses within the limit. A lower fraction lets the STF's own response
+through more often at large offsets.
 
 The first marker by lane time sets the end marker, and on equal lane times the
 lowest lane, then stream 0, wins. Its lane time ``t_m`` is that of the sample
@@ -474,7 +492,8 @@ radians per ppm, ``T_seg = 72.727 ns`` and ``u = pi / 32768``. For channels at
 and 16629 and 16055 for one. The unwrapping holds up to about 110 ppm, but at
 large offsets the marker test lets the STF's own Gb response through before the
 CEF, which gives no packet or a wrong marker time. The model gave these early
-markers in 192 packets at 10 dB:
+markers, more than 8 samples before the marking stream's response at
+``C - 129 + cs``, in 192 packets at 10 dB:
 
 .. list-table::
    :header-rows: 1
@@ -488,12 +507,12 @@ markers in 192 packets at 10 dB:
      - 0
      - 0
      - 0
-     - 21
+     - 6
    * - Two streams of equal power, shifts 0 and 96
      - 0
-     - 6
-     - 85
-     - 183
+     - 2
+     - 59
+     - 168
 
 Most of these markers came in the middle of the STF, before any pass was
 complete, so they gave no packet. The few others gave a packet with an early
@@ -609,8 +628,8 @@ Latency
 Latency is counted in ``clk_core`` cycles from the last STF sample at the input
 pins to the second result beat, with ``res_tready`` high. The chain starts at
 the latest marker sample that the model gave for a lone stream at any shift,
-``C + 160``. With ``C`` even, that sample arrives 81 beats after the beat of the
-last STF sample, which is 92.05 ns or 93 cycles. Every later step is taken at
+``C + 163``. With ``C`` even, that sample arrives 82 beats after the beat of the
+last STF sample, which is 93.18 ns or 94 cycles. Every later step is taken at
 its worst.
 
 .. list-table::
@@ -618,8 +637,8 @@ its worst.
 
    * - Step
      - Cycles
-   * - Marker sample at ``C + 160`` reaches the pins
-     - 93
+   * - Marker sample at ``C + 163`` reaches the pins
+     - 94
    * - Input register, correlator, Gb magnitude (7 ``clk_smp`` cycles)
      - 8
    * - FIFO crossing
@@ -641,9 +660,9 @@ its worst.
    * - Two result beats
      - 2
    * - Total
-     - 158
+     - 159
 
-The total is 2 cycles within the limit of 160 cycles. The steps behind the
+The total is 1 cycle within the limit of 160 cycles. The steps behind the
 marker take 65 cycles, so a marker later than ``C + 165`` would break the
 limit, and no pipeline stage can be added on this path.
 
@@ -695,8 +714,8 @@ gives with the scan flops counted: a core of 424.4 by 105.8 um and a die of
 428.5 by 110.1 um (47,182 um2).
 
 Against ``W = 16``, the model's rms offset error with two streams of equal power
-at 20 ppm rose from 0.236 to 0.251 ppm at 5 dB and from 0.124 to 0.129 ppm at
-10 dB. The timing and the marker times of the shift sweep did not change.
+at 20 ppm stayed at 0.198 ppm at 5 dB (0.199 at ``W = 16``) and fell from 0.111
+to 0.108 ppm at 10 dB. The timing and the marker times of the shift sweep did not change.
 
 Clocks, resets and modes
 ------------------------
@@ -1104,8 +1123,8 @@ the release 1.2 bench.
      - Caught by ``registers`` (case ``reset_apb_held``). ``presetn`` comes
        while test mode holds both fast clocks, and ``ENABLE`` is set again
        before they run, so the core never sees ``ENABLE`` low and keeps
-       ``LEAK.SHIFT`` at 3. The mutant takes the reset value 2, and the marker
-       moves from ``C - 33`` to ``C + 95``.
+       ``LEAK.SHIFT`` at 3. The mutant takes the reset value 1, and the marker
+       moves from ``C - 33`` to ``C + 127``.
    * - ``regfile_64x64.v:13``, lane 3
      - Sum file read enable stuck at 1
      - Equivalent. The read data is used only in the cycles after an accepted
@@ -1122,11 +1141,11 @@ the release 1.2 bench.
    * - ``stream_timing.v:928``, lane 1
      - ``sticky`` held at 0 while multiplying
      - Caught by ``channels`` (case ``ratio_remainder``). With ``ARM.RATIO``
-       at 69 the ratio product of lane 1's segment 13 lies 140 above 1024 times
+       at 69 the ratio product of lane 1's segment 13 lies 150 above 1024 times
        its coarse peak, so only the remainder below the product's low byte
-       fails the test. The true lane passes its arming test only at segment
-       17, too late for a pass at or before ``T``, while the mutant passes it
-       at segment 15 and adds lane 1 to the packet.
+       fails the test. The true lane then fails four segments in a row and
+       disarms before the marker, while the mutant passes segment 13, stays
+       armed and adds lane 1 to the packet.
    * - ``stream_timing.v:832``, lane 1
      - ``closing`` set in every cycle
      - Caught by ``channels`` (case ``marker_lanes``, lane 1 sets the marker)
@@ -1161,8 +1180,9 @@ the release 1.2 bench.
        a beat that raised the running maximum. Where the last two beats of a
        segment both raise it in consecutive cycles and ``MARKER.COARSE`` has a
        bit set in its low pair, the first step uses the smaller maximum, so
-       lane 3's threshold comes out low (2,447 for 2,455 in segment 14 of
-       ``stale_threshold``, with ``MARKER.COARSE`` at 98). A lane 3 marker
+       lane 3's threshold comes out a little low. In ``stale_threshold_margin``
+       lane 3's Gb sample at ``C - 26`` lies 7 below its threshold, with
+       ``MARKER.COARSE`` at 106. A lane 3 marker
        test then passes that fails in the design, and the marker, its lane and
        the offset move. The release 1.0 and 1.1 benches lack both cases, and
        the mutant passes every run of them.
@@ -1243,3 +1263,19 @@ the select input changes. The sequencer gives ``marker_pending`` and
 ``marker_segment`` to the lanes. The pass store's clear no longer follows the
 disarm pulse, while a running pass still stops on it. No instance of release
 1.1 is renamed.
+
+
+Changes from release 1.2
+------------------------
+
+The correlator matches the standard's Ga128 and Gb128, which are the
+recursion's output read backwards. Release 1.2 delayed the a branch and so
+matched A7 sent forwards, whose periodic correlation with the standard's Ga128
+peaks at 36 of 128, and a standard preamble armed no lane. Moving the delays to
+the b branch changes only the sum and difference of the first and the last
+stage. The 32x46 file holds ``b6`` in place of ``a6`` with the same rounding,
+so no flip-flop or macro is added.
+
+``LEAK.SHIFT`` resets to 1 and ``MARKER.OWN`` to 144, for the end marker of a
+lone stream within the latency limit at every shift. No port or register
+address changes.

@@ -161,6 +161,47 @@ def early_markers(trials):
     print()
 
 
+def early_marker_table(trials):
+    print("Markers more than 8 samples before the earliest Gb response of their stream, 10 dB,")
+    print("%d packets per offset, reset registers" % trials)
+    for label, config, streams in (("one stream", replace(RESET, two=0), [(0, 0.0), None]),
+                                   ("shifts 0 and 96", RESET, [(0, 0.0), (96, 0.0)])):
+        cells = []
+        for ppm in (30, 40, 50, 60):
+            early = 0
+            for seed in range(trials):
+                lines = []
+
+                def record(model, lines=lines):
+                    model.trace = lines.append
+
+                _, cef = simulate(config, streams, float(ppm), 10.0, 11000 + seed, model_hook=record)
+                markers = [text.split() for text in lines if " marker: lane" in text]
+                if markers:
+                    t = int(markers[0][0][2:])
+                    stream = int(markers[0][5].rstrip(","))
+                    early += t - cef < streams[stream][0] - SEGMENT - 9
+            cells.append("%d ppm: %d" % (ppm, early))
+        print("  %-16s %s" % (label, "   ".join(cells)))
+    print()
+
+
+def window_study(trials):
+    print("Offset error against W, streams at shifts 0 and 96 of equal power, 20 ppm, %d packets" % trials)
+    for window in (8, 16):
+        row = []
+        for snr in (5.0, 10.0):
+            errors = []
+            for seed in range(trials):
+                packets, _ = simulate(replace(RESET, window=window), [(0, 0.0), (96, 0.0)], 20.0, snr,
+                                      1000 + seed)
+                if packets and packets[0]["offset_valid"]:
+                    errors.append(packets[0]["offset_ppm"] - 20.0)
+            row.append("%2.0f dB: %.3f" % (snr, rms(errors)))
+        print("  W %2d  %s" % (window, "   ".join(row)))
+    print()
+
+
 def idle_noise(segments):
     print("Idle noise over %d segments, reset registers: arming events and the largest coarse" % segments)
     print("peak over the mean of the 128 sums, from segment 3 on (when arming can start) and")
@@ -351,6 +392,8 @@ def main():
     lone_stream_markers(4)
     offset_range(6)
     early_markers(12)
+    early_marker_table(192)
+    window_study(40)
     idle_noise(200)
     holdoff_study(6)
     cut_preambles(32)
