@@ -1180,9 +1180,10 @@ the release 1.2 bench.
        a beat that raised the running maximum. Where the last two beats of a
        segment both raise it in consecutive cycles and ``MARKER.COARSE`` has a
        bit set in its low pair, the first step uses the smaller maximum, so
-       lane 3's threshold comes out a little low. In ``stale_threshold_margin``
-       lane 3's Gb sample at ``C - 26`` lies 7 below its threshold, with
-       ``MARKER.COARSE`` at 106. A lane 3 marker
+       lane 3's threshold comes out a little low. In ``stale_threshold`` lane 3's
+       STF response at lane time 2046 lies 1.4 below its threshold, with
+       ``MARKER.COARSE`` at 98, and in ``stale_threshold_margin`` its Gb sample
+       at ``C - 26`` lies 7 below, with ``MARKER.COARSE`` at 106. A lane 3 marker
        test then passes that fails in the design, and the marker, its lane and
        the offset move. The release 1.0 and 1.1 benches lack both cases, and
        the mutant passes every run of them.

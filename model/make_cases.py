@@ -518,7 +518,8 @@ def cases():
     # A preamble whose CEF is lost, at lag 124, and ten segments later one
     # 7.9 dB stronger at lag 126. While both STFs run, each segment ends on two
     # rising beats, so the last two beats both raise the running maximum.
-    # MARKER.COARSE has its low bits set, and lane 0 marks on the second
+    # MARKER.COARSE has its low bits set, and lane 3's STF response at lane
+    # time 2046 lies just below its threshold. Lane 0 marks on the second
     # preamble's -Ga128 response at C - 105.
     first = 370
     second = first + 10 * SEGMENT // 2 + 1
@@ -526,7 +527,7 @@ def cases():
                       [Packet(first, [(24, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(24, 7.9), None], 400)],
                       config=replace(CASE_CONFIG, two=0, shift0=24, marker_own=64, marker_coarse=98),
-                      snr_db=15.0, seed=2003))
+                      snr_db=15.0, seed=5308))
 
     # The same at lag 125 then 127, the second preamble two segments later and
     # 3.7 dB stronger. Lane 3's Gb sample of the -Ga128 response at C - 26
