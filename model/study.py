@@ -185,6 +185,21 @@ def offset_markers(trials):
                         early += t < cef - 129 + config.shift_of(stream)
             cells.append("%2.0f ppm: %3d" % (ppm, early))
         print("  %-22s %s" % (label, "   ".join(cells)))
+
+
+def window_study(trials):
+    print("Offset error against W, streams at shifts 0 and 96 of equal power, 20 ppm, %d packets" % trials)
+    for window in (8, 16):
+        row = []
+        for snr in (5.0, 10.0):
+            errors = []
+            for seed in range(trials):
+                packets, _ = simulate(replace(RESET, window=window), [(0, 0.0), (96, 0.0)], 20.0, snr,
+                                      1000 + seed)
+                if packets and packets[0]["offset_valid"]:
+                    errors.append(packets[0]["offset_ppm"] - 20.0)
+            row.append("%2.0f dB: %.3f" % (snr, rms(errors)))
+        print("  W %2d  %s" % (window, "   ".join(row)))
     print()
 
 
@@ -379,6 +394,7 @@ def main():
     offset_range(6)
     early_markers(12)
     offset_markers(192)
+    window_study(40)
     idle_noise(200)
     holdoff_study(6)
     cut_preambles(32)

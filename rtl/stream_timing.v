@@ -770,11 +770,14 @@ module stream_timing #(
         end
     end
 
-    // The floor of the coarse test is half the highest peak, taken before the segment just ended
-    // can raise it, so it is ready with the coarse threshold.
+    // The floor of the coarse test is three eighths of the highest peak, taken before the segment
+    // just ended can raise it, so it is ready with the coarse threshold. Half would stop a lone
+    // stream near shift 96, whose end responses stand at half of its peak.
+    wire [33:0] highest_three = {1'b0, highest, 1'b0} + {2'b0, highest};
+
     always @(posedge clk) begin
         if (segment_end) begin
-            floor_threshold <= scaled({9'd0, highest[31:1]}, highest[0], leak_shift);
+            floor_threshold <= scaled({9'd0, highest_three[33:3]}, |highest_three[2:0], leak_shift);
         end
     end
 
