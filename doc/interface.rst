@@ -539,6 +539,17 @@ lane in ``LANES_USED`` and in its offset, where release 1.1 left it out.
 Changes from release 1.2
 ------------------------
 
-The block detects a preamble built from the standard's Ga128 and Gb128, which
-release 1.2 did not. Two reset values change: ``LEAK.SHIFT`` from 2 to 1 and
-``MARKER.OWN`` from 150 to 144. No port or register address changes.
+Release 1.3 detects a preamble built from the standard's Ga128 and Gb128,
+which release 1.2 did not. Two reset values change: ``LEAK.SHIFT`` from 2 to 1
+and ``MARKER.OWN`` from 150 to 144. No port or register address changes.
+
+Lane time 0 is the 129th sample after a gap or a sample-domain reset also when
+``ENABLE`` was set before the samples flowed, or a core-domain reset ended
+before the gap. Release 1.2 counted from one segment later there, so
+``MARKER_TIME`` is now 128 higher in those cases. ``TIMING`` gives each stream
+its own lag also when the two streams reach a chain with different delays, and
+``MARKER_STREAM`` follows. A preamble that a gap or a reset cuts inside its
+CEF, an STF without its CEF, and a new preamble soon after a lost STF give no
+packet with a wrong offset, and two streams at an odd distance lose no
+preamble at 40 ppm. A core-domain reset leaves ``STATUS``, ``LAST_OFFSET`` and
+``LAST_MARKER`` whole, as the status reads state.

@@ -1414,6 +1414,9 @@ disarm pulse, while a running pass still stops on it. No instance of release
 Changes from release 1.2
 ------------------------
 
+Release 1.3 mends seven faults of release 1.2 and is laid out anew from its
+RTL, into which the patches of releases 1.1 and 1.2 are folded.
+
 The correlator matches the standard's Ga128 and Gb128, which are the
 recursion's output read backwards. Release 1.2 delayed the a branch and so
 matched A7 sent forwards, whose periodic correlation with the standard's Ga128
@@ -1425,3 +1428,22 @@ so no flip-flop or macro is added.
 ``LEAK.SHIFT`` resets to 1 and ``MARKER.OWN`` to 144, for the end marker of a
 lone stream within the latency limit at every shift. No port or register
 address changes.
+
+The stream labels come from the largest sums of the two windows that each
+placement gives, where release 1.2 compared the single sums at ``P + d`` and
+``P - d``. Two streams whose paths reach a chain with different delays then
+got random labels. The fade test disarms a lane whose STF has ended and stops
+its marker tests at once, so a preamble soon after a lost STF is no longer
+marked at the stale lag. The arming test compares the magnitude at the
+previous segment's coarse lag, where release 1.2 followed the coarse peak to
+the other stream inside a CEF, and the marker test gains the shape condition
+and the floor. A lane that restarts late in a preamble therefore no longer
+arms in the CEF, data after an STF without its CEF no longer reaches the
+marker, and the STF's Gb responses of two streams at an odd distance no longer
+set a marker in the middle of the STF.
+
+A restart word that reaches the lanes while the sequencer waits in Stopped now
+starts them. In release 1.2 they waited for the next lag pair 0 after lag pair
+32, so after the usual bring-up, with ``ENABLE`` set before the samples flow,
+lane time 0 came one segment late. The status snapshot is no longer cleared
+by a core-domain reset while a copy is pending.
