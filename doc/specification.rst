@@ -1285,10 +1285,10 @@ condition of the marker test, as its row says.
    * - ``stream_timing.v:928``, lane 1
      - ``sticky`` held at 0 while multiplying
      - Caught by ``channels`` (case ``ratio_remainder``). With ``ARM.RATIO``
-       at 69 the ratio product of lane 1's segment 13 lies 150 above 1024 times
+       at 69 the ratio product of lane 1's segment 14 lies 150 above 1024 times
        its coarse peak, so only the remainder below the product's low byte
        fails the test. The true lane then fails four segments in a row and
-       disarms before the marker, while the mutant passes segment 13, stays
+       disarms before the marker, while the mutant passes segment 14, stays
        armed and adds lane 1 to the packet.
    * - ``stream_timing.v:832``, lane 1
      - ``closing`` set in every cycle

@@ -455,7 +455,7 @@ def cases():
     found.append(Case("two_streams_120_6", 2600, [Packet(300, [(120, 0.0), (6, 0.0)], 500)],
                       config=replace(CASE_CONFIG, shift0=120, shift1=6), seed=11))
 
-    # ARM.RATIO 69 puts lane 1's ratio product of segment 13 just 150 above
+    # ARM.RATIO 69 puts lane 1's ratio product of segment 14 just 150 above
     # 1024 times its coarse peak, so the test fails only on the remainder that
     # the product's low byte holds. Lane 1 then fails four segments in a row
     # and disarms before the marker.
@@ -476,20 +476,21 @@ def cases():
 
     # A preamble whose CEF is lost, with its coarse peak at lag 126, and three
     # segments later one 6 dB stronger at the same lag. The falling peak
-    # disarms every lane at the end of the third segment, so none takes the
-    # second STF for a marker on the first preamble's thresholds.
+    # disarms every lane at the end of segment 22, lane 2 on that test alone,
+    # so none takes the second STF for a marker on the first preamble's
+    # thresholds.
     first = 319
     second = first + (CEF_START + 3 * SEGMENT) // 2
     found.append(Case("lost_cef", second + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(0, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(0, 6.0), None], 400)],
-                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=47))
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=528))
 
     # A preamble whose CEF is lost, and four segments after its start a second
     # one at the same lag, 6 dB weaker. The first one's sums fall away under the
-    # second, and lanes 0 and 1 disarm at the end of the segment whose last beat
+    # second, and every lane disarms at the end of the segment whose last beat
     # holds the second one's marker at C + 127. Passes are fixed at the marker,
-    # so both are used. Lanes 2 and 3 disarm one segment earlier and are not.
+    # so all four are used.
     first = 319
     second = first + 4 * SEGMENT // 2
     found.append(Case("lost_cef_last_beat", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -499,8 +500,7 @@ def cases():
 
     # The same with the first preamble 6 dB down in channel 0 and the marker at
     # lag 110, eight beats before the last beat of its segment. Lane 0 sets the
-    # marker and stays armed, while lane 3 disarms at the end of that segment
-    # and is used. Lane 2 disarms one segment earlier.
+    # marker, and every lane disarms at the end of that segment and is used.
     first = 311
     second = first + 4 * SEGMENT // 2
     found.append(Case("lost_cef_other_lane", second + PREAMBLE_SAMPLES // 2 + 400,
@@ -534,7 +534,7 @@ def cases():
                       disturbances=[{"kind": "gap", "beat": cut, "length": 1}]))
 
     # With ARM.SEGMENTS at 1 the lanes disarm on a lost preamble at the end of
-    # segment 21 and arm again on the next one at the end of segment 22. Its
+    # segment 22 and arm again on the next one at the end of segment 23. Its
     # marker, at lag 88, must find only passes made since then.
     first = 300
     second = first + (CEF_START + SEGMENT) // 2
@@ -591,15 +591,14 @@ def cases():
     # 7.9 dB stronger at lag 126. While both STFs run, each segment ends on two
     # rising beats, so the last two beats both raise the running maximum.
     # MARKER.COARSE has its low bits set, and lane 3's STF response at lane
-    # time 2046 lies just below its threshold. Lane 0 marks on the second
-    # preamble's -Ga128 response at C - 105.
+    # time 2046 lies 0.7 below its threshold. Lane 0 marks at C + 151.
     first = 370
     second = first + 10 * SEGMENT // 2 + 1
     found.append(Case("stale_threshold", second + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(24, 0.0), None], 900, lost_after=CEF_START),
                        Packet(second, [(24, 7.9), None], 400)],
                       config=replace(CASE_CONFIG, two=0, shift0=24, marker_own=64, marker_coarse=98),
-                      snr_db=15.0, seed=5308))
+                      snr_db=15.0, seed=5403))
 
     # The same at lag 125 then 127, the second preamble two segments later and
     # 3.7 dB stronger. Lane 3's Gb sample of the -Ga128 response at C - 26
@@ -649,7 +648,7 @@ def cases():
     # power. The lanes start again inside the CEF, where every lag changes
     # between Ga128 and Gb128 blocks, so no lane arms and no packet is marked
     # after the gap. The preamble's own packet, marked before the gap at
-    # C - 33, stands.
+    # C + 95, stands.
     first = 300
     found.append(Case("restart_in_cef", first + PREAMBLE_SAMPLES // 2 + 3200,
                       [Packet(first, [(0, 3.3), (96, 3.3)], 3000)], offset_ppm=18.2, snr_db=15.0, seed=10,
