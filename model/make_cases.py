@@ -324,7 +324,10 @@ def cases():
     stf_line = STF_SEGMENTS * SEGMENT // 2
     found = [
         Case("two_streams_0_96", 2600, [Packet(300, [(0, 0.0), (96, 0.0)], 500)], seed=11),
-        Case("weak_stream0", 2600, [Packet(300, [(0, -10.0), (96, 0.0)], 500)], seed=12),
+        # The strong stream's coarse peak lies at lag 126, on the last beat of
+        # its segment, where the coarse threshold is ready latest. The
+        # arbitration test takes that schedule from this case.
+        Case("weak_stream0", 2600, [Packet(335, [(0, -10.0), (96, 0.0)], 500)], seed=12),
         # A lone stream at shift 33 marks at C - 96 or C + 160, since its response
         # at C + 32 is 0, and this seed gives C + 160, near the latest marker of a
         # lone stream at any shift.
