@@ -411,3 +411,90 @@ Each reset alone between a marker and its select is run as well
 (``reset_smp_report``, ``reset_core_report`` and ``reset_apb_report``), and an
 assertion in each lane checks that no kept pass is valid while the lane is
 disarmed and holds no disarm.
+
+Release 1.3
+-----------
+
+These faults of release 1.2 were each seen at the ports with legal input.
+Each case fails on the release 1.2 RTL and passes on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A preamble built from the standard's Ga128 and Gb128, which read the
+       recursion's output backwards, arms no lane: the correlator matched A7
+       sent forwards, which peaks at 36 of 128 against the standard's Ga128.
+     - serious
+     - The delays move to the b branch and the 32x46 file holds ``b6``. The
+       model and every case use the standard's order. ``LEAK.SHIFT`` resets
+       to 1 and ``MARKER.OWN`` to 144, so that a lone stream at every shift
+       marks within the latency limit.
+     - Bench case ``standard_sequence`` (run ``single_stream``), and every
+       other case, all written with the standard's order.
+   * - F2
+     - Two streams whose paths reach a chain one sample apart get swapped
+       labels or noise timing, and ``MARKER_STREAM`` gives the demodulator the
+       wrong shift.
+     - serious
+     - The labels come from the largest sums of the two windows that each
+       placement gives.
+     - Bench case ``path_delays`` (run ``two_streams``).
+   * - F3
+     - ``ENABLE`` set before the samples flow, or a core-domain reset that ends
+       just before a gap: lane time 0 comes one segment late, so
+       ``MARKER_TIME`` is 128 low.
+     - serious
+     - A restart word that comes while the sequencer waits in Stopped starts
+       the lanes.
+     - Bench tests of ``enable_before_samples`` (run ``gap``), and of
+       ``core_reset_gap`` and ``core_reset_smp_reset`` (run ``core_reset``),
+       which place the marker from the case's true CEF start.
+   * - F4
+     - A gap or a sample-domain reset late in a preamble, or an STF without
+       its CEF: a lane arms in the CEF or the data and gives a packet with a
+       wrong offset.
+     - serious
+     - The arming test compares the magnitude at the previous coarse lag, and
+       the marker test has the shape condition and the floor.
+     - Bench cases ``restart_in_cef`` and ``stf_without_cef`` (run ``gap``)
+       and ``reset_before_cef`` (run ``smp_reset``).
+   * - F5
+     - A preamble one or two segments after a lost STF is marked at the stale
+       lag, 1,870 samples early, and its own CEF falls in hold-off.
+     - serious
+     - The fade test disarms a lane whose STF has ended and stops its marker
+       tests at once.
+     - Bench cases ``lost_stf_arm3`` and ``lost_stf_arm4`` (run ``gap``).
+   * - F6
+     - Two equal streams at an odd distance at 40 ppm: up to a third of the
+       preambles are marked in the middle of their STF and give no packet.
+     - serious
+     - The shape condition of the marker test.
+     - Bench case ``odd_distance`` (run ``shifts``), 24 preambles at +40 and
+       -40 ppm.
+   * - F7
+     - A core-domain reset while a status copy is pending changes the snapshot
+       within the 1,000 ps that the constraints allow before the copy edge,
+       and a read can return a mix of two snapshots.
+     - serious
+     - The snapshot is held while a copy is pending, also through a reset, and
+       an RTL assertion checks it.
+     - ``make status-copy``, 400 core-domain resets stepped over the handshake,
+       and the bench's status reads after 80 resets (run ``core_reset``).
+   * - F8
+     - Two written reasons of the sign-off configuration were false: the
+       configuration copies follow the registers while the synchronized
+       ``ENABLE`` is 0, and no document gave the tester's rule for resets in
+       test mode.
+     - minor
+     - The reasons are corrected, and the interface and integration notes
+       give the rule: while ``scan_mode`` is 1, a reset pin changes only while
+       ``scan_en`` is 1 and ``scan_clk`` is low.
+     - Sign-off ``crossings``.
