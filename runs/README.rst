@@ -252,3 +252,14 @@ also the rules of the kit's deck that failed.
      - 120,297 (logic cells)
      - 20,794
      - ``release_1_2.rst``
+   * - Release 1.3: seven faults mended, laid out anew from the RTL, whole
+       run with the record written
+     - ``d08347f``
+     - sign-off, whole run
+     - met in every mode and corner, +35.1 at SS (+292.6 in shift)
+     - +7.1
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 126,996 (logic cells)
+     - 21,687
+     - ``release_1_3.rst``
