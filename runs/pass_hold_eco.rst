@@ -270,7 +270,7 @@ Not run
 -------
 
 ``make signoff`` of the three releases from a clean checkout beside the locked
-limits, whose time the issue bounds at five hours, and the ``--release`` run
+limits, whose time is bounded at five hours, and the ``--release`` run
 of the 1.2 configuration have not run. ``make signoff`` now builds the three
 databases one after the other and runs each release's checks in a lane of its
 own, but that has not been timed.
