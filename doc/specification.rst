@@ -809,6 +809,11 @@ The outline is frozen with the RTL at the one that the 52% starting utilization
 gives with the scan flops counted: a core of 424.4 by 105.8 um and a die of
 428.5 by 110.1 um (47,182 um2).
 
+The mends of release 1.3 add about 4,600 instances to the synthesis (115,416
+against 110,816) and 881 flip-flops, most of them in each lane's stream timing.
+On the frozen outline the starting utilization is then 54.0%, and the final
+layout has 126,996 logic cells.
+
 Against ``W = 16``, the model's rms offset error with two streams of equal power
 at 20 ppm stayed at 0.198 ppm at 5 dB (0.199 at ``W = 16``) and fell from 0.111
 to 0.108 ppm at 10 dB. The SNR here is the power of one stream over the noise
