@@ -810,7 +810,8 @@ gives with the scan flops counted: a core of 424.4 by 105.8 um and a die of
 428.5 by 110.1 um (47,182 um2).
 
 The mends of release 1.3 add about 4,600 instances to the synthesis (115,416
-against 110,816) and 881 flip-flops, most of them in each lane's stream timing.
+against 110,816) and 881 flip-flops, 876 of which are in the four lanes'
+stream timing.
 On the frozen outline the starting utilization is then 54.0%, and the final
 layout has 126,996 logic cells.
 
