@@ -501,6 +501,17 @@ def cases():
                        Packet(second, [(0, -6.0), None], 400)],
                       config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=66))
 
+    # The same with channel 0 20 dB down. The lost preamble's coarse peak lies
+    # on the last beat of its segments, and lanes 2 and 3 must take it into
+    # their highest peak, so that they disarm under the second preamble with
+    # their passes of the lost one. No lane marks, and no packet is made.
+    found.append(Case("lost_cef_channel1", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), None], 900, channel_gain_db=(-20.0, 0.0),
+                              lost_after=CEF_START),
+                       Packet(second, [(0, -6.0), None], 400, channel_gain_db=(-20.0, 0.0))],
+                      config=replace(CASE_CONFIG, two=0), snr_db=15.0, seed=19,
+                      check=lambda case, scene, packets: "%d packets" % len(packets) if packets else None))
+
     # The same with the first preamble 6 dB down in channel 0 and the marker at
     # lag 110, eight beats before the last beat of its segment. Lane 0 sets the
     # marker, and every lane disarms at the end of that segment and is used.
@@ -566,6 +577,28 @@ def cases():
                            Packet(second_found, [(0, 6.0), None], 400)],
                           config=replace(CASE_CONFIG, two=0, arm_segments=arm_segments),
                           offset_ppm=10.2, snr_db=15.0, seed=47))
+
+    # The preambles of lost_stf_arm3 with channel 0 20 dB down, so that the
+    # lost STFs arm only lanes 2 and 3. Each of them must stop its marker
+    # tests when the lost STF fades, or its own passes of that STF give a
+    # packet at -16.1 ppm before the new preamble's. Both new preambles get
+    # their packets within 1 ppm, and no other packet is made.
+    lost = 300
+    found_at = lost + 12 * SEGMENT // 2 + SEGMENT // 2 + 22
+    second_lost = found_at + PREAMBLE_SAMPLES // 2 + 4000
+    second_found = second_lost + 12 * SEGMENT // 2 + SEGMENT + 20
+    weak = (-20.0, 0.0)
+    found.append(Case("lost_stf_channel1", second_found + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(lost, [(0, -8.0), None], 0, channel_gain_db=weak, lost_after=12 * SEGMENT,
+                              offset_ppm=-16.1),
+                       Packet(found_at, [(0, 6.0), None], 900, channel_gain_db=weak),
+                       Packet(second_lost, [(0, -8.0), None], 0, channel_gain_db=weak, lost_after=12 * SEGMENT,
+                              offset_ppm=-16.1),
+                       Packet(second_found, [(0, 6.0), None], 400, channel_gain_db=weak)],
+                      config=replace(CASE_CONFIG, two=0, arm_segments=3),
+                      offset_ppm=10.2, snr_db=15.0, seed=2,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or (None if len(packets) == 2 else "%d packets" % len(packets))))
 
     # The two preambles of lost_cef_last_beat, then a whole one. Each reset
     # alone falls between the marker at line 1727 and its select, while the

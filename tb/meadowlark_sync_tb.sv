@@ -2211,6 +2211,7 @@ module meadowlark_sync_tb;
         run_case("early_window");
         run_case("lost_cef");
         run_case("lost_cef_last_beat");
+        run_case("lost_cef_channel1");
         run_case("lost_cef_other_lane");
         run_case("disarm_then_gap");
         run_case("holdoff_gap");
@@ -2221,6 +2222,7 @@ module meadowlark_sync_tb;
         test_enable_before_samples("enable_before_samples", 2200.0);
         run_case("lost_stf_arm3");
         run_case("lost_stf_arm4");
+        run_case("lost_stf_channel1");
         run_case("restart_in_cef");
         run_case("stf_without_cef");
       end
