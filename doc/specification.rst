@@ -1256,6 +1256,14 @@ remain. The ``tracking_restart`` survivor of the first draw is caught by
 the release 1.2 bench on the release 1.2 RTL, but it survives the shape
 condition of the marker test, as its row says.
 
+The draw on the release 1.3 RTL (commit ``9e303da``) catches 28 of 30 mutants
+over the design and 16 of 20 in control logic. Besides the two equivalent
+survivors of the sum file and ``sum2_imag``, it leaves the last four rows below.
+Each was mirrored in the model, lane by lane, over the cases and over variants
+of them, and two of them now have a case that catches them. Each of these two
+was then applied by hand to lane 2 of a copy of the RTL, where the ``gap`` run
+fails on its case, while the RTL itself passes that run.
+
 .. list-table::
    :header-rows: 1
 
@@ -1332,6 +1340,44 @@ condition of the marker test, as its row says.
        and the -Ga128 response of ``stale_threshold_margin`` both fail the
        test in every lane, and the mutant, simulated in lane 3, passes all
        twelve runs. It survives, and no case that catches it is known.
+   * - ``stream_timing.v:98``, lane 0
+     - Bit 6 of ``first & third`` inverted in the magnitude test
+     - Survives, and no case that catches it is known. The sum of the test
+       moves by 128, so the outcome changes only where four times the
+       magnitude at ``P`` lies within 128 of three times the previous one.
+       Inside the STF the two magnitudes are about equal. The mirror in the
+       model turns the test in a few segments of some cases (three in
+       ``restart_in_cef``, five in ``noise_only``) but changes no packet in any
+       case, nor in 399 seeds each of ``single_stream``, ``two_streams_0_96``
+       and ``ratio_margin``. Nor did it in 224 restarts inside the CEF of a
+       lone stream at shift 16 or 48 without multipath, where some CEF
+       segments stand at three quarters of the full peak.
+       It is not equivalent, because a magnitude near three quarters of the
+       previous one can in principle move the segment in which lane 0 arms.
+   * - ``stream_timing.v:763``, lane 2
+     - ``fading`` stuck at 0
+     - Caught by ``gap`` (case ``lost_stf_channel1``). Channel 0 is 20 dB down,
+       so the lost STFs arm lanes 2 and 3 only. Without the fade test lane 2
+       goes on testing its marker after the lost STF ends and marks at line
+       1260 with its passes of that STF, at -15.7 ppm, in place of the new
+       preamble's packet.
+   * - ``stream_timing.v:739``, lane 2
+     - ``higher_parts`` taken in every cycle but the segment end
+     - Caught by ``gap`` (case ``lost_cef_channel1``). On this RTL the mirror
+       in the model changes nothing in ``lost_cef``, which no longer catches
+       it. With channel 0 20 dB down, lane 2's coarse peak lies on the last
+       beat of its segment, which the mutant leaves out of its highest peak.
+       Lane 2 then stays armed under the second preamble and marks at line
+       1727 at 111.6 ppm, where the design makes no packet.
+   * - ``stream_timing.v:884``, lane 2
+     - ``tracking_busy`` ignored in ``close_now``
+     - Survives, and no case that catches it is known. Where the running
+       maximum last rose in one of the last seven beats but the final one,
+       the mutant takes the coarse threshold from the multiply still under way
+       and keeps it through the next segment. A marker test of lane 2 in that
+       segment moves only where its own and shape tests pass and the coarse
+       test lies between the two thresholds. The model does not follow the
+       multiply step by step, so the mutant was not mirrored there.
 
 Coverage
 ~~~~~~~~
