@@ -169,11 +169,20 @@ What failed or went unchecked
 
 * The starting utilization misses 52% on the frozen outline, and stands in
   ``signoff/pending``. No smaller form of the mends has been tried.
-* The mutant draw of this RTL leaves four survivors in control logic (the fade
+* The mutant draw of this RTL left four survivors in control logic (the fade
   test's segment end and ``higher_parts`` in lane 2, ``tracking_busy`` in
   lane 2, and the estimator's ``accumulate``) and two over the whole design.
   The specification's Mutants section lists them.
-* ``make signoff`` and ``signoff run --release`` were not run on this release.
+* ``make signoff`` on a clean clone of ``5113811`` beside the locked limits,
+  with an empty ``build/``, built the database after 370 s (its final netlist
+  equals the one above, sha1 ``fd09546432c9``) and took 2,453 s in all: 11
+  steps passed, among them the whole run, and ``check-cells`` failed on the
+  starting utilization as above. ``signoff run --release`` was not run.
+* Two of the survivors (the fade test's segment end and ``higher_parts`` in
+  lane 2) are caught by the cases ``lost_stf_channel1`` and
+  ``lost_cef_channel1``, added to the ``gap`` run after the whole run, on
+  copies of the RTL with each mutation in lane 2. The sign-off mutant check has
+  not run with them.
 * Each fault's failing case was shown on its own change, with the cases of the
   time. On the release 1.2 RTL the merged cases fail every bench run, so the
   merged bench shows the faults only together with the Golay order.
