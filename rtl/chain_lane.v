@@ -12,6 +12,7 @@ module chain_lane #(
     input  [31:0]  smp_tdata,
 
     input          clk_core,
+    input          scan_shift,
     input          core_reset_n,
     input          smp_reset_core_n,
 
@@ -276,6 +277,7 @@ module chain_lane #(
 
     estimator_lane #(.WINDOW(WINDOW)) u_estim (
         .clk             (clk_core),
+        .test_enable     (scan_shift),
         .rst_n           (core_reset_n),
         .stop            (stop),
         .cancel          (pass_cancel),

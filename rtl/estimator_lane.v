@@ -12,6 +12,7 @@ module estimator_lane #(
   parameter WINDOW = 16
 ) (
   input clk,
+  input test_enable,
   input rst_n,
   input stop,
   input cancel,
@@ -507,6 +508,7 @@ module estimator_lane #(
     .WINDOW(WINDOW)
   ) u_store (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(rst_n),
     .clear(stop | drop),
     .write(store_write && !abort),

@@ -3,6 +3,7 @@ rtl/regfile_32x46.v
 rtl/regfile_64x64.v
 rtl/regfile_128x64.v
 rtl/clock_gate.v
+rtl/clock_gate_scan.v
 rtl/clock_mux.v
 rtl/clock_controller.v
 rtl/reset_sync.v

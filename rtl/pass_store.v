@@ -3,12 +3,14 @@
 // Each stream keeps its last four completed passes, newest first, with their
 // tags. On select, every stream takes its newest pass whose tag is at most the
 // select time (modulo 2^16), and the taken passes are added into the lane sums,
-// which are given two cycles after the select pulse.
+// which are given two cycles after the select pulse. Each stream's entries
+// shift on a clock of their own, gated by the stream's write.
 
 module pass_store #(
   parameter WINDOW = 16
 ) (
   input clk,
+  input test_enable,
   input rst_n,
   input clear,
   input write,
@@ -32,8 +34,8 @@ module pass_store #(
 
   // entry e of stream s at index 4 * s + e, entry 0 newest
   reg [7:0] entry_valid;
-  reg [15:0] entry_tag [0:7];
-  reg [SUMS_BITS-1:0] entry_sums [0:7];
+  wire [15:0] entry_tag [0:7];
+  wire [SUMS_BITS-1:0] entry_sums [0:7];
 
   reg [7:0] taken;
   reg taken_valid;
@@ -43,6 +45,25 @@ module pass_store #(
   wire [SUMS_BITS-1:0] taken_sums [0:1];
 
   genvar i;
+
+  // The entries need no enable multiplexer, because their clock runs only
+  // in the cycles that write their stream. That saves a multiplexer on each
+  // of the 1,280 bits.
+  wire [1:0] stream_clk;
+
+  clock_gate_scan u_gate0 (
+    .clk(clk),
+    .enable(write && !write_stream),
+    .test_enable(test_enable),
+    .gated_clk(stream_clk[0])
+  );
+
+  clock_gate_scan u_gate1 (
+    .clk(clk),
+    .enable(write && write_stream),
+    .test_enable(test_enable),
+    .gated_clk(stream_clk[1])
+  );
 
   // kept passes, shifted in at entry 0 of the written stream
   generate
@@ -70,12 +91,16 @@ module pass_store #(
         end
       end
 
-      always @(posedge clk) begin
-        if (shift) begin
-          entry_tag[i] <= tag_in;
-          entry_sums[i] <= sums_in;
-        end
+      reg [15:0] kept_tag;
+      reg [SUMS_BITS-1:0] kept_sums;
+
+      always @(posedge stream_clk[i / 4]) begin
+        kept_tag <= tag_in;
+        kept_sums <= sums_in;
       end
+
+      assign entry_tag[i] = kept_tag;
+      assign entry_sums[i] = kept_sums;
     end
   endgenerate
 
