@@ -20,7 +20,8 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 # Clock tree of a flop: the first cell on its clock path that is not a
-# buffer or an inverter, or the clock port
+# buffer, an inverter or a register clock gate, or the clock port. The
+# gates of the pass store open in shift and sit inside the core tree.
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     set key [$net getName]
@@ -37,7 +38,12 @@ proc trace_clock {net} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq "NULL"} { error "clock net [$net getName] has no driver" }
-        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return [$driver getName] }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master] && ![regexp {^u_(smp_clock|core_clock|pclk_mux)\.} [$driver getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} { return [$driver getName] }
         set net [[$driver findITerm A] getNet]
     }
     error "clock net [$net getName] passes more than 50 buffers"

@@ -174,6 +174,25 @@ def register_name(instance):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
 
 
+def registers_behind(gate, instances, sinks, outputs):
+    """Flops clocked through a clock gate, past clock buffers, inverters and further gates."""
+    found = set()
+    queue = collections.deque(outputs(gate))
+    seen = set(queue)
+    while queue:
+        net = queue.popleft()
+        for sink, pin in sinks[net]:
+            cell = instances[sink][0]
+            if FLOP.match(cell) and pin == "CLK":
+                found.add(sink)
+            elif re.match(r"^(BUF|INV|CKINV|HB)", cell) or (CLOCK_GATE.match(cell) and pin == "CLK"):
+                for output in outputs(sink):
+                    if output not in seen:
+                        seen.add(output)
+                        queue.append(output)
+    return found
+
+
 def second_pulse_registers(first_level, instances, directions, blocks):
     sinks = collections.defaultdict(list)
     for name, (cell, connections) in instances.items():
@@ -216,7 +235,15 @@ def second_pulse_registers(first_level, instances, directions, blocks):
             elif cell in blocks:
                 stops["register file inputs"] += 1
             elif CLOCK_GATE.match(cell):
-                raise Failure(f"register data reaches the clock gate {sink}, whose registers are not searched")
+                # Whether the gate's registers load on the second pulse then
+                # depends on the unknown value, so all of them are masked.
+                if pin not in ("ENA", "SE"):
+                    raise Failure(f"register data reaches the clock pin of the clock gate {sink}")
+                gated = registers_behind(sink, instances, sinks, outputs)
+                if not gated:
+                    raise Failure(f"no register found behind the clock gate {sink}")
+                reached.update(gated)
+                stops["clock gate enables"] += 1
             else:
                 for output in outputs(sink):
                     if output not in seen:

@@ -357,13 +357,19 @@ proc clock_tree {inst} {
     return $::clock_trees($key)
 }
 
+# A register clock gate outside the controllers belongs to the tree above it.
 proc trace_clock {net} {
     for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
         if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
         set driver [driver_of $net]
         if {$driver eq "NULL"} { return "(undriven)" }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && ![regexp {^u_(smp_clock|core_clock|pclk_mux)\.} [$inst getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} { return [$inst getName] }
         set net [[$inst findITerm A] getNet]
     }
     return "(undriven)"
