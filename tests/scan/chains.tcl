@@ -40,13 +40,17 @@ proc error_line {message} {
     incr ::errors
 }
 
-# Clock tree of a cell: the first cell on its clock path that is not a buffer
-# or an inverter, or the clock port
+# Clock tree of a cell: the first cell on its clock path that is not a buffer,
+# an inverter or a clock gate outside the controllers, or the clock port
 proc clock_root {name} {
     set net [dict get $::connection($name) CLK]
     for {set step 0} {$step < 100} {incr step} {
         if {![info exists ::driver($net)]} { return $net }
         set cell $::driver($net)
+        if {[string match ICG* $::master($cell)] && ![regexp {^u_(smp_clock|core_clock|pclk_mux)\.} $cell]} {
+            set net [dict get $::connection($cell) CLK]
+            continue
+        }
         if {![regexp {^(BUF|INV|CKINV|HB)} $::master($cell)]} { return $cell }
         set net [dict get $::connection($cell) A]
     }
