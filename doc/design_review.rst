@@ -498,3 +498,55 @@ Each case fails on the release 1.2 RTL and passes on release 1.3.
        give the rule: while ``scan_mode`` is 1, a reset pin changes only while
        ``scan_en`` is 1 and ``scan_clk`` is low.
      - Sign-off ``crossings``.
+
+Release 1.3 clock gates
+-----------------------
+
+The pass store's clock gates, added so that the mends fit the frozen outline,
+change the clock plan, so the change was reviewed the same way. These cases
+were worked through the flow scripts and the test modes before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Scan stitching takes a flop's tree from the first cell on its clock
+       path that is not a buffer or an inverter. The 5,120 pass-store flops
+       would each give their gate as the tree, which has no place in the
+       chain order, so stitching stops. With a place of their own, every
+       pass from a gated flop to its ungated neighbour would need a lockup
+       latch.
+     - serious
+     - A clock gate outside the controllers belongs to the tree above it, in
+       the stitching and in the chain check.
+     - ``make check-floorplan`` (8 chains, 2 lockup latches as before) and
+       ``make scan-shift``.
+   * - G2
+     - In shift a gate whose test enable is tied low, as in the controllers,
+       passes ``scan_clk`` only in cycles that write its stream, so the
+       chains through its 640 flops do not shift.
+     - serious
+     - The test enable is ``scan_mode`` and ``scan_en`` together.
+     - ``make scan-shift`` through every chain.
+   * - G3
+     - In capture, a register that takes an unknown value on the first pulse
+       and reaches a gate's enable leaves the gate unknown on the second
+       pulse, so all 640 flops behind it may load or hold. The mask list
+       generator stopped at any clock gate.
+     - serious
+     - The registers behind such a gate are masked too.
+     - ``make capture-mask`` and ``make capture``.
+   * - G4
+     - The gate's clock pin sits above the tree that it drives, so its enable
+       has less of the cycle than the data input of a register.
+     - minor
+     - None needed: the enable is the registered pass write, cut by the
+       lane's stop, cancel and freeze as the multiplexers' enable was, and
+       static timing checks it at the gate's own clock pin.
+     - Sign-off setup and hold in every mode.

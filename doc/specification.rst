@@ -496,7 +496,9 @@ pass meet on a word.
 
 Each lane keeps the last four completed passes of each stream with their tags.
 A pass still running when the marker arrives is dropped, because its tag is
-always too late.
+always too late. The four entries of a stream shift on a clock of their own,
+behind an integrated clock gate that opens only in the cycles that write that
+stream, so the 1,280 entry flip-flops of a lane need no enable multiplexer.
 
 *Pass selection.* The last STF segment is -Ga128, and the correlation window of
 a shifted stream straddles it, so no pass that contains it is used. On the
@@ -811,9 +813,11 @@ gives with the scan flops counted: a core of 424.4 by 105.8 um and a die of
 
 The mends of release 1.3 add about 4,600 instances to the synthesis (115,416
 against 110,816) and 881 flip-flops, 876 of which are in the four lanes'
-stream timing.
-On the frozen outline the starting utilization is then 54.0%, and the final
-layout has 126,996 logic cells.
+stream timing. On the frozen outline that gave a starting utilization of
+54.0%. The kept passes' entries were then moved onto gated clocks, which
+removes the enable multiplexer of 5,120 flip-flops. Synthesis now gives
+109,945 instances with 32,154 flip-flops, and the starting utilization is
+52.7%.
 
 Against ``W = 16``, the model's rms offset error with two streams of equal power
 at 20 ppm stayed at 0.198 ppm at 5 dB (0.199 at ``W = 16``) and fell from 0.111
@@ -865,6 +869,13 @@ The controller's own registers have no reset. Its synchronizers settle within
 two cycles of the running clock, and its pulse counter is cleared while
 ``scan_mode`` is low. ``pclk`` has only a clock multiplexer (``u_pclk_mux``) with
 the same select.
+
+Below the ``clk_core`` controller, each lane's pass store has two more
+integrated clock gates, one for each stream's entries. Their enable is the
+stream's pass write, and their test enable is ``scan_mode`` and ``scan_en``
+together, the select of the clock multiplexers, so they are open in shift. In
+capture they follow the function like any other enable. These entries are the
+only registers on a gated clock.
 
 The first capture pulse comes on the third clock edge after the one that first
 sees ``scan_en`` low. Call that edge 0. The synchronizer's second stage takes
@@ -975,7 +986,10 @@ to M8, and M8 and M9 straps that carry the supply pins on M9, so the block is
 fed from above.
 
 Each clock controller stands at its pin. The tree of each clock is built from
-LVT buffers with its skew bounded to 50 ps, and its wires are priced at M5. The
+LVT buffers with its skew bounded to 50 ps, and its wires are priced at M5.
+The pass store's gates are leaves of the ``clk_core`` tree, each with a tree of
+its own below it, and scan stitching counts their registers as the core
+tree's. The
 register files come off the clock nets while the tree is built and are then
 hung on the register tree, each through a buffer beside its clock pins, at the
 lowest tap that gives a lead of 40 ps over its driving registers at the fast
@@ -1499,3 +1513,6 @@ starts them. In release 1.2 they waited for the next lag pair 0 after lag pair
 32, so after the usual bring-up, with ``ENABLE`` set before the samples flow,
 lane time 0 came one segment late. The status snapshot is no longer cleared
 by a core-domain reset while a copy is pending.
+
+Each stream's kept passes shift on a gated clock of their own (see the
+estimator lane), so that the mends fit the frozen outline.

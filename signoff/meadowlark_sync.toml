@@ -1,4 +1,4 @@
-# Meadowlark-SYNC, flat block: release 1.0 database
+# Meadowlark-SYNC, flat block: the release database, laid out from the RTL
 include = ["signoff/meadowlark_sync.limits.toml", "signoff/meadowlark_sync.common.toml"]
 design = "design.json"
 patience = 3
