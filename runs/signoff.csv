@@ -1,19 +1,19 @@
 name,figure,value
 meadowlark_sync,bench_latency_cycles,113
 meadowlark_sync,bench_samples_per_cycle,8
-meadowlark_sync,cell_area_um2,21686.8
+meadowlark_sync,cell_area_um2,21084.4
 meadowlark_sync,core_area_um2,44917
 meadowlark_sync,die_area_um2,47181.6
 meadowlark_sync,excepted_endpoints,34742
 meadowlark_sync,exceptions,23
-meadowlark_sync,hold_slack_ns,0.007074
+meadowlark_sync,hold_slack_ns,0.009722
 meadowlark_sync,max_delays_ns,11
 meadowlark_sync,period_ns,1.1364
-meadowlark_sync,power_mw,188.641
-meadowlark_sync,setup_slack_ns,0.035115
-meadowlark_sync,synth_cells,115400
-meadowlark_sync,timed_endpoints,197995
-meadowlark_sync,wire_length_um,613220
+meadowlark_sync,power_mw,180.359
+meadowlark_sync,setup_slack_ns,0.03857
+meadowlark_sync,synth_cells,109929
+meadowlark_sync,timed_endpoints,198019
+meadowlark_sync,wire_length_um,593080
 meadowlark_sync-last_marker,bench_latency_cycles,112
 meadowlark_sync-last_marker,bench_samples_per_cycle,8
 meadowlark_sync-last_marker,cell_area_um2,20772.2
