@@ -69,12 +69,12 @@ Reference model
 
 ``model/sync_model.py`` (Python with NumPy) is bit-accurate to this
 specification. It builds the preamble cases, with per-stream cyclic shifts,
-multipath channels, noise and carrier offset, runs the fixed-point algorithm
-below, and writes the sample files and expected results under ``tests/cases/``.
-It also reports the loss of the rounding in the delay macro and of the 10-bit
-multiplier operands against a floating-point version, and sweeps the cyclic
-shift. Every figure that this specification takes from the model was found at
-``W = 8``.
+multipath channels, noise, carrier offset and steps of the front end's gain,
+runs the fixed-point algorithm below, and writes the sample files and expected
+results under ``tests/cases/``. It also reports the loss of the rounding in
+the delay macro and of the 10-bit multiplier operands against a floating-point
+version, and sweeps the cyclic shift. Every figure that this specification
+takes from the model was found at ``W = 8``.
 
 Data flow
 ---------
@@ -1266,9 +1266,10 @@ The draw on the release 1.3 RTL (commit ``9e303da``) catches 28 of 30 mutants
 over the design and 16 of 20 in control logic. Besides the two equivalent
 survivors of the sum file and ``sum2_imag``, it leaves the last four rows below.
 Each was mirrored in the model, lane by lane, over the cases and over variants
-of them, and two of them now have a case that catches them. Each of these two
-was then applied by hand to lane 2 of a copy of the RTL, where the ``gap`` run
-fails on its case, while the RTL itself passes that run.
+of them, and three of them now have a case that catches them. Each of the two
+in lane 2 was then applied by hand to lane 2 of a copy of the RTL, where the
+``gap`` run fails on its case, and the one in lane 0 to lane 0 of a copy, where
+the ``channels`` run fails on its case. The RTL itself passes both runs.
 
 .. list-table::
    :header-rows: 1
@@ -1348,18 +1349,21 @@ fails on its case, while the RTL itself passes that run.
        twelve runs. It survives, and no case that catches it is known.
    * - ``stream_timing.v:98``, lane 0
      - Bit 6 of ``first & third`` inverted in the magnitude test
-     - Survives, and no case that catches it is known. The sum of the test
-       moves by 128, so the outcome changes only where four times the
+     - Caught by ``channels`` (case ``magnitude_margin``). The sum of the
+       test moves by 128, so the outcome changes only where four times the
        magnitude at ``P`` lies within 128 of three times the previous one.
-       Inside the STF the two magnitudes are about equal. The mirror in the
-       model turns the test in a few segments of some cases (three in
-       ``restart_in_cef``, five in ``noise_only``) but changes no packet in any
-       case, nor in 399 seeds each of ``single_stream``, ``two_streams_0_96``
-       and ``ratio_margin``. Nor did it in 224 restarts inside the CEF of a
-       lone stream at shift 16 or 48 without multipath, where some CEF
-       segments stand at three quarters of the full peak.
-       It is not equivalent, because a magnitude near three quarters of the
-       previous one can in principle move the segment in which lane 0 arms.
+       Inside a steady STF the two magnitudes are about equal, and the mirror
+       in the model changed no packet of the other cases, of 399 seeds each
+       of ``single_stream``, ``two_streams_0_96`` and ``ratio_margin``, or of
+       224 restarts inside the CEF. In ``magnitude_margin`` the gain of a lone
+       stream without multipath steps down by 3 dB three segments into its
+       STF, and lane 0's test of that segment lies 68 below its threshold
+       (4 * 3943 against 3 * 5280). The design clears lane 0's stability
+       count there and passes its arming test in segment 11, while the
+       mutant passes it in segment 8. The coarse peaks of these segments, 7929 and
+       8358, lie either side of 8192, so the operand shift is 4 in the RTL and
+       5 in the mutant. ``OFFSET`` moves from 20443 to 20448, as the mirror
+       in the model predicts.
    * - ``stream_timing.v:763``, lane 2
      - ``fading`` stuck at 0
      - Caught by ``gap`` (case ``lost_stf_channel1``). Channel 0 is 20 dB down,

@@ -52,6 +52,8 @@ class Case:
     # the reason why it fails, or None
     check: object = None
     level: float = 24.0
+    # steps of the front end's gain, as (sample, gain in dB)
+    gain_steps: list = field(default_factory=list)
 
 
 def build(case):
@@ -62,7 +64,7 @@ def build(case):
         scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
                          taps=packet.taps, lost_after=packet.lost_after, delays=packet.delays, cef=packet.cef,
                          offset_ppm=packet.offset_ppm)
-    i, q = scene.finish(case.offset_ppm, case.snr_db)
+    i, q = scene.finish(case.offset_ppm, case.snr_db, case.gain_steps)
     return scene, i, q
 
 
@@ -222,6 +224,11 @@ def write_case(case, directory, check_slip=True):
             "true_offset_ppm = %.3f" % case.offset_ppm,
             "snr_db = %.1f" % case.snr_db,
             "preambles = %d" % len(case.packets)]
+    if case.gain_steps:
+        out.append("gain_steps = %d" % len(case.gain_steps))
+        for index, (sample, gain_db) in enumerate(case.gain_steps):
+            out += ["gain_step%d.sample = %d" % (index, sample),
+                    "gain_step%d.gain_db = %.2f" % (index, gain_db)]
     for index, packet in enumerate(case.packets):
         prefix = "preamble%d." % index
         out.append(prefix + "start_line = %d" % (scene.packets[index]["start"] // 2))
@@ -465,6 +472,19 @@ def cases():
     found.append(Case("ratio_remainder", 2600,
                       [Packet(300, [(0, -14.0), None], 500, channel_gain_db=(-6.0, 0.0))],
                       config=replace(CASE_CONFIG, two=0, arm_ratio=69), snr_db=20.0, seed=299))
+
+    # A lone stream without multipath whose gain steps down by 3 dB three
+    # segments into its STF, as the front end's gain control may do. Lane 0's
+    # magnitude test of segment 7 lies 68 below its threshold (4 * 3943
+    # against 3 * 5280), so its stability count starts again and it first
+    # passes its arming test in segment 11. A pass in segment 8 would take the
+    # coarse peak 8358 in place of 7929, which lie either side of 8192, and an
+    # operand shift of 5 in place of 4, which moves OFFSET.
+    first = 300
+    found.append(Case("magnitude_margin", first + PREAMBLE_SAMPLES // 2 + 300,
+                      [Packet(first, [(0, 0.0), None], 200, taps=1)],
+                      config=replace(CASE_CONFIG, two=0), snr_db=30.0, level=42.0, seed=234,
+                      gain_steps=[(2 * first + 1 + 3 * SEGMENT, -3.0)]))
 
     # Both streams at equal power, stream 0 one sample and stream 1 two samples
     # late, so the paths lie d + 1 apart. Every lane must report each stream at

@@ -123,9 +123,11 @@ class Scene:
             received[lane] *= np.exp(1j * (turn * n + start_phase))
         return received
 
-    def finish(self, offset_ppm, snr_db):
-        """Carrier offset, noise at snr_db below a 0 dB stream, 8-bit quantization.
+    def finish(self, offset_ppm, snr_db, gain_steps=()):
+        """Carrier offset, noise at snr_db below a 0 dB stream, gain steps, 8-bit quantization.
 
+        A gain step (sample, gain in dB) scales every lane from that sample on,
+        noise included, as a step of the front end's gain control would.
         Returns the samples as integer arrays I and Q of shape (4, samples).
         """
         received = self.turn(self.signal, offset_ppm) + self.turned
@@ -133,6 +135,8 @@ class Scene:
             sigma = self.level / 10.0 ** (snr_db / 20.0)
             noise = self.rng.standard_normal((2, LANES, self.samples))
             received += sigma / math.sqrt(2.0) * (noise[0] + 1j * noise[1])
+        for sample, gain_db in gain_steps:
+            received[:, sample:] *= 10.0 ** (gain_db / 20.0)
         i = np.clip(np.round(received.real), -128, 127).astype(np.int64)
         q = np.clip(np.round(received.imag), -128, 127).astype(np.int64)
         return i, q

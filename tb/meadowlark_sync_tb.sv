@@ -2195,6 +2195,7 @@ module meadowlark_sync_tb;
         run_case("marker_lanes");
         run_case("ratio_margin");
         run_case("ratio_remainder");
+        run_case("magnitude_margin");
         run_case("stale_threshold");
         run_case("stale_threshold_margin");
       end
