@@ -648,6 +648,20 @@ def cases():
                       config=replace(CASE_CONFIG, two=0, shift0=103, marker_own=100, marker_coarse=106),
                       snr_db=15.0, seed=2207))
 
+    # Stream 0 at shift 8 and lag 122, and stream 1 7.5 dB down at shift 64,
+    # without multipath. Stream 0's coarse peak is the last rise of every
+    # segment, in lag pair 61, so the coarse-threshold multiply is still in
+    # its first steps at each segment end and finishes on the held peak.
+    # Stream 1's full-height response at C - 65 passes its own and shape
+    # tests and lies between the floor and the coarse threshold in every
+    # lane, so stream 0 marks at C + 135.
+    found.append(Case("busy_threshold", 313 + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(313, [(8, 0.0), (64, -7.5)], 400, taps=1)],
+                      config=replace(CASE_CONFIG, shift0=8, shift1=64), snr_db=15.0, seed=1,
+                      check=lambda case, scene, packets: None
+                      if len(packets) == 1 and packets[0]["marker_stream"] == 0
+                      else "stream 1 sets the marker"))
+
     # One stream without multipath at amplitude 50 in noise of sigma 2 per part,
     # once at 0 ppm and 7,000 beats later at 10 ppm.
     first = 200

@@ -2197,6 +2197,7 @@ module meadowlark_sync_tb;
         run_case("ratio_remainder");
         run_case("stale_threshold");
         run_case("stale_threshold_margin");
+        run_case("busy_threshold");
       end
       "noise": begin
         test_noise_only("noise_only");
