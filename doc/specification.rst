@@ -1265,10 +1265,11 @@ condition of the marker test, as its row says.
 The draw on the release 1.3 RTL (commit ``9e303da``) catches 28 of 30 mutants
 over the design and 16 of 20 in control logic. Besides the two equivalent
 survivors of the sum file and ``sum2_imag``, it leaves the last four rows below.
-Each was mirrored in the model, lane by lane, over the cases and over variants
-of them, and two of them now have a case that catches them. Each of these two
-was then applied by hand to lane 2 of a copy of the RTL, where the ``gap`` run
-fails on its case, while the RTL itself passes that run.
+The first three were mirrored in the model, lane by lane, over the cases and
+over variants of them. Three of the four now have a case that catches them.
+Each of these three was then applied by hand to lane 2 of a copy of the RTL,
+where the run that holds its case fails on it, while the RTL itself passes that
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1377,13 +1378,21 @@ fails on its case, while the RTL itself passes that run.
        1727 at 111.6 ppm, where the design makes no packet.
    * - ``stream_timing.v:884``, lane 2
      - ``tracking_busy`` ignored in ``close_now``
-     - Survives, and no case that catches it is known. Where the running
+     - Caught by ``channels`` (case ``busy_threshold``). Where the running
        maximum last rose in one of the last seven beats but the final one,
        the mutant takes the coarse threshold from the multiply still under way
-       and keeps it through the next segment. A marker test of lane 2 in that
-       segment moves only where its own and shape tests pass and the coarse
-       test lies between the two thresholds. The model does not follow the
-       multiply step by step, so the mutant was not mirrored there.
+       and keeps it through the next segment. In the case, stream 0's coarse
+       peak lies at lag 122, so every segment ends before the multiply's
+       fourth step, the only one that adds with ``MARKER.COARSE`` at 128. The
+       mutant lane then takes a coarse threshold of 0, and only the floor is
+       left. Stream 1, 7.5 dB down at shift 64, has a full-height response at
+       ``C - 65`` that passes its own and shape tests. In the model,
+       ``gb << k`` there is 2,652 in lane 2, above the floor of 2,415 and
+       below the coarse threshold of 2,933. The mutant lane 2 marks there with
+       stream 1, in place of lane 0's marker with stream 0 at ``C + 135``, and
+       the offset moves from 19.96 to 20.07 ppm. The mutant in lane 0 alone
+       fails the same way. The model does not follow the multiply step by
+       step, so the mutant was not mirrored there.
 
 Coverage
 ~~~~~~~~
