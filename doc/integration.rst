@@ -153,7 +153,7 @@ controller, in ps, from ``make check-clocks`` on the final layout.
      - 61.4
 
 The capture mode gives the same figures. In shift mode ``scan_clk`` reaches the
-registers 363.0 ps after its pin on average at SS (225.4 ps at FF), as the
+registers 377.1 ps after its pin on average at SS (239.3 ps at FF), as the
 sign-off command reads it. The register files' clock pins lead their driving
 registers by 18.8 to 47.7 ps at FF. No hold cell stands on a file input, so the
 files' input hold is met by the data paths.

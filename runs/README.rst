@@ -263,3 +263,14 @@ also the rules of the kit's deck that failed.
      - 126,996 (logic cells)
      - 21,687
      - ``release_1_3.rst``
+   * - Release 1.3 with the kept passes on gated clocks, whole run with the
+       record written
+     - ``d941eec``
+     - sign-off, whole run
+     - met in every mode and corner, +38.6 at SS (+171.1 in shift)
+     - +9.7
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 122,129 (logic cells)
+     - 21,084
+     - ``pass_store_gates.rst``

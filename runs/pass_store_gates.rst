@@ -89,3 +89,72 @@ The bench's twelve runs pass on the RTL. The floorplan check gives:
 The flow ran unchanged from the floorplan to the final layout in 6 minutes 52
 seconds. At global route, setup slack was +28.1 ps on ``clk_core`` and
 +32.9 ps on ``clk_smp`` at SS, and hold slack +7.0 ps at FF.
+
+Sign-off
+--------
+
+The whole run on the new layout (``make signoff SIGNOFF_RUN_LANE=record`` on
+``d941eec``, 12 threads) gave SIGNOFF PASS with 28 checks passed in 2,342 s and
+wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 818 s
+   PASS  mutants      2 of 2 items passed, 2342 s
+   figures: bench_samples_per_cycle=8 bench_latency_cycles=113 synth_cells=1.0993e+05 ...
+     power_mw=180.36 period_ns=1.1364 setup_slack_ns=0.03857 hold_slack_ns=0.009722
+   SIGNOFF PASS meadowlark_sync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout (``d08347f``)
+     - Gated pass store (``d941eec``)
+   * - Instances after synthesis
+     - 115,416
+     - 109,945
+   * - Starting utilization
+     - 54.0%
+     - 52.7%
+   * - Logic cells at the end
+     - 126,996
+     - 122,129
+   * - Setup, SS, functional and capture
+     - +35.1 ps
+     - +38.6 ps
+   * - Hold, FF
+     - +7.1 ps
+     - +9.7 ps
+   * - Skew at SS, ``clk_smp`` and ``clk_core``
+     - 26.1 and 25.2 ps
+     - 7.6 and 26.5 ps
+   * - Largest insertion at SS
+     - 292.4 ps
+     - 294.4 ps
+   * - Static drop, VDD and VSS
+     - 2.14% and 1.62%
+     - 2.15% and 1.60%
+   * - Power at TT on the workload
+     - 188.6 mW
+     - 180.4 mW
+   * - Wire length
+     - 613,220 um
+     - 593,080 um
+
+The project's checks on the same database passed: ``check-cells`` (SLVT 3.20%
+of 122,129 logic cells, starting utilization 52.7%), ``check-clocks``, the
+capture mask (2,349 registers) and the capture simulation (702 registers that
+differ between phases, all masked), the pulse test, the X check, arbitration,
+the status copy and the views with their boundary arcs. The scan shift test
+failed at first, because its own chain tracer still took each gate as a clock
+tree of its own and asked for lockup latches between gated and ungated flops.
+The simulation itself shifted every chain correctly. With the tracer taking
+the gates as the stitching does (``0e75e1f``), the test passed on the same
+netlist.
+
+The mutant draw of this run left four survivors: the two called equivalent in
+the specification, bit 6 of the magnitude test in lane 0 and ``tracking_busy``
+in lane 2. Cases ``magnitude_margin`` and ``busy_threshold`` of the
+``channels`` run were added after it, and each fails on a copy of the RTL with
+its mutant in that lane.

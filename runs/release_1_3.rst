@@ -186,3 +186,11 @@ What failed or went unchecked
 * Each fault's failing case was shown on its own change, with the cases of the
   time. On the release 1.2 RTL the merged cases fail every bench run, so the
   merged bench shows the faults only together with the Golay order.
+
+Afterwards
+----------
+
+The starting utilization was then brought to 52.7% by putting the pass store's
+entries on gated clocks, and the block was laid out again from the RTL
+(``pass_store_gates.rst``). The whole run on that layout ran the mutant check
+with the two ``gap`` cases above, and caught both of those survivors.
