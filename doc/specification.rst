@@ -874,8 +874,8 @@ Below the ``clk_core`` controller, each lane's pass store has two more
 integrated clock gates, one for each stream's entries. Their enable is the
 stream's pass write, and their test enable is ``scan_mode`` and ``scan_en``
 together, the select of the clock multiplexers, so they are open in shift. In
-capture they follow the function like any other enable. These entries are the
-only registers on a gated clock.
+capture they follow the function like any other enable. No other clock gate
+stands below the controllers.
 
 The first capture pulse comes on the third clock edge after the one that first
 sees ``scan_en`` low. Call that edge 0. The synchronizer's second stage takes
