@@ -274,3 +274,14 @@ also the rules of the kit's deck that failed.
      - 122,129 (logic cells)
      - 21,084
      - ``pass_store_gates.rst``
+   * - ``make signoff`` end to end on a clean clone, 2,630 s, 12 of 12 steps
+       passed, record compared
+     - ``c7a9574``
+     - sign-off, whole run
+     - met in every mode and corner, +38.6 at SS (+171.1 in shift)
+     - +9.7
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 122,129 (logic cells)
+     - 21,084
+     - ``pass_store_gates.rst``

@@ -158,3 +158,24 @@ the specification, bit 6 of the magnitude test in lane 0 and ``tracking_busy``
 in lane 2. Cases ``magnitude_margin`` and ``busy_threshold`` of the
 ``channels`` run were added after it, and each fails on a copy of the RTL with
 its mutant in that lane.
+
+``make signoff`` on a clean clone of ``c7a9574``, which holds both new cases,
+built the same final netlist and DEF (sha1 ``e2f80a475240`` and
+``0f8f35b140e6``) after 386 s and took 2,630 s in all. All 12 steps passed,
+and the whole run gave SIGNOFF PASS with 28 passed and the record compared
+(17 of 17 figures). Its mutant draw catches 29 of 30 over the design and 19 of
+20 in control logic. The two survivors are the ones that the specification
+calls equivalent.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2184 s
+           note: survivor 10 (all): rtl/regfile_64x64.v:13: ...
+           note: survivor 97 (control): rtl/estimator_lane.v:461: ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meadowlark_sync: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff took 2630 s
+   signoff: 12 passed, 0 failed
+
+The clone had no locked limits beside it, so the lock check was not
+applicable there. The run in the working tree compared the lock.
