@@ -285,3 +285,14 @@ also the rules of the kit's deck that failed.
      - 122,129 (logic cells)
      - 21,084
      - ``pass_store_gates.rst``
+   * - Release bars: ``signoff run --release`` on a clean clone beside the
+       locked limits, after ``make final`` from an empty ``build/``
+     - ``8d30500``
+     - sign-off, whole run with the release bars
+     - met in every mode and corner, +38.6 at SS (+171.1 in shift)
+     - +9.7
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 122,129 (logic cells)
+     - 21,084
+     - ``pass_store_gates.rst``

@@ -179,3 +179,16 @@ calls equivalent.
 
 The clone had no locked limits beside it, so the lock check was not
 applicable there. The run in the working tree compared the lock.
+
+The release bars ran on a clean clone of ``8d30500`` beside the locked limits:
+``make final`` from an empty ``build/`` took 416 s, and ``signoff run
+signoff/meadowlark_sync.toml --release`` with 12 threads took 2,203 s more.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meadowlark_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` on a clean clone of ``8d30500`` with an empty home) passed 7 of
+7 steps in 1,125 s.
