@@ -12,12 +12,19 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from preamble import (CEF_START, DEFAULT_CARRIERS_GHZ, PREAMBLE_SAMPLES, SEGMENT,  # noqa: E402
-                      STF_SEGMENTS, Scene, offset_weights, pack_beats)
-from sync_model import ARBITRATION_CYCLES, Config, Model  # noqa: E402
+                      STF_SEGMENTS, Scene, offset_weights, pack_beats, path_delay)
+from sync_model import ARBITRATION_CYCLES, LATEST_MARKER, Config, Model  # noqa: E402
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 CASE_CONFIG = Config()
+
+# seeds of the cases below whose fault shows only with some noise
+PATH_DIFFERENCE_SEED = 1
+DISTANCE_SEED = 21
+LOST_STF_SEED = 1
+LOST_STF_ALIGNMENT = 30
+DATA_AFTER_STF_SEED = 264
 
 # Scene level 24 over complex noise of sigma 2 per part
 NOISE_SIGMA_2_DB = 20.0 * math.log10(24.0 / (2.0 * math.sqrt(2.0)))
@@ -34,6 +41,8 @@ class Packet:
     taps: int = 3
     cef: bool = True
     offset_ppm: float = None
+    # samples by which the packet starts before the odd sample of its line
+    early: int = 0
 
 
 @dataclass
@@ -61,7 +70,7 @@ def build(case):
     scene = Scene(2 * case.lines, rng, level=case.level, carriers_ghz=case.carriers_ghz)
     for packet in case.packets:
         data = min(2 * packet.data_lines, 2 * case.lines - 2 * packet.line - PREAMBLE_SAMPLES)
-        scene.add_packet(2 * packet.line + 1, packet.streams, data, packet.channel_gain_db,
+        scene.add_packet(2 * packet.line + 1 - packet.early, packet.streams, data, packet.channel_gain_db,
                          taps=packet.taps, lost_after=packet.lost_after, delays=packet.delays, cef=packet.cef,
                          offset_ppm=packet.offset_ppm)
     i, q = scene.finish(case.offset_ppm, case.snr_db, case.gain_steps)
@@ -137,7 +146,7 @@ def true_values(case, scene, packet_index, origin_line):
             if spec is None:
                 continue
             values["true_timing_lane%d_stream%d" % (lane, stream)] = \
-                (cef - 1 + spec[0] + record["delays"][stream] - 2 * origin_line) % SEGMENT
+                (cef - 1 + spec[0] + path_delay(record, lane, stream) - 2 * origin_line) % SEGMENT
     return values
 
 
@@ -240,7 +249,10 @@ def write_case(case, directory, check_slip=True):
             if spec is not None:
                 out.append(prefix + "stream%d_shift = %d" % (stream, spec[0]))
                 out.append(prefix + "stream%d_power_db = %.1f" % (stream, spec[1]))
-                if packet.delays[stream]:
+                if len(packet.delays) == 4:
+                    for lane, pair in enumerate(packet.delays):
+                        out.append(prefix + "lane%d_stream%d_delay = %d" % (lane, stream, pair[stream]))
+                elif packet.delays[stream]:
                     out.append(prefix + "stream%d_delay = %d" % (stream, packet.delays[stream]))
         out.append(prefix + "channel1_gain_db = %.1f" % packet.channel_gain_db[1])
         if packet.offset_ppm is not None:
@@ -311,6 +323,34 @@ def offsets_right(case, scene, packets):
         if not packet["offset_valid"] or abs(packet["offset_ppm"] - truth) > 1.0:
             return "packet %d has %.2f ppm where %.2f ppm was sent" % (index, packet["offset_ppm"], truth)
     return None
+
+
+def timings_right(scene, packets):
+    """Every lane reports each stream that was sent at its own main path."""
+    for index, packet in enumerate(packets):
+        source = nearest_packet(scene, packet["marker_line"])
+        truth = true_values(None, scene, source, packet["origin_line"])
+        for (lane, stream), (lag, valid) in sorted(packet["timing"].items()):
+            key = "true_timing_lane%d_stream%d" % (lane, stream)
+            if key in truth and (not valid or lag != truth[key]):
+                return "packet %d lane %d stream %d at lag %d, sent at %d" % (index, lane, stream, lag, truth[key])
+    return None
+
+
+def markers_in_time(scene, packets):
+    """No marker lies after C + 165 of the preamble nearest before it."""
+    for index, packet in enumerate(packets):
+        record = scene.packets[nearest_packet(scene, packet["marker_line"])]
+        late = packet["marker_sample"] - (record["start"] + CEF_START)
+        if late > LATEST_MARKER:
+            return "packet %d marked at C%+d" % (index, late)
+    return None
+
+
+def every_lane_used(packets):
+    """Every packet uses all four lanes."""
+    partial = [index for index, packet in enumerate(packets) if packet["lanes_used"] != 0xF]
+    return "packets %s do not use every lane" % partial if partial else None
 
 
 def restarted_without_packet(case, scene, packets):
@@ -761,6 +801,76 @@ def cases():
                       offset_ppm=0.0, snr_db=20.35, seed=7,
                       check=lambda case, scene, packets: offsets_right(case, scene, packets)
                       or (None if len(packets) >= 23 else "%d packets" % len(packets))))
+
+    # Both streams at amplitude 30 in noise of sigma 2 per part, without
+    # multipath, stream 1 two samples later than stream 0, so the main paths
+    # lie d + 2 apart. The coarse peak moves between them from segment to
+    # segment, and every lane must arm, report each stream at its own path
+    # and be used, in both preambles.
+    first = 300
+    second = first + 7000
+    level_db = 20.0 * math.log10(30.0 / 24.0)
+    found.append(Case("path_difference", second + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, level_db), (96, level_db)], 900, delays=(0, 2), taps=1),
+                       Packet(second, [(0, level_db), (96, level_db)], 400, delays=(0, 2), taps=1)],
+                      offset_ppm=5.0, snr_db=NOISE_SIGMA_2_DB, seed=PATH_DIFFERENCE_SEED,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or every_lane_used(packets) or timings_right(scene, packets)
+                      or (None if len(packets) == 2 else "%d packets" % len(packets))))
+
+    # A stream distance of 63, both streams at amplitude 30 with the same path,
+    # and this seed puts stream 1 at the coarse lag P when the lanes arm. The
+    # windows around P + d and P - d then lie two lags apart, and only the
+    # lags on each one's side of P + 64 may choose the labels.
+    first = 300
+    found.append(Case("distance_near_half", first + PREAMBLE_SAMPLES // 2 + 300,
+                      [Packet(first, [(9, level_db), (72, level_db)], 200, taps=1)],
+                      config=replace(CASE_CONFIG, shift0=9, shift1=72), offset_ppm=13.75,
+                      snr_db=NOISE_SIGMA_2_DB, seed=DISTANCE_SEED,
+                      check=lambda case, scene, packets: timings_right(scene, packets)
+                      or (None if len(packets) == 1 and packets[0]["marker_stream"] == 1 else "no marker from stream 1")))
+
+    # Nine STF segments of a weak preamble at +15.6 ppm without closing block
+    # or CEF, then 15 samples of noise and a whole preamble 14 dB stronger at
+    # -16.8 ppm, and the same pair again with 101 samples of noise. The new
+    # STF's Gb response at the old lag passes the old thresholds, so every
+    # lane must leave the lost STF before it, when the total of the segment
+    # rises by half, when the coarse lag leaves the windows, or when the
+    # magnitude at the coarse lag falls.
+    weak_db = 20.0 * math.log10(16.5 / 24.0)
+    strong_db = 20.0 * math.log10(81.5 / 24.0)
+    sigma_3_db = 20.0 * math.log10(24.0 / (3.0 * math.sqrt(2.0)))
+    lost = 300 + LOST_STF_ALIGNMENT
+    found_at = lost + 9 * SEGMENT // 2 + 8
+    second_lost = found_at + PREAMBLE_SAMPLES // 2 + 2500
+    second_found = second_lost + 9 * SEGMENT // 2 + 51
+    found.append(Case("preamble_after_lost_stf", second_found + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(lost, [(0, weak_db), None], 0, lost_after=9 * SEGMENT, taps=1, offset_ppm=15.6),
+                       Packet(found_at, [(0, strong_db), None], 900, channel_gain_db=(0.0, 0.5), taps=1, early=1),
+                       Packet(second_lost, [(0, weak_db), None], 0, lost_after=9 * SEGMENT, taps=1,
+                              offset_ppm=15.6),
+                       Packet(second_found, [(0, strong_db), None], 400, channel_gain_db=(0.0, 0.5), taps=1,
+                              early=1)],
+                      config=replace(CASE_CONFIG, two=0, arm_segments=3),
+                      offset_ppm=-16.8, snr_db=sigma_3_db, seed=LOST_STF_SEED,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or (None if len(packets) == 2 else "%d packets" % len(packets))))
+
+    # Two streams send their STF with the closing -Ga128, then data without a
+    # CEF, with paths that differ from lane to lane, and a whole preamble
+    # follows. With this seed a data sample passes every marker test three
+    # segments after the STF unless the fade test ends the lanes' marker tests
+    # in the first data segment, so the only packet is the whole preamble's.
+    first = 300
+    second = first + 4800
+    stream_db = 20.0 * math.log10(30.0 / 24.0)
+    paths = ((1, 2), (2, 1), (0, 0), (0, 1))
+    found.append(Case("data_after_stf", second + PREAMBLE_SAMPLES // 2 + 300,
+                      [Packet(first, [(0, stream_db), (96, stream_db)], 1500, cef=False, delays=paths, taps=1),
+                       Packet(second, [(0, stream_db), (96, stream_db)], 300, delays=paths, taps=1)],
+                      offset_ppm=7.1, snr_db=15.0 - stream_db, seed=DATA_AFTER_STF_SEED,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or markers_in_time(scene, packets)))
 
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.

@@ -54,6 +54,12 @@ def random_taps(rng, taps=3):
     return gains / np.sqrt(np.sum(np.abs(gains) ** 2))
 
 
+def path_delay(record, lane, stream):
+    """Samples by which a packet's stream reaches a lane late."""
+    delays = record["delays"]
+    return delays[lane][stream] if len(delays) == LANES else delays[stream]
+
+
 def offset_weights(carriers_ghz):
     """WEIGHT_BOTH and WEIGHT_ONE register values for two channel carriers."""
     unit = math.pi / 32768
@@ -82,7 +88,8 @@ class Scene:
         streams is a list of (cyclic shift, power in dB) for stream 0 and stream 1,
         with None for a stream that is not sent. With lost_after, only that many
         samples of the packet are received. Without cef, the data follows the
-        STF directly. Stream s reaches every lane delays[s] samples late. A
+        STF directly. Stream s reaches every lane delays[s] samples late, or
+        lane c delays[c][s] samples late where delays holds a pair a lane. A
         packet with its own offset_ppm is turned by that offset here, and
         finish leaves it as it is.
         """
@@ -95,9 +102,9 @@ class Scene:
             if stream is None:
                 continue
             shift, power_db = stream
-            field = pi2_bpsk(stream_symbols(shift, data_samples, self.rng, fields))
-            field = np.concatenate([np.zeros(delays[index], dtype=field.dtype), field])
+            sent = pi2_bpsk(stream_symbols(shift, data_samples, self.rng, fields))
             for lane in range(LANES):
+                field = np.concatenate([np.zeros(path_delay(record, lane, index), dtype=sent.dtype), sent])
                 gain_db = power_db + channel_gain_db[lane // 2]
                 taps_lane = random_taps(self.rng, taps)
                 record["taps"][(index, lane)] = taps_lane

@@ -6,7 +6,7 @@ from dataclasses import replace
 
 import numpy as np
 
-from preamble import CEF_START, PREAMBLE_SAMPLES, SEGMENT, STF_SEGMENTS, Scene
+from preamble import CEF_START, PREAMBLE_SAMPLES, SEGMENT, STF_BLOCKS, STF_SEGMENTS, Scene
 from sync_model import LATEST_MARKER, Config, Model
 
 RESET = Config()
@@ -385,7 +385,124 @@ def cut_preambles(step):
     print()
 
 
-def main():
+def stream_paths(trials):
+    """Two streams of equal power whose paths to every chain differ by 0 to 3 samples."""
+    print("Two streams at amplitude 30, shifts 0 and 96, stream 1 later by a path difference,")
+    print("noise of sigma 2 per part, 5 ppm, no multipath, %d preambles each" % trials)
+    for difference in (0, 1, 2, 3):
+        right = 0
+        for trial in range(trials):
+            rng = np.random.default_rng(9100 + 10 * difference + trial)
+            scene = Scene(2 * 2900, rng, level=30.0)
+            start = 601 + 2 * int(rng.integers(0, 64))
+            scene.add_packet(start, [(0, 0.0), (96, 0.0)], 1024, taps=1, delays=(0, difference))
+            i, q = scene.finish(5.0, 20.0 * math.log10(30.0 / (2.0 * math.sqrt(2.0))))
+            packets = Model(RESET).run(i, q)
+            cef = start + CEF_START
+            good = len(packets) == 1 and packets[0]["lanes_used"] == 0xF
+            good = good and -129 <= packets[0]["marker_sample"] - cef <= LATEST_MARKER
+            good = good and abs(packets[0]["offset_ppm"] - 5.0) < 1.0
+            if good:
+                origin = 2 * packets[0]["origin_line"]
+                truth = [(cef - 1 + shift + delay - origin) % SEGMENT for shift, delay in ((0, 0), (96, difference))]
+                good = all(packets[0]["timing"][(lane, stream)] == (truth[stream], True)
+                           for lane in range(4) for stream in (0, 1))
+            right += good
+        print("  paths %d apart: %d of %d preambles with every lane used and each stream at its own path"
+              % (difference, right, trials))
+    print()
+
+
+def distance_labels(trials):
+    """Stream labels for distances near 64, stream 1 the stronger by 0.6 dB."""
+    print("Stream labels near a distance of 64, same path, amplitudes 30 and 32, 13.75 ppm,")
+    print("noise of sigma 2 per part, %d preambles per distance, lanes with swapped labels" % trials)
+    for window, distances in ((8, (60, 62, 63, 65, 66, 68)), (24, (54, 58, 62, 63, 65, 66, 70, 74))):
+        counts = []
+        for distance in distances:
+            swapped = 0
+            lanes = 0
+            config = replace(RESET, window=window, shift0=9, shift1=9 + distance)
+            for trial in range(trials):
+                rng = np.random.default_rng(9300 + trial)
+                scene = Scene(2 * 2900, rng, level=30.0)
+                start = 601 + 2 * int(rng.integers(0, 64))
+                scene.add_packet(start, [(9, 0.0), (9 + distance, 20.0 * math.log10(32.0 / 30.0))], 400, taps=1)
+                i, q = scene.finish(13.75, 20.0 * math.log10(30.0 / (2.0 * math.sqrt(2.0))))
+                for packet in Model(config).run(i, q):
+                    origin = 2 * packet["origin_line"]
+                    stream1 = (start + CEF_START - 1 + 9 + distance - origin) % SEGMENT
+                    swapped += sum(packet["timing"][(lane, 0)][0] == stream1 for lane in range(4))
+                    lanes += 4
+            counts.append("d %d: %d of %d" % (distance, swapped, lanes))
+        print("  W = %d: %s" % (window, ", ".join(counts)))
+    print()
+
+
+def lost_stf_then_preamble(trials):
+    """A lost STF, less than a segment of noise and a preamble 14 dB stronger."""
+    print("9 to 12 STF segments of a lost preamble at amplitude 16.5 and 15.6 ppm, 0 to 127 samples")
+    print("of noise, then a whole preamble at amplitude 82, another shift and -16.8 ppm, noise of")
+    print("sigma 3 per part, ARM.SEGMENTS 3 and 4, %d runs" % trials)
+    missed = []
+    for trial in range(trials):
+        rng = np.random.default_rng(9500 + trial)
+        gap = int(rng.integers(0, 128))
+        lost = int(rng.integers(9, 13))
+        config = replace(RESET, two=0, arm_segments=int(rng.integers(3, 5)))
+        scene = Scene(2 * 4200, rng, level=16.5)
+        start = 601 + int(rng.integers(0, 128))
+        scene.add_packet(start, [(0, 0.0), None], 0, lost_after=lost * SEGMENT, offset_ppm=15.6)
+        second = start + lost * SEGMENT + gap
+        scene.add_packet(second, [(int(rng.integers(0, 128)), 20.0 * math.log10(82.0 / 16.5)), None], 1024,
+                         offset_ppm=-16.8)
+        i, q = scene.finish(0.0, 20.0 * math.log10(16.5 / (3.0 * math.sqrt(2.0))))
+        packets = Model(config).run(i, q)
+        cef = second + CEF_START
+        good = len(packets) == 1 and -129 <= packets[0]["marker_sample"] - cef <= LATEST_MARKER
+        if not (good and abs(packets[0]["offset_ppm"] + 16.8) < 1.0):
+            missed.append(gap)
+    print("  the new preamble got its own packet in %d of %d runs; missed with gaps of %s samples"
+          % (trials - len(missed), trials, sorted(missed)))
+    print()
+
+
+def stf_then_data(trials):
+    """Two streams send an STF with its closing block, then data without a CEF."""
+    print("Two streams at amplitude 30, shifts 0 and 96, STF and closing -Ga128, then 3,000 data")
+    print("samples, paths (1, 2), (2, 1), (0, 0) and (0, 1) samples by lane, 7.1 ppm, noise 15 dB")
+    print("below each stream, %d STFs" % trials)
+    packets_seen = 0
+    late = 0
+    wrong = 0
+    for trial in range(trials):
+        rng = np.random.default_rng(9700 + trial)
+        scene = Scene(2 * 3700, rng, level=30.0)
+        start = 601 + int(rng.integers(0, 128))
+        scene.add_packet(start, [(0, 0.0), (96, 0.0)], 3000, taps=1, cef=False,
+                         delays=((1, 2), (2, 1), (0, 0), (0, 1)))
+        i, q = scene.finish(7.1, 15.0)
+        for packet in Model(RESET).run(i, q):
+            packets_seen += 1
+            late += packet["marker_sample"] - (start + CEF_START) > LATEST_MARKER
+            wrong += abs(packet["offset_ppm"] - 7.1) >= 1.0
+    print("  %d packets, %d marked after C + %d, %d with an offset 1 ppm or more off"
+          % (packets_seen, late, LATEST_MARKER, wrong))
+    print()
+
+
+STUDIES = {"stream_paths": (stream_paths, 16), "distance_labels": (distance_labels, 8),
+           "lost_stf_then_preamble": (lost_stf_then_preamble, 200), "stf_then_data": (stf_then_data, 720)}
+
+
+def main(names=()):
+    started = time.time()
+    if names:
+        for name in names:
+            function, trials = STUDIES[name]
+            function(trials)
+        print("study time %.0f s" % (time.time() - started))
+        return
     started = time.time()
     loss_study(40)
     shift_sweep(6)
@@ -398,4 +515,6 @@ def main():
     idle_noise(200)
     holdoff_study(6)
     cut_preambles(32)
+    for function, trials in STUDIES.values():
+        function(trials)
     print("study time %.0f s" % (time.time() - started))

@@ -44,7 +44,7 @@ RUN_PAIR = 32
 # running maximum until its coarse marker threshold is ready, and the least
 # number of cycles from the last beat of the segment.
 THRESHOLD_CYCLES = 10
-THRESHOLD_CLOSE_CYCLES = 3
+THRESHOLD_CLOSE_CYCLES = 8
 # The sequencer takes markers for this many cycles after the first.
 ARBITRATION_CYCLES = 10
 # Beats before the fall of smp_rst_n that are still in the correlator or the
@@ -527,9 +527,11 @@ class Model:
             lane.stable = 0
         else:
             previous = int(lane.coarse_lag[n - 1])
-            # the peak may move between the two streams' lags
-            targets = (previous, previous + d, previous - d) if config.two else (previous,)
-            near = any((lag - target) % SEGMENT in (0, 1, SEGMENT - 1) for target in targets)
+            # The peak may move between the two streams' main paths, anywhere
+            # that the two label windows reach.
+            near = (lag - previous) % SEGMENT in (0, 1, SEGMENT - 1)
+            if config.two:
+                near = near or self.in_window(lag, previous + d) or self.in_window(lag, previous - d)
             lane.stable = min(lane.stable + 1, 15) if near and segment_met else 0
         segment_ok = peak > 0 and segment_met
         arming_ok = searching and n >= 3 and lane.stable >= config.arm_segments and segment_ok
@@ -548,7 +550,17 @@ class Model:
             # The STF has ended when the magnitude at the coarse lag falls below
             # a quarter of the sums' estimate of it. The leaky sums take several
             # segments to fall, so the lane's marker tests stop at once.
-            if int(lane.peak_mag[n]) << (config.leak_shift + 2) < peak:
+            # The magnitude is also taken at the previous segment's coarse lag,
+            # because with two streams the coarse lag can move to the stream
+            # whose STF ends later.
+            if min(int(lane.peak_mag[n]), same_lag) << (config.leak_shift + 2) < lane.highest:
+                lane.faded = True
+            # A coarse peak outside every window, or a total that rises by half,
+            # is a new and stronger preamble, and the lane's own STF has ended.
+            if not any(self.in_window(lag, state.start + self.config.window // 4)
+                       for state in lane.streams.values()):
+                lane.faded = True
+            if 2 * total >= 3 * int(lane.total[n - 1]):
                 lane.faded = True
             if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest or lane.faded:
                 lane.pending = ("disarm",)
@@ -563,8 +575,8 @@ class Model:
             # the highest sum in the window that stream 1 would search with
             # stream 0 at P, and in the one that stream 0 would search with
             # stream 1 at P
-            later = self.window_peak(lane, n, previous + d)
-            earlier = self.window_peak(lane, n, previous - d)
+            later = self.window_peak(lane, n, previous, d)
+            earlier = self.window_peak(lane, n, previous, -d)
             if later >= earlier:
                 positions = {0: previous, 1: (previous + d) % SEGMENT}
             else:
@@ -583,10 +595,26 @@ class Model:
         self.trace("segment %d lane %d arms: P %d positions %s windows %s operand shift %d"
                    % (n, index, previous, positions, windows, shift))
 
-    def window_peak(self, lane, n, position):
-        """Highest sum of segment n over the window of a stream placed at position."""
+    def in_window(self, lag, position):
+        """Whether lag lies in the window of a stream placed at position."""
+        return (lag - position + self.config.window // 4) % SEGMENT < self.config.window
+
+    def window_peak(self, lane, n, previous, distance):
+        """Highest sum of segment n over the window of a stream placed at previous + distance.
+
+        Only lags on the same side of previous + 64 as that position count, so
+        that the two windows compared share no lag when distance lies near 64.
+        """
+        position = previous + distance
         start = position - self.config.window // 4
-        return max(int(lane.sums[n, (start + j) % SEGMENT]) for j in range(self.config.window))
+        side = (distance % SEGMENT) >> 6
+        best = 0
+        for j in range(self.config.window):
+            lag = (start + j) % SEGMENT
+            offset = (lag - previous) % SEGMENT
+            if offset != SEGMENT // 2 and offset >> 6 == side:
+                best = max(best, int(lane.sums[n, lag]))
+        return best
 
     def apply(self, index, lane, n):
         """The decision of the segment before n takes effect at the end of segment n."""
@@ -836,12 +864,12 @@ def main():
     parser.add_argument("--window", type=int, default=Config.window)
     parser.add_argument("--trace", action="store_true", help="print intermediate values")
     parser.add_argument("--dump-lane", type=int, help="print every sample of one lane's correlator")
-    parser.add_argument("--study", action="store_true", help="run the loss studies")
+    parser.add_argument("--study", nargs="*", help="run the loss studies, or the named ones")
     args = parser.parse_args()
 
-    if args.study:
+    if args.study is not None:
         import study
-        study.main()
+        study.main(args.study)
         return 0
     if not args.samples:
         parser.error("a sample file or --study is needed")

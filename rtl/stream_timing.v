@@ -123,7 +123,9 @@ module stream_timing #(
     reg [1:0]  window_open;
     reg [16:0] own_threshold [0:1];
     reg [16:0] coarse_threshold;
-    reg        coarse_ready;
+    reg        threshold_ready;
+    reg        total_checked;
+    wire       coarse_ready = threshold_ready & total_checked;
     reg        faded;
 
     wire leaving = switching & armed_state & ~armed_next;
@@ -531,6 +533,15 @@ module stream_timing #(
     wire [6:0] minus_offset = even_lag - previous_lag + minus_back;
     wire [6:0] last_offset = WINDOW[6:0] - 7'd1;
 
+    // A lag counts for the window around P + d only on the same side of P + 64 as P + d, and for
+    // the one around P - d only on the other side, so the two share no lag when d lies near 64.
+    wire [6:0] even_step = even_lag - previous_lag;
+    wire [6:0] odd_step = even_step + 7'd1;
+    wire       even_plus_side = (even_step[6] == distance[6]) & (even_step != 7'd64);
+    wire       even_minus_side = (even_step[6] != distance[6]) & (even_step != 7'd64);
+    wire       odd_plus_side = (odd_step[6] == distance[6]) & (odd_step != 7'd64);
+    wire       odd_minus_side = (odd_step[6] != distance[6]) & (odd_step != 7'd64);
+
     reg        valid_2;
     reg        begin_2;
     reg        odd_larger_2;
@@ -553,9 +564,10 @@ module stream_timing #(
         odd_larger_2 <= odd_larger_1;
         larger_2 <= larger_1;
         smaller_2 <= smaller_1;
-        label_even_2 <= {minus_offset < WINDOW[6:0], plus_offset < WINDOW[6:0]};
-        label_odd_2 <= {(minus_offset < last_offset) | (minus_offset == 7'd127),
-                        (plus_offset < last_offset) | (plus_offset == 7'd127)};
+        label_even_2 <= {(minus_offset < WINDOW[6:0]) & even_minus_side,
+                         (plus_offset < WINDOW[6:0]) & even_plus_side};
+        label_odd_2 <= {((minus_offset < last_offset) | (minus_offset == 7'd127)) & odd_minus_side,
+                        ((plus_offset < last_offset) | (plus_offset == 7'd127)) & odd_plus_side};
     end
 
     reg [31:0] label_peak [0:1];
@@ -674,7 +686,7 @@ module stream_timing #(
     reg        segment_end;
     reg        segment_full;
     reg        first_segment;
-    reg [3:0]  settling;
+    reg [4:0]  settling;
 
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
@@ -696,13 +708,12 @@ module stream_timing #(
         end
     end
 
-    // stability, either stream's lag
+    // stability, either stream's main path anywhere in the two label windows
     wire [6:0] lag_step = coarse_run_lag - coarse_lag;
-    wire [6:0] lag_step_plus = lag_step - distance;
-    wire [6:0] lag_step_minus = lag_step + distance;
+    wire [6:0] lag_step_plus = lag_step + plus_back;
+    wire [6:0] lag_step_minus = lag_step + minus_back;
     wire       steady = (lag_step == 7'd0) | (lag_step == 7'd1) | (lag_step == 7'd127)
-                        | (two_streams & ((lag_step_plus == 7'd0) | (lag_step_plus == 7'd1) | (lag_step_plus == 7'd127)))
-                        | (two_streams & ((lag_step_minus == 7'd0) | (lag_step_minus == 7'd1) | (lag_step_minus == 7'd127)));
+                        | (two_streams & ((lag_step_plus < WINDOW[6:0]) | (lag_step_minus < WINDOW[6:0])));
 
     // Raw magnitude at P against that of the previous segment's peak, which the first segment fails.
     // Inside a CEF every lag changes between Ga128 and Gb128 blocks, and the test must see that at P.
@@ -757,10 +768,21 @@ module stream_timing #(
         end
     end
 
-    // An armed lane whose magnitude at the coarse lag falls below a quarter of the sums' estimate
-    // has lost its STF. Its marker tests stop at once, because the leaky sums keep its thresholds
-    // low for several segments, and it disarms at the end of the next segment as usual.
-    assign fading = segment_end & armed_state & coarse_run_fading;
+    // An armed lane whose magnitude at the coarse lag or at P falls below a quarter of what the highest
+    // peak gives, or whose coarse lag leaves both windows, has lost its STF. Its marker tests stop at once,
+    // because the leaky sums keep its thresholds low for several segments, and it disarms at the end
+    // of the next segment as usual. A total that rises by half does the same a few cycles later,
+    // before the new segment's coarse threshold is ready, since a new and stronger preamble has begun.
+    wire [32:0] coarse_scaled = {17'd0, coarse_run_magnitude} << fade_shift;
+    wire [32:0] same_scaled = {17'd0, same_magnitude} << fade_shift;
+    wire [6:0]  from_window_0 = coarse_run_lag - window_first[0];
+    wire [6:0]  from_window_1 = coarse_run_lag - window_first[1];
+    wire        in_windows = (from_window_0 < WINDOW[6:0]) | (two_streams & (from_window_1 < WINDOW[6:0]));
+    wire        jumping;
+
+    assign fading = (segment_end & armed_state & (coarse_run_fading | (coarse_scaled < {1'b0, highest})
+                                                 | (same_scaled < {1'b0, highest}) | ~in_windows))
+                    | jumping;
 
     always @(posedge clk) begin
         if (!rst_n || clearing || leaving) begin
@@ -799,7 +821,7 @@ module stream_timing #(
         end
     end
 
-    // settling of the held total
+    // settling of the held total, and the total of the segment before, times three
     reg [7:0] held_total_0;
     reg [7:0] held_total_1;
     reg [7:0] held_total_2;
@@ -809,6 +831,16 @@ module stream_timing #(
     reg [1:0] held_owed_1;
     reg [1:0] held_owed_2;
     reg [1:0] held_owed_3;
+    reg [40:0] previous_total_three;
+
+    wire [38:0] settled_total = {held_total_4, held_total_3, held_total_2, held_total_1, held_total_0};
+    assign jumping = settling[4] & armed_state & ({1'b0, settled_total, 1'b0} >= previous_total_three);
+
+    always @(posedge clk) begin
+        if (settling[4]) begin
+            previous_total_three <= {1'b0, settled_total, 1'b0} + {2'd0, settled_total};
+        end
+    end
 
     wire [8:0] settled_1 = {1'b0, held_total_1} + {7'd0, held_owed_0};
     wire [8:0] settled_2 = {1'b0, held_total_2} + {7'd0, held_owed_1};
@@ -840,9 +872,9 @@ module stream_timing #(
     // The ratio job is asked for once the total has settled. A disarm drops the test under way.
     always @(posedge clk) begin
         if (!rst_n || clearing) begin
-            settling <= 4'd0;
+            settling <= 5'd0;
         end else begin
-            settling <= {settling[2:0], segment_end};
+            settling <= {settling[3:0], segment_end};
         end
     end
 
@@ -956,11 +988,20 @@ module stream_timing #(
 
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
-            coarse_ready <= 1'b0;
+            threshold_ready <= 1'b0;
         end else if (switching) begin
-            coarse_ready <= 1'b0;
+            threshold_ready <= 1'b0;
         end else if (close_now || close_later) begin
-            coarse_ready <= 1'b1;
+            threshold_ready <= 1'b1;
+        end
+    end
+
+    // The total is settled four cycles after the segment end and checked in the fifth.
+    always @(posedge clk) begin
+        if (!rst_n || lane_clear || switching) begin
+            total_checked <= 1'b0;
+        end else if (settling[4]) begin
+            total_checked <= 1'b1;
         end
     end
 

@@ -2181,6 +2181,7 @@ module meadowlark_sync_tb;
       "two_streams": begin
         run_case("two_streams_0_96");
         run_case("path_delays");
+        run_case("path_difference");
         report_latency();
       end
       "latency": begin
@@ -2225,8 +2226,10 @@ module meadowlark_sync_tb;
         run_case("lost_stf_arm3");
         run_case("lost_stf_arm4");
         run_case("lost_stf_channel1");
+        run_case("preamble_after_lost_stf");
         run_case("restart_in_cef");
         run_case("stf_without_cef");
+        run_case("data_after_stf");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
@@ -2254,6 +2257,7 @@ module meadowlark_sync_tb;
         run_case("leak_four");
         run_case("two_streams_120_6");
         run_case("odd_distance");
+        run_case("distance_near_half");
       end
       "single_stream": begin
         run_case("single_stream");
