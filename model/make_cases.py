@@ -19,13 +19,6 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests
 
 CASE_CONFIG = Config()
 
-# seeds of the cases below whose fault shows only with some noise
-PATH_DIFFERENCE_SEED = 1
-DISTANCE_SEED = 21
-LOST_STF_SEED = 1
-LOST_STF_ALIGNMENT = 30
-DATA_AFTER_STF_SEED = 264
-
 # Scene level 24 over complex noise of sigma 2 per part
 NOISE_SIGMA_2_DB = 20.0 * math.log10(24.0 / (2.0 * math.sqrt(2.0)))
 
@@ -813,7 +806,7 @@ def cases():
     found.append(Case("path_difference", second + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(0, level_db), (96, level_db)], 900, delays=(0, 2), taps=1),
                        Packet(second, [(0, level_db), (96, level_db)], 400, delays=(0, 2), taps=1)],
-                      offset_ppm=5.0, snr_db=NOISE_SIGMA_2_DB, seed=PATH_DIFFERENCE_SEED,
+                      offset_ppm=5.0, snr_db=NOISE_SIGMA_2_DB, seed=1,
                       check=lambda case, scene, packets: offsets_right(case, scene, packets)
                       or every_lane_used(packets) or timings_right(scene, packets)
                       or (None if len(packets) == 2 else "%d packets" % len(packets))))
@@ -826,21 +819,21 @@ def cases():
     found.append(Case("distance_near_half", first + PREAMBLE_SAMPLES // 2 + 300,
                       [Packet(first, [(9, level_db), (72, level_db)], 200, taps=1)],
                       config=replace(CASE_CONFIG, shift0=9, shift1=72), offset_ppm=13.75,
-                      snr_db=NOISE_SIGMA_2_DB, seed=DISTANCE_SEED,
+                      snr_db=NOISE_SIGMA_2_DB, seed=21,
                       check=lambda case, scene, packets: timings_right(scene, packets)
                       or (None if len(packets) == 1 and packets[0]["marker_stream"] == 1 else "no marker from stream 1")))
 
-    # Nine STF segments of a weak preamble at +15.6 ppm without closing block
-    # or CEF, then 15 samples of noise and a whole preamble 14 dB stronger at
-    # -16.8 ppm, and the same pair again with 101 samples of noise. The new
-    # STF's Gb response at the old lag passes the old thresholds, so every
-    # lane must leave the lost STF before it, when the total of the segment
-    # rises by half, when the coarse lag leaves the windows, or when the
-    # magnitude at the coarse lag falls.
+    # Nine STF segments of a weak preamble at +15.6 ppm and lag 88, without
+    # closing block or CEF, then 15 samples of noise and a whole preamble 14 dB
+    # stronger at -16.8 ppm and lag 103, and the same pair again with 101
+    # samples of noise. The new STF's Gb response at the old lag comes at the
+    # first sample there after the lost STF and passes the old thresholds, so
+    # every lane must stop its marker tests when the total of the segment's
+    # first half has risen by half.
     weak_db = 20.0 * math.log10(16.5 / 24.0)
     strong_db = 20.0 * math.log10(81.5 / 24.0)
     sigma_3_db = 20.0 * math.log10(24.0 / (3.0 * math.sqrt(2.0)))
-    lost = 300 + LOST_STF_ALIGNMENT
+    lost = 300
     found_at = lost + 9 * SEGMENT // 2 + 8
     second_lost = found_at + PREAMBLE_SAMPLES // 2 + 2500
     second_found = second_lost + 9 * SEGMENT // 2 + 51
@@ -852,7 +845,7 @@ def cases():
                        Packet(second_found, [(0, strong_db), None], 400, channel_gain_db=(0.0, 0.5), taps=1,
                               early=1)],
                       config=replace(CASE_CONFIG, two=0, arm_segments=3),
-                      offset_ppm=-16.8, snr_db=sigma_3_db, seed=LOST_STF_SEED,
+                      offset_ppm=-16.8, snr_db=sigma_3_db, seed=1,
                       check=lambda case, scene, packets: offsets_right(case, scene, packets)
                       or (None if len(packets) == 2 else "%d packets" % len(packets))))
 
@@ -868,7 +861,7 @@ def cases():
     found.append(Case("data_after_stf", second + PREAMBLE_SAMPLES // 2 + 300,
                       [Packet(first, [(0, stream_db), (96, stream_db)], 1500, cef=False, delays=paths, taps=1),
                        Packet(second, [(0, stream_db), (96, stream_db)], 300, delays=paths, taps=1)],
-                      offset_ppm=7.1, snr_db=15.0 - stream_db, seed=DATA_AFTER_STF_SEED,
+                      offset_ppm=7.1, snr_db=15.0 - stream_db, seed=264,
                       check=lambda case, scene, packets: offsets_right(case, scene, packets)
                       or markers_in_time(scene, packets)))
 

@@ -491,8 +491,30 @@ def stf_then_data(trials):
     print()
 
 
+def gain_steps(trials):
+    """Steps of the front end's gain upward within the STF."""
+    print("Two streams at shifts 0 and 96, stream 1 3 dB down, 10 dB, 20 ppm, a gain step at the start")
+    print("of an STF segment, %d packets each, packets within 1 ppm" % trials)
+    for step_db in (3.0, 6.0, 9.0):
+        found = []
+        for segment in (4, 8, 11):
+            good = 0
+            for trial in range(trials):
+                rng = np.random.default_rng(400 + trial)
+                scene = Scene(2 * 2900, rng)
+                start = 601 + 2 * int(rng.integers(0, 64))
+                scene.add_packet(start, [(0, 0.0), (96, -3.0)], 400)
+                i, q = scene.finish(20.0, 10.0, [(start + segment * SEGMENT, step_db)])
+                packets = Model(RESET).run(i, q)
+                good += len(packets) == 1 and abs(packets[0]["offset_ppm"] - 20.0) < 1.0
+            found.append("segment %d: %d" % (segment, good))
+        print("  +%.0f dB at %s" % (step_db, ", ".join(found)))
+    print()
+
+
 STUDIES = {"stream_paths": (stream_paths, 16), "distance_labels": (distance_labels, 8),
-           "lost_stf_then_preamble": (lost_stf_then_preamble, 200), "stf_then_data": (stf_then_data, 720)}
+           "lost_stf_then_preamble": (lost_stf_then_preamble, 200), "stf_then_data": (stf_then_data, 720),
+           "gain_steps": (gain_steps, 6)}
 
 
 def main(names=()):

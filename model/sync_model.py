@@ -42,7 +42,8 @@ CORE_FIRST_WORD_BEATS = 5
 RUN_PAIR = 32
 # Core cycles from the stage-1 cycle of the beat that last changed a segment's
 # running maximum until its coarse marker threshold is ready, and the least
-# number of cycles from the last beat of the segment.
+# number of cycles from the last beat of the segment, or of its first half,
+# until the check of that half's total is done.
 THRESHOLD_CYCLES = 10
 THRESHOLD_CLOSE_CYCLES = 8
 # The sequencer takes markers for this many cycles after the first.
@@ -191,6 +192,7 @@ class LaneRun:
         self.coarse_peak = self.sums[np.arange(segments), self.coarse_lag]
         self.peak_mag = mags[np.arange(segments), self.coarse_lag]
         self.total = self.sums.sum(axis=1)
+        self.halves = self.sums.reshape(segments, 2, SEGMENT // 2).sum(axis=2)
         self.stable = 0
         self.failures = 0
         self.highest = 0
@@ -368,6 +370,9 @@ class Model:
                     for index, lane in enumerate(lanes):
                         if lane.armed:
                             self.windows(index, lane, n, m)
+            if m == SEGMENT // 4 - 1:
+                for index, lane in enumerate(lanes):
+                    self.half_end(index, lane, n)
             if m == SEGMENT // 2 - 1:
                 for index, lane in enumerate(lanes):
                     self.segment_end(index, lane, n, searching)
@@ -421,13 +426,17 @@ class Model:
         A test waits for the coarse threshold of the segment just ended, which
         is ready THRESHOLD_CYCLES after the stage-1 cycle of the beat of that
         segment's coarse lag, and never before THRESHOLD_CLOSE_CYCLES after
-        its last beat.
+        its last beat. A test in the second half of a segment also waits as
+        long after the half's first beat for the check of the first half.
         """
-        n = beat // (SEGMENT // 2)
+        n, m = divmod(beat, SEGMENT // 2)
         last_beat = SEGMENT // 2 * n - 1
         peak_beat = SEGMENT // 2 * (n - 1) + int(lane.coarse_lag[n - 1]) // 2
         ready = max(last_beat / BEATS_PER_CORE_CYCLE + THRESHOLD_CLOSE_CYCLES,
                     peak_beat / BEATS_PER_CORE_CYCLE + 1 + THRESHOLD_CYCLES)
+        if m >= SEGMENT // 4:
+            half_beat = last_beat + SEGMENT // 4
+            ready = max(ready, half_beat / BEATS_PER_CORE_CYCLE + THRESHOLD_CLOSE_CYCLES)
         return max(beat / BEATS_PER_CORE_CYCLE, ready) + 1
 
     def arbitration_spread(self, lanes, winner_lane, t_m):
@@ -503,6 +512,23 @@ class Model:
                    % (tag, index, stream, first % SEGMENT, tag % SEGMENT, lane.shift,
                       sums[0], sums[1], sums[2]))
 
+    @staticmethod
+    def risen(lane, n, half):
+        """Whether the total of one half of segment n has risen by half over segment n - 1."""
+        return n > 0 and 2 * int(lane.halves[n, half]) >= 3 * int(lane.halves[n - 1, half])
+
+    def half_end(self, index, lane, n):
+        """A new and stronger preamble shows as a rise of the first half's total.
+
+        The lane stops its marker tests at once and disarms at the end of the
+        segment, so the Gb response of the new STF at the old lag, which can
+        come before any segment end has seen the new preamble, is not taken.
+        """
+        if lane.armed and not lane.faded and self.risen(lane, n, 0):
+            lane.faded = True
+            lane.pending = ("disarm",)
+            self.trace("segment %d lane %d: first half risen, disarms" % (n, index))
+
     def segment_end(self, index, lane, n, searching):
         """Applies the decision of segment n - 1, then makes that of segment n."""
         config = self.config
@@ -555,12 +581,13 @@ class Model:
             # whose STF ends later.
             if min(int(lane.peak_mag[n]), same_lag) << (config.leak_shift + 2) < lane.highest:
                 lane.faded = True
-            # A coarse peak outside every window, or a total that rises by half,
-            # is a new and stronger preamble, and the lane's own STF has ended.
+            # A coarse peak outside every window, or a half of the segment whose
+            # total rises by half, is a new and stronger preamble, and the
+            # lane's own STF has ended.
             if not any(self.in_window(lag, state.start + self.config.window // 4)
                        for state in lane.streams.values()):
                 lane.faded = True
-            if 2 * total >= 3 * int(lane.total[n - 1]):
+            if self.risen(lane, n, 1):
                 lane.faded = True
             if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest or lane.faded:
                 lane.pending = ("disarm",)

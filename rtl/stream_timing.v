@@ -105,6 +105,7 @@ module stream_timing #(
     wire       clearing = lane_clear | rearm;
     wire       beat_last = in_pair == 6'd63;
     wire       switching = in_valid & beat_last;
+    wire       halving = in_valid & (in_pair == 6'd31);
     wire [1:0] enabled = {two_streams, 1'b1};
 
     // The stream distance is a local copy, because the registers sit at the centre.
@@ -125,7 +126,8 @@ module stream_timing #(
     reg [16:0] coarse_threshold;
     reg        threshold_ready;
     reg        total_checked;
-    wire       coarse_ready = threshold_ready & total_checked;
+    reg        half_checked;
+    wire       coarse_ready = threshold_ready & total_checked & half_checked;
     reg        faded;
 
     wire leaving = switching & armed_state & ~armed_next;
@@ -686,7 +688,7 @@ module stream_timing #(
     reg        segment_end;
     reg        segment_full;
     reg        first_segment;
-    reg [4:0]  settling;
+    reg [5:0]  settling;
 
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
@@ -771,18 +773,18 @@ module stream_timing #(
     // An armed lane whose magnitude at the coarse lag or at P falls below a quarter of what the highest
     // peak gives, or whose coarse lag leaves both windows, has lost its STF. Its marker tests stop at once,
     // because the leaky sums keep its thresholds low for several segments, and it disarms at the end
-    // of the next segment as usual. A total that rises by half does the same a few cycles later,
-    // before the new segment's coarse threshold is ready, since a new and stronger preamble has begun.
+    // of the next segment as usual. A half of the segment whose total rises by half does the same a
+    // few cycles later, before any later test is made, since a new and stronger preamble has begun.
     wire [32:0] coarse_scaled = {17'd0, coarse_run_magnitude} << fade_shift;
     wire [32:0] same_scaled = {17'd0, same_magnitude} << fade_shift;
     wire [6:0]  from_window_0 = coarse_run_lag - window_first[0];
     wire [6:0]  from_window_1 = coarse_run_lag - window_first[1];
     wire        in_windows = (from_window_0 < WINDOW[6:0]) | (two_streams & (from_window_1 < WINDOW[6:0]));
-    wire        jumping;
+    wire        rising;
 
     assign fading = (segment_end & armed_state & (coarse_run_fading | (coarse_scaled < {1'b0, highest})
                                                  | (same_scaled < {1'b0, highest}) | ~in_windows))
-                    | jumping;
+                    | rising;
 
     always @(posedge clk) begin
         if (!rst_n || clearing || leaving) begin
@@ -821,7 +823,7 @@ module stream_timing #(
         end
     end
 
-    // settling of the held total, and the total of the segment before, times three
+    // settling of the held total
     reg [7:0] held_total_0;
     reg [7:0] held_total_1;
     reg [7:0] held_total_2;
@@ -831,16 +833,6 @@ module stream_timing #(
     reg [1:0] held_owed_1;
     reg [1:0] held_owed_2;
     reg [1:0] held_owed_3;
-    reg [40:0] previous_total_three;
-
-    wire [38:0] settled_total = {held_total_4, held_total_3, held_total_2, held_total_1, held_total_0};
-    assign jumping = settling[4] & armed_state & ({1'b0, settled_total, 1'b0} >= previous_total_three);
-
-    always @(posedge clk) begin
-        if (settling[4]) begin
-            previous_total_three <= {1'b0, settled_total, 1'b0} + {2'd0, settled_total};
-        end
-    end
 
     wire [8:0] settled_1 = {1'b0, held_total_1} + {7'd0, held_owed_0};
     wire [8:0] settled_2 = {1'b0, held_total_2} + {7'd0, held_owed_1};
@@ -869,12 +861,103 @@ module stream_timing #(
         end
     end
 
+    // The first half's total is copied after its last beat and settled the same way. Each half is
+    // checked against three halves of the same half in the segment before, the first one five
+    // cycles after its copy and the second one together with the ratio job's request.
+    reg        half_end;
+    reg [4:0]  half_settling;
+    reg [7:0]  half_total_0;
+    reg [7:0]  half_total_1;
+    reg [7:0]  half_total_2;
+    reg [7:0]  half_total_3;
+    reg [6:0]  half_total_4;
+    reg [1:0]  half_owed_0;
+    reg [1:0]  half_owed_1;
+    reg [1:0]  half_owed_2;
+    reg [1:0]  half_owed_3;
+    reg [40:0] first_three;
+    reg [41:0] second_limit;
+    reg [38:0] second_half;
+    reg [40:0] second_three;
+
+    wire [8:0]  half_settled_1 = {1'b0, half_total_1} + {7'd0, half_owed_0};
+    wire [8:0]  half_settled_2 = {1'b0, half_total_2} + {7'd0, half_owed_1};
+    wire [8:0]  half_settled_3 = {1'b0, half_total_3} + {7'd0, half_owed_2};
+    wire [38:0] first_half = {half_total_4, half_total_3, half_total_2, half_total_1, half_total_0};
+    wire [38:0] settled_total = {held_total_4, held_total_3, held_total_2, held_total_1, held_total_0};
+    wire        first_rising = half_settling[4] & armed_state & ({1'b0, first_half, 1'b0} >= first_three);
+    wire        second_rising = settling[4] & armed_state & ({2'd0, settled_total, 1'b0} >= second_limit);
+
+    assign rising = first_rising | second_rising;
+
+    always @(posedge clk) begin
+        if (!rst_n || lane_clear) begin
+            half_end <= 1'b0;
+        end else begin
+            half_end <= valid_1 & (pair_1 == 6'd31);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing) begin
+            half_settling <= 5'd0;
+        end else begin
+            half_settling <= {half_settling[3:0], half_end};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (half_end) begin
+            half_total_0 <= total_0;
+            half_total_1 <= total_1;
+            half_total_2 <= total_2;
+            half_total_3 <= total_3;
+            half_total_4 <= total_4;
+            half_owed_0 <= owed_0;
+            half_owed_1 <= owed_1;
+            half_owed_2 <= owed_2;
+            half_owed_3 <= owed_3;
+        end else begin
+            half_total_1 <= half_settled_1[7:0];
+            half_total_2 <= half_settled_2[7:0];
+            half_total_3 <= half_settled_3[7:0];
+            half_total_4 <= half_total_4 + {5'd0, half_owed_3};
+            half_owed_0 <= 2'd0;
+            half_owed_1 <= {1'b0, half_settled_1[8]};
+            half_owed_2 <= {1'b0, half_settled_2[8]};
+            half_owed_3 <= {1'b0, half_settled_3[8]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (half_settling[4]) begin
+            first_three <= {1'b0, first_half, 1'b0} + {2'd0, first_half};
+            second_limit <= {1'b0, second_three} + {2'd0, first_half, 1'b0};
+        end
+        if (settling[4]) begin
+            second_half <= settled_total - first_half;
+        end
+        if (settling[5]) begin
+            second_three <= {1'b0, second_half, 1'b0} + {2'd0, second_half};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing) begin
+            half_checked <= 1'b1;
+        end else if (halving) begin
+            half_checked <= 1'b0;
+        end else if (half_settling[4]) begin
+            half_checked <= 1'b1;
+        end
+    end
+
     // The ratio job is asked for once the total has settled. A disarm drops the test under way.
     always @(posedge clk) begin
         if (!rst_n || clearing) begin
-            settling <= 5'd0;
+            settling <= 6'd0;
         end else begin
-            settling <= {settling[3:0], segment_end};
+            settling <= {settling[4:0], segment_end};
         end
     end
 

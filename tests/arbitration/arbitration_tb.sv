@@ -277,6 +277,7 @@ module arbitration_tb;
         if (core_edges - segment_last_edge[lane] > wait_most)
           wait_most = core_edges - segment_last_edge[lane];
         wait_count++;
+        segment_last_edge[lane] = -1;
       end
       if (core_rst_n === 1'b1 && segment_last[lane])
         segment_last_edge[lane] = core_edges;
