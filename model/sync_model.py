@@ -575,11 +575,14 @@ class Model:
             lane.failures = 0 if arming_ok else lane.failures + 1
             # The STF has ended when the magnitude at the coarse lag falls below
             # a quarter of the sums' estimate of it. The leaky sums take several
-            # segments to fall, so the lane's marker tests stop at once.
-            # The magnitude is also taken at the previous segment's coarse lag,
+            # segments to fall, so the lane's marker tests stop at once. The
+            # magnitude is also taken at the previous segment's coarse lag,
             # because with two streams the coarse lag can move to the stream
-            # whose STF ends later.
-            if min(int(lane.peak_mag[n]), same_lag) << (config.leak_shift + 2) < lane.highest:
+            # whose STF ends later, and the highest peak before this segment
+            # gives a limit that does not fall with the sums.
+            limit = lane.floor_highest >> (config.leak_shift + 2)
+            if int(lane.peak_mag[n]) << (config.leak_shift + 2) < peak \
+                    or min(int(lane.peak_mag[n]), same_lag) < limit:
                 lane.faded = True
             # A coarse peak outside every window, or a half of the segment whose
             # total rises by half, is a new and stronger preamble, and the

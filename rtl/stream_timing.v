@@ -688,7 +688,7 @@ module stream_timing #(
     reg        segment_end;
     reg        segment_full;
     reg        first_segment;
-    reg [5:0]  settling;
+    reg [4:0]  settling;
 
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
@@ -775,15 +775,20 @@ module stream_timing #(
     // because the leaky sums keep its thresholds low for several segments, and it disarms at the end
     // of the next segment as usual. A half of the segment whose total rises by half does the same a
     // few cycles later, before any later test is made, since a new and stronger preamble has begun.
-    wire [32:0] coarse_scaled = {17'd0, coarse_run_magnitude} << fade_shift;
-    wire [32:0] same_scaled = {17'd0, same_magnitude} << fade_shift;
+    reg  [16:0] fade_limit;
+    wire [31:0] highest_shifted = highest >> fade_shift;
+
+    always @(posedge clk) begin
+        fade_limit <= (highest_shifted[31:16] != 16'd0) ? 17'h10000 : {1'b0, highest_shifted[15:0]};
+    end
+
     wire [6:0]  from_window_0 = coarse_run_lag - window_first[0];
     wire [6:0]  from_window_1 = coarse_run_lag - window_first[1];
     wire        in_windows = (from_window_0 < WINDOW[6:0]) | (two_streams & (from_window_1 < WINDOW[6:0]));
     wire        rising;
 
-    assign fading = (segment_end & armed_state & (coarse_run_fading | (coarse_scaled < {1'b0, highest})
-                                                 | (same_scaled < {1'b0, highest}) | ~in_windows))
+    assign fading = (segment_end & armed_state & (coarse_run_fading | ({1'b0, coarse_run_magnitude} < fade_limit)
+                                                 | ({1'b0, same_magnitude} < fade_limit) | ~in_windows))
                     | rising;
 
     always @(posedge clk) begin
@@ -823,7 +828,9 @@ module stream_timing #(
         end
     end
 
-    // settling of the held total
+    // settling of the held total, copied at the segment end and after the first half
+    reg       half_end;
+    reg [4:0] half_settling;
     reg [7:0] held_total_0;
     reg [7:0] held_total_1;
     reg [7:0] held_total_2;
@@ -839,7 +846,7 @@ module stream_timing #(
     wire [8:0] settled_3 = {1'b0, held_total_3} + {7'd0, held_owed_2};
 
     always @(posedge clk) begin
-        if (segment_end) begin
+        if (segment_end || half_end) begin
             held_total_0 <= total_0;
             held_total_1 <= total_1;
             held_total_2 <= total_2;
@@ -861,31 +868,16 @@ module stream_timing #(
         end
     end
 
-    // The first half's total is copied after its last beat and settled the same way. Each half is
-    // checked against three halves of the same half in the segment before, the first one five
-    // cycles after its copy and the second one together with the ratio job's request.
-    reg        half_end;
-    reg [4:0]  half_settling;
-    reg [7:0]  half_total_0;
-    reg [7:0]  half_total_1;
-    reg [7:0]  half_total_2;
-    reg [7:0]  half_total_3;
-    reg [6:0]  half_total_4;
-    reg [1:0]  half_owed_0;
-    reg [1:0]  half_owed_1;
-    reg [1:0]  half_owed_2;
-    reg [1:0]  half_owed_3;
+    // The held total takes the first half's total as well, after the half's last beat, when the ratio
+    // job no longer reads it. Each half is checked against three halves of the same half in the
+    // segment before: the first one five cycles after its copy, the second one at the segment end
+    // as 2 T >= 3 H2' + 2 H1, with the limit formed in the middle of the segment.
     reg [40:0] first_three;
     reg [41:0] second_limit;
-    reg [38:0] second_half;
     reg [40:0] second_three;
 
-    wire [8:0]  half_settled_1 = {1'b0, half_total_1} + {7'd0, half_owed_0};
-    wire [8:0]  half_settled_2 = {1'b0, half_total_2} + {7'd0, half_owed_1};
-    wire [8:0]  half_settled_3 = {1'b0, half_total_3} + {7'd0, half_owed_2};
-    wire [38:0] first_half = {half_total_4, half_total_3, half_total_2, half_total_1, half_total_0};
     wire [38:0] settled_total = {held_total_4, held_total_3, held_total_2, held_total_1, held_total_0};
-    wire        first_rising = half_settling[4] & armed_state & ({1'b0, first_half, 1'b0} >= first_three);
+    wire        first_rising = half_settling[4] & armed_state & ({1'b0, settled_total, 1'b0} >= first_three);
     wire        second_rising = settling[4] & armed_state & ({2'd0, settled_total, 1'b0} >= second_limit);
 
     assign rising = first_rising | second_rising;
@@ -907,38 +899,12 @@ module stream_timing #(
     end
 
     always @(posedge clk) begin
-        if (half_end) begin
-            half_total_0 <= total_0;
-            half_total_1 <= total_1;
-            half_total_2 <= total_2;
-            half_total_3 <= total_3;
-            half_total_4 <= total_4;
-            half_owed_0 <= owed_0;
-            half_owed_1 <= owed_1;
-            half_owed_2 <= owed_2;
-            half_owed_3 <= owed_3;
-        end else begin
-            half_total_1 <= half_settled_1[7:0];
-            half_total_2 <= half_settled_2[7:0];
-            half_total_3 <= half_settled_3[7:0];
-            half_total_4 <= half_total_4 + {5'd0, half_owed_3};
-            half_owed_0 <= 2'd0;
-            half_owed_1 <= {1'b0, half_settled_1[8]};
-            half_owed_2 <= {1'b0, half_settled_2[8]};
-            half_owed_3 <= {1'b0, half_settled_3[8]};
-        end
-    end
-
-    always @(posedge clk) begin
         if (half_settling[4]) begin
-            first_three <= {1'b0, first_half, 1'b0} + {2'd0, first_half};
-            second_limit <= {1'b0, second_three} + {2'd0, first_half, 1'b0};
+            first_three <= {1'b0, settled_total, 1'b0} + {2'd0, settled_total};
+            second_limit <= {1'b0, second_three} + {2'd0, settled_total, 1'b0};
         end
         if (settling[4]) begin
-            second_half <= settled_total - first_half;
-        end
-        if (settling[5]) begin
-            second_three <= {1'b0, second_half, 1'b0} + {2'd0, second_half};
+            second_three <= {1'b0, settled_total, 1'b0} + {2'd0, settled_total} - first_three;
         end
     end
 
@@ -955,9 +921,9 @@ module stream_timing #(
     // The ratio job is asked for once the total has settled. A disarm drops the test under way.
     always @(posedge clk) begin
         if (!rst_n || clearing) begin
-            settling <= 6'd0;
+            settling <= 5'd0;
         end else begin
-            settling <= {settling[4:0], segment_end};
+            settling <= {settling[3:0], segment_end};
         end
     end
 
