@@ -7,6 +7,7 @@ module cdc_fifo #(
 ) (
     input              wr_clk,
     input              wr_rst_n,
+    input              test_enable,
     input              wr_valid,
     input  [WIDTH-1:0] wr_data,
     input              rd_clk,
@@ -53,10 +54,26 @@ module cdc_fifo #(
 
     wire [WIDTH-1:0] write_word = {wr_data[WIDTH-1:WIDTH-2] | {2{dropped}}, wr_data[WIDTH-3:0]};
 
-    always @(posedge wr_clk) begin
-        if (write)
-            entry_inverted[write_pointer[2:0]] <= ~write_word;
-    end
+    // Each entry loads on a gated clock of its own, open only in the cycle that writes it, so the
+    // 832 entry flip-flops need no enable multiplexer. The gates are open in scan shift.
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : word
+            wire entry_clk;
+
+            clock_gate_scan u_gate (
+                .clk         (wr_clk),
+                .enable      (write && write_pointer[2:0] == entry),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_inverted[entry] <= ~write_word;
+            end
+        end
+    endgenerate
 
     sync_2ff #(
         .WIDTH (4)

@@ -129,14 +129,15 @@ module chain_lane #(
     assign fifo_read_reset_n = core_reset_n & smp_reset_core_n;
 
     cdc_fifo #(.WIDTH(104)) u_fifo (
-        .wr_clk   (clk_smp),
-        .wr_rst_n (fifo_write_reset_n),
-        .wr_valid (correlator_valid),
-        .wr_data  (correlator_word),
-        .rd_clk   (clk_core),
-        .rd_rst_n (fifo_read_reset_n),
-        .rd_valid (fifo_valid),
-        .rd_data  (fifo_word)
+        .wr_clk      (clk_smp),
+        .wr_rst_n    (fifo_write_reset_n),
+        .test_enable (scan_shift),
+        .wr_valid    (correlator_valid),
+        .wr_data     (correlator_word),
+        .rd_clk      (clk_core),
+        .rd_rst_n    (fifo_read_reset_n),
+        .rd_valid    (fifo_valid),
+        .rd_data     (fifo_word)
     );
 
     // core-domain lane
