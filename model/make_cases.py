@@ -849,6 +849,22 @@ def cases():
                       check=lambda case, scene, packets: offsets_right(case, scene, packets)
                       or (None if len(packets) == 2 else "%d packets" % len(packets))))
 
+    # The first pair of preamble_after_lost_stf with the old lag at 8, in the
+    # fifth beat of its segment. The new preamble has run through most of the
+    # second half of the segment before, and only that half's check, which
+    # the coarse threshold of the new segment waits for, stops the marker
+    # test at the old lag.
+    lost = 324
+    found_at = lost + 9 * SEGMENT // 2 + 8
+    found.append(Case("lost_stf_early_lag", found_at + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(lost, [(0, weak_db), None], 0, lost_after=9 * SEGMENT, taps=1, offset_ppm=15.6),
+                       Packet(found_at, [(0, strong_db), None], 400, channel_gain_db=(0.0, 0.5), taps=1,
+                              early=1)],
+                      config=replace(CASE_CONFIG, two=0, arm_segments=3),
+                      offset_ppm=-16.8, snr_db=sigma_3_db, seed=1,
+                      check=lambda case, scene, packets: offsets_right(case, scene, packets)
+                      or (None if len(packets) == 1 else "%d packets" % len(packets))))
+
     # Two streams send their STF with the closing -Ga128, then data without a
     # CEF, with paths that differ from lane to lane, and a whole preamble
     # follows. With this seed a data sample passes every marker test three

@@ -1267,7 +1267,8 @@ module meadowlark_sync_tb;
     for (int r = 0; r < REGISTERS; r++)
       check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
 
-    // unlisted addresses and read-only registers
+    // unlisted addresses, also each listed one with an address bit above the map set, and
+    // read-only registers
     read_register(12'h030, data, 1'b1);
     read_register(12'h100, data, 1'b1);
     read_register(12'hFFC, data, 1'b1);
@@ -1277,6 +1278,9 @@ module meadowlark_sync_tb;
     write_register(ADDRESS_ID, 32'h0000_0000, 1'b1);
     write_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 1'b1);
     write_register(ADDRESS_LAST_OFFSET, 32'h00FF_FFFF, 1'b1);
+    for (int r = 0; r < REGISTERS; r++)
+      for (int b = 6; b < 12; b++)
+        read_register(REGISTER_ADDRESS[r] | 12'(1 << b), data, 1'b1);
     for (int r = 0; r < REGISTERS; r++)
       check_register(REGISTER_ADDRESS[r], REGISTER_RESET[r]);
 
@@ -2227,6 +2231,7 @@ module meadowlark_sync_tb;
         run_case("lost_stf_arm4");
         run_case("lost_stf_channel1");
         run_case("preamble_after_lost_stf");
+        run_case("lost_stf_early_lag");
         run_case("restart_in_cef");
         run_case("stf_without_cef");
         run_case("data_after_stf");
