@@ -232,14 +232,14 @@ not to occur, or stays open as listed.
      - A marker that waits for a new segment's threshold can reach the sequencer
        11 cycles after its beat, one more than the arbitration window.
      - minor
-     - No change is needed. The threshold is ready 3 to 11 cycles after the
+     - No change is needed. The threshold is ready 8 to 11 cycles after the
        segment end, and a later marker of another lane waits for its own, so
-       it leads by at most 9 cycles with the FIFO skew, within the window of
+       it leads by at most 4 cycles with the FIFO skew, within the window of
        10. The specification gives the schedule.
      - ``make arbitration``: markers forced 9 and 10 cycles apart at the
        sequencer, the later one by lane time first (the wrong lane wins at
        11), and the threshold timed over case ``weak_stream0``, where it
-       comes 3 to 11 cycles after the segment end.
+       comes 8 to 11 cycles after the segment end.
 
 Changes at closure
 ------------------
@@ -550,3 +550,116 @@ were worked through the flow scripts and the test modes before the layout.
        lane's stop, cancel and freeze as the multiplexers' enable was, and
        static timing checks it at the gate's own clock pin.
      - Sign-off setup and hold in every mode.
+
+Release 1.4
+-----------
+
+These faults of release 1.3 were each seen at the ports with legal input. Each
+case fails on the release 1.3 RTL and passes on release 1.4. The new wait for
+the half totals changes the marker schedule, which finding V6 covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Two streams at amplitude 30, stream 1 two samples behind stream 0 at
+       every chain. The coarse peak moves between main paths ``d + 2`` apart,
+       which the stability count did not take. The lanes seldom armed, and
+       the case's two preambles gave no packet.
+     - serious
+     - The count takes any coarse lag in the two label windows, which cover
+       path differences up to ``W / 4``.
+     - Bench case ``path_difference`` (run ``two_streams``), model study
+       ``stream_paths``.
+   * - H2
+     - ``SHIFT0`` 9 and ``SHIFT1`` 72 (``d`` = 63), equal paths. The label
+       windows lie two lags apart, and a lane whose coarse peak came from
+       stream 1 placed the streams the wrong way round, with
+       ``MARKER_STREAM`` 0 for stream 1's response.
+     - serious
+     - A lag counts for a label window only on its side of ``P + 64``.
+     - Bench case ``distance_near_half`` (run ``shifts``), model study
+       ``distance_labels`` at ``W`` of 8 and 24.
+   * - H3
+     - Nine STF segments of a weak preamble at lag 88, 15 samples of noise and
+       a preamble 14 dB stronger. The new STF's Gb response at the old lag
+       passed the old thresholds at the first sample after the lost STF, so
+       the only packet was marked 2,064 samples before the new CEF with the
+       lost STF's offset.
+     - serious
+     - The fade test also takes the magnitude at ``P``, compares with the
+       highest peak, fires when the coarse lag leaves the windows, and tests
+       the total of each half segment, with the marker tests after a half
+       waiting for that test.
+     - Bench cases ``preamble_after_lost_stf`` and ``lost_stf_early_lag``
+       (run ``gap``), model study ``lost_stf_then_preamble``, which still
+       misses 12 of 200 (see the specification's disarming rule).
+   * - H4
+     - Two streams send their STF with the closing -Ga128 and then data, with
+       paths that differ by lane. The coarse lag stayed on the stream whose
+       closing block still gave half its magnitude, the fade test passed,
+       and a data sample was marked at ``C + 254``.
+     - serious
+     - As H3: the magnitude at ``P`` and the highest peak end the marker
+       tests in the first data segment.
+     - Bench case ``data_after_stf`` (run ``gap``), model study
+       ``stf_then_data``.
+   * - H5
+     - A step of the front end's gain of 9 dB upward at the 11th STF segment
+       raises the half totals as a new preamble would.
+     - minor
+     - None: the lanes disarm and, this late, do not arm again, so the packet
+       is lost. Steps of 6 dB, or earlier in the STF, leave it as it was.
+     - Model study ``gain_steps``.
+
+Release 1.4 FIFO gates
+----------------------
+
+The mends above would have put the starting utilization near 55% on the
+frozen outline, so each FIFO entry was moved onto a gated clock of its own, as
+the pass store's were. These cases were worked through the flow scripts and
+the test modes before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G5
+     - The 32 new gates stand in the ``clk_smp`` trees at 880 MHz, where the
+       correlators' macro reads leave little slack, and each drives 104
+       flip-flops.
+     - minor
+     - None needed: the tree builder balances the gated trees with the rest,
+       as it does for the pass store's gates.
+     - Sign-off skew, insertion and setup in every mode, ``make
+       check-clocks``.
+   * - G6
+     - The enable of a gate holds ``full``, which comes from the synchronized
+       read pointer, a register that capture masks. An unknown there could
+       leave a gate unknown, and the entries behind it could load or hold.
+     - minor
+     - None needed: an unknown from the other clock reaches the second
+       synchronizer stage only at the second pulse, so the gates' enables are
+       known at both pulses. The mask list generator masks the registers behind
+       a gate whose enable an unknown reaches by the second pulse, and it finds
+       none here.
+     - ``make capture-mask`` and ``make capture``.
+   * - G7
+     - In shift the gates must pass ``scan_clk`` to all 832 entries of a lane.
+     - serious
+     - The test enable is ``scan_mode`` and ``scan_en`` together, as at the pass
+       store, and stitching counts a gate outside the controllers as part of
+       the tree above it.
+     - ``make check-floorplan`` and ``make scan-shift``.
+

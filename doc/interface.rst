@@ -301,8 +301,12 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
      - ``STREAMS``
      - RW, configuration
      - 6:0 ``SHIFT0`` (0), 14:8 ``SHIFT1`` (96), 16 ``TWO`` (1). With ``TWO``
-       set, ``SHIFT1 - SHIFT0`` modulo 128 must lie from 6 to 122 and must not
-       be 64, so that each stream's timing is its own
+       set, ``SHIFT1 - SHIFT0`` modulo 128 must lie from ``3W / 4`` to
+       ``128 - 3W / 4``, with ``W`` the top's ``WINDOW`` parameter (6 to 122
+       at ``W = 8``), and must not be 64, so that
+       each stream's timing is its own. Within ``W / 2`` of 64 the labels are
+       right while the streams' paths to a chain differ by less than the
+       distance's difference from 64
    * - 0x01C
      - ``HOLDOFF``
      - RW, configuration
@@ -549,7 +553,21 @@ before the gap. Release 1.2 counted from one segment later there, so
 ``MARKER_TIME`` is now 128 higher in those cases. ``TIMING`` gives each stream
 its own lag also when the two streams reach a chain with different delays, and
 ``MARKER_STREAM`` follows. A preamble that a gap or a reset cuts inside its
-CEF, an STF without its CEF, and a new preamble soon after a lost STF give no
-packet with a wrong offset, and two streams at an odd distance lose no
-preamble at 40 ppm. A core-domain reset leaves ``STATUS``, ``LAST_OFFSET`` and
+CEF gives no packet with a wrong offset, and two streams at an odd distance
+lose no preamble at 40 ppm. A core-domain reset leaves ``STATUS``, ``LAST_OFFSET`` and
 ``LAST_MARKER`` whole, as the status reads state.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 changes no port, register or reset value. Every lane arms and is
+used when two streams of nearly equal power reach it with paths that differ by
+up to ``W / 4`` samples, and ``TIMING`` gives each stream its own main path
+there. Stream distances within ``W / 2`` of 64 keep their labels. A preamble
+that follows a lost STF within a segment gets its own packet in most cases,
+which the specification's disarming rule gives, and data after an STF without
+its CEF gave no packet with a wrong offset in the model's study of 720 STFs. A
+lane's marker tests in
+the first beats of a segment, or of its second half, can wait up to 8 cycles,
+so a marker there reaches the sequencer up to 5 cycles later than in release
+1.3. The latest packet stays within the latency limit.

@@ -155,8 +155,10 @@ Dual-clock FIFO (one per lane)
 
 Each correlator word (104 bits, see the word format below) crosses into
 ``clk_core`` through an 8-word FIFO of flip-flops with Gray-coded pointers and
-two-flop synchronizers. The read side pops a word in every cycle in which the
-FIFO is not empty. Writes come at most at 880 MHz and reads at 1.0 GHz, so the
+two-flop synchronizers. Each entry loads on a clock of its own, behind an
+integrated clock gate that opens only in the cycle that writes it, so the 832
+entry flip-flops of a lane need no enable multiplexer. The read side pops a
+word in every cycle in which the FIFO is not empty. Writes come at most at 880 MHz and reads at 1.0 GHz, so the
 FIFO never fills in operation. If it is full a word is dropped, and the write
 side sets the restart and overflow flags of the next word it writes. The core
 domain then sets the lane's ``OVERFLOW`` flag in ``STATUS``, and the lane restarts
@@ -231,9 +233,10 @@ as well (39-bit).
 * the coarse lag has stayed within one lag (modulo 128) of the previous
   segment's coarse lag for ``ARM.SEGMENTS`` segments in a row (the count
   starts after segment 0, stops at 15 and is cleared whenever the lane
-  disarms). With ``TWO`` set, a coarse lag within one lag of the previous
-  one plus or minus ``d`` (see the stream positions) also counts, because
-  the peak can move between two streams of nearly equal power. A segment
+  disarms). With ``TWO`` set, a coarse lag anywhere in the two windows that
+  choose the stream labels (see the stream positions) also counts, because
+  the peak can move between the main paths of two streams of nearly equal
+  power, and these need not lie exactly ``d`` apart. A segment
   adds to the count only when it also meets the ratio and magnitude tests
   below, and a segment that fails either of them clears the count,
 * ``coarse_peak * 1024 >= ARM.RATIO * total``, so the peak stands at least
@@ -285,9 +288,24 @@ about 2.6 times the mean, so it never arms with the reset ratio of 4.
 its arming test has failed in ``max(1, ARM.SEGMENTS)`` segments in a row, when
 the coarse peak of segment ``n`` has fallen below half of the highest coarse
 peak since it armed (``2 * coarse_peak < highest``), or when its STF has faded.
-The STF has faded when the Ga magnitude of segment ``n``'s own sample at the
-coarse lag is below a quarter of what the coarse peak gives for a settled sum
-(``mag * 2^(k + 2) < coarse_peak``). The lane stays armed through segment
+The STF has faded when one of these holds:
+
+* the Ga magnitude of segment ``n``'s own sample at the coarse lag is below a
+  quarter of what the coarse peak gives for a settled sum
+  (``mag * 2^(k + 2) < coarse_peak``),
+* the Ga magnitude of that sample, or of segment ``n``'s own sample at ``P``,
+  is below ``highest >> (k + 2)``, with ``highest`` the highest coarse peak
+  since arming as it stood before segment ``n``,
+* the coarse lag lies in neither stream's window,
+* the total of the sums of lags 64 to 127 has risen by half against segment
+  ``n - 1`` (``2 * half >= 3 * half_previous``).
+
+The same test of the total of lags 0 to 63 is made in the middle of every
+segment. When it finds a rise, the lane's STF has faded there, its marker
+tests stop at once and it disarms at the end of that segment. A half's total
+is settled and tested eight cycles after the half's last beat, and no marker
+test of a later beat is made before that (see the sequencer). The lane stays
+armed through segment
 ``n + 1``, with its windows and passes, and disarms at the end of that segment.
 Its marker tests also go on through segment ``n + 1``, except after a faded STF,
 which stops them from the end of segment ``n``. Its windows, fine timing and
@@ -302,18 +320,31 @@ The fade test is what ends a lost STF in time. The leaky sums take several
 segments to fall, and while they fall, the window peak latched at the old lag
 and the previous segment's coarse peak fall with them, so the Gb response of a
 new and stronger preamble at the stale lag can pass both marker tests. The
-magnitude of one segment drops as soon as the STF ends. A whole preamble can
-reach a faded segment at its -Ga128 block for a shift near 64 and in its CEF. In
-the model, a lone stream at any shift, and two streams with one at shift 0 and
-the other at any shift but 64, gave the same packets with the fade test as
-without it, at 5 and 30 dB and at 40 and -40 ppm. After twelve STF segments of a
-lost preamble, 64 to 191 beats of noise and a preamble 14 dB stronger at another
-lag, the new preamble got its own packet in all 2,048 runs at ``ARM.SEGMENTS`` 3
-and 4, where 817 were marked at the stale lag without the test. A preamble that
-begins less than one segment after the lost STF ends can still be marked at the
-stale lag, because the fade shows only in the segment whose sample at the old
-lag is noise. With 0 to 63 beats of noise that happened in 80 of 1,024 runs,
-against 202 without the test.
+magnitude of one segment drops as soon as the STF ends. It is taken at ``P``
+as well as at the coarse lag, because the coarse lag can move to a new
+preamble, or to the stream whose STF ends later, in the very segment whose
+sample at the old lag shows the end, and the threshold comes from the highest
+peak, because the coarse peak falls with the sums. A new and stronger
+preamble also takes the coarse lag out of the windows, and it raises the total
+of the half segment in which it has run for half a segment or more by half or
+more, which is tested before the next half segment's marker tests. A whole
+preamble can reach a faded segment at its -Ga128 block for a shift near 64 and
+in its CEF, and its markers come before the end of that segment.
+
+The Gb response of the new STF at the old lag comes at the first sample
+there after the lost STF, so only the test of a half segment can stop the
+marker tests in time. Where the new preamble's partial correlations before
+that sample raise neither half by half, the response can still set a marker
+at the stale lag. In the model's study ``lost_stf_then_preamble`` (9 to 12
+lost STF segments, 0 to 127 samples of noise, a preamble 13.9 dB stronger at
+a random shift, multipath, ``ARM.SEGMENTS`` 3 and 4), the new preamble got its
+own packet in 188 of 200 runs. The 12 others had gaps of 26 to 91 samples.
+
+A step of the front end's gain within an armed STF raises the halves' totals
+in the same way. In the model's study ``gain_steps`` (two streams, 10 dB), steps
+of 3 and 6 dB at the 4th, 8th and 11th STF segment, and of 9 dB at the 4th and
+8th, left every packet as it was, while a step of 9 dB at the 11th segment
+disarmed the lanes too late for them to arm again and lost all 6 packets.
 
 The sums of the lost preamble decay for several segments after this rule
 disarms a lane, and they can still pass the arming test. Such a lane therefore
@@ -335,19 +366,24 @@ first maximum is at least the second. Otherwise stream 1 is placed at ``P`` and
 stream 0 at ``P - d``. With one stream, stream 0 is placed at ``P``. The window
 of the true placement holds the weaker stream's main path whenever that stream's
 own window would, so the rule holds whichever stream is the stronger, also when
-the two streams reach a chain with different delays. In the model, two streams
-of equal power whose paths lay ``d + 1`` apart got their own timings in every
-lane of 80 packets at ``W`` of 8, and again at 24, where a comparison of the
-single sums at ``P + d`` and ``P - d`` placed 56 of the 320 lanes right at
-either width.
+the two streams reach a chain with different delays. A lag counts for the
+first maximum only when it lies on the same side of ``P + 64`` as ``P + d``,
+and for the second only when it lies on the other side, so the two windows
+share no lag when ``d`` lies within ``W / 2`` of 64. The labels are right when
+the two main paths lie within ``W / 4`` of ``d`` apart, because either
+placement's window then holds the other stream's main path. In the model's
+study ``stream_paths`` (amplitude 30, noise of sigma 2 per part, 16 preambles
+each), paths 0, 1 and 2 samples apart gave every lane used and each stream at
+its own path in every preamble. Paths 3 samples apart lie beyond ``W / 4`` at
+``W = 8``, and no preamble met that there.
 
 Each stream's timing is its own only when neither window holds the other
 stream's main path, so ``d`` must lie from ``3W / 4`` to ``128 - 3W / 4`` (6 to
-122 at ``W = 8``). The
-two windows compared lie ``2d`` apart, and for a ``d`` within ``W / 2`` of 64
-they share lags. A path in the shared lags fits both placements, and the tie
-places stream 1 at ``P + d``. At ``W`` of 8 this swapped the labels in about
-half the lanes of the model's runs with ``d`` of 62, 63 and 65. With ``TWO`` set
+122 at ``W = 8``). For a ``d`` near 64 the split at ``P + 64`` leaves each
+label window the lags on its own side, so a path difference that brings the
+other stream's main path to ``P + 64`` or past it fits the other placement.
+With equal paths the model's study ``distance_labels`` swapped no lane at any
+distance from 60 to 68 at ``W = 8`` or from 54 to 74 at ``W = 24``. With ``TWO`` set
 and one stream absent, the rule compares two noise maxima and may give the
 present stream the other stream's label. Timing and offset are still right, but
 ``TWO`` should be cleared when one stream is sent.
@@ -401,10 +437,13 @@ rule takes effect, while both other thresholds fall by a quarter in every
 segment. The floor is three eighths of the highest peak taken as a magnitude
 (``3 * highest >> (k + 3)``), which stays below the end responses that set
 markers. A floor of one half stops the 0.5 responses of a lone stream near
-shift 96, which then marked as late as ``C + 351`` in the model. In the model,
-150 STFs of two streams of equal power with the closing -Ga128 but no CEF, at
-15 dB and within 20 ppm, gave 60 packets. 59 had an offset within 1 ppm, and
-one had a wrong offset.
+shift 96, which then marked as late as ``C + 351`` in the model. The floor
+alone does not keep data from the marker once the window peak has fallen, so
+the fade test must end the marker tests in the first segment whose sample at
+the coarse lag or at ``P`` is data. In the model's study ``stf_then_data``
+(720 STFs of two streams with the closing -Ga128, then data, with paths that
+differ by lane), no packet was marked after ``C + 165`` and none had an offset
+1 ppm or more off.
 
 The lag sums settle within the STF only for a small ``k``. After six segments
 they reach about 98% of ``mag * 2^k`` with ``LEAK.SHIFT`` 1 and about 82% with 2,
@@ -637,14 +676,20 @@ The sequencer has four phases:
 
 A marker test at a lag in the first beats of a segment waits for that segment's
 coarse threshold, which is formed from the coarse peak of the segment just
-ended. The threshold is ready 3 to 11 cycles after the segment's last beat
-leaves the accumulator, and 11 only when that beat holds the coarse peak. A test
+ended, and for the test of the second half's total. The threshold is ready 8
+to 11 cycles after the segment's last beat leaves the accumulator, and later
+than 8 only when the last beats raise the coarse peak. In the same way, a test
+in the first beats of the second half waits for the test of the first half's
+total, which is done 8 cycles after that half's last beat leaves the
+accumulator. A test
 at the first beat of the new segment then reaches the sequencer up to 10 cycles
 later than it would with the threshold ready. A later marker by lane time from
 another lane comes from the same or a later segment, and its own lane's
-threshold is ready at the earliest 3 cycles after the segment end, so it can
-lead the earlier marker by at most 8 cycles. The FIFOs of the four lanes can
-deliver one beat one cycle apart, which makes 9. The sequencer takes markers for
+threshold is ready at the earliest 8 cycles after the segment end, so it can
+lead the earlier marker by at most 3 cycles. The FIFOs of the four lanes can
+deliver one beat one cycle apart, which makes 4. The wait in the middle of a
+segment ends 8 cycles after the same beat in every lane, so it spreads markers
+less. The sequencer takes markers for
 10 cycles after the first one and keeps the earliest by lane time, with the
 lowest lane, then stream 0, on equal lane times. A test of an earlier beat in
 another lane is always made before ``freeze`` rises, 3 cycles after the first
@@ -817,7 +862,10 @@ stream timing. On the frozen outline that gave a starting utilization of
 54.0%. The kept passes' entries were then moved onto gated clocks, which
 removes the enable multiplexer of 5,120 flip-flops. Synthesis now gives
 109,945 instances with 32,154 flip-flops, and the starting utilization is
-52.7%.
+52.7%. The mends of release 1.4 add 600 flip-flops, 150 in each lane's stream
+timing, and the FIFO entries were moved onto gated clocks as well, which
+removes the enable multiplexer of 3,328 flip-flops. Synthesis now gives 108,126
+instances with 32,754 flip-flops, and the starting utilization is 52.9%.
 
 Against ``W = 16``, the model's rms offset error with two streams of equal power
 at 20 ppm stayed at 0.198 ppm at 5 dB (0.199 at ``W = 16``) and fell from 0.111
@@ -871,11 +919,12 @@ two cycles of the running clock, and its pulse counter is cleared while
 the same select.
 
 Below the ``clk_core`` controller, each lane's pass store has two more
-integrated clock gates, one for each stream's entries. Their enable is the
-stream's pass write, and their test enable is ``scan_mode`` and ``scan_en``
-together, the select of the clock multiplexers, so they are open in shift. In
-capture they follow the function like any other enable. No other clock gate
-stands below the controllers.
+integrated clock gates, one for each stream's entries, and below the
+``clk_smp`` controller each lane's FIFO has eight, one for each entry. Their
+enable is the stream's pass write or the entry's write, and their test enable
+is ``scan_mode`` and ``scan_en`` together, the select of the clock
+multiplexers, so they are open in shift. In capture they follow the function
+like any other enable. No other clock gate stands below the controllers.
 
 The first capture pulse comes on the third clock edge after the one that first
 sees ``scan_en`` low. Call that edge 0. The synchronizer's second stage takes
@@ -987,9 +1036,9 @@ fed from above.
 
 Each clock controller stands at its pin. The tree of each clock is built from
 LVT buffers with its skew bounded to 50 ps, and its wires are priced at M5.
-The pass store's gates are leaves of the ``clk_core`` tree, each with a tree of
-its own below it, and scan stitching counts their registers as the core
-tree's. The
+The pass store's gates are leaves of the ``clk_core`` tree and the FIFO's
+gates leaves of the ``clk_smp`` tree, each with a tree of its own below it, and
+scan stitching counts their registers as those of the tree above. The
 register files come off the clock nets while the tree is built and are then
 hung on the register tree, each through a buffer beside its clock pins, at the
 lowest tap that gives a lead of 40 ps over its driving registers at the fast
@@ -1288,6 +1337,12 @@ the gated pass store (commit ``d941eec``), before the last two of these cases,
 caught 28 of 30 and 18 of 20, with the two equivalent survivors and those of
 ``stream_timing.v:98`` and ``stream_timing.v:884`` left.
 
+The draw on the release 1.4 RTL (``make signoff`` on commit ``da6dfc9``) caught
+26 of 30 and 18 of 20. Besides the two equivalent survivors above, it left the
+four last rows below. Two of them now have a test that fails on a copy of the
+RTL with the mutant in place and passes on the RTL, and the other two are
+equivalent.
+
 .. list-table::
    :header-rows: 1
 
@@ -1413,6 +1468,28 @@ caught 28 of 30 and 18 of 20, with the two equivalent survivors and those of
        the offset moves from 19.96 to 20.07 ppm. The mutant in lane 0 alone
        fails the same way. The model does not follow the multiply step by
        step, so the mutant was not mirrored there.
+   * - ``apb_regs.v:135``
+     - Bit 10 of the address ignored in the decode of ``HOLDOFF``
+     - Caught by ``registers``: a read of every listed address with one of the
+       address bits 6 to 11 set must complete with ``pslverr``, and the mutant
+       answers ``0x41C`` as ``HOLDOFF``.
+   * - ``complex_multiplier.v:67``, lane 0
+     - Bit 3 of ``first & third`` stuck at 0 in the carry of ``imag_level3``
+     - Equivalent. In that compressor ``third`` is ``imag_row[10]``, whose bits
+       7 to 0 are constant 0, so the bit is 0 whatever the operands.
+   * - ``stream_timing.v:1053``, lane 2
+     - ``total_checked`` stuck at 1
+     - Caught by ``gap`` (case ``lost_stf_early_lag``). The old lag lies in the
+       fifth beat of its segment, so the marker test there comes before the
+       check of the second half's total. Without the wait the new STF's Gb
+       response at the old lag sets the marker, 2,064 samples before the new
+       CEF, with the lost STF's offset.
+   * - ``stream_timing.v:889``, lane 0
+     - ``half_end`` without ``valid_1``
+     - Equivalent. A beat with lag pair 31 reaches stage 1 with ``valid_1``
+       low only while the lane is stopped, when ``lane_clear`` holds
+       ``half_end`` low, because the FIFO presents a zero word when it is
+       empty.
 
 Coverage
 ~~~~~~~~
@@ -1514,14 +1591,13 @@ The stream labels come from the largest sums of the two windows that each
 placement gives, where release 1.2 compared the single sums at ``P + d`` and
 ``P - d``. Two streams whose paths reach a chain with different delays then
 got random labels. The fade test disarms a lane whose STF has ended and stops
-its marker tests at once, so a preamble soon after a lost STF is no longer
-marked at the stale lag. The arming test compares the magnitude at the
+its marker tests at once, so a preamble a segment or more after a lost STF is
+no longer marked at the stale lag. The arming test compares the magnitude at the
 previous segment's coarse lag, where release 1.2 followed the coarse peak to
 the other stream inside a CEF, and the marker test gains the shape condition
 and the floor. A lane that restarts late in a preamble therefore no longer
-arms in the CEF, data after an STF without its CEF no longer reaches the
-marker, and the STF's Gb responses of two streams at an odd distance no longer
-set a marker in the middle of the STF.
+arms in the CEF, and the STF's Gb responses of two streams at an odd distance
+no longer set a marker in the middle of the STF.
 
 A restart word that reaches the lanes while the sequencer waits in Stopped now
 starts them. In release 1.2 they waited for the next lag pair 0 after lag pair
@@ -1531,3 +1607,36 @@ by a core-domain reset while a copy is pending.
 
 Each stream's kept passes shift on a gated clock of their own (see the
 estimator lane), so that the mends fit the frozen outline.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 mends four faults of release 1.3 in the lanes' stream timing and
+is laid out anew from its RTL. No port, register or reset value changes.
+
+The stability count of the arming test takes a coarse lag anywhere in the two
+label windows, where release 1.3 took only lags within one of ``P + d`` and
+``P - d``. Two streams of nearly equal power whose paths to a chain differ by
+two samples moved the coarse peak beyond that, so the lane seldom armed, and
+an armed lane failed its tests and disarmed.
+
+A lag counts for a label window only on that window's side of ``P + 64``. For a
+stream distance within ``W / 2`` of 64 the two windows shared lags, the tie
+placed stream 1 at ``P + d``, and the labels were swapped whenever stream 1
+gave ``P``.
+
+The fade test also compares the magnitudes at the coarse lag and at ``P``
+with a limit from the highest peak before the segment, and fires when the
+coarse lag leaves the windows or the total of either half segment rises by
+half. Release 1.3 took the magnitude at the coarse lag alone, which a new
+preamble or the stream whose STF ends later can hold while the lane's own STF
+has ended, and compared it with the falling coarse peak only. A preamble that began
+less than a segment after a lost STF was therefore marked at the old lag with
+the lost STF's offset, and data after an STF without its CEF could reach the
+marker several segments later with a wrong offset. The checks of the half
+totals make marker tests in the first beats of a segment or of its second half
+wait until 8 cycles after the half's last beat, where release 1.3 waited at
+least 3 cycles at the start of a segment only.
+
+Each FIFO entry loads on a gated clock of its own, so that the mends fit the
+frozen outline.

@@ -296,3 +296,15 @@ also the rules of the kit's deck that failed.
      - 122,129 (logic cells)
      - 21,084
      - ``pass_store_gates.rst``
+   * - Release 1.4: four faults of the stream timing mended and the FIFO
+       entries on gated clocks, ``make signoff`` end to end on a clean clone,
+       2,823 s, 12 of 12 steps passed, record written
+     - ``da6dfc9``
+     - sign-off, whole run
+     - met in every mode and corner, +37.8 at SS (+248.8 in shift)
+     - +6.9
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 121,978 (logic cells)
+     - 21,250
+     - ``release_1_4.rst``
