@@ -300,12 +300,7 @@ The STF has faded when one of these holds:
 * the total of the sums of lags 64 to 127 has risen by half against segment
   ``n - 1`` (``2 * half >= 3 * half_previous``).
 
-The same test of the total of lags 0 to 63 is made in the middle of every
-segment. When it finds a rise, the lane's STF has faded there, its marker
-tests stop at once and it disarms at the end of that segment. A half's total
-is settled and tested eight cycles after the half's last beat, and no marker
-test of a later beat is made before that (see the sequencer). The lane stays
-armed through segment
+The lane stays armed through segment
 ``n + 1``, with its windows and passes, and disarms at the end of that segment.
 Its marker tests also go on through segment ``n + 1``, except after a faded STF,
 which stops them from the end of segment ``n``. Its windows, fine timing and
@@ -315,6 +310,12 @@ its kept passes as the pass selection below says, and the test of segment
 with that test, so it can arm again at the end of segment
 ``n + 1 + max(1, ARM.SEGMENTS)`` at the earliest. A lane that armed on a preamble whose CEF never gave a
 marker therefore returns to the search instead of waiting on a stale lag.
+
+The same test of the total of lags 0 to 63 is made in the middle of every
+segment. When it finds a rise, the lane's STF has faded there, its marker
+tests stop at once and it disarms at the end of that segment. A half's total
+is settled and tested eight cycles after the half's last beat, and no marker
+test of a later beat is made before that (see the sequencer).
 
 The fade test is what ends a lost STF in time. The leaky sums take several
 segments to fall, and while they fall, the window peak latched at the old lag
@@ -329,7 +330,10 @@ preamble also takes the coarse lag out of the windows, and it raises the total
 of the half segment in which it has run for half a segment or more by half or
 more, which is tested before the next half segment's marker tests. A whole
 preamble can reach a faded segment at its -Ga128 block for a shift near 64 and
-in its CEF, and its markers come before the end of that segment.
+in its CEF. In the model a lone stream at every shift (four packets each, 10 dB,
+20 ppm) and two streams at shift 0 and every sixteenth shift (six packets
+each, 30 ppm) gave the same markers and packets as under the rules of
+release 1.3.
 
 The Gb response of the new STF at the old lag comes at the first sample
 there after the lost STF, so only the test of a half segment can stop the
