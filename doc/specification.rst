@@ -1343,9 +1343,9 @@ caught 28 of 30 and 18 of 20, with the two equivalent survivors and those of
 
 The draw on the release 1.4 RTL (``make signoff`` on commit ``da6dfc9``) caught
 26 of 30 and 18 of 20. Besides the two equivalent survivors above, it left the
-four last rows below. Two of them now have a test that fails on a copy of the
-RTL with the mutant in place and passes on the RTL, and the other two are
-equivalent.
+four last rows below. One of them is now caught by a new case, and the other
+three are equivalent. The release run on commit ``65530e8`` caught 27 of 30 and
+18 of 20, with the five equivalent survivors left.
 
 .. list-table::
    :header-rows: 1
@@ -1473,10 +1473,13 @@ equivalent.
        fails the same way. The model does not follow the multiply step by
        step, so the mutant was not mirrored there.
    * - ``apb_regs.v:135``
-     - Bit 10 of the address ignored in the decode of ``HOLDOFF``
-     - Caught by ``registers``: a read of every listed address with one of the
-       address bits 6 to 11 set must complete with ``pslverr``, and the mutant
-       answers ``0x41C`` as ``HOLDOFF``.
+     - Bit 10 of the address ignored where the decode of ``HOLDOFF`` sets
+       ``address_configuration``
+     - Equivalent. ``address_configuration`` refuses a write only at a listed
+       address, and the one address that the mutant adds, ``0x41C``, is not
+       listed and so is refused anyway. The ``registers`` run reads every listed
+       address with one of the address bits 6 to 11 set, which catches the same
+       change made to the whole decode of ``HOLDOFF``.
    * - ``complex_multiplier.v:67``, lane 0
      - Bit 3 of ``first & third`` stuck at 0 in the carry of ``imag_level3``
      - Equivalent. In that compressor ``third`` is ``imag_row[10]``, whose bits

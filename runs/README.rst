@@ -308,3 +308,14 @@ also the rules of the kit's deck that failed.
      - 121,978 (logic cells)
      - 21,250
      - ``release_1_4.rst``
+   * - Release bars: ``signoff run --release`` on a clean clone beside the
+       locked limits, after ``make final`` from an empty ``build/``
+     - ``65530e8``
+     - sign-off, whole run with the release bars
+     - met in every mode and corner, +37.8 at SS (+248.8 in shift)
+     - +6.9
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 121,978 (logic cells)
+     - 21,250
+     - ``release_1_4.rst``

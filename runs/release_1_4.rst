@@ -207,11 +207,32 @@ Mutants
 -------
 
 The draw of this run left six survivors: the two called equivalent in the
-specification, and four new ones. ``total_checked`` stuck at 1 and a decode
-bit of ``HOLDOFF`` each got a test (case ``lost_stf_early_lag`` in the ``gap``
-run, and a read of every listed address with one address bit above the map set
-in the ``registers`` run), and each test fails on a copy of the RTL with its
-mutant and passes on the RTL. The other two are equivalent: a carry bit of the
-multiplier whose third operand is constant 0 there, and ``half_end`` without
-``valid_1``, since a beat with lag pair 31 and ``valid_1`` low comes only while
-the lane is stopped. The specification's table gives the reasons.
+specification, and four new ones. ``total_checked`` stuck at 1 got case
+``lost_stf_early_lag`` in the ``gap`` run, which fails on a copy of the RTL
+with the mutant and passes on the RTL. For bit 10 of the address in the decode
+of ``HOLDOFF`` the ``registers`` run now reads every listed address with one
+address bit above the map set. That read failed on a copy of the RTL whose
+whole ``HOLDOFF`` decode ignored bit 10, but the drawn mutant changes only
+``address_configuration``, which refuses a write only at a listed address, so
+it is equivalent and survived the release run. The other two are equivalent as
+well: a carry bit of the multiplier whose third operand is constant 0 there,
+and ``half_end`` without ``valid_1``, since a beat with lag pair 31 and
+``valid_1`` low comes only while the lane is stopped. The specification's table
+gives the reasons.
+
+Release bars
+------------
+
+``signoff run -j 12 signoff/meadowlark_sync.toml --release`` on a clean clone of
+``65530e8`` beside the locked limits, after ``make final`` from an empty
+``build/`` (390 s, the same netlist and DEF as the ``make signoff`` run), gave
+SIGNOFF PASS with 29 checks passed, the lock and the record compared (17 of 17
+figures), in 2,720 s in all. Its mutants caught 27 of 30 and 18 of 20, with the
+five equivalent survivors left. CI on a clean clone of ``65530e8`` with an empty
+home passed 7 of 7 steps in 1,059 s.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2221 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meadowlark_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
