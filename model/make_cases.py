@@ -346,6 +346,22 @@ def every_lane_used(packets):
     return "packets %s do not use every lane" % partial if partial else None
 
 
+def whole_preambles_marked(case, scene, packets):
+    """One packet for each preamble with a CEF, marked at that CEF, in order, each within 1 ppm."""
+    whole = [index for index, packet in enumerate(case.packets) if packet.cef and packet.lost_after is None]
+    if len(packets) != len(whole):
+        return "%d packets for %d whole preambles" % (len(packets), len(whole))
+    for index, (packet, source) in enumerate(zip(packets, whole)):
+        record = scene.packets[source]
+        late = packet["marker_sample"] - (record["start"] + CEF_START)
+        if not -SEGMENT - 1 <= late <= LATEST_MARKER:
+            return "packet %d marked at C%+d of preamble %d" % (index, late, source)
+        truth = true_offset(case, scene, source)
+        if not packet["offset_valid"] or abs(packet["offset_ppm"] - truth) > 1.0:
+            return "packet %d has %.2f ppm where %.2f ppm was sent" % (index, packet["offset_ppm"], truth)
+    return None
+
+
 def restarted_without_packet(case, scene, packets):
     """No packet is marked after the case's restart."""
     restart = case.disturbances[0]["beat"]
@@ -880,6 +896,52 @@ def cases():
                       offset_ppm=7.1, snr_db=15.0 - stream_db, seed=264,
                       check=lambda case, scene, packets: offsets_right(case, scene, packets)
                       or markers_in_time(scene, packets)))
+
+    # A lone stream at shift 24 without multipath, 25 dB above the noise, in
+    # eight preambles at offsets within 20 ppm. The Ga128 responses across the
+    # boundary of the last +Ga128 and the closing -Ga128 answer at every lag,
+    # far above the STF's sidelobes, and no lane may take that for the end of
+    # its STF: every preamble must give a packet that uses every lane.
+    clean = [Packet(300 + 7000 * index, [(24, 0.0), None], 1024 // 2, taps=1, offset_ppm=ppm)
+             for index, ppm in enumerate((-17.5, 8.25, 19.0, -3.75, 12.5, -11.0, 1.5, -19.25))]
+    found.append(Case("clean_stream", 300 + 7000 * 8, clean, config=replace(CASE_CONFIG, two=0, shift0=24),
+                      offset_ppm=0.0, snr_db=25.0, level=40.0, seed=3,
+                      check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)
+                      or every_lane_used(packets)))
+
+    # Both streams at amplitude 12, 10 dB above the noise, without multipath.
+    # The front end's gain rises by 9 dB inside the eleventh STF segment and
+    # falls back after the data, in each of three preambles. The lanes must
+    # keep their streams through the step and mark each preamble at its CEF.
+    steps = []
+    stepped = []
+    for index, (ppm, place) in enumerate(((12.5, 37), (-17.25, 90), (4.75, 121))):
+        line = 300 + 7000 * index
+        stepped.append(Packet(line, [(0, 0.0), (96, 0.0)], 400, taps=1, offset_ppm=ppm))
+        steps.append((2 * line + 1 + 10 * SEGMENT + place, 9.0))
+        steps.append((2 * line + 1 + PREAMBLE_SAMPLES + 800, -9.0))
+    found.append(Case("gain_step_late", 300 + 7000 * 3, stepped, offset_ppm=0.0, snr_db=10.0, level=12.0,
+                      seed=5, gain_steps=steps,
+                      check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)))
+
+    # Nine STF segments of a weak preamble at -1.59 ppm with its main path at
+    # lag 88, without closing block, CEF or data, then 83 samples of noise and
+    # a whole preamble 12.7 dB stronger at -12.04 ppm, main path at lag 43.
+    # The new STF's Gb response at the old lag comes at the first sample there
+    # after the lost STF and passes the lost STF's thresholds, so the rise of
+    # the input level must stop the marker tests before it. The only packet is
+    # the new preamble's.
+    lost = 300
+    found_at = lost + 9 * SEGMENT // 2 + 42
+    found.append(Case("stale_lag", found_at + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(lost, [(0, 20.0 * math.log10(11.5 / 24.0)), None], 0, lost_after=9 * SEGMENT,
+                              taps=1, offset_ppm=-1.59),
+                       Packet(found_at, [(0, 20.0 * math.log10(49.5 / 24.0)), None], 400, taps=1,
+                              offset_ppm=-12.04, early=1)],
+                      config=replace(CASE_CONFIG, two=0, arm_segments=3),
+                      offset_ppm=0.0, snr_db=sigma_3_db, seed=4,
+                      check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)
+                      or timings_right(scene, packets)))
 
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.

@@ -492,29 +492,61 @@ def stf_then_data(trials):
 
 
 def gain_steps(trials):
-    """Steps of the front end's gain upward within the STF."""
-    print("Two streams at shifts 0 and 96, stream 1 3 dB down, 10 dB, 20 ppm, a gain step at the start")
-    print("of an STF segment, %d packets each, packets within 1 ppm" % trials)
-    for step_db in (3.0, 6.0, 9.0):
+    """Steps of the front end's gain upward within the STF and its closing block."""
+    print("Two streams at amplitude 12, shifts 0 and 96, without multipath, 10 dB, within 20 ppm, a gain")
+    print("step at a random sample of STF segment S (16 is the closing -Ga128) that lasts to the end,")
+    print("%d packets each, packets marked at the CEF within 1 ppm with every lane used" % trials)
+    for step_db in (6.0, 7.5, 9.0, 12.0):
         found = []
-        for segment in (4, 8, 11):
+        for segment in range(8, 17):
             good = 0
             for trial in range(trials):
-                rng = np.random.default_rng(400 + trial)
-                scene = Scene(2 * 2900, rng)
-                start = 601 + 2 * int(rng.integers(0, 64))
-                scene.add_packet(start, [(0, 0.0), (96, -3.0)], 400)
-                i, q = scene.finish(20.0, 10.0, [(start + segment * SEGMENT, step_db)])
+                rng = np.random.default_rng(41000 + 31 * segment + trial + int(step_db * 10))
+                ppm = float(rng.uniform(-20.0, 20.0))
+                scene = Scene(2 * 2900, rng, level=12.0)
+                start = 601 + int(rng.integers(0, 128))
+                scene.add_packet(start, [(0, 0.0), (96, 0.0)], 400, taps=1)
+                step = start + segment * SEGMENT + int(rng.integers(0, 128))
+                i, q = scene.finish(ppm, 10.0, [(step, step_db)])
                 packets = Model(RESET).run(i, q)
-                good += len(packets) == 1 and abs(packets[0]["offset_ppm"] - 20.0) < 1.0
-            found.append("segment %d: %d" % (segment, good))
-        print("  +%.0f dB at %s" % (step_db, ", ".join(found)))
+                good += len(packets) == 1 and abs(packets[0]["offset_ppm"] - ppm) < 1.0 \
+                    and -129 <= packets[0]["marker_sample"] - (start + CEF_START) <= LATEST_MARKER \
+                    and packets[0]["lanes_used"] == 0xF
+            found.append("%d: %d" % (segment, good))
+        print("  +%.1f dB at S %s" % (step_db, ", ".join(found)))
+    print()
+
+
+def clean_streams(trials):
+    """One stream without multipath at high SNR, at every eighth shift."""
+    print("One stream at amplitude 40 without multipath at shifts 0 to 120 in steps of 8, within 20 ppm,")
+    print("%d packets per shift and SNR, packets marked at the CEF within 1 ppm with every lane used" % trials)
+    for snr_db in (15.0, 20.0, 25.0, 30.0):
+        good = 0
+        missed = []
+        for shift in range(0, SEGMENT, 8):
+            config = replace(RESET, two=0, shift0=shift)
+            for trial in range(trials):
+                rng = np.random.default_rng(31000 + 97 * shift + 13 * trial + int(snr_db))
+                ppm = float(rng.uniform(-20.0, 20.0))
+                scene = Scene(2 * 2600, rng, level=40.0)
+                start = 601 + int(rng.integers(0, 128))
+                scene.add_packet(start, [(shift, 0.0), None], 1024, taps=1)
+                i, q = scene.finish(ppm, snr_db)
+                packets = Model(config).run(i, q)
+                right = len(packets) == 1 and abs(packets[0]["offset_ppm"] - ppm) < 1.0 \
+                    and -129 <= packets[0]["marker_sample"] - (start + CEF_START) <= LATEST_MARKER \
+                    and packets[0]["lanes_used"] == 0xF
+                good += right
+                if not right:
+                    missed.append(shift)
+        print("  %2.0f dB: %d of %d right, missed at shifts %s" % (snr_db, good, 16 * trials, sorted(set(missed))))
     print()
 
 
 STUDIES = {"stream_paths": (stream_paths, 16), "distance_labels": (distance_labels, 8),
            "lost_stf_then_preamble": (lost_stf_then_preamble, 200), "stf_then_data": (stf_then_data, 720),
-           "gain_steps": (gain_steps, 6)}
+           "gain_steps": (gain_steps, 8), "clean_streams": (clean_streams, 4)}
 
 
 def main(names=()):

@@ -42,10 +42,17 @@ CORE_FIRST_WORD_BEATS = 5
 RUN_PAIR = 32
 # Core cycles from the stage-1 cycle of the beat that last changed a segment's
 # running maximum until its coarse marker threshold is ready, and the least
-# number of cycles from the last beat of the segment, or of its first half,
-# until the check of that half's total is done.
+# number of cycles from the last beat of the segment.
 THRESHOLD_CYCLES = 10
-THRESHOLD_CLOSE_CYCLES = 8
+THRESHOLD_CLOSE_CYCLES = 3
+# Input level of a lane: the means of |I| + |Q| over 16 and 64 beats. The
+# fast one marks a rise from 1.5 times the slow one until it falls below 1.25
+# times. A decision at P takes effect at the
+# end of its segment when P lies in the first 61 lag pairs, and at the end of
+# the next segment otherwise.
+LEVEL_FAST_SHIFT = 4
+LEVEL_SLOW_SHIFT = 6
+LEVEL_LAST_PAIR = 60
 # The sequencer takes markers for this many cycles after the first.
 ARBITRATION_CYCLES = 10
 # Beats before the fall of smp_rst_n that are still in the correlator or the
@@ -147,6 +154,32 @@ def correlate(i, q, delay_rounding=True, probe=None):
     return ai, aq, magnitude(bi, bq)
 
 
+def level_rises(i, q):
+    """Per beat, whether the input level has risen.
+
+    The flag rises when the fast mean of |I| + |Q| reaches 1.5 times the slow
+    one and falls when it drops below 1.25 times.
+    """
+    beats = len(i) // 2
+    level = (np.abs(i[0:2 * beats:2]) + np.abs(q[0:2 * beats:2])
+             + np.abs(i[1:2 * beats:2]) + np.abs(q[1:2 * beats:2]))
+    fast = 0
+    slow = 0
+    rising = False
+    rises = np.zeros(beats, dtype=bool)
+    for beat in range(beats):
+        value = int(level[beat])
+        fast = fast - (fast >> LEVEL_FAST_SHIFT) + value
+        slow = slow - (slow >> LEVEL_SLOW_SHIFT) + value
+        scaled = fast << (LEVEL_SLOW_SHIFT - LEVEL_FAST_SHIFT)
+        if rising:
+            rising = 4 * scaled >= 5 * slow
+        else:
+            rising = 2 * scaled >= 3 * slow
+        rises[beat] = rising
+    return rises
+
+
 @dataclass
 class Pass:
     tag: int
@@ -169,7 +202,7 @@ class StreamState:
 class LaneRun:
     """One lane between two restarts: the correlator outputs and the lag sums."""
 
-    def __init__(self, ga_i, ga_q, gb_mag, config):
+    def __init__(self, ga_i, ga_q, gb_mag, config, rises=None):
         self.ga_i = ga_i.astype(np.int64)
         self.ga_q = ga_q.astype(np.int64)
         self.ga_mag = magnitude(self.ga_i, self.ga_q)
@@ -192,7 +225,10 @@ class LaneRun:
         self.coarse_peak = self.sums[np.arange(segments), self.coarse_lag]
         self.peak_mag = mags[np.arange(segments), self.coarse_lag]
         self.total = self.sums.sum(axis=1)
-        self.halves = self.sums.reshape(segments, 2, SEGMENT // 2).sum(axis=2)
+        self.rises = np.zeros(len(ga_i) // 2, dtype=bool) if rises is None else rises
+        self.blocked = False
+        self.absorbed = False
+        self.level_decision = None
         self.stable = 0
         self.failures = 0
         self.highest = 0
@@ -302,7 +338,8 @@ class Model:
             for lane in range(LANES):
                 segment = slice(2 * run_start, 2 * run_end)
                 correlations[(run_start, lane)] = correlate(
-                    i[lane, segment], q[lane, segment], self.config.delay_rounding)
+                    i[lane, segment], q[lane, segment], self.config.delay_rounding) + (
+                    level_rises(i[lane, segment], q[lane, segment]),)
         for run_start, begin, end, after_core_reset in lane_runs:
             self.config = configs[max(b for b in configs if b <= run_start)]
             if after_core_reset:
@@ -315,9 +352,9 @@ class Model:
             offset = 2 * (begin - run_start)
             stop = 2 * (end - run_start)
             for lane in range(LANES):
-                ga_i, ga_q, gb_mag = correlations[(run_start, lane)]
-                lanes.append(LaneRun(ga_i[offset:stop], ga_q[offset:stop],
-                                     gb_mag[offset:stop], self.config))
+                ga_i, ga_q, gb_mag, rises = correlations[(run_start, lane)]
+                lanes.append(LaneRun(ga_i[offset:stop], ga_q[offset:stop], gb_mag[offset:stop],
+                                     self.config, rises[offset // 2:stop // 2]))
             if self.dump_lane is not None:
                 self.dump(i, q, run_start, begin, lanes[self.dump_lane])
             self.run_lanes(lanes, begin)
@@ -353,6 +390,8 @@ class Model:
                 for lane in lanes:
                     self.disarm(lane)
                 searching = True
+            for lane in lanes:
+                self.level_beat(lane, n, m)
             if searching:
                 passed = self.marker_tests(lanes, n, m)
                 if passed:
@@ -370,11 +409,11 @@ class Model:
                     for index, lane in enumerate(lanes):
                         if lane.armed:
                             self.windows(index, lane, n, m)
-            if m == SEGMENT // 4 - 1:
-                for index, lane in enumerate(lanes):
-                    self.half_end(index, lane, n)
+            for index, lane in enumerate(lanes):
+                self.level_check(index, lane, n, m)
             if m == SEGMENT // 2 - 1:
                 for index, lane in enumerate(lanes):
+                    self.level_end(index, lane, n)
                     self.segment_end(index, lane, n, searching)
 
     def disarm(self, lane):
@@ -385,7 +424,53 @@ class Model:
         lane.highest = 0
         lane.lost_preamble = False
         lane.faded = False
+        lane.blocked = False
+        lane.absorbed = False
+        lane.level_decision = None
         lane.streams = {}
+
+    # level rise
+
+    def level_beat(self, lane, n, m):
+        """A rise of the input level, or a Ga128 magnitude outside the windows above twice
+        the highest peak, stops the marker tests of an armed lane from this beat on."""
+        rise = bool(lane.rises[SEGMENT // 2 * n + m])
+        if not rise:
+            lane.absorbed = False
+        if not lane.armed:
+            return
+        if rise and not lane.absorbed:
+            lane.blocked = True
+        limit = (2 * lane.floor_highest) >> self.config.leak_shift
+        for lag in (2 * m, 2 * m + 1):
+            outside = not any(self.in_window(lag, state.start + self.config.window // 4)
+                              for state in lane.streams.values())
+            if outside and int(lane.ga_mag[SEGMENT * n + lag]) > limit:
+                lane.blocked = True
+
+    def level_check(self, index, lane, n, m):
+        """The first sample at P after the marker tests stopped decides between a gain step and a new preamble."""
+        if not lane.armed or not lane.blocked or lane.level_decision is not None:
+            return
+        previous = int(lane.coarse_lag[n - 1])
+        if previous // 2 != m:
+            return
+        same = int(lane.ga_mag[SEGMENT * n + previous])
+        kept = 4 * same >= 3 * int(lane.peak_mag[n - 1])
+        lane.level_decision = (n if m <= LEVEL_LAST_PAIR else n + 1, kept)
+        self.trace("segment %d lane %d: magnitude %d at P after a rise, %s"
+                   % (n, index, same, "same STF" if kept else "STF lost"))
+
+    def level_end(self, index, lane, n):
+        if lane.level_decision is None or lane.level_decision[0] != n:
+            return
+        if lane.level_decision[1]:
+            lane.blocked = False
+            lane.absorbed = True
+            lane.level_decision = None
+        else:
+            lane.pending = ("disarm",)
+            self.trace("segment %d lane %d disarms after a rise" % (n, index))
 
     def marker_tests(self, lanes, n, m, tracing=True):
         """Marker tests of one beat that pass, as (lane time, lane, stream) in order."""
@@ -393,7 +478,7 @@ class Model:
         k = config.leak_shift
         passed = []
         for index, lane in enumerate(lanes):
-            if not lane.armed or n < 1 or lane.faded:
+            if not lane.armed or n < 1 or lane.faded or lane.blocked:
                 continue
             coarse = int(lane.coarse_peak[n - 1])
             for stream in config.streams():
@@ -426,17 +511,13 @@ class Model:
         A test waits for the coarse threshold of the segment just ended, which
         is ready THRESHOLD_CYCLES after the stage-1 cycle of the beat of that
         segment's coarse lag, and never before THRESHOLD_CLOSE_CYCLES after
-        its last beat. A test in the second half of a segment also waits as
-        long after the half's first beat for the check of the first half.
+        its last beat.
         """
-        n, m = divmod(beat, SEGMENT // 2)
+        n = beat // (SEGMENT // 2)
         last_beat = SEGMENT // 2 * n - 1
         peak_beat = SEGMENT // 2 * (n - 1) + int(lane.coarse_lag[n - 1]) // 2
         ready = max(last_beat / BEATS_PER_CORE_CYCLE + THRESHOLD_CLOSE_CYCLES,
                     peak_beat / BEATS_PER_CORE_CYCLE + 1 + THRESHOLD_CYCLES)
-        if m >= SEGMENT // 4:
-            half_beat = last_beat + SEGMENT // 4
-            ready = max(ready, half_beat / BEATS_PER_CORE_CYCLE + THRESHOLD_CLOSE_CYCLES)
         return max(beat / BEATS_PER_CORE_CYCLE, ready) + 1
 
     def arbitration_spread(self, lanes, winner_lane, t_m):
@@ -512,23 +593,6 @@ class Model:
                    % (tag, index, stream, first % SEGMENT, tag % SEGMENT, lane.shift,
                       sums[0], sums[1], sums[2]))
 
-    @staticmethod
-    def risen(lane, n, half):
-        """Whether the total of one half of segment n has risen by half over segment n - 1."""
-        return n > 0 and 2 * int(lane.halves[n, half]) >= 3 * int(lane.halves[n - 1, half])
-
-    def half_end(self, index, lane, n):
-        """A new and stronger preamble shows as a rise of the first half's total.
-
-        The lane stops its marker tests at once and disarms at the end of the
-        segment, so the Gb response of the new STF at the old lag, which can
-        come before any segment end has seen the new preamble, is not taken.
-        """
-        if lane.armed and not lane.faded and self.risen(lane, n, 0):
-            lane.faded = True
-            lane.pending = ("disarm",)
-            self.trace("segment %d lane %d: first half risen, disarms" % (n, index))
-
     def segment_end(self, index, lane, n, searching):
         """Applies the decision of segment n - 1, then makes that of segment n."""
         config = self.config
@@ -584,13 +648,10 @@ class Model:
             if int(lane.peak_mag[n]) << (config.leak_shift + 2) < peak \
                     or min(int(lane.peak_mag[n]), same_lag) < limit:
                 lane.faded = True
-            # A coarse peak outside every window, or a half of the segment whose
-            # total rises by half, is a new and stronger preamble, and the
-            # lane's own STF has ended.
+            # A coarse peak outside every window is a new and stronger
+            # preamble, and the lane's own STF has ended.
             if not any(self.in_window(lag, state.start + self.config.window // 4)
                        for state in lane.streams.values()):
-                lane.faded = True
-            if self.risen(lane, n, 1):
                 lane.faded = True
             if lane.failures >= max(1, config.arm_segments) or 2 * peak < lane.highest or lane.faded:
                 lane.pending = ("disarm",)
