@@ -3,7 +3,7 @@
 // written gets its two top bits (restart and overflow) set. The read side pops a
 // word in every cycle in which the FIFO is not empty and presents it for one cycle.
 module cdc_fifo #(
-    parameter WIDTH = 104
+    parameter WIDTH = 105
 ) (
     input              wr_clk,
     input              wr_rst_n,

@@ -52,12 +52,12 @@ module chain_lane #(
     reg  [31:0] input_data;
 
     wire        correlator_valid;
-    wire [103:0] correlator_word;
+    wire [104:0] correlator_word;
 
     wire        fifo_write_reset_n;
     wire        fifo_read_reset_n;
     wire        fifo_valid;
-    wire [103:0] fifo_word;
+    wire [104:0] fifo_word;
 
     wire        stop;
 
@@ -68,6 +68,7 @@ module chain_lane #(
     wire [31:0] accumulator_sum_odd;
     wire [15:0] accumulator_gb_even;
     wire [15:0] accumulator_gb_odd;
+    wire        accumulator_rise;
     wire [15:0] accumulator_mag_even;
     wire [15:0] accumulator_mag_odd;
     wire [1:0]  accumulator_slot;
@@ -128,7 +129,7 @@ module chain_lane #(
     assign fifo_write_reset_n = smp_reset_n & core_reset_smp_n;
     assign fifo_read_reset_n = core_reset_n & smp_reset_core_n;
 
-    cdc_fifo #(.WIDTH(104)) u_fifo (
+    cdc_fifo #(.WIDTH(105)) u_fifo (
         .wr_clk      (clk_smp),
         .wr_rst_n    (fifo_write_reset_n),
         .test_enable (scan_shift),
@@ -168,6 +169,7 @@ module chain_lane #(
         .out_sum_odd     (accumulator_sum_odd),
         .out_gb_even     (accumulator_gb_even),
         .out_gb_odd      (accumulator_gb_odd),
+        .out_rise        (accumulator_rise),
         .out_mag_even    (accumulator_mag_even),
         .out_mag_odd     (accumulator_mag_odd),
         .out_slot        (accumulator_slot),
@@ -189,6 +191,7 @@ module chain_lane #(
         .in_sum_odd    (accumulator_sum_odd),
         .in_gb_even    (accumulator_gb_even),
         .in_gb_odd     (accumulator_gb_odd),
+        .in_rise       (accumulator_rise),
         .in_mag_even   (accumulator_mag_even),
         .in_mag_odd    (accumulator_mag_odd),
         .in_slot       (accumulator_slot),

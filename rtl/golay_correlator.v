@@ -6,13 +6,15 @@
 // delay of the last stage is the 32x46 register file, which holds b6 rounded to 23 bits
 // a sample, and the last stage adds straight after its read register.
 // A gap or a reset restarts the lag count, and the words stay invalid for 64 valid beats.
+// Each word also flags a rise of the input level: the fast mean of |I| + |Q| has reached 1.5 times
+// the slow one and not yet fallen below 1.25 times.
 module golay_correlator (
     input          clk,
     input          rst_n,
     input          in_valid,
     input  [31:0]  in_data,
     output         out_valid,
-    output [103:0] out_word
+    output [104:0] out_word
 );
 
     // lag pair count and restart
@@ -238,6 +240,65 @@ module golay_correlator (
         end
     endgenerate
 
+    // input level, means of |I| + |Q| over about 16 and 64 beats, restarted by a gap
+    function [7:0] magnitude_of;
+        input [7:0] value;
+        begin
+            magnitude_of = value[7] ? -value : value;
+        end
+    endfunction
+
+    reg  [9:0]  level_beat;
+    reg         level_on;
+    reg  [13:0] level_fast;
+    reg  [15:0] level_slow;
+    reg         level_rising;
+    reg  [2:0]  level_rise_stage;
+
+    wire [8:0]  level_even = {1'b0, magnitude_of(in_data[7:0])} + {1'b0, magnitude_of(in_data[15:8])};
+    wire [8:0]  level_odd = {1'b0, magnitude_of(in_data[23:16])} + {1'b0, magnitude_of(in_data[31:24])};
+    wire [16:0] level_fast_eight = {level_fast, 3'b000};
+    wire [17:0] level_fast_sixteen = {level_fast, 4'b0000};
+    wire [16:0] level_slow_three = {level_slow, 1'b0} + {1'b0, level_slow};
+    wire [17:0] level_slow_five = {level_slow, 2'b00} + {2'b00, level_slow};
+
+    always @(posedge clk) begin
+        level_beat <= {1'b0, level_even} + {1'b0, level_odd};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            level_on <= 1'b0;
+        end else begin
+            level_on <= in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || !level_on) begin
+            level_fast <= 14'd0;
+            level_slow <= 16'd0;
+        end else begin
+            level_fast <= level_fast - {4'd0, level_fast[13:4]} + {4'd0, level_beat};
+            level_slow <= level_slow - {6'd0, level_slow[15:6]} + {6'd0, level_beat};
+        end
+    end
+
+    // The flag of a beat is formed two cycles after it enters and waits here for its word.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            level_rising <= 1'b0;
+        end else if (level_rising) begin
+            level_rising <= level_fast_sixteen >= level_slow_five;
+        end else begin
+            level_rising <= level_fast_eight >= level_slow_three;
+        end
+    end
+
+    always @(posedge clk) begin
+        level_rise_stage <= {level_rise_stage[1:0], level_rising};
+    end
+
     // Valid words run without a break from their restart word, so the lag pair
     // of the output word is counted from it.
     reg [5:0] word_lag_pair;
@@ -250,6 +311,6 @@ module golay_correlator (
     end
 
     assign out_valid = valid_stage[5];
-    assign out_word = {1'b0, restart_stage[5], word_lag_pair, gb_magnitude, ga_word};
+    assign out_word = {1'b0, restart_stage[5], level_rise_stage[2], word_lag_pair, gb_magnitude, ga_word};
 
 endmodule

@@ -11,7 +11,7 @@ module segment_accumulator (
     input          stop,
     input          run,
     input          in_valid,
-    input  [103:0] in_word,
+    input  [104:0] in_word,
     input  [3:0]   leak_shift,
     input          hist_even_ren,
     input  [6:0]   hist_even_raddr,
@@ -26,6 +26,7 @@ module segment_accumulator (
     output [31:0]  out_sum_odd,
     output [15:0]  out_gb_even,
     output [15:0]  out_gb_odd,
+    output         out_rise,
     output [15:0]  out_mag_even,
     output [15:0]  out_mag_odd,
     output [1:0]   out_slot,
@@ -40,8 +41,9 @@ module segment_accumulator (
     wire [15:0] odd_i = in_word[47:32];
     wire [15:0] odd_q = in_word[63:48];
     wire [5:0]  word_pair = in_word[101:96];
-    wire        word_restart = in_word[102];
-    wire        word_overflow = in_word[103];
+    wire        word_rise = in_word[102];
+    wire        word_restart = in_word[103];
+    wire        word_overflow = in_word[104];
 
     // lane start and segment count
     reg       running;
@@ -135,6 +137,7 @@ module segment_accumulator (
     reg [13:0] smaller_odd_1;
     reg [15:0] gb_even_1;
     reg [15:0] gb_odd_1;
+    reg        rise_1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -159,6 +162,7 @@ module segment_accumulator (
         smaller_odd_1 <= odd_i_larger ? abs_odd_q[15:2] : abs_odd_i[15:2];
         gb_even_1 <= in_word[79:64];
         gb_odd_1 <= in_word[95:80];
+        rise_1 <= word_rise;
     end
 
     wire [63:0] sum_read;
@@ -189,6 +193,7 @@ module segment_accumulator (
     reg [15:0] mag_odd_2;
     reg [15:0] gb_even_2;
     reg [15:0] gb_odd_2;
+    reg        rise_2;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -215,6 +220,7 @@ module segment_accumulator (
         mag_odd_2 <= larger_odd_1 + {2'd0, smaller_odd_1} + {3'd0, smaller_odd_1[13:1]};
         gb_even_2 <= gb_even_1;
         gb_odd_2 <= gb_odd_1;
+        rise_2 <= rise_1;
     end
 
     // stage 3 new sums, written back from the output registers
@@ -230,6 +236,7 @@ module segment_accumulator (
     reg [31:0] sum_odd_3;
     reg [15:0] gb_even_3;
     reg [15:0] gb_odd_3;
+    reg        rise_3;
     reg [15:0] mag_even_3;
     reg [15:0] mag_odd_3;
     reg        overflow_seen;
@@ -255,6 +262,7 @@ module segment_accumulator (
         sum_odd_3 <= new_odd;
         gb_even_3 <= gb_even_2;
         gb_odd_3 <= gb_odd_2;
+        rise_3 <= rise_2;
         mag_even_3 <= mag_even_2;
         mag_odd_3 <= mag_odd_2;
     end
@@ -265,6 +273,7 @@ module segment_accumulator (
     assign out_sum_even = sum_even_3;
     assign out_sum_odd = sum_odd_3;
     assign out_gb_even = gb_even_3;
+    assign out_rise = rise_3;
     assign out_gb_odd = gb_odd_3;
     assign out_mag_even = mag_even_3;
     assign out_mag_odd = mag_odd_3;

@@ -21,6 +21,7 @@ module stream_timing #(
     input  [15:0] in_gb_odd,
     input  [15:0] in_mag_even,
     input  [15:0] in_mag_odd,
+    input         in_rise,
     input  [1:0]  in_slot,
     input  [15:0] in_time,
     input         history_full,
@@ -105,7 +106,6 @@ module stream_timing #(
     wire       clearing = lane_clear | rearm;
     wire       beat_last = in_pair == 6'd63;
     wire       switching = in_valid & beat_last;
-    wire       halving = in_valid & (in_pair == 6'd31);
     wire [1:0] enabled = {two_streams, 1'b1};
 
     // The stream distance is a local copy, because the registers sit at the centre.
@@ -124,13 +124,15 @@ module stream_timing #(
     reg [1:0]  window_open;
     reg [16:0] own_threshold [0:1];
     reg [16:0] coarse_threshold;
-    reg        threshold_ready;
-    reg        total_checked;
-    reg        half_checked;
-    wire       coarse_ready = threshold_ready & total_checked & half_checked;
+    reg        coarse_ready;
     reg        faded;
+    reg [31:0] highest;
+    reg [15:0] peak_magnitude;
+    reg        level_blocked;
+    wire       level_stop;
+    wire       level_leave;
 
-    wire leaving = switching & armed_state & ~armed_next;
+    wire leaving = switching & armed_state & (~armed_next | level_leave);
 
     // beat compare, ties to the even lag
     wire        odd_larger = in_sum_odd > in_sum_even;
@@ -172,6 +174,55 @@ module stream_timing #(
         end
     end
 
+    // A rise of the input level, or a Ga magnitude outside both windows above twice the highest
+    // peak, stops the marker tests of an armed lane, because its thresholds come from a weaker
+    // signal. The first sample at P after that tells a gain step, whose magnitude there holds,
+    // from a new preamble, whose does not. The lane takes its tests again, or disarms, at the end
+    // of that segment, or of the next one when P lies in the last three lag pairs, so that the
+    // decision is made before it is needed however the beats arrive.
+    reg  [16:0] level_limit;
+    reg         level_absorbed;
+    reg         level_decided;
+    reg         level_kept;
+    reg         level_parity;
+    reg         level_late;
+    wire [32:0] highest_twice = {highest, 1'b0} >> leak_shift;
+    wire        even_outside = ~(even_inside[0] | (two_streams & even_inside[1]));
+    wire        odd_outside = ~(odd_inside[0] | (two_streams & odd_inside[1]));
+    wire        level_large = (even_outside & ({1'b0, in_mag_even} > level_limit))
+                              | (odd_outside & ({1'b0, in_mag_odd} > level_limit));
+    wire        level_due = level_decided & (~level_late | (level_parity != in_time[7]));
+    wire        level_release = switching & level_due & level_kept;
+
+    assign level_stop = in_valid & armed_state & ((in_rise & ~level_absorbed) | level_large);
+    assign level_leave = level_due & ~level_kept;
+
+    always @(posedge clk) begin
+        if (switching) begin
+            level_limit <= (highest_twice[32:17] != 16'd0) ? 17'h1ffff : highest_twice[16:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing || leaving) begin
+            level_blocked <= 1'b0;
+        end else if (level_release) begin
+            level_blocked <= 1'b0;
+        end else if (level_stop) begin
+            level_blocked <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing || leaving) begin
+            level_absorbed <= 1'b0;
+        end else if (level_release) begin
+            level_absorbed <= 1'b1;
+        end else if (in_valid && !in_rise) begin
+            level_absorbed <= 1'b0;
+        end
+    end
+
     // marker test at each stream's timing lag
     // The lag pairs of a running lane follow each other, so the match with the next beat's pair is
     // found a beat ahead. A new timing lag lies in the window just closed, never in the next few
@@ -193,7 +244,7 @@ module stream_timing #(
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
             tested[s] = in_valid & ~lane_clear & armed_state & timing_valid[s] & enabled[s]
-                        & pair_match[s] & ~freeze & ~marked & ~faded;
+                        & pair_match[s] & ~freeze & ~marked & ~faded & ~level_blocked & ~level_stop;
             tested_gb[s] = timing_lag[s][0] ? in_gb_odd : in_gb_even;
             if (timing_lag[s][0]) begin
                 own_passed[s] = ({in_gb_odd, 1'b1} > own_threshold[s]) & shape_odd;
@@ -359,11 +410,12 @@ module stream_timing #(
             armed_next <= 1'b0;
         end else begin
             if (switching) begin
-                armed_state <= armed_next;
+                armed_state <= armed_next & ~level_leave;
             end
             if (test_passed && !armed_state) begin
                 armed_next <= 1'b1;
-            end else if (falling || fading || (test_failed && armed_state && failures_next >= arm_segments)) begin
+            end else if (falling || fading || (switching && level_leave)
+                         || (test_failed && armed_state && failures_next >= arm_segments)) begin
                 armed_next <= 1'b0;
             end
         end
@@ -530,6 +582,41 @@ module stream_timing #(
             same_magnitude <= previous_lag[0] ? magnitude_odd_1 : magnitude_even_1;
         end
     end
+
+    // magnitude at P after a level rise, against that of the segment before
+    reg level_blocked_1;
+    reg level_armed_1;
+    reg level_parity_1;
+    reg level_checking;
+    reg level_check_parity;
+    reg level_check_late;
+
+    always @(posedge clk) begin
+        level_blocked_1 <= level_blocked | level_stop;
+        level_armed_1 <= armed_state;
+        level_parity_1 <= in_time[7];
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing || leaving) begin
+            level_checking <= 1'b0;
+        end else begin
+            level_checking <= same_hit & level_blocked_1 & level_armed_1 & ~level_decided & ~level_checking;
+        end
+        level_check_parity <= level_parity_1;
+        level_check_late <= pair_1 > 6'd60;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clearing || leaving || level_release) begin
+            level_decided <= 1'b0;
+        end else if (level_checking) begin
+            level_decided <= 1'b1;
+            level_kept <= at_three_quarters(same_magnitude, peak_magnitude);
+            level_parity <= level_check_parity;
+            level_late <= level_check_late;
+        end
+    end
     wire [6:0] even_lag = {pair_1, 1'b0};
     wire [6:0] plus_offset = even_lag - previous_lag + plus_back;
     wire [6:0] minus_offset = even_lag - previous_lag + minus_back;
@@ -688,7 +775,7 @@ module stream_timing #(
     reg        segment_end;
     reg        segment_full;
     reg        first_segment;
-    reg [4:0]  settling;
+    reg [3:0]  settling;
 
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
@@ -719,7 +806,6 @@ module stream_timing #(
 
     // Raw magnitude at P against that of the previous segment's peak, which the first segment fails.
     // Inside a CEF every lag changes between Ga128 and Gb128 blocks, and the test must see that at P.
-    reg  [15:0] peak_magnitude;
     wire        magnitude_met = ~first_segment & at_three_quarters(same_magnitude, peak_magnitude);
 
     // The rest of the segment test waits for the ratio product of the shared multiplier.
@@ -739,7 +825,6 @@ module stream_timing #(
 
     // The peak comparisons of the segment end are made in halves and finished in the next cycle.
     // An armed lane also disarms when its peak falls below half the highest since arming.
-    reg [31:0] highest;
     reg [2:0]  growing_parts;
     reg [2:0]  falling_parts;
     reg [2:0]  higher_parts;
@@ -773,8 +858,7 @@ module stream_timing #(
     // An armed lane whose magnitude at the coarse lag or at P falls below a quarter of what the highest
     // peak gives, or whose coarse lag leaves both windows, has lost its STF. Its marker tests stop at once,
     // because the leaky sums keep its thresholds low for several segments, and it disarms at the end
-    // of the next segment as usual. A half of the segment whose total rises by half does the same a
-    // few cycles later, before any later test is made, since a new and stronger preamble has begun.
+    // of the next segment as usual.
     reg  [16:0] fade_limit;
     wire [31:0] highest_shifted = highest >> fade_shift;
 
@@ -785,11 +869,9 @@ module stream_timing #(
     wire [6:0]  from_window_0 = coarse_run_lag - window_first[0];
     wire [6:0]  from_window_1 = coarse_run_lag - window_first[1];
     wire        in_windows = (from_window_0 < WINDOW[6:0]) | (two_streams & (from_window_1 < WINDOW[6:0]));
-    wire        rising;
 
-    assign fading = (segment_end & armed_state & (coarse_run_fading | ({1'b0, coarse_run_magnitude} < fade_limit)
-                                                 | ({1'b0, same_magnitude} < fade_limit) | ~in_windows))
-                    | rising;
+    assign fading = segment_end & armed_state & (coarse_run_fading | ({1'b0, coarse_run_magnitude} < fade_limit)
+                                                 | ({1'b0, same_magnitude} < fade_limit) | ~in_windows);
 
     always @(posedge clk) begin
         if (!rst_n || clearing || leaving) begin
@@ -828,9 +910,7 @@ module stream_timing #(
         end
     end
 
-    // settling of the held total, copied at the segment end and after the first half
-    reg       half_end;
-    reg [4:0] half_settling;
+    // settling of the held total
     reg [7:0] held_total_0;
     reg [7:0] held_total_1;
     reg [7:0] held_total_2;
@@ -846,7 +926,7 @@ module stream_timing #(
     wire [8:0] settled_3 = {1'b0, held_total_3} + {7'd0, held_owed_2};
 
     always @(posedge clk) begin
-        if (segment_end || half_end) begin
+        if (segment_end) begin
             held_total_0 <= total_0;
             held_total_1 <= total_1;
             held_total_2 <= total_2;
@@ -868,62 +948,12 @@ module stream_timing #(
         end
     end
 
-    // The held total takes the first half's total as well, after the half's last beat, when the ratio
-    // job no longer reads it. Each half is checked against three halves of the same half in the
-    // segment before: the first one five cycles after its copy, the second one at the segment end
-    // as 2 T >= 3 H2' + 2 H1, with the limit formed in the middle of the segment.
-    reg [40:0] first_three;
-    reg [41:0] second_limit;
-    reg [40:0] second_three;
-
-    wire [38:0] settled_total = {held_total_4, held_total_3, held_total_2, held_total_1, held_total_0};
-    wire        first_rising = half_settling[4] & armed_state & ({1'b0, settled_total, 1'b0} >= first_three);
-    wire        second_rising = settling[4] & armed_state & ({2'd0, settled_total, 1'b0} >= second_limit);
-
-    assign rising = first_rising | second_rising;
-
-    always @(posedge clk) begin
-        if (!rst_n || lane_clear) begin
-            half_end <= 1'b0;
-        end else begin
-            half_end <= valid_1 & (pair_1 == 6'd31);
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n || clearing) begin
-            half_settling <= 5'd0;
-        end else begin
-            half_settling <= {half_settling[3:0], half_end};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (half_settling[4]) begin
-            first_three <= {1'b0, settled_total, 1'b0} + {2'd0, settled_total};
-            second_limit <= {1'b0, second_three} + {2'd0, settled_total, 1'b0};
-        end
-        if (settling[4]) begin
-            second_three <= {1'b0, settled_total, 1'b0} + {2'd0, settled_total} - first_three;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n || clearing) begin
-            half_checked <= 1'b1;
-        end else if (halving) begin
-            half_checked <= 1'b0;
-        end else if (half_settling[4]) begin
-            half_checked <= 1'b1;
-        end
-    end
-
     // The ratio job is asked for once the total has settled. A disarm drops the test under way.
     always @(posedge clk) begin
         if (!rst_n || clearing) begin
-            settling <= 5'd0;
+            settling <= 4'd0;
         end else begin
-            settling <= {settling[3:0], segment_end};
+            settling <= {settling[2:0], segment_end};
         end
     end
 
@@ -1037,20 +1067,11 @@ module stream_timing #(
 
     always @(posedge clk) begin
         if (!rst_n || lane_clear) begin
-            threshold_ready <= 1'b0;
+            coarse_ready <= 1'b0;
         end else if (switching) begin
-            threshold_ready <= 1'b0;
+            coarse_ready <= 1'b0;
         end else if (close_now || close_later) begin
-            threshold_ready <= 1'b1;
-        end
-    end
-
-    // The total is settled four cycles after the segment end and checked in the fifth.
-    always @(posedge clk) begin
-        if (!rst_n || lane_clear || switching) begin
-            total_checked <= 1'b0;
-        end else if (settling[4]) begin
-            total_checked <= 1'b1;
+            coarse_ready <= 1'b1;
         end
     end
 
