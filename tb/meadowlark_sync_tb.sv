@@ -2204,6 +2204,7 @@ module meadowlark_sync_tb;
         run_case("stale_threshold");
         run_case("stale_threshold_margin");
         run_case("busy_threshold");
+        run_case("gain_step_late");
       end
       "noise": begin
         test_noise_only("noise_only");
@@ -2235,6 +2236,7 @@ module meadowlark_sync_tb;
         run_case("restart_in_cef");
         run_case("stf_without_cef");
         run_case("data_after_stf");
+        run_case("stale_lag");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
@@ -2267,6 +2269,7 @@ module meadowlark_sync_tb;
       "single_stream": begin
         run_case("single_stream");
         run_case("standard_sequence");
+        run_case("clean_stream");
         report_latency();
       end
       default:

@@ -9,7 +9,7 @@ module arbitration_tb;
   localparam int RESET_CYCLES = 16;
 
   // Marker schedule of the specification's sequencer section
-  localparam int THRESHOLD_READY_FIRST = 8;
+  localparam int THRESHOLD_READY_FIRST = 3;
   localparam int THRESHOLD_READY_LAST = 11;
   localparam int LANE_SKEW = 1;
   localparam int SCHEDULE_SPREAD = LANE_SKEW + THRESHOLD_READY_LAST - THRESHOLD_READY_FIRST;
@@ -317,7 +317,7 @@ module arbitration_tb;
   // preamble has armed the lanes and given them passes, the lane markers are
   // therefore forced at the sequencer's inputs for one cycle each. The segment
   // ends at cycle E in lane 0. The later marker by lane time finds its lane's
-  // threshold at the earliest and pulses at E + 9. The earlier one waited in a
+  // threshold at the earliest and pulses at E + 4. The earlier one waited in a
   // lane one cycle behind for a threshold at the latest, and pulses spread
   // cycles later. The packet must name the earlier one.
   wire [3:0] pass_start = {dut.u_lane3.pass_start[0], dut.u_lane2.pass_start[0], dut.u_lane1.pass_start[0],
