@@ -598,8 +598,9 @@ the half totals changes the marker schedule, which finding V6 covers.
        the total of each half segment, with the marker tests after a half
        waiting for that test.
      - Bench cases ``preamble_after_lost_stf`` and ``lost_stf_early_lag``
-       (run ``gap``), model study ``lost_stf_then_preamble``, which still
-       misses 12 of 200 (see the specification's disarming rule).
+       (run ``gap``), model study ``lost_stf_then_preamble``, which missed
+       12 of 200 with this fix. Release 1.5 replaces the half totals (J1 to
+       J3).
    * - H4
      - Two streams send their STF with the closing -Ga128 and then data, with
        paths that differ by lane. The coarse lag stayed on the stream whose
@@ -614,8 +615,8 @@ the half totals changes the marker schedule, which finding V6 covers.
      - A step of the front end's gain of 9 dB upward at the 11th STF segment
        raises the half totals as a new preamble would.
      - minor
-     - None: the lanes disarm and, this late, do not arm again, so the packet
-       is lost. Steps of 6 dB, or earlier in the STF, leave it as it was.
+     - None in release 1.4: the lanes disarm and, this late, do not arm
+       again, so the packet is lost. Mended in release 1.5 (J2).
      - Model study ``gain_steps``.
 
 Release 1.4 FIFO gates
@@ -637,8 +638,8 @@ the test modes before the layout.
      - Covered by
    * - G5
      - The 32 new gates stand in the ``clk_smp`` trees at 880 MHz, where the
-       correlators' macro reads leave little slack, and each drives 104
-       flip-flops.
+       correlators' macro reads leave little slack, and each drives 105
+       flip-flops (104 before release 1.5).
      - minor
      - None needed: the tree builder balances the gated trees with the rest,
        as it does for the pass store's gates.
@@ -656,10 +657,98 @@ the test modes before the layout.
        none here.
      - ``make capture-mask`` and ``make capture``.
    * - G7
-     - In shift the gates must pass ``scan_clk`` to all 832 entries of a lane.
+     - In shift the gates must pass ``scan_clk`` to all 840 entries of a lane.
      - serious
      - The test enable is ``scan_mode`` and ``scan_en`` together, as at the pass
        store, and stitching counts a gate outside the controllers as part of
        the tree above it.
      - ``make check-floorplan`` and ``make scan-shift``.
 
+
+Release 1.5
+-----------
+
+The first three faults of release 1.4 were each seen at the ports with legal
+input, and each case fails on the release 1.4 RTL and passes on release 1.5.
+The level rise that replaces the half totals was then worked through the
+cases that follow, before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - One stream at shift 24 and amplitude 40 without multipath, 25 dB, eight
+       preambles. The responses across the last +Ga128 and the closing
+       -Ga128 raised the total of the half away from the stream's lag by
+       half, the lanes faded before the CEF, and only 4 of 8 preambles gave
+       a packet.
+     - serious
+     - The half totals are no longer tested.
+     - Bench case ``clean_stream`` (run ``single_stream``), model study
+       ``clean_streams`` at 15 to 30 dB.
+   * - J2
+     - Two streams at amplitude 12, 10 dB, a 9 dB gain step inside the 11th
+       STF segment of each of three preambles. Every half total rose by half,
+       the lanes disarmed and armed again too late, and no preamble gave a
+       packet.
+     - serious
+     - As J1. The level rise stops the marker tests until the first sample
+       at ``P`` shows the stream still there.
+     - Bench case ``gain_step_late`` (run ``channels``), model study
+       ``gain_steps``.
+   * - J3
+     - Nine weak STF segments at lag 88, 83 samples of noise and a preamble
+       12.7 dB stronger. Neither half total rose by half before the first
+       sample at the old lag, whose Gb response set the only marker, 2,132
+       samples before the new CEF, with the lost STF's offset.
+     - serious
+     - A rise of the input level, or a Ga magnitude outside the windows above
+       twice the highest peak, stops the marker tests, and a magnitude at
+       ``P`` below three quarters of the one before disarms the lane.
+     - Bench case ``stale_lag`` (run ``gap``), model study
+       ``lost_stf_then_preamble`` (199 of 200).
+   * - J4
+     - A level flag from the fast mean alone, without hysteresis, fell and
+       rose again while the mean of a 12 dB step decayed through 1.5 times the
+       slow one. The second rise stopped the tests once more, and its sample
+       at ``P``, in the closing block of a shifted stream, disarmed three
+       lanes.
+     - serious
+     - The flag falls only below 1.25 times the slow mean, so a step gives one
+       pulse.
+     - Model study ``gain_steps`` (12 dB in segment 15: 8 of 8).
+   * - J5
+     - The decision at ``P`` is made two cycles after its beat, and beats can
+       arrive one a cycle or with bubbles. Taking the tests again right after
+       ``P`` would make later beats' tests depend on the bubbles, and a
+       decision for ``P`` in the last lag pairs could fall either side of the
+       segment end.
+     - serious
+     - The lane takes its tests again, or disarms, only at a segment end: the
+       one of ``P``'s segment for lag pairs 0 to 60, and the next one for 61 to
+       63, told apart by the segment's parity. A failed check never drops a
+       test that already waits for its threshold.
+     - All bench runs, which compare every packet with the model beat for
+       beat.
+   * - J6
+     - A gain step inside the closing -Ga128 block after a lane's last STF
+       sample at ``P`` leaves the lane's next sample at ``P`` in the CEF.
+     - minor
+     - None: the lane disarms and the packet is lost. In the model, steps of
+       7.5 and 12 dB there lost 2 and 1 packets of 8. A receiver's gain
+       control acts early in the STF.
+     - Model study ``gain_steps`` (segment 16).
+   * - J7
+     - A new preamble whose main path falls within a lag of the lost STF's is
+       the same stream after a gain step as far as the lane can tell. It is
+       marked at its CEF, but its operands keep the scale of the weak STF and
+       saturate.
+     - minor
+     - None: 1 of 200 runs in the model's study, 1.6 ppm off.
+     - Model study ``lost_stf_then_preamble``.

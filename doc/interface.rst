@@ -571,3 +571,16 @@ lane's marker tests in
 the first beats of a segment, or of its second half, can wait up to 8 cycles,
 so a marker there reaches the sequencer up to 5 cycles later than in release
 1.3. The latest packet stays within the latency limit.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 changes no port, register or reset value. A lone stream at a high
+SNR gives every packet with every lane used, and a step of the front end's
+gain upward during the STF keeps the packet, where release 1.4 could lose
+either. A preamble that starts less than a segment after a lost STF gets its
+own packet, marked at its CEF, and no packet is marked at the lost STF's lag.
+When the new main path falls within a lag of the old one, the lane takes the
+new preamble as a gain step of the old one, and the offset can be more than
+1 ppm off (1 run of 200 in the specification's study).
+Marker tests wait for the coarse threshold only, as in release 1.3.

@@ -147,16 +147,37 @@ for Ga and Gb.
 
 The correlator output word of a beat carries the lag pair ``m`` of the beat
 (counted in the sample domain), a restart flag on the first word after a
-restart, the two Ga values and the two Gb magnitudes. From the input pins to the
-correlator output takes 7 ``clk_smp`` cycles.
+restart, a level-rise flag, the two Ga values and the two Gb magnitudes. From
+the input pins to the correlator output takes 7 ``clk_smp`` cycles.
+
+The level-rise flag tells the core that the input has become much stronger
+within the last segment, which a new and stronger preamble or a step of the
+front end's gain does. With ``v`` the sum of ``|I| + |Q|`` of the beat's two
+samples (8-bit input values, so at most 512), two leaky means run from the
+restart, both starting at 0:
+
+.. code-block:: text
+
+   fast = fast - (fast >> 4) + v
+   slow = slow - (slow >> 6) + v
+
+The flag rises when ``fast * 8 >= slow * 3`` (the fast mean at 1.5 times the
+slow one, as ``fast`` settles at 16 v and ``slow`` at 64 v) and falls when
+``fast * 16 < slow * 5`` (below 1.25 times), so that it gives one pulse for a
+step. The flag of a word is formed from the samples of its own beat and all
+beats before it. The two means start again at every gap and reset, with the
+correlator, and the flag rises at a restart, when no lane is armed. Over the
+STFs, CEFs and data of two streams with multipath, 0 to 30 dB, the fast mean
+stayed within 1.25 times the slow one from the fourth segment of a packet to
+its end.
 
 Dual-clock FIFO (one per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each correlator word (104 bits, see the word format below) crosses into
+Each correlator word (105 bits, see the word format below) crosses into
 ``clk_core`` through an 8-word FIFO of flip-flops with Gray-coded pointers and
 two-flop synchronizers. Each entry loads on a clock of its own, behind an
-integrated clock gate that opens only in the cycle that writes it, so the 832
+integrated clock gate that opens only in the cycle that writes it, so the 840
 entry flip-flops of a lane need no enable multiplexer. The read side pops a
 word in every cycle in which the FIFO is not empty. Writes come at most at 880 MHz and reads at 1.0 GHz, so the
 FIFO never fills in operation. If it is full a word is dropped, and the write
@@ -180,8 +201,10 @@ at that word.
    * - 101:96
      - lag pair ``m``
    * - 102
-     - restart
+     - level rise
    * - 103
+     - restart
+   * - 104
      - overflow (a word was dropped before this one)
 
 Segment accumulator (core domain, one per lane)
@@ -296,9 +319,7 @@ The STF has faded when one of these holds:
 * the Ga magnitude of that sample, or of segment ``n``'s own sample at ``P``,
   is below ``highest >> (k + 2)``, with ``highest`` the highest coarse peak
   since arming as it stood before segment ``n``,
-* the coarse lag lies in neither stream's window,
-* the total of the sums of lags 64 to 127 has risen by half against segment
-  ``n - 1`` (``2 * half >= 3 * half_previous``).
+* the coarse lag lies in neither stream's window.
 
 The lane stays armed through segment
 ``n + 1``, with its windows and passes, and disarms at the end of that segment.
@@ -311,12 +332,6 @@ with that test, so it can arm again at the end of segment
 ``n + 1 + max(1, ARM.SEGMENTS)`` at the earliest. A lane that armed on a preamble whose CEF never gave a
 marker therefore returns to the search instead of waiting on a stale lag.
 
-The same test of the total of lags 0 to 63 is made in the middle of every
-segment. When it finds a rise, the lane's STF has faded there, its marker
-tests stop at once and it disarms at the end of that segment. A half's total
-is settled and tested eight cycles after the half's last beat, and no marker
-test of a later beat is made before that (see the sequencer).
-
 The fade test is what ends a lost STF in time. The leaky sums take several
 segments to fall, and while they fall, the window peak latched at the old lag
 and the previous segment's coarse peak fall with them, so the Gb response of a
@@ -326,29 +341,57 @@ as well as at the coarse lag, because the coarse lag can move to a new
 preamble, or to the stream whose STF ends later, in the very segment whose
 sample at the old lag shows the end, and the threshold comes from the highest
 peak, because the coarse peak falls with the sums. A new and stronger
-preamble also takes the coarse lag out of the windows, and it raises the total
-of the half segment in which it has run for half a segment or more by half or
-more, which is tested before the next half segment's marker tests. A whole
-preamble can reach a faded segment at its -Ga128 block for a shift near 64 and
-in its CEF. In the model a lone stream at every shift (four packets each, 10 dB,
-20 ppm) and two streams at shift 0 and every sixteenth shift (six packets
-each, 30 ppm) gave the same markers and packets as under the rules of
-release 1.3.
+preamble also takes the coarse lag out of the windows. A whole preamble can
+reach a faded segment at its -Ga128 block for a shift near 64 and in its CEF.
 
-The Gb response of the new STF at the old lag comes at the first sample
-there after the lost STF, so only the test of a half segment can stop the
-marker tests in time. Where the new preamble's partial correlations before
-that sample raise neither half by half, the response can still set a marker
-at the stale lag. In the model's study ``lost_stf_then_preamble`` (9 to 12
-lost STF segments, 0 to 127 samples of noise, a preamble 13.9 dB stronger at
-a random shift, multipath, ``ARM.SEGMENTS`` 3 and 4), the new preamble got its
-own packet in 188 of 200 runs. The 12 others had gaps of 26 to 91 samples.
+*Level rise.* The segment tests above come too late for a new preamble that
+starts less than a segment after a lost STF, because the new STF's Gb response
+at the old lag comes at the first sample there after the lost STF. That
+response can stand at half of the lost STF's peak or more, and the lost STF's
+thresholds let it through. Such a preamble is stronger than the lost one, and
+the input level shows that as soon as it starts. An armed lane therefore stops
+its marker tests from the first beat whose word carries a rising level-rise
+flag (see the correlator), and also from any beat with a Ga magnitude above
+``(2 * highest) >> k`` at a lag outside both windows, with ``highest`` as it
+stood before the current segment. A flag that stays high after the lane has
+taken its tests again does not stop them a second time.
 
-A step of the front end's gain within an armed STF raises the halves' totals
-in the same way. In the model's study ``gain_steps`` (two streams, 10 dB), steps
-of 3 and 6 dB at the 4th, 8th and 11th STF segment, and of 9 dB at the 4th and
-8th, left every packet as it was, while a step of 9 dB at the 11th segment
-disarmed the lanes too late for them to arm again and lost all 6 packets.
+A step of the front end's gain raises the level in the same way, so the lane
+waits for the first sample at ``P`` after its tests stopped. When that sample's
+Ga magnitude is at least three quarters of the magnitude at ``P`` one segment
+earlier (``4 * mag >= 3 * mag_previous``, the test of arming), the stream is
+still there and the rise was a gain step. Otherwise the STF has ended, and the
+level came from a new preamble. The lane takes its marker tests again, or
+disarms, at the end of the segment of that sample, and at the end of the next
+segment when ``P`` lies in lag pairs 61 to 63. Its tests stay stopped until
+then in either case, so a new preamble's Gb response at the old lag is never
+tested. A lane that disarms this way arms again only on a growing peak, as
+below.
+
+In the model's study ``lost_stf_then_preamble`` (9 to 12 lost STF segments, 0
+to 127 samples of noise, a preamble 13.9 dB stronger at a random shift,
+multipath, ``ARM.SEGMENTS`` 3 and 4), the new preamble got its own packet in
+199 of 200 runs. In the other one the new main path fell on the old lag, so
+the lane kept its stream as after a gain step and marked the new preamble at
+its CEF, but with operands scaled for the weak STF, and the offset was 1.6 ppm
+off. The test of the magnitude outside the windows is there for a new
+preamble whose partial correlation at ``P`` keeps three quarters of the old
+magnitude, so that the lane takes its tests again at the stale lag: the new
+STF's own lag then passes twice the old peak within the next segment. Without
+that test two more of the 200 runs were marked at the stale lag.
+
+Gain steps upward within the STF keep their packets. In the model's study
+``gain_steps`` (two streams at amplitude 12 without multipath, 10 dB, within
+20 ppm, the step at a random sample of one STF segment and lasting to the end,
+eight packets each), steps of 6, 7.5, 9 and 12 dB in STF segments 8 to 15 gave
+every packet marked at its CEF with every lane used and the offset within
+1 ppm, except one 12 dB step in segment 8, whose operands, scaled at arming,
+saturated and gave 1.25 ppm. Inside the closing -Ga128 block, a step that
+comes after a lane's last STF sample at ``P`` leaves the lane's next sample at
+``P`` in the CEF, and the lane disarms. Steps of 7.5 and 12 dB there lost 2
+and 1 packets of 8 (6 and 9 dB none). A lone stream without multipath at 15
+to 30 dB, at every eighth shift (study ``clean_streams``, four packets each),
+gave every packet with every lane used.
 
 The sums of the lost preamble decay for several segments after this rule
 disarms a lane, and they can still pass the arming test. Such a lane therefore
@@ -680,20 +723,14 @@ The sequencer has four phases:
 
 A marker test at a lag in the first beats of a segment waits for that segment's
 coarse threshold, which is formed from the coarse peak of the segment just
-ended, and for the test of the second half's total. The threshold is ready 8
-to 11 cycles after the segment's last beat leaves the accumulator, and later
-than 8 only when the last beats raise the coarse peak. In the same way, a test
-in the first beats of the second half waits for the test of the first half's
-total, which is done 8 cycles after that half's last beat leaves the
-accumulator. A test
+ended. The threshold is ready 3 to 11 cycles after the segment's last beat
+leaves the accumulator, and 11 only when that beat holds the coarse peak. A test
 at the first beat of the new segment then reaches the sequencer up to 10 cycles
 later than it would with the threshold ready. A later marker by lane time from
 another lane comes from the same or a later segment, and its own lane's
-threshold is ready at the earliest 8 cycles after the segment end, so it can
-lead the earlier marker by at most 3 cycles. The FIFOs of the four lanes can
-deliver one beat one cycle apart, which makes 4. The wait in the middle of a
-segment ends 8 cycles after the same beat in every lane, so it spreads markers
-less. The sequencer takes markers for
+threshold is ready at the earliest 3 cycles after the segment end, so it can
+lead the earlier marker by at most 8 cycles. The FIFOs of the four lanes can
+deliver one beat one cycle apart, which makes 9. The sequencer takes markers for
 10 cycles after the first one and keeps the earliest by lane time, with the
 lowest lane, then stream 0, on equal lane times. A test of an earlier beat in
 another lane is always made before ``freeze`` rises, 3 cycles after the first
@@ -1097,7 +1134,7 @@ the floorplan and the constraints find objects by them.
    * - ``u_laneN/u_fifo``
      - ``cdc_fifo``
      - both
-     - 8 words of 104 bits
+     - 8 words of 105 bits
    * - ``u_laneN/u_accum``
      - ``segment_accumulator``
      - ``clk_core``
@@ -1188,8 +1225,8 @@ Within a lane, the units meet at these points:
   one cycle (``ready`` low), and they start after lag pair 32 as above.
 * ``u_accum`` gives, for each beat, the two new sums, the two Ga magnitudes
   (``out_mag_even`` and ``out_mag_odd``) from which they were formed, the two Gb
-  magnitudes, the lag pair, the history slot and the lane time of the even
-  sample. The history write of a beat has been made by the clock edge that
+  magnitudes, the level-rise flag of the word, the lag pair, the history slot
+  and the lane time of the even sample. The history write of a beat has been made by the clock edge that
   ends the cycle in which its sums are given, so a read in the following cycle
   sees it.
 * ``u_timing`` starts a pass with the stream, its tag, its window start and the
@@ -1647,3 +1684,26 @@ least 3 cycles at the start of a segment only.
 
 Each FIFO entry loads on a gated clock of its own, so that the mends fit the
 frozen outline.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 mends three faults of release 1.4 in the lanes' stream timing and
+is laid out anew from its RTL. No port, register or reset value changes.
+
+The fade test no longer compares the total of each half segment with the same
+half one segment earlier. At a high SNR the half away from a lone stream's lag
+holds little more than the STF's sidelobes, and the responses across the
+boundary of the last +Ga128 and the closing -Ga128 raised it by half, so lanes
+disarmed before the CEF and lost the packet, or some of its lanes. A step of
+the front end's gain of 7.5 dB or more late in the STF raised every half in
+the same way and lost the packet. Marker tests again wait for the coarse
+threshold only, 3 to 11 cycles after a segment's last beat.
+
+A preamble less than a segment after a lost STF is now found by the rise of the
+input level, which each correlator word carries in a new bit of the FIFO word,
+and by a Ga magnitude outside the windows above twice the highest peak. Either
+stops the lane's marker tests until the first sample at ``P`` tells a gain step
+from a new preamble. Release 1.4 left the new STF's Gb response at the old lag
+to pass the lost STF's thresholds whenever the new preamble's partial
+correlations raised neither half's total by half before it.
