@@ -440,30 +440,32 @@ def distance_labels(trials):
 
 
 def lost_stf_then_preamble(trials):
-    """A lost STF, less than a segment of noise and a preamble 14 dB stronger."""
+    """A lost STF, less than a segment of noise and a stronger preamble."""
     print("9 to 12 STF segments of a lost preamble at amplitude 16.5 and 15.6 ppm, 0 to 127 samples")
-    print("of noise, then a whole preamble at amplitude 82, another shift and -16.8 ppm, noise of")
-    print("sigma 3 per part, ARM.SEGMENTS 3 and 4, %d runs" % trials)
-    missed = []
-    for trial in range(trials):
-        rng = np.random.default_rng(9500 + trial)
-        gap = int(rng.integers(0, 128))
-        lost = int(rng.integers(9, 13))
-        config = replace(RESET, two=0, arm_segments=int(rng.integers(3, 5)))
-        scene = Scene(2 * 4200, rng, level=16.5)
-        start = 601 + int(rng.integers(0, 128))
-        scene.add_packet(start, [(0, 0.0), None], 0, lost_after=lost * SEGMENT, offset_ppm=15.6)
-        second = start + lost * SEGMENT + gap
-        scene.add_packet(second, [(int(rng.integers(0, 128)), 20.0 * math.log10(82.0 / 16.5)), None], 1024,
-                         offset_ppm=-16.8)
-        i, q = scene.finish(0.0, 20.0 * math.log10(16.5 / (3.0 * math.sqrt(2.0))))
-        packets = Model(config).run(i, q)
-        cef = second + CEF_START
-        good = len(packets) == 1 and -129 <= packets[0]["marker_sample"] - cef <= LATEST_MARKER
-        if not (good and abs(packets[0]["offset_ppm"] + 16.8) < 1.0):
-            missed.append(gap)
-    print("  the new preamble got its own packet in %d of %d runs; missed with gaps of %s samples"
-          % (trials - len(missed), trials, sorted(missed)))
+    print("of noise, then a whole preamble at a higher amplitude, another shift and -16.8 ppm, noise of")
+    print("sigma 3 per part, ARM.SEGMENTS 3 and 4, %d runs per amplitude" % trials)
+    for amplitude in (24.0, 40.0, 82.0):
+        missed = []
+        for trial in range(trials):
+            rng = np.random.default_rng(9500 + trial)
+            gap = int(rng.integers(0, 128))
+            lost = int(rng.integers(9, 13))
+            config = replace(RESET, two=0, arm_segments=int(rng.integers(3, 5)))
+            scene = Scene(2 * 4200, rng, level=16.5)
+            start = 601 + int(rng.integers(0, 128))
+            scene.add_packet(start, [(0, 0.0), None], 0, lost_after=lost * SEGMENT, offset_ppm=15.6)
+            second = start + lost * SEGMENT + gap
+            scene.add_packet(second, [(int(rng.integers(0, 128)), 20.0 * math.log10(amplitude / 16.5)), None],
+                             1024, offset_ppm=-16.8)
+            i, q = scene.finish(0.0, 20.0 * math.log10(16.5 / (3.0 * math.sqrt(2.0))))
+            packets = Model(config).run(i, q)
+            cef = second + CEF_START
+            good = len(packets) == 1 and -129 <= packets[0]["marker_sample"] - cef <= LATEST_MARKER
+            if not (good and abs(packets[0]["offset_ppm"] + 16.8) < 1.0):
+                missed.append(gap)
+        print("  amplitude %.0f (%.1f dB stronger): the new preamble got its own packet in %d of %d runs; "
+              "missed with gaps of %s samples" % (amplitude, 20.0 * math.log10(amplitude / 16.5),
+                                                  trials - len(missed), trials, sorted(missed)))
     print()
 
 

@@ -46,8 +46,8 @@ RUN_PAIR = 32
 THRESHOLD_CYCLES = 10
 THRESHOLD_CLOSE_CYCLES = 3
 # Input level of a lane: the means of |I| + |Q| over 16 and 64 beats. The
-# fast one marks a rise from 1.5 times the slow one until it falls below 1.25
-# times. A decision at P takes effect at the
+# fast one marks a rise from 1.5 times the slow one, as it stood at the end of
+# the last segment, until it falls below 1.25 times that. A decision at P takes effect at the
 # end of its segment when P lies in the first 61 lag pairs, and at the end of
 # the next segment otherwise.
 LEVEL_FAST_SHIFT = 4
@@ -158,13 +158,15 @@ def level_rises(i, q):
     """Per beat, whether the input level has risen.
 
     The flag rises when the fast mean of |I| + |Q| reaches 1.5 times the slow
-    one and falls when it drops below 1.25 times.
+    mean held at the end of the last segment (lag pair 63 from the restart),
+    and falls when it drops below 1.25 times.
     """
     beats = len(i) // 2
     level = (np.abs(i[0:2 * beats:2]) + np.abs(q[0:2 * beats:2])
              + np.abs(i[1:2 * beats:2]) + np.abs(q[1:2 * beats:2]))
     fast = 0
     slow = 0
+    held = 0
     rising = False
     rises = np.zeros(beats, dtype=bool)
     for beat in range(beats):
@@ -173,10 +175,12 @@ def level_rises(i, q):
         slow = slow - (slow >> LEVEL_SLOW_SHIFT) + value
         scaled = fast << (LEVEL_SLOW_SHIFT - LEVEL_FAST_SHIFT)
         if rising:
-            rising = 4 * scaled >= 5 * slow
+            rising = 4 * scaled >= 5 * held
         else:
-            rising = 2 * scaled >= 3 * slow
+            rising = 2 * scaled >= 3 * held
         rises[beat] = rising
+        if beat % (SEGMENT // 2) == SEGMENT // 2 - 1:
+            held = slow
     return rises
 
 
@@ -227,7 +231,7 @@ class LaneRun:
         self.total = self.sums.sum(axis=1)
         self.rises = np.zeros(len(ga_i) // 2, dtype=bool) if rises is None else rises
         self.blocked = False
-        self.absorbed = False
+        self.level_used = False
         self.level_decision = None
         self.stable = 0
         self.failures = 0
@@ -425,7 +429,7 @@ class Model:
         lane.lost_preamble = False
         lane.faded = False
         lane.blocked = False
-        lane.absorbed = False
+        lane.level_used = False
         lane.level_decision = None
         lane.streams = {}
 
@@ -433,13 +437,13 @@ class Model:
 
     def level_beat(self, lane, n, m):
         """A rise of the input level, or a Ga128 magnitude outside the windows above twice
-        the highest peak, stops the marker tests of an armed lane from this beat on."""
-        rise = bool(lane.rises[SEGMENT // 2 * n + m])
-        if not rise:
-            lane.absorbed = False
+        the highest peak, stops the marker tests of an armed lane from this beat on.
+
+        A lane takes one rise of the level while armed: after a gain step it ignores the flag.
+        """
         if not lane.armed:
             return
-        if rise and not lane.absorbed:
+        if lane.rises[SEGMENT // 2 * n + m] and not lane.level_used:
             lane.blocked = True
         limit = (2 * lane.floor_highest) >> self.config.leak_shift
         for lag in (2 * m, 2 * m + 1):
@@ -466,7 +470,7 @@ class Model:
             return
         if lane.level_decision[1]:
             lane.blocked = False
-            lane.absorbed = True
+            lane.level_used = True
             lane.level_decision = None
         else:
             lane.pending = ("disarm",)
