@@ -7,7 +7,7 @@
 // a sample, and the last stage adds straight after its read register.
 // A gap or a reset restarts the lag count, and the words stay invalid for 64 valid beats.
 // Each word also flags a rise of the input level: the fast mean of |I| + |Q| has reached 1.5 times
-// the slow one and not yet fallen below 1.25 times.
+// the slow mean held at the last segment end and not yet fallen below 1.25 times that.
 module golay_correlator (
     input          clk,
     input          rst_n,
@@ -240,7 +240,8 @@ module golay_correlator (
         end
     endgenerate
 
-    // input level, means of |I| + |Q| over about 16 and 64 beats, restarted by a gap
+    // input level, means of |I| + |Q| over about 16 and 64 beats, restarted by a gap, and the slow
+    // mean held at the end of each segment counted from the restart
     function [7:0] magnitude_of;
         input [7:0] value;
         begin
@@ -250,8 +251,11 @@ module golay_correlator (
 
     reg  [9:0]  level_beat;
     reg         level_on;
+    reg         level_last;
+    reg         level_last_sum;
     reg  [13:0] level_fast;
     reg  [15:0] level_slow;
+    reg  [15:0] level_held;
     reg         level_rising;
     reg  [2:0]  level_rise_stage;
 
@@ -259,11 +263,13 @@ module golay_correlator (
     wire [8:0]  level_odd = {1'b0, magnitude_of(in_data[23:16])} + {1'b0, magnitude_of(in_data[31:24])};
     wire [16:0] level_fast_eight = {level_fast, 3'b000};
     wire [17:0] level_fast_sixteen = {level_fast, 4'b0000};
-    wire [16:0] level_slow_three = {level_slow, 1'b0} + {1'b0, level_slow};
-    wire [17:0] level_slow_five = {level_slow, 2'b00} + {2'b00, level_slow};
+    wire [16:0] level_held_three = {level_held, 1'b0} + {1'b0, level_held};
+    wire [17:0] level_held_five = {level_held, 2'b00} + {2'b00, level_held};
 
     always @(posedge clk) begin
         level_beat <= {1'b0, level_even} + {1'b0, level_odd};
+        level_last <= lag_pair == 6'd63;
+        level_last_sum <= level_last;
     end
 
     always @(posedge clk) begin
@@ -289,9 +295,18 @@ module golay_correlator (
         if (!rst_n) begin
             level_rising <= 1'b0;
         end else if (level_rising) begin
-            level_rising <= level_fast_sixteen >= level_slow_five;
+            level_rising <= level_fast_sixteen >= level_held_five;
         end else begin
-            level_rising <= level_fast_eight >= level_slow_three;
+            level_rising <= level_fast_eight >= level_held_three;
+        end
+    end
+
+    // The mean of a segment's last beat is in level_slow two cycles after that beat.
+    always @(posedge clk) begin
+        if (!rst_n || !level_on) begin
+            level_held <= 16'd0;
+        end else if (level_last_sum) begin
+            level_held <= level_slow;
         end
     end
 

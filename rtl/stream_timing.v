@@ -179,9 +179,10 @@ module stream_timing #(
     // signal. The first sample at P after that tells a gain step, whose magnitude there holds,
     // from a new preamble, whose does not. The lane takes its tests again, or disarms, at the end
     // of that segment, or of the next one when P lies in the last three lag pairs, so that the
-    // decision is made before it is needed however the beats arrive.
+    // decision is made before it is needed however the beats arrive. After a gain step the lane
+    // ignores the level until it disarms, since the flag can rise again while the means settle.
     reg  [16:0] level_limit;
-    reg         level_absorbed;
+    reg         level_used;
     reg         level_decided;
     reg         level_kept;
     reg         level_parity;
@@ -194,7 +195,7 @@ module stream_timing #(
     wire        level_due = level_decided & (~level_late | (level_parity != in_time[7]));
     wire        level_release = switching & level_due & level_kept;
 
-    assign level_stop = in_valid & armed_state & ((in_rise & ~level_absorbed) | level_large);
+    assign level_stop = in_valid & armed_state & ((in_rise & ~level_used) | level_large);
     assign level_leave = level_due & ~level_kept;
 
     always @(posedge clk) begin
@@ -215,11 +216,9 @@ module stream_timing #(
 
     always @(posedge clk) begin
         if (!rst_n || clearing || leaving) begin
-            level_absorbed <= 1'b0;
+            level_used <= 1'b0;
         end else if (level_release) begin
-            level_absorbed <= 1'b1;
-        end else if (in_valid && !in_rise) begin
-            level_absorbed <= 1'b0;
+            level_used <= 1'b1;
         end
     end
 
@@ -592,7 +591,7 @@ module stream_timing #(
     reg level_check_late;
 
     always @(posedge clk) begin
-        level_blocked_1 <= level_blocked | level_stop;
+        level_blocked_1 <= (level_blocked | level_stop) & ~level_release;
         level_armed_1 <= armed_state;
         level_parity_1 <= in_time[7];
     end
