@@ -714,35 +714,41 @@ cases that follow, before the layout.
      - Bench case ``stale_lag`` (run ``gap``), model study
        ``lost_stf_then_preamble`` (199 of 200).
    * - J4
-     - A level flag from the fast mean alone, without hysteresis, fell and
-       rose again while the mean of a 12 dB step decayed through 1.5 times the
-       slow one. The second rise stopped the tests once more, and its sample
-       at ``P``, in the closing block of a shifted stream, disarmed three
-       lanes.
+     - A flag from the fast mean against a moving slow mean rose only for
+       steps of about 8.5 dB or more, since the slow mean follows the step, and
+       a preamble 7.7 dB stronger after a lost STF was marked at the stale lag
+       in 1 of 300 runs. Against a held mean the flag fell and rose again
+       while the means settled after a 6 dB step, and the second rise, in the
+       CEF, disarmed a lane.
      - serious
-     - The flag falls only below 1.25 times the slow mean, so a step gives one
-       pulse.
-     - Model study ``gain_steps`` (12 dB in segment 15: 8 of 8).
+     - The fast mean is compared with the slow mean held at each segment end,
+       with a fall at 1.25 times, and a lane takes one rise while armed.
+     - Model studies ``lost_stf_then_preamble`` (3.3 and 7.7 dB: 200 of 200)
+       and ``gain_steps``.
    * - J5
      - The decision at ``P`` is made two cycles after its beat, and beats can
        arrive one a cycle or with bubbles. Taking the tests again right after
        ``P`` would make later beats' tests depend on the bubbles, and a
        decision for ``P`` in the last lag pairs could fall either side of the
-       segment end.
+       segment end. With ``P`` in lag pair 63 the release at the segment end
+       also met the next sample at ``P`` in the same beat, which started a
+       second check in the RTL but not in the model (case
+       ``lost_cef_last_beat``).
      - serious
      - The lane takes its tests again, or disarms, only at a segment end: the
        one of ``P``'s segment for lag pairs 0 to 60, and the next one for 61 to
-       63, told apart by the segment's parity. A failed check never drops a
-       test that already waits for its threshold.
+       63, told apart by the segment's parity. The beat of a release starts no
+       check. A failed check never drops a test that already waits for its
+       threshold.
      - All bench runs, which compare every packet with the model beat for
        beat.
    * - J6
      - A gain step inside the closing -Ga128 block after a lane's last STF
        sample at ``P`` leaves the lane's next sample at ``P`` in the CEF.
      - minor
-     - None: the lane disarms and the packet is lost. In the model, steps of
-       7.5 and 12 dB there lost 2 and 1 packets of 8. A receiver's gain
-       control acts early in the STF.
+     - None: the lane disarms and the packet can be lost. In the model, one
+       6 dB step of 8 there lost its packet. A receiver's gain control acts
+       early in the STF.
      - Model study ``gain_steps`` (segment 16).
    * - J7
      - A new preamble whose main path falls within a lag of the lost STF's is

@@ -161,15 +161,23 @@ restart, both starting at 0:
    fast = fast - (fast >> 4) + v
    slow = slow - (slow >> 6) + v
 
-The flag rises when ``fast * 8 >= slow * 3`` (the fast mean at 1.5 times the
-slow one, as ``fast`` settles at 16 v and ``slow`` at 64 v) and falls when
-``fast * 16 < slow * 5`` (below 1.25 times), so that it gives one pulse for a
-step. The flag of a word is formed from the samples of its own beat and all
-beats before it. The two means start again at every gap and reset, with the
-correlator, and the flag rises at a restart, when no lane is armed. Over the
-STFs, CEFs and data of two streams with multipath, 0 to 30 dB, the fast mean
-stayed within 1.25 times the slow one from the fourth segment of a packet to
-its end.
+At the end of every beat with lag pair 63 (counted from the restart),
+``held`` takes the value of ``slow``, and it is 0 until the first such beat.
+The flag rises when ``fast * 8 >= held * 3`` (the fast mean at 1.5 times the
+slow mean of the last segment end, as ``fast`` settles at 16 v and ``slow`` at
+64 v) and falls when ``fast * 16 < held * 5`` (below 1.25 times). The flag of a
+word is formed from the samples of its own beat and all beats before it, and
+with ``held`` as it stood before that beat. The means start again at every gap
+and reset, with the correlator, and the flag rises at a restart, when no lane
+is armed. A step of the gain by ``g`` raises ``fast`` towards ``g`` times
+``held`` within about 16 beats, so steps of 3.5 dB or more raise the flag. A
+moving slow mean would follow the step and keep the ratio well below ``g``.
+In 120 packets of one or two streams with and without multipath, at 0 to
+30 dB, the fast mean stayed below 1.39 times the held one from the sixth
+segment of each packet to 200 samples into its CEF. In 800 lane records each
+at 0, 5, 10, 20 and 30 dB the flag rose there in 0, 0, 1, 2 and 3, all in the
+CEF of two streams, where the level differs from the STF's, and every one of
+those came after the packet's marker.
 
 Dual-clock FIFO (one per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,11 +358,10 @@ at the old lag comes at the first sample there after the lost STF. That
 response can stand at half of the lost STF's peak or more, and the lost STF's
 thresholds let it through. Such a preamble is stronger than the lost one, and
 the input level shows that as soon as it starts. An armed lane therefore stops
-its marker tests from the first beat whose word carries a rising level-rise
-flag (see the correlator), and also from any beat with a Ga magnitude above
+its marker tests from the first beat whose word carries the level-rise flag
+(see the correlator), and also from any beat with a Ga magnitude above
 ``(2 * highest) >> k`` at a lag outside both windows, with ``highest`` as it
-stood before the current segment. A flag that stays high after the lane has
-taken its tests again does not stop them a second time.
+stood before the current segment.
 
 A step of the front end's gain raises the level in the same way, so the lane
 waits for the first sample at ``P`` after its tests stopped. When that sample's
@@ -366,12 +373,17 @@ disarms, at the end of the segment of that sample, and at the end of the next
 segment when ``P`` lies in lag pairs 61 to 63. Its tests stay stopped until
 then in either case, so a new preamble's Gb response at the old lag is never
 tested. A lane that disarms this way arms again only on a growing peak, as
-below.
+below. A lane that has found a gain step ignores the flag until it disarms,
+because the flag can fall and rise again while the means settle at the new
+level, and the second rise could come in the CEF, where the sample at ``P``
+no longer shows the stream. The test of the magnitude outside the windows
+stays.
 
 In the model's study ``lost_stf_then_preamble`` (9 to 12 lost STF segments, 0
-to 127 samples of noise, a preamble 13.9 dB stronger at a random shift,
-multipath, ``ARM.SEGMENTS`` 3 and 4), the new preamble got its own packet in
-199 of 200 runs. In the other one the new main path fell on the old lag, so
+to 127 samples of noise, a preamble 3.3, 7.7 or 13.9 dB stronger at a random
+shift, multipath, ``ARM.SEGMENTS`` 3 and 4, 200 runs each), the new preamble
+got its own packet in 200, 200 and 199 runs. In the other one the new main
+path fell on the old lag, so
 the lane kept its stream as after a gain step and marked the new preamble at
 its CEF, but with operands scaled for the weak STF, and the offset was 1.6 ppm
 off. The test of the magnitude outside the windows is there for a new
@@ -388,8 +400,8 @@ every packet marked at its CEF with every lane used and the offset within
 1 ppm, except one 12 dB step in segment 8, whose operands, scaled at arming,
 saturated and gave 1.25 ppm. Inside the closing -Ga128 block, a step that
 comes after a lane's last STF sample at ``P`` leaves the lane's next sample at
-``P`` in the CEF, and the lane disarms. Steps of 7.5 and 12 dB there lost 2
-and 1 packets of 8 (6 and 9 dB none). A lone stream without multipath at 15
+``P`` in the CEF, and the lane disarms. In that segment one 6 dB step of 8
+lost its packet, and the steps of 7.5, 9 and 12 dB none. A lone stream without multipath at 15
 to 30 dB, at every eighth shift (study ``clean_streams``, four packets each),
 gave every packet with every lane used.
 
