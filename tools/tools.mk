@@ -30,6 +30,10 @@ ROUTE_THREADS = 8
 # stands in this hook.
 export ROUTED_REPAIR_HOOK = $(CURDIR)/tools/routed_repair.tcl
 
+# flow/views.tcl times each input of a cell on its own, as the sign-off
+# timer does, through this hook.
+export TIMING_VIEW_HOOK = $(CURDIR)/tools/timing_view.tcl
+
 # Scripts on the router's own databases
 LAYOUT_SCRIPT = $(LAYPNR) -exit
 
