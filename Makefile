@@ -212,7 +212,7 @@ build/final/meadowlark_sync.gds: $(STAMPS)/final
 
 views: build/views/meadowlark_sync_fast.lib check-arcs check-lef
 
-$(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl scripts/abstract_supply_pins.py $(CONSTRAINTS) FORCE
+$(STAMPS)/views: build/final/meadowlark_sync.gds flow/views.tcl tools/timing_view.tcl scripts/abstract_supply_pins.py $(CONSTRAINTS) FORCE
 	$(checksum)
 
 build/views/meadowlark_sync_fast.lib: $(STAMPS)/views

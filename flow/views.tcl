@@ -55,4 +55,8 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(FUNCTIONAL_SDC)
 
+# Each input of a cell on its own arcs, as the sign-off timer takes them. A
+# cell with two inputs on one net was 14 ps faster otherwise.
+source $::env(TIMING_VIEW_HOOK)
+
 write_timing_model -library_name meadowlark_sync_$corner $out_dir/meadowlark_sync_$corner.lib
