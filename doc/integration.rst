@@ -296,7 +296,10 @@ Views
 ``build/views/`` and then holds the Liberty views to flat timing. The timing
 views are written from the functional constraints on the built clock tree, each
 corner in a session of its own with only that corner's libraries loaded, and
-with the routed wires read back from the SPEF.
+with the routed wires read back from the SPEF. Each input of a cell is timed on
+its own arcs, as the sign-off timer does, also where two inputs of one cell
+share a net. Timing such inputs as switching together made the earliest
+``pclk`` to ``prdata[0]`` arc 14 ps shorter in the view than in flat timing.
 
 .. list-table::
    :header-rows: 1

@@ -917,8 +917,10 @@ removes the enable multiplexer of 5,120 flip-flops. Synthesis now gives
 109,945 instances with 32,154 flip-flops, and the starting utilization is
 52.7%. The mends of release 1.4 add 600 flip-flops, 150 in each lane's stream
 timing, and the FIFO entries were moved onto gated clocks as well, which
-removes the enable multiplexer of 3,328 flip-flops. Synthesis now gives 108,126
-instances with 32,754 flip-flops, and the starting utilization is 52.9%.
+removes the enable multiplexer of 3,328 flip-flops. Release 1.5 removes the
+half-segment totals' limits and adds the level means, 116 flip-flops fewer in
+all. Synthesis now gives 107,558 instances with 32,638 flip-flops
+(21,071.5 um2 of cells).
 
 Against ``W = 16``, the model's rms offset error with two streams of equal power
 at 20 ppm stayed at 0.198 ppm at 5 dB (0.199 at ``W = 16``) and fell from 0.111
