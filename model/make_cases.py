@@ -943,6 +943,42 @@ def cases():
                       check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)
                       or timings_right(scene, packets)))
 
+    # A lone stream reaches lane 3 one sample before the other lanes, and the
+    # gain rises by 9 dB inside the ninth STF segment. Every lane stops its
+    # marker tests at the rise and must take them again once its sample at P
+    # shows the stream, so that lane 3 marks the CEF one sample ahead of the
+    # others, with MARKER_LANE 3.
+    first = 300
+    found.append(Case("gain_step_lane_skew", first + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), None], 400, taps=1, delays=((1, 1), (1, 1), (1, 1), (0, 0)))],
+                      config=replace(CASE_CONFIG, two=0), offset_ppm=8.0, snr_db=15.0, seed=1,
+                      gain_steps=[(2 * first + 1 + 8 * SEGMENT + 40, 9.0)],
+                      check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)
+                      or (None if packets[0]["marker_lane"] == 3 else "MARKER_LANE %d" % packets[0]["marker_lane"])))
+
+    # Nine or ten STF segments of a weak preamble, 53 or 52 samples of noise
+    # and a preamble 13.9 dB stronger at another shift, with multipath. At the
+    # first sample at the old lag after the lost STF, the new preamble's
+    # partial correlation keeps three quarters of the old magnitude in lane 0
+    # (first case) or lane 1 (second case), so that lane takes its marker
+    # tests again at the old lag. The new STF's own magnitude outside the
+    # windows, at an even lag in the first case and an odd one in the second,
+    # must stop them before the next sample at the old lag. The only packet is
+    # the new preamble's.
+    weak_db = 20.0 * math.log10(16.5 / 24.0)
+    strong_db = 20.0 * math.log10(82.0 / 24.0)
+    for name, start, lost_segments, gap, shift, arm, seed in (("stale_lag_outside_even", 692, 9, 53, 38, 4, 14),
+                                                             ("stale_lag_outside_odd", 633, 10, 52, 41, 3, 3)):
+        second = start + lost_segments * SEGMENT + gap
+        found.append(Case(name, second // 2 + PREAMBLE_SAMPLES // 2 + 400,
+                          [Packet((start - 1 + (start - 1) % 2) // 2, [(0, weak_db), None], 0,
+                                  lost_after=lost_segments * SEGMENT, offset_ppm=15.6, early=(start - 1) % 2),
+                           Packet((second - 1 + (second - 1) % 2) // 2, [(shift, strong_db), None], 400,
+                                  offset_ppm=-16.8, early=(second - 1) % 2)],
+                          config=replace(CASE_CONFIG, two=0, arm_segments=arm, shift0=shift),
+                          offset_ppm=0.0, snr_db=sigma_3_db, seed=seed,
+                          check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)))
+
     # presetn with the fast clocks held in test mode, before the preamble. The
     # core keeps LEAK.SHIFT at 3 while the register reads its reset value.
     found.append(Case("reset_apb_held", 2600, [Packet(400, [(0, 0.0), (96, -3.0)], 500)],

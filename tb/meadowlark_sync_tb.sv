@@ -2205,6 +2205,7 @@ module meadowlark_sync_tb;
         run_case("stale_threshold_margin");
         run_case("busy_threshold");
         run_case("gain_step_late");
+        run_case("gain_step_lane_skew");
       end
       "noise": begin
         test_noise_only("noise_only");
@@ -2237,6 +2238,8 @@ module meadowlark_sync_tb;
         run_case("stf_without_cef");
         run_case("data_after_stf");
         run_case("stale_lag");
+        run_case("stale_lag_outside_even");
+        run_case("stale_lag_outside_odd");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
