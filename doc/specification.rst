@@ -1394,9 +1394,17 @@ caught 28 of 30 and 18 of 20, with the two equivalent survivors and those of
 
 The draw on the release 1.4 RTL (``make signoff`` on commit ``da6dfc9``) caught
 26 of 30 and 18 of 20. Besides the two equivalent survivors above, it left the
-four last rows below. One of them is now caught by a new case, and the other
-three are equivalent. The release run on commit ``65530e8`` caught 27 of 30 and
-18 of 20, with the five equivalent survivors left.
+four rows that followed. One of them was caught by a new case, and the other
+three were equivalent. The release run on commit ``65530e8`` caught 27 of 30 and
+18 of 20, with the five equivalent survivors left. Release 1.5 removed the
+logic of two of those rows, the wait for the half totals and ``half_end``.
+
+The draw on the release 1.5 RTL (``make signoff`` on commit ``04f82df``) caught
+27 of 30 and 15 of 20. It left the four equivalent survivors of the sum file,
+``sum2_imag``, the multiplier carry and the ``HOLDOFF`` decode, and the four
+last rows below, all in the level-rise logic. Each of these four now has a case
+that fails on a copy of the RTL with the mutant in its lane and passes on the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1535,19 +1543,31 @@ three are equivalent. The release run on commit ``65530e8`` caught 27 of 30 and
      - Bit 3 of ``first & third`` stuck at 0 in the carry of ``imag_level3``
      - Equivalent. In that compressor ``third`` is ``imag_row[10]``, whose bits
        7 to 0 are constant 0, so the bit is 0 whatever the operands.
-   * - ``stream_timing.v:1053``, lane 2
-     - ``total_checked`` stuck at 1
-     - Caught by ``gap`` (case ``lost_stf_early_lag``). The old lag lies in the
-       fifth beat of its segment, so the marker test there comes before the
-       check of the second half's total. Without the wait the new STF's Gb
-       response at the old lag sets the marker, 2,064 samples before the new
-       CEF, with the lost STF's offset.
-   * - ``stream_timing.v:889``, lane 0
-     - ``half_end`` without ``valid_1``
-     - Equivalent. A beat with lag pair 31 reaches stage 1 with ``valid_1``
-       low only while the lane is stopped, when ``lane_clear`` holds
-       ``half_end`` low, because the FIFO presents a zero word when it is
-       empty.
+   * - ``stream_timing.v:193``, lane 0
+     - ``in_mag_even > level_limit`` stuck at 0, so the magnitude outside the
+       windows is not tested at even lags
+     - Caught by ``gap`` (case ``stale_lag_outside_even``). Lane 0's first
+       sample at the old lag after the lost STF keeps three quarters of the
+       old magnitude, so the lane takes its marker tests again, and only the
+       new STF's magnitude at an even lag outside the windows stops them
+       before the next sample at the old lag. The mutant lane 0 marks there,
+       1,974 samples before the new CEF, with the lost STF's offset.
+   * - ``stream_timing.v:194``, lane 1
+     - ``in_mag_odd > level_limit`` stuck at 0, so the magnitude outside the
+       windows is not tested at odd lags
+     - Caught by ``gap`` (case ``stale_lag_outside_odd``), as above for lane 1
+       and an odd lag, 1,973 samples before the new CEF.
+   * - ``stream_timing.v:603``, lane 3
+     - ``~level_decided`` inverted, so the check at ``P`` never starts
+     - Caught by ``channels`` (case ``gain_step_lane_skew``). A lone stream
+       reaches lane 3 one sample before the others, and a 9 dB gain step
+       stops every lane's marker tests. The mutant lane 3 never takes them
+       again, so the marker comes from lane 0 one sample later, with
+       ``MARKER_LANE`` 0.
+   * - ``stream_timing.v:600``, lane 3
+     - ``leaving`` inverted in the reset of ``level_checking``
+     - Caught by ``channels`` (case ``gain_step_lane_skew``), as above: the
+       check at ``P`` is held in reset outside the disarm.
 
 Coverage
 ~~~~~~~~
