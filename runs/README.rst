@@ -319,3 +319,38 @@ also the rules of the kit's deck that failed.
      - 121,978 (logic cells)
      - 21,250
      - ``release_1_4.rst``
+   * - Release 1.5: the half totals replaced by the level rise, ``make
+       signoff`` on a clean clone, 11 of 12 steps passed (the views' boundary
+       arcs failed by 14.2 ps)
+     - ``04f82df``
+     - sign-off, whole run
+     - met in every mode and corner, +39.6 at SS (+333.8 in shift)
+     - +7.5
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 122,258 (logic cells)
+     - 21,293
+     - ``release_1_5.rst``
+   * - Release 1.5 with each input timed on its own arcs in the views, ``make
+       signoff`` end to end on a clean clone, 2,859 s, 12 of 12 steps passed,
+       record written
+     - ``f9c9953``
+     - sign-off, whole run
+     - met in every mode and corner, +39.6 at SS (+333.8 in shift)
+     - +7.5
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 122,258 (logic cells)
+     - 21,293
+     - ``release_1_5.rst``
+   * - Release bars: ``signoff run --release`` on a clean clone beside the
+       locked limits, after ``make final`` from an empty ``build/``
+     - ``9758043``
+     - sign-off, whole run with the release bars
+     - met in every mode and corner, +39.6 at SS (+333.8 in shift)
+     - +7.5
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 122,258 (logic cells)
+     - 21,293
+     - ``release_1_5.rst``
