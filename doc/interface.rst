@@ -306,7 +306,10 @@ to a read-only register, completes with ``pslverr`` high and changes nothing.
        at ``W = 8``), and must not be 64, so that
        each stream's timing is its own. Within ``W / 2`` of 64 the labels are
        right while the streams' paths to a chain differ by less than the
-       distance's difference from 64
+       distance's difference from 64. With ``TWO`` set, the two streams' paths
+       to a chain may differ by at most ``W / 4`` samples (2 at ``W = 8``);
+       beyond that a stream's ``TIMING`` is not its own and the preamble can
+       be lost
    * - 0x01C
      - ``HOLDOFF``
      - RW, configuration
