@@ -362,6 +362,24 @@ def whole_preambles_marked(case, scene, packets):
     return None
 
 
+def marked_from(case, scene, packets, first):
+    """Each preamble from index first on has its own packet, marked at its CEF, within 1 ppm, with every lane."""
+    for source in range(first, len(case.packets)):
+        record = scene.packets[source]
+        found = [packet for packet in packets if nearest_packet(scene, packet["marker_line"]) == source]
+        if len(found) != 1:
+            return "%d packets for preamble %d" % (len(found), source)
+        late = found[0]["marker_sample"] - (record["start"] + CEF_START)
+        if not -SEGMENT - 1 <= late <= LATEST_MARKER:
+            return "preamble %d marked at C%+d" % (source, late)
+        truth = true_offset(case, scene, source)
+        if not found[0]["offset_valid"] or abs(found[0]["offset_ppm"] - truth) > 1.0:
+            return "preamble %d has %.2f ppm where %.2f ppm was sent" % (source, found[0]["offset_ppm"], truth)
+        if found[0]["lanes_used"] != 0xF:
+            return "preamble %d uses lanes %x" % (source, found[0]["lanes_used"])
+    return None
+
+
 def restarted_without_packet(case, scene, packets):
     """No packet is marked after the case's restart."""
     restart = case.disturbances[0]["beat"]
@@ -844,8 +862,8 @@ def cases():
     # stronger at -16.8 ppm and lag 103, and the same pair again with 101
     # samples of noise. The new STF's Gb response at the old lag comes at the
     # first sample there after the lost STF and passes the old thresholds, so
-    # every lane must stop its marker tests when the total of the segment's
-    # first half has risen by half.
+    # every lane must hold its marker tests to the raised level from the rise
+    # of the input level on.
     weak_db = 20.0 * math.log10(16.5 / 24.0)
     strong_db = 20.0 * math.log10(81.5 / 24.0)
     sigma_3_db = 20.0 * math.log10(24.0 / (3.0 * math.sqrt(2.0)))
@@ -867,9 +885,8 @@ def cases():
 
     # The first pair of preamble_after_lost_stf with the old lag at 8, in the
     # fifth beat of its segment. The new preamble has run through most of the
-    # second half of the segment before, and only that half's check, which
-    # the coarse threshold of the new segment waits for, stops the marker
-    # test at the old lag.
+    # segment before, and the held tests must keep its Gb response at the old
+    # lag, early in the new segment, from the marker.
     lost = 324
     found_at = lost + 9 * SEGMENT // 2 + 8
     found.append(Case("lost_stf_early_lag", found_at + PREAMBLE_SAMPLES // 2 + 400,
@@ -929,8 +946,8 @@ def cases():
     # a whole preamble 12.7 dB stronger at -12.04 ppm, main path at lag 43.
     # The new STF's Gb response at the old lag comes at the first sample there
     # after the lost STF and passes the lost STF's thresholds, so the rise of
-    # the input level must stop the marker tests before it. The only packet is
-    # the new preamble's.
+    # the input level must hold the marker tests to the raised level before
+    # it. The only packet is the new preamble's.
     lost = 300
     found_at = lost + 9 * SEGMENT // 2 + 42
     found.append(Case("stale_lag", found_at + PREAMBLE_SAMPLES // 2 + 400,
@@ -944,10 +961,10 @@ def cases():
                       or timings_right(scene, packets)))
 
     # A lone stream reaches lane 3 one sample before the other lanes, and the
-    # gain rises by 9 dB inside the ninth STF segment. Every lane stops its
-    # marker tests at the rise and must take them again once its sample at P
-    # shows the stream, so that lane 3 marks the CEF one sample ahead of the
-    # others, with MARKER_LANE 3.
+    # gain rises by 9 dB inside the ninth STF segment. Every lane holds its
+    # marker tests at the rise and must take its usual tests again once its
+    # sample at P shows the stream, so that lane 3 marks the CEF one sample
+    # ahead of the others, with MARKER_LANE 3.
     first = 300
     found.append(Case("gain_step_lane_skew", first + PREAMBLE_SAMPLES // 2 + 400,
                       [Packet(first, [(0, 0.0), None], 400, taps=1, delays=((1, 1), (1, 1), (1, 1), (0, 0)))],
@@ -960,11 +977,11 @@ def cases():
     # and a preamble 13.9 dB stronger at another shift, with multipath. At the
     # first sample at the old lag after the lost STF, the new preamble's
     # partial correlation keeps three quarters of the old magnitude in lane 0
-    # (first case) or lane 1 (second case), so that lane takes its marker
-    # tests again at the old lag. The new STF's own magnitude outside the
-    # windows, at an even lag in the first case and an odd one in the second,
-    # must stop them before the next sample at the old lag. The only packet is
-    # the new preamble's.
+    # (first case) or lane 1 (second case), so that lane takes its usual tests
+    # again at the old lag. The new STF's own magnitude outside the windows,
+    # at an even lag in the first case and an odd one in the second, must hold
+    # them again before the next sample at the old lag. The only packet is the
+    # new preamble's.
     weak_db = 20.0 * math.log10(16.5 / 24.0)
     strong_db = 20.0 * math.log10(82.0 / 24.0)
     for name, start, lost_segments, gap, shift, arm, seed in (("stale_lag_outside_even", 692, 9, 53, 38, 4, 14),
@@ -977,6 +994,64 @@ def cases():
                                   offset_ppm=-16.8, early=(second - 1) % 2)],
                           config=replace(CASE_CONFIG, two=0, arm_segments=arm, shift0=shift),
                           offset_ppm=0.0, snr_db=sigma_3_db, seed=seed,
+                          check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)))
+
+    # A lone stream at amplitude 35 with its main path at lag 0, and a gap of four
+    # beats 1,439 samples into the first STF, while every lane is armed. The
+    # restart word comes while the running coarse lag of the interrupted segment
+    # lies in lag pair 0, which is P's pair. The lanes must take the restart as
+    # the end of their armed state and arm again on the next two preambles. The
+    # same with a sample-domain reset there.
+    stream_db = 20.0 * math.log10(35.0 / 24.0)
+    first = 320
+    for name, kind, length in (("restart_armed_gap", "gap", 4), ("restart_armed_smp_reset", "smp_reset", 20)):
+        restarted = [Packet(first + 4000 * index, [(0, stream_db), None], 512, taps=1, offset_ppm=ppm)
+                     for index, ppm in enumerate((6.5, -13.25, 17.75))]
+        found.append(Case(name, first + 4000 * 3, restarted,
+                          config=replace(CASE_CONFIG, two=0, holdoff=1536), offset_ppm=0.0, snr_db=sigma_3_db,
+                          seed=1, disturbances=[{"kind": kind, "beat": first + 1439 // 2, "length": length}],
+                          check=lambda case, scene, packets: marked_from(case, scene, packets, 1)))
+
+    # Both streams at amplitude 12, 10 dB above the noise, without multipath,
+    # with path delays of up to two samples. The gain rises inside the closing
+    # -Ga128 block of each of four preambles: by 9 dB 124 samples into it,
+    # after the lanes' last STF sample at P, by 6 dB 70 samples into it, just
+    # before the sample at P of a lane whose P is stream 1's lag, and by 12 and
+    # 7.5 dB elsewhere in it. The first sample at P after the rise lies in the
+    # CEF, or straddles the phase change of the closing block, and keeps
+    # nothing of the Ga128 magnitude, so the lanes must go on with their held
+    # tests and mark each preamble at its CEF with every lane.
+    closing = []
+    closing_steps = []
+    for index, (ppm, step_db, place, delays) in enumerate(((-12.55, 9.0, 124, (1, 0)), (15.25, 6.0, 70, (0, 1)),
+                                                           (4.5, 12.0, 110, (2, 2)), (-7.75, 7.5, 40, (0, 2)))):
+        line = 300 + 7000 * index
+        closing.append(Packet(line, [(0, 0.0), (96, 0.0)], 400, taps=1, offset_ppm=ppm, delays=delays))
+        closing_steps.append((2 * line + 1 + STF_SEGMENTS * SEGMENT + place, step_db))
+        closing_steps.append((2 * line + 1 + PREAMBLE_SAMPLES + 800, -step_db))
+    found.append(Case("gain_step_closing", 300 + 7000 * 4, closing, offset_ppm=0.0, snr_db=10.0, level=12.0,
+                      seed=2, gain_steps=closing_steps,
+                      check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)
+                      or every_lane_used(packets)))
+
+    # Eleven STF segments of a weak preamble at -6.44 ppm, without closing block,
+    # CEF or data, and at once a whole preamble 12.9 dB stronger at +7.20 ppm
+    # on the same lag. The lanes take the rise for a gain step and keep their
+    # stream, and their operands must follow the new level, or they saturate
+    # and the offset is more than 3 ppm off. The second case has twelve lost
+    # segments, ARM.SEGMENTS 4, and 13.0 dB at +9.47 ppm.
+    for name, start, lost_segments, weak, weak_ppm, strong, strong_ppm, arm in (
+            ("same_lag_after_lost_stf", 636, 11, 12.5, -6.44, 54.9, 7.20, 3),
+            ("same_lag_after_lost_stf_arm4", 724, 12, 11.7, 3.0, 52.3, 9.47, 4)):
+        second = start + lost_segments * SEGMENT
+        found.append(Case(name, second // 2 + PREAMBLE_SAMPLES // 2 + 400,
+                          [Packet((start - 1 + (start - 1) % 2) // 2, [(0, 20.0 * math.log10(weak / 24.0)), None], 0,
+                                  lost_after=lost_segments * SEGMENT, taps=1, offset_ppm=weak_ppm,
+                                  early=(start - 1) % 2),
+                           Packet((second - 1 + (second - 1) % 2) // 2, [(0, 20.0 * math.log10(strong / 24.0)), None],
+                                  400, taps=1, offset_ppm=strong_ppm, early=(second - 1) % 2)],
+                          config=replace(CASE_CONFIG, two=0, arm_segments=arm),
+                          offset_ppm=0.0, snr_db=sigma_3_db, seed=5,
                           check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)))
 
     # presetn with the fast clocks held in test mode, before the preamble. The

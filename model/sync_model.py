@@ -233,6 +233,9 @@ class LaneRun:
         self.blocked = False
         self.level_used = False
         self.level_decision = None
+        self.hold_begins = False
+        self.held_limit = 0
+        self.held_before = 0
         self.stable = 0
         self.failures = 0
         self.highest = 0
@@ -437,23 +440,37 @@ class Model:
 
     def level_beat(self, lane, n, m):
         """A rise of the input level, or a Ga128 magnitude outside the windows above twice
-        the highest peak, stops the marker tests of an armed lane from this beat on.
+        the highest peak, holds the marker tests of an armed lane to the raised level.
 
         A lane takes one rise of the level while armed: after a gain step it ignores the flag.
+        The first held beat makes no test. Its limit for the held tests is 5/8 of the limit
+        of the outside magnitude, rounded up, or the largest Ga128 magnitude outside the
+        windows since the hold began, as it stood before the tested beat.
         """
         if not lane.armed:
             return
+        was_blocked = lane.blocked
         if lane.rises[SEGMENT // 2 * n + m] and not lane.level_used:
             lane.blocked = True
         limit = (2 * lane.floor_highest) >> self.config.leak_shift
+        outside_peak = 0
         for lag in (2 * m, 2 * m + 1):
             outside = not any(self.in_window(lag, state.start + self.config.window // 4)
                               for state in lane.streams.values())
-            if outside and int(lane.ga_mag[SEGMENT * n + lag]) > limit:
-                lane.blocked = True
+            if outside:
+                magnitude = int(lane.ga_mag[SEGMENT * n + lag])
+                outside_peak = max(outside_peak, magnitude)
+                if magnitude > limit:
+                    lane.blocked = True
+        lane.hold_begins = lane.blocked and not was_blocked
+        if lane.hold_begins:
+            lane.held_limit = max((5 * limit + 7) // 8, outside_peak)
+        elif lane.blocked:
+            lane.held_before = lane.held_limit
+            lane.held_limit = max(lane.held_limit, outside_peak)
 
     def level_check(self, index, lane, n, m):
-        """The first sample at P after the marker tests stopped decides between a gain step and a new preamble."""
+        """The first sample at P after the marker tests were held decides between a gain step and a new preamble."""
         if not lane.armed or not lane.blocked or lane.level_decision is not None:
             return
         previous = int(lane.coarse_lag[n - 1])
@@ -473,8 +490,9 @@ class Model:
             lane.level_used = True
             lane.level_decision = None
         else:
-            lane.pending = ("disarm",)
-            self.trace("segment %d lane %d disarms after a rise" % (n, index))
+            # The tests stay held until the segment tests disarm the lane. The CEF's end
+            # responses of a stream whose gain rose within its closing -Ga128 block pass them.
+            lane.level_decision = (None, False)
 
     def marker_tests(self, lanes, n, m, tracing=True):
         """Marker tests of one beat that pass, as (lane time, lane, stream) in order."""
@@ -482,7 +500,7 @@ class Model:
         k = config.leak_shift
         passed = []
         for index, lane in enumerate(lanes):
-            if not lane.armed or n < 1 or lane.faded or lane.blocked:
+            if not lane.armed or n < 1 or lane.faded or (lane.blocked and lane.hold_begins):
                 continue
             coarse = int(lane.coarse_peak[n - 1])
             for stream in config.streams():
@@ -501,6 +519,12 @@ class Model:
                 # stream at a shift near 96.
                 cross = (gb << k) * 256 >= config.marker_coarse * coarse \
                     and (gb << k) * 8 >= 3 * lane.floor_highest
+                # After a rise of the level the thresholds come from a weaker signal. An end
+                # response of a stream whose gain rose stands above 5/4 of its old magnitude
+                # and above every Ga128 magnitude outside the windows since the rise, while
+                # the Gb response of a new preamble at the old lag does not.
+                if lane.blocked:
+                    cross = cross and gb >= lane.held_before
                 if tracing and (own or cross):
                     self.trace("t=%d lane %d stream %d Gb test: gb %d window peak %d coarse %d own %d coarse %d"
                                % (t, index, stream, gb, state.peak, coarse, own, cross))
@@ -602,6 +626,9 @@ class Model:
         config = self.config
         if lane.pending is not None:
             self.apply(index, lane, n)
+        # After a gain step the operands of later passes take the scale of the new level.
+        if lane.armed and lane.level_used:
+            lane.shift = max(lane.shift, self.operand_shift(int(lane.coarse_peak[n - 1])))
         lane.floor_highest = lane.highest
         lag = int(lane.coarse_lag[n])
         peak = int(lane.coarse_peak[n])
@@ -677,8 +704,7 @@ class Model:
             else:
                 positions = {0: (previous - d) % SEGMENT, 1: previous}
             self.trace("segment %d lane %d: window peaks around P+d %d, around P-d %d" % (n, index, later, earlier))
-        estimate = peak >> config.leak_shift
-        shift = max(0, leading_one(estimate) - 7 + config.operand_margin)
+        shift = self.operand_shift(peak)
         windows = {}
         for stream, position in positions.items():
             start = (position - config.window // 4) % SEGMENT
@@ -689,6 +715,11 @@ class Model:
             self.on_arm((index, n))
         self.trace("segment %d lane %d arms: P %d positions %s windows %s operand shift %d"
                    % (n, index, previous, positions, windows, shift))
+
+    def operand_shift(self, peak):
+        """Shift that leaves the magnitude estimate of a coarse peak with 8 bits."""
+        estimate = peak >> self.config.leak_shift
+        return max(0, leading_one(estimate) - 7 + self.config.operand_margin)
 
     def in_window(self, lag, position):
         """Whether lag lies in the window of a stream placed at position."""

@@ -182,6 +182,7 @@ module chain_lane #(
 
     stream_timing #(.WINDOW(WINDOW)) u_timing (
         .clk           (clk_core),
+        .test_enable   (scan_shift),
         .rst_n         (core_reset_n),
         .stop          (stop),
         .in_valid      (accumulator_valid),

@@ -123,6 +123,8 @@ module estimator_lane #(
   reg [15:0] pending_tag1;
   reg [1:0] pending_slot0;
   reg [1:0] pending_slot1;
+  reg [3:0] pending_shift0;
+  reg [3:0] pending_shift1;
 
   reg busy;
   reg [2:0] phase;
@@ -153,10 +155,12 @@ module estimator_lane #(
     if (pass_start[0]) begin
       pending_tag0 <= pass_tag0;
       pending_slot0 <= pass_slot0;
+      pending_shift0 <= operand_shift;
     end
     if (pass_start[1]) begin
       pending_tag1 <= pass_tag1;
       pending_slot1 <= pass_slot1;
+      pending_shift1 <= operand_shift;
     end
   end
 
@@ -213,6 +217,12 @@ module estimator_lane #(
   reg [1:0] data_parity;
   reg [1:0] data_group;
   reg data_word;
+  reg address_stream;
+  reg data_stream;
+
+  // Each pass rounds with the shift taken at its start. The shift stays in the stream's pending
+  // register while the pass runs, because that stream's next pass starts a segment later.
+  wire [3:0] data_shift = data_stream ? pending_shift1 : pending_shift0;
 
   wire [39:0] rounded [0:1];
 
@@ -266,18 +276,20 @@ module estimator_lane #(
         data_parity[f] <= address_parity[f];
       end
 
-      assign rounded[f] = {round_operand(read_data[63:48], operand_shift),
-                           round_operand(read_data[47:32], operand_shift),
-                           round_operand(read_data[31:16], operand_shift),
-                           round_operand(read_data[15:0], operand_shift)};
+      assign rounded[f] = {round_operand(read_data[63:48], data_shift),
+                           round_operand(read_data[47:32], data_shift),
+                           round_operand(read_data[31:16], data_shift),
+                           round_operand(read_data[15:0], data_shift)};
     end
   endgenerate
 
   always @(posedge clk) begin
     address_group <= read_group;
     address_word <= read_word;
+    address_stream <= run_stream;
     data_group <= address_group;
     data_word <= address_word;
+    data_stream <= address_stream;
   end
 
   assign hist_even_ren = read_enable[0];

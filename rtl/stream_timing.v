@@ -10,6 +10,7 @@ module stream_timing #(
     parameter WINDOW = 16
 ) (
     input         clk,
+    input         test_enable,
     input         rst_n,
     input         stop,
     input         in_valid,
@@ -130,9 +131,8 @@ module stream_timing #(
     reg [15:0] peak_magnitude;
     reg        level_blocked;
     wire       level_stop;
-    wire       level_leave;
 
-    wire leaving = switching & armed_state & (~armed_next | level_leave);
+    wire leaving = switching & armed_state & ~armed_next;
 
     // beat compare, ties to the even lag
     wire        odd_larger = in_sum_odd > in_sum_even;
@@ -175,12 +175,17 @@ module stream_timing #(
     end
 
     // A rise of the input level, or a Ga magnitude outside both windows above twice the highest
-    // peak, stops the marker tests of an armed lane, because its thresholds come from a weaker
-    // signal. The first sample at P after that tells a gain step, whose magnitude there holds,
-    // from a new preamble, whose does not. The lane takes its tests again, or disarms, at the end
-    // of that segment, or of the next one when P lies in the last three lag pairs, so that the
-    // decision is made before it is needed however the beats arrive. After a gain step the lane
-    // ignores the level until it disarms, since the flag can rise again while the means settle.
+    // peak, holds the marker tests of an armed lane to the raised level, because its thresholds
+    // come from a weaker signal. A held test also needs a Gb magnitude of 5/4 of the old magnitude
+    // and at least every Ga magnitude outside the windows since the hold began, which an end
+    // response of a stream whose gain rose has and the Gb response of a new preamble at the old
+    // lag has not. The first held beat makes no test, so that its limit can be a register. The
+    // first sample at P after that tells a gain step, whose magnitude there holds,
+    // from a new preamble, whose does not. After a gain step the lane takes its usual tests again
+    // at the end of that segment, or of the next one when P lies in the last three lag pairs, so
+    // that the decision is made before it is needed however the beats arrive. Otherwise the tests
+    // stay held until the lane disarms. After a gain step the lane ignores the level until it
+    // disarms, since the flag can rise again while the means settle.
     reg  [16:0] level_limit;
     reg         level_used;
     reg         level_decided;
@@ -196,11 +201,26 @@ module stream_timing #(
     wire        level_release = switching & level_due & level_kept;
 
     assign level_stop = in_valid & armed_state & ((in_rise & ~level_used) | level_large);
-    assign level_leave = level_due & ~level_kept;
 
     always @(posedge clk) begin
         if (switching) begin
             level_limit <= (highest_twice[32:17] != 16'd0) ? 17'h1ffff : highest_twice[16:0];
+        end
+    end
+
+    // limit of the held tests: 5/8 of the level limit, rounded up, then the largest Ga magnitude
+    // outside the windows since the hold began
+    reg  [16:0] held_limit;
+    wire        hold_begins = level_stop & ~level_blocked;
+    wire [19:0] five_eighths = {1'b0, level_limit, 2'b00} + {3'b000, level_limit} + 20'd7;
+    wire [16:0] held_start = hold_begins ? five_eighths[19:3] : held_limit;
+    wire [15:0] outside_even = even_outside ? in_mag_even : 16'd0;
+    wire [15:0] outside_odd = odd_outside ? in_mag_odd : 16'd0;
+    wire [15:0] outside_beat = (outside_odd > outside_even) ? outside_odd : outside_even;
+
+    always @(posedge clk) begin
+        if (level_stop || (in_valid && level_blocked)) begin
+            held_limit <= ({1'b0, outside_beat} > held_start) ? {1'b0, outside_beat} : held_start;
         end
     end
 
@@ -240,16 +260,20 @@ module stream_timing #(
     wire       shape_even = at_three_quarters(in_gb_even, in_mag_even);
     wire       shape_odd = at_three_quarters(in_gb_odd, in_mag_odd);
 
+    // held tests after a rise of the level
+    wire       held_even = {1'b0, in_gb_even} >= held_limit;
+    wire       held_odd = {1'b0, in_gb_odd} >= held_limit;
+
     always @(*) begin
         for (s = 0; s < 2; s = s + 1) begin
             tested[s] = in_valid & ~lane_clear & armed_state & timing_valid[s] & enabled[s]
-                        & pair_match[s] & ~freeze & ~marked & ~faded & ~level_blocked & ~level_stop;
+                        & pair_match[s] & ~freeze & ~marked & ~faded & ~hold_begins;
             tested_gb[s] = timing_lag[s][0] ? in_gb_odd : in_gb_even;
             if (timing_lag[s][0]) begin
-                own_passed[s] = ({in_gb_odd, 1'b1} > own_threshold[s]) & shape_odd;
+                own_passed[s] = ({in_gb_odd, 1'b1} > own_threshold[s]) & shape_odd & (~level_blocked | held_odd);
                 coarse_passed[s] = coarse_odd;
             end else begin
-                own_passed[s] = ({in_gb_even, 1'b1} > own_threshold[s]) & shape_even;
+                own_passed[s] = ({in_gb_even, 1'b1} > own_threshold[s]) & shape_even & (~level_blocked | held_even);
                 coarse_passed[s] = coarse_even;
             end
         end
@@ -409,12 +433,11 @@ module stream_timing #(
             armed_next <= 1'b0;
         end else begin
             if (switching) begin
-                armed_state <= armed_next & ~level_leave;
+                armed_state <= armed_next;
             end
             if (test_passed && !armed_state) begin
                 armed_next <= 1'b1;
-            end else if (falling || fading || (switching && level_leave)
-                         || (test_failed && armed_state && failures_next >= arm_segments)) begin
+            end else if (falling || fading || (test_failed && armed_state && failures_next >= arm_segments)) begin
                 armed_next <= 1'b0;
             end
         end
@@ -590,9 +613,11 @@ module stream_timing #(
     reg level_check_parity;
     reg level_check_late;
 
+    // A restart or disarm beat can carry the flag while the lane is still armed. The copies here
+    // take the clear as the registers do, or a check would start for a lane that is no longer armed.
     always @(posedge clk) begin
-        level_blocked_1 <= (level_blocked | level_stop) & ~level_release;
-        level_armed_1 <= armed_state;
+        level_blocked_1 <= (level_blocked | level_stop) & ~level_release & ~clearing & ~leaving;
+        level_armed_1 <= armed_state & ~clearing & ~leaving;
         level_parity_1 <= in_time[7];
     end
 
@@ -784,6 +809,17 @@ module stream_timing #(
         end
     end
 
+    // The registers that take the segment end's values run on a clock of their own, which
+    // saves an enable multiplexer on each of their 100 bits.
+    wire segment_clk;
+
+    clock_gate_scan u_segment_gate (
+        .clk         (clk),
+        .enable      (segment_end),
+        .test_enable (test_enable),
+        .gated_clk   (segment_clk)
+    );
+
     always @(posedge clk) begin
         segment_full <= full_1;
     end
@@ -813,13 +849,11 @@ module stream_timing #(
     reg        held_magnitude;
     reg        held_base;
 
-    always @(posedge clk) begin
-        if (segment_end) begin
-            held_first <= first_segment;
-            held_steady <= steady;
-            held_magnitude <= magnitude_met;
-            held_base <= segment_full & ~freeze & (coarse_run != 32'd0);
-        end
+    always @(posedge segment_clk) begin
+        held_first <= first_segment;
+        held_steady <= steady;
+        held_magnitude <= magnitude_met;
+        held_base <= segment_full & ~freeze & (coarse_run != 32'd0);
     end
 
     // The peak comparisons of the segment end are made in halves and finished in the next cycle.
@@ -832,16 +866,14 @@ module stream_timing #(
     wire [32:0] doubled_peak = {coarse_run, 1'b0};
     wire [32:0] widened_highest = {1'b0, highest};
 
-    always @(posedge clk) begin
-        if (segment_end) begin
-            growing_parts <= {coarse_run[31:16] > coarse_peak[31:16], coarse_run[31:16] == coarse_peak[31:16],
-                              coarse_run[15:0] >= coarse_peak[15:0]};
-            falling_parts <= {widened_highest[32:16] > doubled_peak[32:16],
-                              widened_highest[32:16] == doubled_peak[32:16],
-                              widened_highest[15:0] > doubled_peak[15:0]};
-            higher_parts <= {coarse_run[31:16] > highest[31:16], coarse_run[31:16] == highest[31:16],
-                             coarse_run[15:0] > highest[15:0]};
-        end
+    always @(posedge segment_clk) begin
+        growing_parts <= {coarse_run[31:16] > coarse_peak[31:16], coarse_run[31:16] == coarse_peak[31:16],
+                          coarse_run[15:0] >= coarse_peak[15:0]};
+        falling_parts <= {widened_highest[32:16] > doubled_peak[32:16],
+                          widened_highest[32:16] == doubled_peak[32:16],
+                          widened_highest[15:0] > doubled_peak[15:0]};
+        higher_parts <= {coarse_run[31:16] > highest[31:16], coarse_run[31:16] == highest[31:16],
+                         coarse_run[15:0] > highest[15:0]};
     end
 
     wire growing = growing_parts[2] | (growing_parts[1] & growing_parts[0]);
@@ -885,10 +917,8 @@ module stream_timing #(
     // stream near shift 96, whose end responses stand at half of its peak.
     wire [33:0] highest_three = {1'b0, highest, 1'b0} + {2'b0, highest};
 
-    always @(posedge clk) begin
-        if (segment_end) begin
-            floor_threshold <= scaled({9'd0, highest_three[33:3]}, |highest_three[2:0], leak_shift);
-        end
+    always @(posedge segment_clk) begin
+        floor_threshold <= scaled({9'd0, highest_three[33:3]}, |highest_three[2:0], leak_shift);
     end
 
     // The peak of the segment just ended is in coarse_peak by now.
@@ -900,13 +930,11 @@ module stream_timing #(
         end
     end
 
-    always @(posedge clk) begin
-        if (segment_end) begin
-            coarse_peak <= coarse_run;
-            coarse_lag <= coarse_run_lag;
-            earlier_lag <= coarse_lag;
-            peak_magnitude <= coarse_run_magnitude;
-        end
+    always @(posedge segment_clk) begin
+        coarse_peak <= coarse_run;
+        coarse_lag <= coarse_run_lag;
+        earlier_lag <= coarse_lag;
+        peak_magnitude <= coarse_run_magnitude;
     end
 
     // settling of the held total
@@ -924,9 +952,12 @@ module stream_timing #(
     wire [8:0] settled_2 = {1'b0, held_total_2} + {7'd0, held_owed_1};
     wire [8:0] settled_3 = {1'b0, held_total_3} + {7'd0, held_owed_2};
 
+    always @(posedge segment_clk) begin
+        held_total_0 <= total_0;
+    end
+
     always @(posedge clk) begin
         if (segment_end) begin
-            held_total_0 <= total_0;
             held_total_1 <= total_1;
             held_total_2 <= total_2;
             held_total_3 <= total_3;
@@ -1268,7 +1299,6 @@ module stream_timing #(
     reg        plus_wins_hold;
     wire [6:0] position0 = (two_streams & ~plus_wins_hold) ? earlier_lag - distance : earlier_lag;
     wire [6:0] position1 = plus_wins_hold ? earlier_lag + distance : earlier_lag;
-    reg  [3:0] shift_state;
 
     always @(posedge clk) begin
         if (settling[0]) begin
@@ -1280,6 +1310,27 @@ module stream_timing #(
         if (test_passed && !armed_state) begin
             window_first[0] <= position0 - QUARTER;
             window_first[1] <= position1 - QUARTER;
+        end
+    end
+
+    // After a gain step the operand shift follows the peak up, from the passes of the next segment
+    // on. It changes in the cycle after the segment end, because the estimator takes the shift
+    // with the pass start, a cycle after the window's last beat.
+    reg [3:0] shift_state;
+    reg       shift_rising;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            shift_rising <= 1'b0;
+        end else begin
+            shift_rising <= switching & armed_state & (level_used | level_release) & (peak_shift > shift_state);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (test_passed && !armed_state) begin
+            shift_state <= peak_shift;
+        end else if (shift_rising) begin
             shift_state <= peak_shift;
         end
     end

@@ -2206,6 +2206,7 @@ module meadowlark_sync_tb;
         run_case("busy_threshold");
         run_case("gain_step_late");
         run_case("gain_step_lane_skew");
+        run_case("gain_step_closing");
       end
       "noise": begin
         test_noise_only("noise_only");
@@ -2240,12 +2241,16 @@ module meadowlark_sync_tb;
         run_case("stale_lag");
         run_case("stale_lag_outside_even");
         run_case("stale_lag_outside_odd");
+        run_case("same_lag_after_lost_stf");
+        run_case("same_lag_after_lost_stf_arm4");
+        run_case("restart_armed_gap");
       end
       "smp_reset": begin
         ready_pattern = 1'b1;
         run_case("reset_smp_mid");
         run_case("reset_smp_report");
         run_case("reset_before_cef");
+        run_case("restart_armed_smp_reset");
       end
       "core_reset": begin
         ready_pattern = 1'b1;
