@@ -745,16 +745,118 @@ cases that follow, before the layout.
    * - J6
      - A gain step inside the closing -Ga128 block after a lane's last STF
        sample at ``P`` leaves the lane's next sample at ``P`` in the CEF.
-     - minor
-     - None: the lane disarms and the packet can be lost. In the model, one
-       6 dB step of 8 there lost its packet. A receiver's gain control acts
-       early in the STF.
-     - Model study ``gain_steps`` (segment 16).
+     - serious
+     - Mended in release 1.6 (K2): the tests are held to the raised level and
+       not stopped, and a failed check no longer disarms the lane.
+     - Bench case ``gain_step_closing`` (run ``channels``), model study
+       ``gain_steps`` (segment 16).
    * - J7
      - A new preamble whose main path falls within a lag of the lost STF's is
        the same stream after a gain step as far as the lane can tell. It is
        marked at its CEF, but its operands keep the scale of the weak STF and
        saturate.
+     - serious
+     - Mended in release 1.6 (K3): after a gain step the operand shift
+       follows the coarse peak up.
+     - Bench cases ``same_lag_after_lost_stf`` and
+       ``same_lag_after_lost_stf_arm4`` (run ``gap``), model study
+       ``lost_stf_then_preamble``.
+
+
+Release 1.6
+-----------
+
+Each fault below was seen at the ports with legal input, and each case fails
+on the release 1.5 RTL and passes on release 1.6. The held tests and the
+operand shift that follows the level were then worked through the cases after
+them, before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A lone stream with its main path at lag 0 and a gap of four beats 1,439
+       samples into the STF, while every lane is armed. The restart word
+       raised the level flag in an armed lane, and the stage-1 copies of the
+       held state missed the clear, so a check started for a lane that was no
+       longer armed. It found no stream and cancelled every later arming, and
+       no preamble gave a packet until the next restart. A sample-domain reset
+       there did the same.
+     - critical
+     - The stage-1 copies of the hold and of the armed state are cleared with
+       the lane's own registers on a restart and on a disarm.
+     - Bench cases ``restart_armed_gap`` (run ``gap``) and
+       ``restart_armed_smp_reset`` (run ``smp_reset``).
+   * - K2
+     - Two streams at amplitude 12, 10 dB, gain steps of 6 to 12 dB inside the
+       closing -Ga128 block of four preambles. The first sample at ``P`` after
+       the rise lay in the CEF, or on the closing block's own sample at the lag
+       of the stream at shift 96, and showed no stream, so the lanes disarmed:
+       one preamble gave no packet and another one lost two lanes.
+     - serious
+     - The marker tests are held to the raised level instead of stopped: a
+       held test also needs a Gb magnitude of 5/4 of the old peak magnitude
+       and at least every Ga magnitude outside the windows since the hold
+       began, and the first held beat makes no test. A failed check keeps the
+       tests held until the segment tests disarm the lane.
+     - Bench case ``gain_step_closing`` (run ``channels``), model studies
+       ``gain_steps`` and ``lost_stf_then_preamble`` (600 of 600).
+   * - K3
+     - Eleven weak STF segments at -6.44 ppm and at once a preamble 12.9 dB
+       stronger on the same lag. The lanes took the rise for a gain step and
+       kept the operand shift of the weak STF, the new operands saturated, and
+       the offset was 3.76 ppm off.
+     - serious
+     - After a gain step the shift follows the coarse peak up at every segment
+       end, and each pass keeps the shift of its window's last lag.
+     - Bench cases ``same_lag_after_lost_stf`` and
+       ``same_lag_after_lost_stf_arm4`` (run ``gap``).
+   * - K4
+     - A shift that changes while a pass is queued behind the other stream's
+       pass, or while it runs, would round one pass's operands with two
+       shifts.
+     - serious
+     - The estimator takes the shift with the pass start and keeps it with
+       the queued pass, and the read data takes the shift of its pass's
+       stream. The lane changes the shift in the cycle after the segment end,
+       after the start of a pass whose window ends on the segment's last beat,
+       and a pass held back for a marker test is held only early in a
+       segment.
+     - Bench cases ``gain_step_late`` and ``same_lag_after_lost_stf``, in
+       which the shift rises during the STF, compared with the model packet
+       for packet. Whether a change there met a queued or running pass was not
+       checked.
+   * - K5
+     - With the tests held and no disarm from the check, a lane that held on a
+       lost STF stays armed until the segment tests end it, while the new
+       preamble runs.
      - minor
-     - None: 1 of 200 runs in the model's study, 1.6 ppm off.
-     - Model study ``lost_stf_then_preamble``.
+     - None needed: the coarse lag leaves the windows or the magnitude fades
+       within a segment or two, as for any lost STF, and the held tests keep
+       the new STF's responses at the old lag from the marker until then.
+     - Model study ``lost_stf_then_preamble``, bench cases ``stale_lag``,
+       ``stale_lag_outside_even`` and ``stale_lag_outside_odd``.
+   * - K6
+     - The held tests add a compare of the Gb magnitude to the marker test at
+       1.0 GHz. Its limit would need an adder on the first held beat.
+     - minor
+     - The limit is one register, and the first held beat makes no test, so
+       the compare runs from registers beside the existing ones.
+     - Sign-off setup in every mode.
+   * - K7
+     - The new registers raised the starting utilization of the frozen
+       outline from 52.7% to 53.2%, beyond the 1 point that the floorplan
+       check allows.
+     - serious
+     - The held limit and the operand shift were cut to one register each per
+       lane, and the 100 bits of each lane's stream timing that load at the
+       segment end run on a gated clock, which saves their enable
+       multiplexers: 52.9%.
+     - ``make check-cells``, sign-off skew, insertion and setup in every
+       mode, ``make capture-mask`` and ``make capture``.

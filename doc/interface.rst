@@ -587,3 +587,16 @@ When the new main path falls within a lag of the old one, the lane takes the
 new preamble as a gain step of the old one, and the offset can be more than
 1 ppm off (1 run of 200 in the specification's study).
 Marker tests wait for the coarse threshold only, as in release 1.3.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 changes no port, register or reset value. A gap or a sample-domain
+reset while the lanes are armed no longer stops lanes from arming again, so
+every later preamble gets its packet with every lane. A step of the front end's
+gain upward inside the closing -Ga128 block keeps the packet and every lane,
+where release 1.5 could lose either. A preamble whose main path falls on the
+lag of a lost STF gets an offset within the accuracy of its SNR, where release
+1.5 could be several ppm off. After any rise of the level that a lane takes
+for a gain step, ``OFFSET`` can differ from release 1.5's, since the operands
+of later passes take the scale of the new level.

@@ -357,60 +357,75 @@ starts less than a segment after a lost STF, because the new STF's Gb response
 at the old lag comes at the first sample there after the lost STF. That
 response can stand at half of the lost STF's peak or more, and the lost STF's
 thresholds let it through. Such a preamble is stronger than the lost one, and
-the input level shows that as soon as it starts. An armed lane therefore stops
-its marker tests from the first beat whose word carries the level-rise flag
-(see the correlator), and also from any beat with a Ga magnitude above
-``(2 * highest) >> k`` at a lag outside both windows, with ``highest`` as it
-stood before the current segment.
+the input level shows that as soon as it starts. An armed lane therefore holds
+its marker tests to the raised level from the first beat whose word carries
+the level-rise flag (see the correlator), and also from any beat with a Ga
+magnitude above ``(2 * highest) >> k`` at a lag outside both windows, with
+``highest`` as it stood at the end of the segment before the last whole one.
+A held test passes only when the four conditions of the end marker hold and
+also
+
+.. code-block:: text
+
+   gb >= held
+
+where ``held`` starts, on the first held beat, at the larger of
+``ceil(5 * ((2 * highest) >> k) / 8)`` and the beat's largest Ga magnitude at a
+lag outside both windows, and then takes the largest such magnitude of every
+later beat, after that beat's tests. The first held beat makes no test. So
+``gb`` must stand at 5/4 of the old peak magnitude at least, and above every
+magnitude outside the windows since the hold began. The end response of a
+stream whose gain rose stands at the stream's new height at its own lag, while
+the other lags of the CEF show at most about half of it. The Gb response of a
+new preamble at the old lag is a cross-correlation of the new STF, which stays
+below the new STF's own Ga peak once that has shown outside the windows.
 
 A step of the front end's gain raises the level in the same way, so the lane
-waits for the first sample at ``P`` after its tests stopped. When that sample's
-Ga magnitude is at least three quarters of the magnitude at ``P`` one segment
-earlier (``4 * mag >= 3 * mag_previous``, the test of arming), the stream is
-still there and the rise was a gain step. Otherwise the STF has ended, and the
-level came from a new preamble. The lane takes its marker tests again, or
-disarms, at the end of the segment of that sample, and at the end of the next
-segment when ``P`` lies in lag pairs 61 to 63. Its tests stay stopped until
-then in either case, so a new preamble's Gb response at the old lag is never
-tested. A lane that disarms this way arms again only on a growing peak, as
-below. A lane that has found a gain step ignores the flag until it disarms,
-because the flag can fall and rise again while the means settle at the new
-level, and the second rise could come in the CEF, where the sample at ``P``
-no longer shows the stream. The test of the magnitude outside the windows
-stays.
+also waits for the first sample at ``P`` after the hold began. When that
+sample's Ga magnitude is at least three quarters of the magnitude at ``P`` one
+segment earlier (``4 * mag >= 3 * mag_previous``, the test of arming), the
+stream is still there and the rise was a gain step. The lane then takes its
+usual tests again at the end of the segment of that sample, or at the end of
+the next segment when ``P`` lies in lag pairs 61 to 63, so that the decision is
+made before it is needed however the beats arrive. Otherwise its tests stay
+held until the segment tests disarm it, and no second decision is made. A lane
+that has found a gain step ignores the flag until it disarms, because the flag
+can fall and rise again while the means settle at the new level, and the
+second rise could come in the CEF, where the sample at ``P`` no longer shows
+the stream. The test of the magnitude outside the windows stays. After a gain
+step the operand shift follows the coarse peak up, as the estimator lane
+states.
+
+The tests are held and not stopped because of a step inside the closing
+-Ga128 block. There the first sample at ``P`` after the rise can lie in the
+CEF, or, when ``P`` is the lag of a stream whose shift is near 96 and the step
+comes just before it, on the closing block's own sample at ``P``, whose window
+straddles the change of sign. Neither keeps three quarters of the magnitude,
+yet the CEF's end responses follow at once, and the held tests pass them.
 
 In the model's study ``lost_stf_then_preamble`` (9 to 12 lost STF segments, 0
 to 127 samples of noise, a preamble 3.3, 7.7 or 13.9 dB stronger at a random
 shift, multipath, ``ARM.SEGMENTS`` 3 and 4, 200 runs each), the new preamble
-got its own packet in 200, 200 and 199 runs. In the other one the new main
-path fell on the old lag, so
-the lane kept its stream as after a gain step and marked the new preamble at
-its CEF, but with operands scaled for the weak STF, and the offset was 1.6 ppm
-off. The test of the magnitude outside the windows is there for a new
-preamble whose partial correlation at ``P`` keeps three quarters of the old
-magnitude, so that the lane takes its tests again at the stale lag: the new
-STF's own lag then passes twice the old peak within the next segment. Without
-that test two more of the 200 runs were marked at the stale lag.
+got its own packet, marked at its CEF and within 1 ppm, in all 600 runs. Each
+part of the rule is needed at 13.9 dB. Without the 5/4 floor 4 of the 200
+runs lost the new preamble's packet, without the magnitudes outside the windows
+in ``held`` 6, and without the hold that the magnitude outside the
+windows starts 2.
 
 Gain steps upward within the STF keep their packets. In the model's study
 ``gain_steps`` (two streams at amplitude 12 without multipath, 10 dB, within
 20 ppm, the step at a random sample of one STF segment and lasting to the end,
-eight packets each), steps of 6, 7.5, 9 and 12 dB in STF segments 8 to 15 gave
-every packet marked at its CEF with every lane used and the offset within
-1 ppm, except one 12 dB step in segment 8, whose operands, scaled at arming,
-saturated and gave 1.25 ppm. Inside the closing -Ga128 block, a step that
-comes after a lane's last STF sample at ``P`` leaves the lane's next sample at
-``P`` in the CEF, and the lane disarms. In that segment one 6 dB step of 8
-lost its packet, and the steps of 7.5, 9 and 12 dB none. A lone stream without multipath at 15
+eight packets each), steps of 6, 7.5, 9 and 12 dB in STF segments 8 to 16, the
+closing -Ga128 block included, gave every packet marked at its CEF with every
+lane used and the offset within 1 ppm. A lone stream without multipath at 15
 to 30 dB, at every eighth shift (study ``clean_streams``, four packets each),
 gave every packet with every lane used.
 
-The sums of the lost preamble decay for several segments after this rule
-disarms a lane, and they can still pass the arming test. Such a lane therefore
-arms again only at the end of a segment whose coarse peak is at least the
-previous segment's coarse peak, because the sums of a new preamble grow. The
-condition is dropped when the lane arms, at the end of hold-off and on a
-restart.
+After a disarm the sums of the lost preamble decay for several segments, and
+they can still pass the arming test. A lane that has disarmed therefore arms
+again only at the end of a segment whose coarse peak is at least the previous
+segment's coarse peak, because the sums of a new preamble grow. The condition
+is dropped when the lane arms, at the end of hold-off and on a restart.
 
 *Stream positions.* A coarse peak belongs to the stronger stream, which can be
 either. With two streams, ``d = STREAMS.SHIFT1 - STREAMS.SHIFT0`` (modulo 128),
@@ -579,9 +594,18 @@ Operands are rounded to 10-bit I and Q first. At arming, the lane takes
 ``e = coarse_peak >> k``, an estimate of the peak Ga magnitude, and sets
 ``shift = max(0, msb(e) - 7)``, where ``msb`` is the index of the leading one
 (0 for zero). Because the sums are not settled, ``e`` lies below the true peak,
-and a shift of ``msb(e) - 8`` saturated operands of clean packets. An operand is then ``sat10((x + round) >>> shift)`` with
-``round = 2^(shift-1)`` for a shift above 0, and ``sat10`` saturates to -511 to
-+511. Products are exact. The pass sums ``P1``, ``P2`` and ``P3`` are 28-bit
+and a shift of ``msb(e) - 8`` saturated operands of clean packets. An operand
+is then ``sat10((x + round) >>> shift)`` with ``round = 2^(shift-1)`` for a
+shift above 0, and ``sat10`` saturates to -511 to +511. Products are exact.
+
+Once the lane has found a gain step (see the level rise), the shift follows the
+level up. At the end of every segment the lane takes the shift of the previous
+segment's coarse peak in the same way, and keeps it when it is larger. A new
+preamble whose main path falls on a lost STF's lag is taken for a gain step of
+the lost stream, and would otherwise keep the weak STF's scale and saturate.
+A pass rounds all its operands with the shift in effect when its window's last
+lag was written, so a pass that is queued or running when the shift changes
+keeps its own. The pass sums ``P1``, ``P2`` and ``P3`` are 28-bit
 complex values, which cannot overflow at ``W = 24``.
 
 A pass of one stream takes 24 cycles at any ``W``, since each of the ``W / 4``
@@ -919,8 +943,11 @@ removes the enable multiplexer of 5,120 flip-flops. Synthesis now gives
 timing, and the FIFO entries were moved onto gated clocks as well, which
 removes the enable multiplexer of 3,328 flip-flops. Release 1.5 removes the
 half-segment totals' limits and adds the level means, 116 flip-flops fewer in
-all. Synthesis now gives 107,558 instances with 32,638 flip-flops
-(21,071.5 um2 of cells).
+all. Release 1.6 adds 112 flip-flops, the held limit, the operand shift of
+the queued passes and their stream, and moves the 100 bits of each lane's
+stream timing that load at a segment end onto a gated clock, which removes
+their enable multiplexers. Synthesis now gives 108,887 instances with 32,750
+flip-flops (21,188.0 um2 of cells), and the starting utilization is 52.9%.
 
 Against ``W = 16``, the model's rms offset error with two streams of equal power
 at 20 ppm stayed at 0.198 ppm at 5 dB (0.199 at ``W = 16``) and fell from 0.111
@@ -975,11 +1002,13 @@ the same select.
 
 Below the ``clk_core`` controller, each lane's pass store has two more
 integrated clock gates, one for each stream's entries, and below the
-``clk_smp`` controller each lane's FIFO has eight, one for each entry. Their
-enable is the stream's pass write or the entry's write, and their test enable
-is ``scan_mode`` and ``scan_en`` together, the select of the clock
-multiplexers, so they are open in shift. In capture they follow the function
-like any other enable. No other clock gate stands below the controllers.
+``clk_smp`` controller each lane's FIFO has eight, one for each entry. Each
+lane's stream timing has one more below the ``clk_core`` controller, for the
+100 bits that load at a segment end. Their enable is the stream's pass write,
+the entry's write or the segment end, and their test enable is ``scan_mode``
+and ``scan_en`` together, the select of the clock multiplexers, so they are
+open in shift. In capture they follow the function like any other enable. No
+other clock gate stands below the controllers.
 
 The first capture pulse comes on the third clock edge after the one that first
 sees ``scan_en`` low. Call that edge 0. The synchronizer's second stage takes
@@ -1243,9 +1272,9 @@ Within a lane, the units meet at these points:
   and the lane time of the even sample. The history write of a beat has been made by the clock edge that
   ends the cycle in which its sums are given, so a read in the following cycle
   sees it.
-* ``u_timing`` starts a pass with the stream, its tag, its window start and the
-  slot of the segment that holds its last lag. It gives the operand shift from
-  arming on.
+* ``u_timing`` starts a pass with the stream, its tag, its window start, the
+  slot of the segment that holds its last lag and the operand shift in effect
+  at that lag. The estimator keeps the shift with the queued pass.
 * ``u_estim`` drives the read ports of both history files. The read data is
   taken in the cycle after the address.
 * The sequencer raises ``freeze`` on the marker and gives ``T`` with a one-cycle
@@ -1741,3 +1770,29 @@ stops the lane's marker tests until the first sample at ``P`` tells a gain step
 from a new preamble. Release 1.4 left the new STF's Gb response at the old lag
 to pass the lost STF's thresholds whenever the new preamble's partial
 correlations raised neither half's total by half before it.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 mends three faults of release 1.5 in the lanes' stream timing and
+is laid out anew from its RTL. No port, register or reset value changes.
+
+A restart word or a disarm that came with the level-rise flag while the lane
+was still armed left the stage-1 copies of the stopped and armed state set, so
+a check at ``P`` started for a lane that was no longer armed. It found no
+stream, and from then on every segment end cancelled the lane's arming until
+the next restart. Those copies are now cleared with the lane's own registers.
+
+A rise of the level holds the marker tests to the raised level instead of
+stopping them, and a check at ``P`` that finds no stream no longer disarms the
+lane. Release 1.5 lost packets or lanes after a step of the front end's gain
+inside the closing -Ga128 block, whose first sample at ``P`` after the rise
+lies in the CEF or straddles the change of sign.
+
+After a gain step the operand shift follows the coarse peak up, and the
+estimator keeps each pass's shift with the pass. Release 1.5 kept the shift of
+arming, so a new preamble on a lost STF's lag, taken for a gain step, saturated
+its operands, and so did a 12 dB step within the STF.
+
+The 100 bits of each lane's stream timing that load at a segment end run on a
+gated clock, so that the mends fit the frozen outline.
