@@ -298,7 +298,8 @@ foreach name {VDD VSS} {
 verdict "power grid: M1 and M2 rails, M5 to M9 straps" $problems
 
 # Scan flops: every flop outside the clock controllers is a scan flop whose
-# enable comes from scan_en through buffers alone
+# enable comes from scan_en through buffers and an even number of inverters,
+# clock inverters among them
 set problems {}
 set scan_flops 0
 set plain_flops 0
@@ -323,11 +324,11 @@ foreach inst $cells {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName] -> kind]} {
             set net NULL
             break
         }
-        if {$kind eq "INV"} { incr inversions }
+        if {$kind ne "BUF"} { incr inversions }
         set net [[$driver findITerm A] getNet]
     }
     if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en" || $inversions % 2} {
