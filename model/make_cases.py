@@ -1034,6 +1034,18 @@ def cases():
                       check=lambda case, scene, packets: whole_preambles_marked(case, scene, packets)
                       or every_lane_used(packets)))
 
+    # Both streams at amplitude 24, 15 dB above the noise, without multipath.
+    # The gain falls by 9 dB 100 samples into the 13th STF segment. Every
+    # lane's coarse peak falls below half of its highest since arming, so
+    # every lane disarms on that test, and with its sums still falling none
+    # arms again before the CEF: no packet is made.
+    first = 300
+    found.append(Case("gain_step_down", first + PREAMBLE_SAMPLES // 2 + 400,
+                      [Packet(first, [(0, 0.0), (96, 0.0)], 400, taps=1)],
+                      offset_ppm=6.0, snr_db=15.0, seed=1,
+                      gain_steps=[(2 * first + 1 + 12 * SEGMENT + 100, -9.0)],
+                      check=lambda case, scene, packets: "%d packets" % len(packets) if packets else None))
+
     # Eleven STF segments of a weak preamble at -6.44 ppm, without closing block,
     # CEF or data, and at once a whole preamble 12.9 dB stronger at +7.20 ppm
     # on the same lag. The lanes take the rise for a gain step and keep their

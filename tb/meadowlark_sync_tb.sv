@@ -2207,6 +2207,7 @@ module meadowlark_sync_tb;
         run_case("gain_step_late");
         run_case("gain_step_lane_skew");
         run_case("gain_step_closing");
+        run_case("gain_step_down");
       end
       "noise": begin
         test_noise_only("noise_only");
