@@ -354,3 +354,29 @@ also the rules of the kit's deck that failed.
      - 122,258 (logic cells)
      - 21,293
      - ``release_1_5.rst``
+   * - Release 1.6, first form of the mends (held floor and outside maximum
+       in two registers, the shift carried with each pass), from the
+       uncommitted tree on ``b07da85``; sign-off ``--only slack,electrical``
+       and the project's checks
+     - none
+     - sign-off, slack and electrical
+     - met in every mode and corner, +33.3 at SS
+     - +7.1
+     - 3 tracks on 3 edges at global route, 0 short of tracks
+     - 0 router markers
+     - 109,328 (synthesis)
+     - 21,293
+     - ``release_1_6.rst`` (starting utilization 53.2%, ``check-cells``
+       failed)
+   * - Release 1.6: one held limit, the segment-end registers on a gated
+       clock, ``make signoff`` on a clean clone, 5,944 s, 12 of 12 steps
+       passed, record written
+     - ``bcd0c8a``
+     - sign-off, whole run
+     - met in every mode and corner, +42.5 at SS (+198.3 in shift)
+     - +7.3
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 125,025 (logic cells)
+     - 21,509
+     - ``release_1_6.rst``

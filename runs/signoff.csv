@@ -1,19 +1,19 @@
 name,figure,value
 meadowlark_sync,bench_latency_cycles,113
 meadowlark_sync,bench_samples_per_cycle,8
-meadowlark_sync,cell_area_um2,21292.7
+meadowlark_sync,cell_area_um2,21509
 meadowlark_sync,core_area_um2,44917
 meadowlark_sync,die_area_um2,47181.6
-meadowlark_sync,excepted_endpoints,9274
+meadowlark_sync,excepted_endpoints,9290
 meadowlark_sync,exceptions,23
-meadowlark_sync,hold_slack_ns,0.007469
+meadowlark_sync,hold_slack_ns,0.0073
 meadowlark_sync,max_delays_ns,11
 meadowlark_sync,period_ns,1.1364
-meadowlark_sync,power_mw,177.976
-meadowlark_sync,setup_slack_ns,0.039602
-meadowlark_sync,synth_cells,107542
-meadowlark_sync,timed_endpoints,201019
-meadowlark_sync,wire_length_um,601639
+meadowlark_sync,power_mw,177.34
+meadowlark_sync,setup_slack_ns,0.042491
+meadowlark_sync,synth_cells,108871
+meadowlark_sync,timed_endpoints,201703
+meadowlark_sync,wire_length_um,603374
 meadowlark_sync-last_marker,bench_latency_cycles,112
 meadowlark_sync-last_marker,bench_samples_per_cycle,8
 meadowlark_sync-last_marker,cell_area_um2,20772.2
