@@ -421,6 +421,13 @@ lane used and the offset within 1 ppm. A lone stream without multipath at 15
 to 30 dB, at every eighth shift (study ``clean_streams``, four packets each),
 gave every packet with every lane used.
 
+A step of the gain downward by 6 dB or more within the STF halves the coarse
+peak against the highest since arming, so every lane disarms on the falling
+peak, and with its sums still falling it does not arm again before the CEF.
+In a probe of the model with both streams at 15 dB, steps of 6 and 9 dB in
+STF segments 8 to 12 lost the packet in 21 of 24 runs and lanes in 2 more.
+Bench case ``gain_step_down`` holds this behaviour.
+
 After a disarm the sums of the lost preamble decay for several segments, and
 they can still pass the arming test. A lane that has disarmed therefore arms
 again only at the end of a segment whose coarse peak is at least the previous
@@ -1435,6 +1442,12 @@ last rows below, all in the level-rise logic. Each of these four now has a case
 that fails on a copy of the RTL with the mutant in its lane and passes on the
 RTL.
 
+The draw on the release 1.6 RTL (``make signoff`` on commit ``bcd0c8a``)
+caught 26 of 30 and 18 of 20. It left the four equivalent survivors of the sum
+file, ``sum2_imag`` (now ``estimator_lane.v:473``), the multiplier carry and
+the ``HOLDOFF`` decode, and the two rows that follow them below. The first is
+caught by the case added for it, and the second is equivalent.
+
 .. list-table::
    :header-rows: 1
 
@@ -1597,6 +1610,22 @@ RTL.
      - ``leaving`` inverted in the reset of ``level_checking``
      - Caught by ``channels`` (case ``gain_step_lane_skew``), as above: the
        check at ``P`` is held in reset outside the disarm.
+   * - ``stream_timing.v:869``, lane 1
+     - ``higher_parts[2]`` inverted
+     - Caught by ``channels`` (case ``gain_step_down``). At these levels the
+       upper halves of the coarse peak and of ``highest`` are 0, so the mutant
+       takes every segment's peak as the highest, and its falling-peak test
+       fires only when the peak halves within one segment. After a 9 dB
+       downward step of the gain the true lanes
+       disarm and no packet is made, while the mutant's lane 1 stays armed
+       and marks alone.
+   * - ``stream_timing.v:222``, lane 0
+     - ``level_stop`` stuck at 1 in the load of ``held_limit``
+     - Equivalent. The limit then also loads in cycles without a beat and
+       while no hold runs. A cycle without a beat carries a zero word, because
+       the FIFO loads zero while it is empty, so its magnitudes are 0 and
+       leave the maximum as it is. While no hold runs the limit is unused, and
+       the first held beat sets it afresh.
 
 Coverage
 ~~~~~~~~
