@@ -788,7 +788,7 @@ them, before the layout.
        longer armed. It found no stream and cancelled every later arming, and
        no preamble gave a packet until the next restart. A sample-domain reset
        there did the same.
-     - critical
+     - serious
      - The stage-1 copies of the hold and of the armed state are cleared with
        the lane's own registers on a restart and on a disarm.
      - Bench cases ``restart_armed_gap`` (run ``gap``) and
