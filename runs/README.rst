@@ -380,3 +380,14 @@ also the rules of the kit's deck that failed.
      - 125,025 (logic cells)
      - 21,509
      - ``release_1_6.rst``
+   * - Release bars: ``signoff run --release`` on a clean clone beside the
+       locked limits, after ``make final`` from an empty ``build/``
+     - ``a0998e9``
+     - sign-off, whole run with the release bars
+     - met in every mode and corner, +42.5 at SS (+198.3 in shift)
+     - +7.3
+     - none
+     - 0 router markers; deck clean in the 104 windows it drew
+     - 125,025 (logic cells)
+     - 21,509
+     - ``release_1_6.rst``

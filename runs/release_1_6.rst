@@ -227,5 +227,17 @@ and its draw caught 27 of 30 and 18 of 20, the first now by run ``channels``. Th
 ``clk_core`` skew rose by 36 and 16 ps against release 1.5, both within their
 limits. The run did not separate the causes.
 
-Not checked: the release run (``signoff run --release``) was not repeated on
-this layout, and the deck again drew 104 of the die's 516 windows.
+The release run, ``make final`` and then ``signoff run -j 12
+signoff/meadowlark_sync.toml --release`` on a clean clone of ``a0998e9`` with
+the locked limits beside it and an empty ``build/``, built the same final
+netlist byte for byte and gave SIGNOFF PASS with 29 checks passed, lock and
+record compared, and mutants 27 of 30 and 18 of 20.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 4283 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meadowlark_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not checked: the deck again drew 104 of the die's 516 windows.
